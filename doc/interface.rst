@@ -1,0 +1,222 @@
+Wakefield-NLC interface
+=======================
+
+This is what a user of the block sees at its ports and registers. The
+arithmetic behind the results, the capture format and the estimator's rules
+are given in the specification (doc/specification.rst).
+
+Ports
+-----
+
+All ports but clocks, resets and scan lie on the south edge, west to east in
+the order of this table. Within a lane the sample bits come LSB first, then
+the dither bit, then the result bits LSB first.
+
+=====================  =====  =======  ==========================================
+port                   dir    clock    function
+=====================  =====  =======  ==========================================
+lane<i>_sample[11:0]   in     clk      sample of sub-converter i, i = 0 to 3
+lane<i>_dither         in     clk      dither bit of that sample (1 is +D)
+lane<i>_result[13:0]   out    clk      corrected sample, 5 cycles later
+frame_strobe           in     clk      frame strobe, one cycle high
+ahb_hsel               in     hclk     AHB-Lite slave select
+ahb_haddr[13:0]        in     hclk     byte address
+ahb_htrans[1:0]        in     hclk     transfer type
+ahb_hwrite             in     hclk     write
+ahb_hsize[2:0]         in     hclk     transfer size, only 3'b010 is accepted
+ahb_hready             in     hclk     previous transfer finished
+ahb_hwdata[31:0]       in     hclk     write data
+ahb_hreadyout          out    hclk     transfer finished
+ahb_hresp              out    hclk     ERROR response
+ahb_hrdata[31:0]       out    hclk     read data
+clk                    in              compute clock, 1.0 GHz
+rst_n                  in              compute reset, active low, asynchronous
+hclk                   in              fabric clock, 400 MHz, asynchronous to clk
+hresetn                in     hclk     fabric reset, active low, released on an
+                                       hclk edge
+scan_en                in              scan shift enable, 0 in functional mode
+scan_in[7:0]           in              scan chain inputs
+scan_out[7:0]          out             scan chain outputs
+=====================  =====  =======  ==========================================
+
+Sample path
+-----------
+
+Every cycle of ``clk`` the block takes one sample and dither bit from each
+lane and returns one result for each lane, with no stall. The result of the
+sample presented in cycle k is at the result port in cycle k + 5, with or
+without correction. Lane 0's predecessor is lane 3 of the cycle before.
+
+The result ports read zero while the compute reset is asserted and until the
+first sample after its release has reached them. After a compute reset the
+coefficients are zero, so the results equal 4x until a profile is swapped in.
+
+A frame strobe in cycle k with a loaded profile pending swaps it in, and the
+sample of cycle k is the first one corrected with it. A strobe with nothing
+pending changes nothing. A strobe while the loader is busy swaps nothing and
+sets EVENTS.strobe_busy.
+
+Bypass (CONTROL.bypass) forces the weighted terms to zero and keeps the
+latency. A change of bypass reaches the results within 8 cycles of the
+register write completing on ``clk``; results in those cycles may be either.
+
+Bus transfers
+-------------
+
+The AHB-Lite slave runs on ``hclk`` and holds one transfer at a time. Only
+32-bit accesses to word-aligned addresses are supported.
+
+========================================  ======================================
+transfer                                  response
+========================================  ======================================
+IDLE or BUSY                              zero-wait OKAY
+read or write of a mapped word            wait states, then OKAY, about 8 hclk
+hsize other than 3'b010                   two-cycle ERROR
+haddr[1:0] not zero                       two-cycle ERROR
+unmapped address                          two-cycle ERROR
+write to the capture bank                 two-cycle ERROR
+write to a read-only register             two-cycle ERROR
+any transfer while the compute side is    two-cycle ERROR
+in reset, as seen by the slave
+========================================  ======================================
+
+A transfer is taken in the address phase when ahb_hsel, ahb_hready and
+ahb_htrans[1] are high. Write data is taken in the first cycle of the data
+phase. The slave then crosses to ``clk`` by a request and acknowledge
+handshake and holds ahb_hreadyout low until the answer returns. The ERROR
+response is ahb_hresp high for two cycles, with ahb_hreadyout low in the
+first and high in the second. While hresetn is low the slave takes no
+transfer and drives ahb_hreadyout high and ahb_hresp low.
+
+Memory map
+----------
+
+==================  ======================================================
+byte address        contents
+==================  ======================================================
+0x0000 to 0x001F    registers, below
+0x0020 to 0x07FF    unmapped
+0x0800 to 0x0FFF    coefficient bank: row r at 0x0800 + 8r (low word) and
+                    0x0804 + 8r (high word)
+0x1000 to 0x1FFF    unmapped
+0x2000 to 0x3FFF    capture bank, read only: lane i, row r at
+                    0x2000 + 0x800 i + 8r (low word) and + 4 (high word)
+==================  ======================================================
+
+A write of a bank row's low word is held in a register of the slave's
+``clk`` side. A write of the high word commits the row, made of the written
+high word and the last low word written. A read of either word reads the row
+from the SRAM. The held low word resets to zero with the compute reset.
+
+Registers
+---------
+
+All registers are 32 bits in the ``clk`` domain and reset with the compute
+reset. Bits not listed read zero and ignore writes.
+
+======  ===============  ======  ===========================================
+offset  name             access  fields
+======  ===============  ======  ===========================================
+0x00    ID               RO      31:16 0x4E4C, 15:8 DEPTH, 7:0 0x01
+0x04    CONTROL          RW      0 bypass, 1 adapt
+0x08    PROFILE_NEXT     RW      5:0 profile (4:0 at DEPTH 3)
+0x0C    PROFILE_STATUS   RO      5:0 active profile, 8 clean, 9 loading,
+                                 10 pending, 11 reload requested,
+                                 21:16 loaded profile
+0x10    CAPTURE          RW      write: 0 arm. read: 0 armed, 1 capturing,
+                                 2 estimator busy, 3 last block valid,
+                                 4 complete, 13:8 last capture's profile
+0x14    ESTIMATOR        RW      5:0 shift, 0 to 45
+0x18    EST_STATUS       RO      15:0 steps taken, 16 last block stepped,
+                                 17 last block skipped
+0x1C    EVENTS           RW1C    0 strobe_busy, 1 swap_in_capture,
+                                 2 bypass_in_capture, 3 unclean_capture,
+                                 4 reload_cancelled
+======  ===============  ======  ===========================================
+
+Field details:
+
+- CONTROL.adapt: when set, every valid capture is followed by an estimator
+  step on the capture's profile. When clear, captures only fill the capture
+  bank.
+- PROFILE_NEXT: a write starts the loader on that profile, clears pending,
+  cancels a reload request (EVENTS.reload_cancelled when one was standing)
+  and restarts a load in progress. Reading returns the value written.
+- PROFILE_STATUS.clean: the active coefficients equal the bank rows of the
+  active profile (specification, section Coefficient bank and profiles).
+  loaded profile is the profile in the shadow registers.
+- CAPTURE.arm: written 1, the capture starts at the first frame strobe at
+  which no capture runs and the estimator is idle. An arm while armed has no
+  effect. armed stays set until the capture starts; complete is set when a
+  capture ends and stays set until the next arm.
+- ESTIMATOR.shift: a value above 45 is stored as 45.
+- EST_STATUS: steps taken counts estimator steps since reset and stops at
+  0xFFFF. last block stepped and last block skipped tell what the estimator
+  did with the last completed capture while adapt was set: a valid block is
+  stepped, an invalid one skipped.
+- EVENTS: sticky bits, each cleared by writing 1. swap_in_capture,
+  bypass_in_capture and unclean_capture give the reason a block was invalid.
+
+Requests that meet
+------------------
+
+Each SRAM has one port, shared by fixed priority: capture and estimator
+first, then the loader, then the bus. The bus waits, and never gets ERROR for
+waiting.
+
+=====================================  =====================================
+requests                               outcome
+=====================================  =====================================
+capture against estimator, capture     never together: an arm waits until the
+SRAMs                                  estimator is idle
+bus read of the capture bank during    the read waits until the capture or
+a capture or replay                    replay leaves the SRAM free
+bus bank access against the            the bus access waits until the whole
+estimator's write-back                 write-back (reads and writes of the
+                                       profile's rows) has ended, so the bus
+                                       write lands last
+bus bank access against the loader     the loader goes first, the bus waits
+                                       for the free cycles between its reads
+PROFILE_NEXT write against a reload    the write cancels the request; a
+request                                request raised after the write is
+                                       carried out only if its profile is
+                                       active and nothing loads or is pending
+PROFILE_NEXT write during a load or    the loader restarts on the new
+with a profile pending                 profile; the old one is never swapped
+                                       in after the write has reached clk
+frame strobe against the loader        a strobe while loading swaps nothing
+                                       and sets EVENTS.strobe_busy
+frame strobe within 3 cycles of a      the order is free: the strobe either
+PROFILE_NEXT write reaching clk        swaps the earlier pending profile or
+                                       finds the loader busy
+arm while a capture or replay runs     held, then starts at the first strobe
+                                       after both have ended
+bank write to the active profile's     the profile stops being clean, and a
+rows (bus or estimator)                capture then in progress is invalid
+transfer while hresetn is low          not taken
+transfer in flight when hresetn        finished on clk, its answer dropped
+asserts
+transfer in the first cycle after      taken; it waits until the clk side is
+hresetn is released                    idle, then completes normally
+transfer while rst_n acts              ERROR, from the time the slave sees
+                                       the reset until it sees the release
+=====================================  =====================================
+
+Resets
+------
+
+Each reset is applied with both clocks running.
+
+``rst_n`` alone clears the lanes' active and shadow coefficients, the
+loader, capture, estimator and every register, and keeps the contents of all
+six SRAMs. A bank row being written when it asserts is either written whole
+or not at all, and no other row changes. Results read zero until samples
+after the release reach the ports, and equal 4x until a profile is loaded and
+swapped in. The accumulators of the estimator are cleared before its next
+step.
+
+``hresetn`` alone resets the AHB-Lite slave. It never cuts a handshake short:
+a transfer that has reached ``clk`` is finished there and its answer is
+dropped. After the release the slave starts no handshake until the ``clk``
+side shows idle through a freshly filled synchronizer, and a transfer that
+arrives meanwhile waits.

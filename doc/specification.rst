@@ -1,0 +1,253 @@
+Wakefield-NLC specification
+===========================
+
+Wakefield-NLC corrects the static and one-sample memory nonlinearity of a
+four-way time-interleaved 12-bit converter running at 4 GS/s. Every cycle of
+the 1.0 GHz compute clock it takes one sample from each of the four
+sub-converters, adds a weighted memory polynomial of the sample and its
+predecessors, and returns four 14-bit corrected samples. A background
+estimator adapts the weights from a captured block of samples and the known
+dither. The block is a hard macro in ASAP7, level ``nlc``, closed at SS,
+0.63 V, 100 C and at FF.
+
+Ports, registers and the memory map are given in the interface description
+(doc/interface.rst). This document fixes the arithmetic, the pipeline, the
+memories, the estimator, clocks, resets, test and the floorplan.
+
+Sizing parameter
+----------------
+
+``DEPTH`` (written D below) is the memory depth of the polynomial, 1 to 3.
+Each lane forms K = 3D - 1 terms: the square and the cube of the sample at
+each delay m = 0 to D - 1, and the product of the sample with each of its
+D - 1 predecessors. K is 2, 5 or 8. Latency and throughput do not depend on
+D. The value chosen after first synthesis is recorded in runs/ and in the
+README.
+
+Number formats
+--------------
+
+All values are two's complement integers. The names give the scale that the
+arithmetic assumes.
+
+========================  ======  ===============================================
+value                     bits    scale
+========================  ======  ===============================================
+sample x                  12      2^11 is full scale (1.0)
+result y                  14      2^13 is full scale
+term (square, cube,       16      2^14 is 1.0, so every term lies in
+cross product)                    [-16384, 16384]
+coefficient c             10      2^12 is 1.0, so c lies in [-0.125, 0.125)
+weighted term w           12      output LSBs, \|w\| <= 1024
+========================  ======  ===============================================
+
+Rounding
+--------
+
+Every rounding point rounds to nearest with ties up (towards plus infinity).
+For an integer p and a shift n >= 1::
+
+    rnd(p, n) = floor((p + 2^(n-1)) / 2^n)
+
+which is an arithmetic right shift of p + 2^(n-1). ``sat(v, b)`` clamps v to
+the range of a b-bit signed integer.
+
+Lane arithmetic
+---------------
+
+Samples are numbered in time order j = 4t + i, where t is the cycle and i the
+lane. The predecessor m back of sample j is sample j - m, so lane i's first
+predecessor is lane i - 1 of the same cycle and lane 0's is lane 3 of the
+previous cycle. Write x_m for the sample m back (x_0 = x).
+
+For each sample the lane forms::
+
+    sq_m    = rnd(x_m * x_m, 8)          square at delay m
+    cube_m  = rnd(sq_m * x_m, 11)        cube at delay m
+    cross_m = rnd(x * x_m, 8)            cross product, m >= 1
+
+The squares and cubes of the predecessors are those that the neighbouring
+lanes computed for their own samples. They are passed between lanes, never
+recomputed, and are therefore bit-equal to the neighbour's own terms.
+
+Terms are numbered k = 0 to K - 1:
+
+=============  ===================  =============================
+k              term                 D = 2
+=============  ===================  =============================
+2m             sq_m                 0: sq_0, 2: sq_1
+2m + 1         cube_m               1: cube_0, 3: cube_1
+2D + m - 1     cross_m, m >= 1      4: cross_1
+=============  ===================  =============================
+
+The weighted terms and the result are::
+
+    w_k = rnd(term_k * c_k, 13)
+    y   = sat(4 * x + sum over k of w_k, 14)
+
+With correction bypassed every w_k is zero, so y = 4x. The full-scale
+samples -2048 and 2047 give -8192 and 8188 in bypass.
+
+Lane pipeline
+-------------
+
+Each lane is the same module. Registers are grouped in ranks S0 to S4. A
+rank's worst path is the longest path that ends at any register of the rank.
+
+=====  =========================================  ========================
+rank   registers at its end                       work in the stage
+=====  =========================================  ========================
+S0     sample and dither, at the input pins       port to register
+S1     sq_0, cross products, delayed sample       squarer and cross multiplier
+S2     cube_0, delayed square and cross           cube multiplier
+S3     weighted terms w_k                         coefficient multipliers
+S4     result, at the output pins                 sum, saturation, bypass
+=====  =========================================  ========================
+
+The latency from sample port to result port is 5 register ranks: a sample
+presented in the cycle before clock edge t leaves the result register on edge
+t + 4 and is at the result port in the cycle after it. The latency is the
+same with correction bypassed, because bypass only forces the weighted terms
+to zero at S3.
+
+Every rank from S1 on must have its worst path between 600 ps (60% of the
+period) and the period less clock-to-output, setup, 30 ps of uncertainty and
+5% derate, about 880 ps at SS.
+
+Lane 0 needs the terms of lane 3 one cycle late. Each such bit passes through
+a register of its own beside lane 0, which gives the one-cycle delay. These
+registers copy registers of lane 3 and belong to the rank that they copy. At
+D = 3 lanes 0 and 1 take terms two samples back, from lanes 2 and 3 of the
+previous cycle, in the same way.
+
+Registers that feed a whole multiplier are duplicated, one copy for each
+reader, so that no datapath register drives more than 16 loads after
+placement. The coefficients are Booth-recoded when they are loaded into the
+shadow registers.
+
+Coefficient bank and profiles
+-----------------------------
+
+The bank SRAM (256 rows of 64 bits) holds profiles. A profile holds the K
+coefficients of all four lanes. Coefficient k of lane i sits in bits
+10k + 9 to 10k of the lane's row.
+
+=====  ==================  =============  ================
+D      rows for a lane     profiles       rows of profile P
+=====  ==================  =============  ================
+1      1 (bits 19 to 0)    64             4P + i
+2      1 (bits 49 to 0)    64             4P + i
+3      2                   32             8P + 2i, 8P + 2i + 1
+=====  ==================  =============  ================
+
+At D = 3 coefficients 0 to 5 sit in the first row and 6 and 7 in bits 19 to
+0 of the second. Unused bits are written as stored and ignored by the lanes.
+The profile number is formed by software from the Nyquist zone and the
+temperature band, P = 16 zone + band (at D = 3, P = 8 zone + band / 2).
+
+The active coefficients sit in registers in each lane, with a shadow copy.
+A write of the next-profile register starts the loader, which reads the
+profile's rows and writes them into the shadow registers of the four lanes
+over a pipelined broadcast bus, and then marks the profile pending. The
+loader is the only writer of the shadow registers. At a frame strobe with a
+profile pending, every lane copies shadow into active, so that the sample
+that arrives in the strobe's cycle is the first one corrected with the new
+profile. A strobe that finds the loader busy swaps nothing and sets a sticky
+status bit. A strobe with nothing pending changes nothing.
+
+The active profile is *clean* when the active registers hold exactly the
+bank rows of the active profile. It becomes clean at a swap and stops being
+clean at a reset of ``clk`` (the active coefficients clear to zero) and at any
+write to a row of the active profile, by the bus or by the estimator.
+
+Capture
+-------
+
+Software arms a capture through a register, and the capture starts at the
+next frame strobe, or at the first strobe after the estimator has finished
+its replay and write-back if it is busy when the arm is written. Capture
+cycle n holds the sample that arrived n cycles after the starting strobe
+(cycle 0 arrives with the strobe) and that sample's result. The capture runs
+for 512 cycles.
+
+Each lane has its own capture SRAM (256 rows of 64 bits). Row r holds capture
+cycles 2r and 2r + 1, so the SRAM is written every other cycle.
+
+=========  ===============================================
+bits       contents
+=========  ===============================================
+26 to 0    cycle 2r: dither (26), sample (25:14), result (13:0)
+53 to 27   cycle 2r + 1: dither (53), sample (52:41), result (40:27)
+63 to 54   zero
+=========  ===============================================
+
+The capture's profile is the active profile at the starting strobe, after
+any swap at that strobe. The block is valid, and the estimator steps on it,
+only if all of these hold:
+
+- the active profile was clean at the starting strobe and stayed clean to the
+  end of the capture;
+- no swap happened at a strobe after the starting one;
+- correction was not bypassed in any cycle of the capture.
+
+Background estimator
+--------------------
+
+The estimator adapts the coefficients of the capture's profile. It runs
+after every valid capture while adaptation is enabled. It reads the captured
+block in two passes, and updates accumulators that are kept from one block
+to the next of the same profile.
+
+Write s = +1 for a dither bit of 1 and -1 otherwise. All sums run over
+capture cycles n = 1 to 511 and the four lanes, so every predecessor that a
+sum needs was captured. For lane i and delay m, s(j - m) is the dither of the
+sample m back and y(j) the captured result.
+
+Pass 1 measures each lane's dither gains::
+
+    S[i][m]  = sum over n of s(j - m) * y(j)
+    mu[i][m] = rnd(S[i][m] * 513, 14)
+
+mu is the mean of s(j - m) y(j) with 4 fractional bits; 513 / 2^18 stands in
+for 1/511.
+
+Pass 2 removes the dither from every captured result with its own lane's
+delay-zero gain, recomputes the terms from the cleaned samples with the lane
+arithmetic, and correlates them with the errors::
+
+    yc(j)   = sat(rnd(16 * y(j) - s(j) * mu[i(j)][0], 6), 12)
+    e_m(j)  = 16 * s(j - m) * y(j) - mu[i][m]
+
+The terms sq_m, cube_m and cross_m of sample j are formed from yc exactly as
+the lane forms them from x. Each coefficient has one accumulator, which adds
+one product for every sample of its lane:
+
+=====================  ===============================
+coefficient of         accumulator adds
+=====================  ===============================
+sq_m (k = 2m)          e_m(j) * cube_m(j)
+cube_m (k = 2m + 1)    e_m(j) * sq_m(j)
+cross_m (k = 2D+m-1)   e_0(j) * cube_m(j)
+=====================  ===============================
+
+Accumulators are 46-bit and saturate at each addition. At the end of the
+block each coefficient of the capture's profile, read from the bank, steps::
+
+    step   = acc                          if shift = 0
+           = rnd(acc, shift)              otherwise
+    c_new  = sat(c - step, 10)
+    acc    = acc - step * 2^shift
+
+so only the applied amount leaves the accumulator and the remainder is
+carried into the next block. The accumulators are cleared before pass 2 when
+the capture's profile differs from the profile of the previous step, and
+after a reset of ``clk``. The new coefficients are written to the profile's
+bank rows, and the estimator then requests a reload of that profile. The
+loader carries out the request only if the profile is still active and
+nothing is loading or pending; a write of the next-profile register cancels
+it.
+
+Subtracting the measured means, rather than a nominal dither gain, keeps a
+plain gain error of one sub-converter from driving the even-order
+correlations. Forming the terms from the corrected, dither-free result makes
+the correlations vanish exactly at the correct coefficients.
