@@ -230,8 +230,9 @@ cube_m (k = 2m + 1)    e_m(j) * sq_m(j)
 cross_m (k = 2D+m-1)   e_0(j) * cube_m(j)
 =====================  ===============================
 
-Accumulators are 46-bit and saturate at each addition. At the end of the
-block each coefficient of the capture's profile, read from the bank, steps::
+Accumulators are 46-bit. Each adds its products in order of n and saturates
+at each addition. At the end of the block each coefficient of the capture's
+profile, read from the bank, steps::
 
     step   = acc                          if shift = 0
            = rnd(acc, shift)              otherwise
@@ -251,3 +252,121 @@ Subtracting the measured means, rather than a nominal dither gain, keeps a
 plain gain error of one sub-converter from driving the even-order
 correlations. Forming the terms from the corrected, dither-free result makes
 the correlations vanish exactly at the correct coefficients.
+
+The signal itself enters every error as noise, the product of a dither sign
+and the sample, so the coefficients jitter about their settled values. The
+step per block scales with 2^-shift, so two more bits of shift take four
+times as many blocks to converge and about halve the jitter. Software starts
+with a small shift and raises it as the distortion falls.
+
+Convergence
+~~~~~~~~~~~
+
+The figures below are printed by the tests of the reference model
+(model/test_estimator.py, run with ``python3 -m unittest discover -s model
+-p 'test_*.py'``). Each test runs the lanes, the capture and the estimator in
+a loop on a simulated four-way converter. The dither is 512 LSB (a quarter of
+full scale), and the signal is a sine of 0.7 of full scale at 0.2113 of the
+sample rate with a new phase in every block. At D = 3 the signal is two tones
+of 0.35 of full scale at 0.1234 and 0.3761 of the sample rate, because the
+sample two back of a single tone is a linear combination of the sample and
+its predecessor, and the delay-two terms could not be told from the others.
+Distortion is the mean square of y - 2^13 g v over a block against the power
+of a full-scale sine, where v is the converter input and g the lane gain.
+Quantization alone gives about -74 dBFS.
+
+ConvergenceTest gives each lane a static square of up to 0.006 and a cube of
+0.02 to 0.035 of full scale. At D = 2 and 3 it adds a one-sample memory
+square of 0.02, cube of 0.02 and cross product of 0.03, and at D = 3
+two-sample terms of 0.01 to 0.015. The coefficients start at zero. The
+settled coefficients are averaged over the last blocks and compared with the
+least-squares inverse of the simulated converter, whose largest coefficient
+is 156 LSB:
+
+=====  ===================  ===================  ========  =========  =========
+D      blocks at shift      distortion (dBFS)    averaged  largest    rms
+       30, 32, 34           first, last blocks   blocks    deviation  deviation
+=====  ===================  ===================  ========  =========  =========
+1      600, 1500, 3000      -37.9, -57.9         2000      6.0 LSB    3.8%
+2      1200, 3000, 6000     -31.9, -52.1         4000      14.5 LSB   7.4%
+3      1200, 3000, 0        -35.3, -52.3         2000      22.0 LSB   9.4%
+=====  ===================  ===================  ========  =========  =========
+
+The least-squares scale of the settled coefficients against the inverse lies
+between 0.98 and 1.02 at every depth, so the estimator settles at the inverse
+and not at a multiple of it.
+
+On a linear converter (LinearConverterTest) no coefficient leaves the range
+of plus or minus 1 LSB in 30 blocks at shift 37, at every depth. GainErrorTest
+gives lane 2 a gain of 1.01 and a sine that brings that lane to full scale,
+with a dither of 256 LSB, and runs 1500 blocks at shift 34. Every coefficient
+stays within 2 LSB of the same run without the gain error, while the
+coefficients themselves wander by up to 35 LSB. An estimator with one dither
+gain for all four lanes moves them by up to 72 LSB in the same run. In
+RemainderCarryTest at shift 36 no single step leaves zero, because the
+largest accumulator after one block is 2^33.6, and yet the cube coefficients
+move 6 to 13 LSB towards the inverse in 400 blocks. With the remainder
+dropped after every step they stay at zero. The same test checks that the
+accumulators are cleared when the profile changes and at a reset.
+
+Clocks and modes
+----------------
+
+=====  ==================================  ==================================
+mode   clk                                 hclk
+=====  ==================================  ==================================
+func   1.0 ns, setup uncertainty 30 ps,    2.5 ns, setup uncertainty 75 ps,
+       hold 10 ps                          hold 10 ps
+shift  10 ns, same uncertainty             10 ns, same uncertainty
+=====  ==================================  ==================================
+
+The two clocks are asynchronous. Every signal that crosses between them
+passes a two-flop synchronizer (``nlc_sync``), or is held stable by the
+handshake while it is sampled, and keeps a maximum delay in the constraints
+rather than a clock group. In func, ``scan_en`` is held at 0. In shift it is
+left free with its 4.0 ns budget, so that the clock gates pass clock edges in
+the timer and the registers behind them, and the enable's own buffer tree,
+are timed.
+
+All targets hold at SS (0.63 V, 100 C) with 5% on-chip variation, early and
+late, and also at FF. Port budgets are counted from the mean clock arrival at
+the registers:
+
+==========================================  ==============  ==============
+ports                                       func            shift
+==========================================  ==============  ==============
+lane samples, dither bits and results       400 ps          4.0 ns
+frame_strobe                                450 ps          4.0 ns
+AHB-Lite and hresetn                        1.2 ns of hclk  4.0 ns
+scan_en, scan_in, scan_out                  not used        4.0 ns
+==========================================  ==============  ==============
+
+Every port is driven by a BUFx2_ASAP7_75t_R and loaded with 10 fF.
+
+Resets
+------
+
+Every register resets synchronously, because ASAP7's scan flops have no
+asynchronous reset, and both clocks run during reset. ``rst_n`` passes through
+``nlc_reset_sync``, a plain two-flop synchronizer, so it asserts and releases
+on ``clk`` edges and reaches every compute register on the same edge.
+``hresetn`` is released on an ``hclk`` edge by the bus, so the AHB-Lite slave
+uses it directly as a synchronous reset, timed as an ``hclk`` input. Each
+domain learns of the other's reset through a synchronizer. What a reset of
+one domain alone does is given in the interface description, section
+Resets.
+
+Clock gates (``nlc_clock_gate``, an ICGx1 cell with its test enable on
+``scan_en``) stop the estimator, the capture staging, the coefficient control
+registers and the register file when they are idle. Every gate's enable
+includes its domain's synchronized reset, so gated registers see the edge that
+resets them. The lane datapath runs ungated.
+
+Test
+----
+
+Every flop becomes a scan flop after synthesis. There are eight chains,
+stitched by placement: seven on ``clk`` and one on ``hclk``, so no chain
+changes clock, and no chain ends on a synchronizer's first stage. ASAP7's
+scan flop has only an inverted output, so a chain inverts at every flop it
+passes, and the flush test allows for it. ``scan_en`` gets a buffer tree.

@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements alone, by
+working concrete cases through it. Each finding below was shown with a
+failing case, and the plan or the specification now carries its fix. A second
+reading of the plan added cases S1 to S6. No requirement was eased.
+
+The last column names the test or run that covers the finding. Bench runs are
+those of the top-level testbench (tb/README.rst). A column entry marked
+*planned* names a test that has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The estimator wrote the lanes' shadow registers while the loader
+       filled them with another profile. Two lanes ended with one profile and
+       two with the other, and the next strobe applied the mix.
+     - high
+     - The loader is the only writer of the shadow registers. After a step
+       the estimator requests a reload, carried out only if its profile is
+       still active and nothing loads or is pending. A next-profile write
+       cancels the request.
+     - bench run ``profiles``
+   * - R2
+     - With one error e = s y - A, a correct x² coefficient is pushed away
+       and the cube never converges.
+     - high
+     - One error for each delay, terms computed without dither, and each
+       coefficient stepped by the correlation whose mean follows its own
+       error (specification, section Background estimator).
+     - model tests of the estimator
+   * - R3
+     - Clock gates whose enables come from control in reset never pass the
+       reset edge, so coefficients survive a compute reset.
+     - medium
+     - Every gate's enable includes its domain's synchronized reset.
+     - bench run ``clk_reset``; four-state run after reset (*planned*)
+   * - R4
+     - The strobe that applies a stepped profile also starts the next
+       capture, so every block was marked invalid.
+     - medium
+     - A swap at the starting strobe belongs to the capture; only a swap at a
+       later strobe makes the block invalid.
+     - bench run ``calibration``
+   * - R5
+     - The split and merge rules for pipeline ranks left no legal form for a
+       rank placing between 0.97 and 1.2 ns.
+     - high
+     - Ranks stay between 600 ps and about 880 ps and are rebalanced with a
+       neighbour. A rank is added only when two neighbours need more than
+       about 1,760 ps.
+     - own rank-delay script on the placed design
+   * - R6
+     - The slave released hresetn through a synchronizer, so a write in the
+       first cycle after release completed OKAY and was never performed.
+     - high
+     - hresetn is used directly as a synchronous reset on hclk and timed as
+       an hclk input.
+     - bench run ``bus_reset``
+   * - R7
+     - After an hclk-only reset the old acknowledge completed a new read with
+       stale data, and IDLE transfers were held.
+     - high
+     - Request, address and data are cleared only when the clk side is known
+       idle; after release no handshake starts until a refilled synchronizer
+       shows it idle. IDLE and BUSY get a zero-wait OKAY.
+     - bench run ``bus_reset``
+   * - R8
+     - An asynchronously asserted reset reached address flops one edge before
+       chip enable and overwrote row 0.
+     - high
+     - Both resets assert and release on clock edges.
+     - bench run ``clk_reset``
+   * - R9
+     - With scan_en held at 1 in shift mode the timer passed no clock through
+       the clock gates, and hold into gated registers went unrepaired.
+     - medium
+     - scan_en is free in shift mode with its 4.0 ns budget.
+     - timing in mode shift at FF (*planned*)
+   * - R10
+     - The estimator's slot between the capture SRAMs of lanes 1 and 2 had a
+       local utilization of 117%.
+     - medium
+     - Capture SRAMs stand back to back in pairs; the estimator fills the
+       north band between the pairs.
+     - placement density map and the own utilization script
+   * - R11
+     - The square and cube registers of S2 fed 20 loads.
+     - medium
+     - One copy of each for each lane that reads it.
+     - own fanout script after placement
+   * - R12
+     - Five register ranks were counted as a latency of four.
+     - medium
+     - Latency is counted in register ranks from port to port: 5.
+     - bench figure latency_cycles on RTL and netlists
+   * - R13
+     - The register that carries lane 3's sample to lane 0 has only a wire in
+       front of it, far below the 600 ps floor.
+     - medium
+     - None needed: the floor applies to a rank's worst path, and the
+       register belongs to rank S1.
+     - own rank-delay script names each rank's endpoint
+   * - S1
+     - With terms computed from x - sD, the estimator settles at three times
+       the correct cubic coefficient, because the distorted sample still
+       carries dither.
+     - high
+     - Terms are computed from the corrected result with its dither removed,
+       at every delay.
+     - model test: coefficients settle at the known values
+   * - S2
+     - A plain 1% gain error in one sub-converter creates a false cubic
+       correction through the nominal gain A.
+     - high
+     - Each lane and delay subtracts its measured mean of s y; the lane's
+       delay-zero mean is the dither gain used to clean the terms.
+     - model test with a 1% gain error
+   * - S3
+     - Rounding each block's step to whole LSBs discards a correction that is
+       smaller than the noise of one block.
+     - high
+     - Only the applied amount leaves the accumulator; the remainder carries
+       to the next block of the same profile and is cleared when the profile
+       changes.
+     - model test of the remainder carry
+   * - S4
+     - An hclk reset one cycle after the request rose cleared the held
+       address and data while the clk side sampled them.
+     - high
+     - The held request, address and data are kept until the handshake
+       completes or the clk side is proven not to have seen the request.
+     - bench run ``bus_reset``
+   * - S5
+     - A second capture overwrote the block that the estimator was
+       replaying.
+     - high
+     - An arm is held until the estimator has finished, then starts at the
+       next strobe. CAPTURE shows the estimator busy.
+     - bench run ``calibration``
+   * - S6
+     - With bypass on, or after a compute reset, the estimator stepped stored
+       coefficients that did not correct the captured samples.
+     - high
+     - A block is invalid if bypass was on in any cycle or the active
+       profile was not clean.
+     - bench run ``calibration``
