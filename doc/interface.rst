@@ -205,7 +205,8 @@ transfer while rst_n acts              ERROR, from the time the slave sees
 Resets
 ------
 
-Each reset is applied with both clocks running.
+Each reset is applied with both clocks running. At power-up ``rst_n`` is held
+for at least 16 ``hclk`` cycles.
 
 ``rst_n`` alone clears the lanes' active and shadow coefficients, the
 loader, capture, estimator and every register, and keeps the contents of all
@@ -220,3 +221,9 @@ a transfer that has reached ``clk`` is finished there and its answer is
 dropped. After the release the slave starts no handshake until the ``clk``
 side shows idle through a freshly filled synchronizer, and a transfer that
 arrives meanwhile waits.
+
+The slave's request and its held address and data are not reset by
+``hresetn``, and are cleared only after the slave has seen the compute reset
+for eight ``hclk`` cycles. The ``clk`` side never serves a request that it saw
+during its reset or was serving when the reset asserted. If that request is
+still raised after the release, it is answered with ERROR.
