@@ -1,0 +1,74 @@
+# compute clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# fabric clock
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 10 [get_clocks hclk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM models have a typical view only, so they take twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_32x46}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_32x46}]
+
+# functional mode
+# scan_en is low in functional mode, so every clock gate passes its enable and
+# every scan flop takes its functional input
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set clk_registers [at_mean_arrival clk]
+set hclk_registers [at_mean_arrival hclk]
+
+# sample, dither and result ports
+set lane_inputs [get_ports {lane*_sample[*] lane*_dither}]
+set lane_outputs [get_ports {lane*_result[*]}]
+set_input_delay {*}$clk_registers -max 400 $lane_inputs
+set_input_delay {*}$clk_registers -min 0 $lane_inputs
+set_output_delay {*}$clk_registers -max 400 $lane_outputs
+set_output_delay {*}$clk_registers -min 0 $lane_outputs
+
+# frame strobe
+set_input_delay {*}$clk_registers -max 450 [get_ports frame_strobe]
+set_input_delay {*}$clk_registers -min 0 [get_ports frame_strobe]
+
+# ahb-lite slave and its reset
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hready ahb_hwdata[*] hresetn}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set_input_delay {*}$hclk_registers -max 1200 $ahb_inputs
+set_input_delay {*}$hclk_registers -min 0 $ahb_inputs
+set_output_delay {*}$hclk_registers -max 1200 $ahb_outputs
+set_output_delay {*}$hclk_registers -min 0 $ahb_outputs
+
+# compute reset
+# rst_n is asynchronous to both clocks and only enters the two-flop reset
+# synchronizer, so it gets a bound on its wire instead of a budget, and no hold check
+set_max_delay 1000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# crossings between clk and hclk
+# the clocks are asynchronous: every crossing goes through a two-flop synchronizer,
+# or is held stable by the request and acknowledge handshake while it is sampled.
+# the flight time of each crossing is bounded by one period of the clock that
+# takes it, and hold is not checked because no edge relation exists
+set_max_delay 2500 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# scan ports
+# the chains carry data only in shift mode, and nothing outside reads scan_out
+# or drives scan_in in functional mode, so these paths are not functional
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
