@@ -1,0 +1,30 @@
+# synthesis, place and route, simulation and equivalence for the flow
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+SYNTH_EFFORT ?= medium
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+export PLATFORM_DIR THREADS SYNTH_EFFORT
+
+# tool versions, part of every stage's stamp
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) --version 2>&1 | head -1)
+
+# synthesis of nlc: $(1) netlist, $(2) start of the report names, $(3) log
+define run_synth
+SYNTH_NETLIST=$(1) SYNTH_REPORTS=$(2) $(SYNTH) tools/synth.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+# a router session on one script: $(1) script, $(2) log
+define run_pnr
+$(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# one of the own measurement scripts, which prints its verdict: $(1) script, $(2) log
+define run_check
+$(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1; status=$$?; grep -E '^(PASS|FAIL) ' $(2) || tail -5 $(2); exit $$status
+endef
