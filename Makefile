@@ -1,0 +1,74 @@
+DESIGN := nlc
+DEPTH ?= 2
+BUILD_DIR ?= build/$(DESIGN)
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+SDC_FILE := constraints/nlc_func.sdc
+SDC_ARRIVAL := /opt/signoff/sdc.tcl
+MACROS := fakeram_256x64 fakeram_32x46
+
+export DEPTH BUILD_DIR RTL_FILES SDC_FILE MACROS
+
+include tools/tools.mk
+
+LOG_DIR := $(BUILD_DIR)/logs
+REPORT_DIR := $(BUILD_DIR)/reports
+SETTINGS := flow/settings.tcl
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn scan place detail checks image clean FORCE
+
+all: detail
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+scan: $(BUILD_DIR)/4_scan.odb
+place: $(BUILD_DIR)/5_gpl.odb
+detail: $(BUILD_DIR)/6_dpl.odb
+
+# stamps
+# a stage is redone only when the content of its inputs or settings changes.
+# Each stamp holds their hashes and is rewritten only when they differ
+define stamp
+@mkdir -p $(@D) $(LOG_DIR) $(REPORT_DIR)
+@{ printf '%s\n' $(2) "$(TOOL_VERSIONS)"; sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(BUILD_DIR)/1_synth.stamp: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SDC_ARRIVAL) tools/synth.tcl,DEPTH=$(DEPTH) SYNTH_EFFORT=$(SYNTH_EFFORT))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
+	$(call run_synth,$@,$(REPORT_DIR)/1_synth,$(LOG_DIR)/1_synth.log)
+
+# layout stages, each from the checkpoint before it
+define stage
+$(BUILD_DIR)/$(1).stamp: $(2) flow/$(3).tcl $(SETTINGS) $(4) FORCE
+	$$(call stamp,$(2) flow/$(3).tcl $(SETTINGS) $(4))
+
+$(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp
+	$$(call run_pnr,flow/$(3).tcl,$(LOG_DIR)/$(1).log)
+endef
+
+$(eval $(call stage,2_floorplan,$(BUILD_DIR)/1_synth.v,floorplan,flow/nlc.pins))
+$(eval $(call stage,3_pdn,$(BUILD_DIR)/2_floorplan.odb,pdn,))
+$(eval $(call stage,4_scan,$(BUILD_DIR)/3_pdn.odb,scan,))
+$(eval $(call stage,5_gpl,$(BUILD_DIR)/4_scan.odb,place,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call stage,6_dpl,$(BUILD_DIR)/5_gpl.odb,detail,$(SDC_FILE) $(SDC_ARRIVAL)))
+
+# own measurements on the placed design
+CHECKS := rank_delay fanout utilization slvt_share floorplan_check
+.PHONY: $(CHECKS)
+
+checks: $(CHECKS)
+
+$(CHECKS): $(BUILD_DIR)/6_dpl.odb
+	@$(call run_check,scripts/$@.tcl,$(LOG_DIR)/$@.log)
+
+# layout picture of the placed design
+image: $(BUILD_DIR)/6_dpl.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/image.tcl > $(LOG_DIR)/image.log 2>&1
+
+clean:
+	rm -rf $(BUILD_DIR)

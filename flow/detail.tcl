@@ -1,0 +1,25 @@
+source flow/settings.tcl
+
+read_db $build/5_gpl.odb
+read_libraries
+read_sdc $func_sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+detailed_placement
+check_placement
+
+# timing at SS, with the constraints' derates
+estimate_parasitics -placement
+set report $build/reports/6_dpl.timing.rpt
+report_worst_slack -max > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap input fanout} >> $report
+report_checks -path_delay min -group_path_count 2 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_worst_slack -max
+report_tns
+
+write_db $build/6_dpl.odb
+write_def $build/6_dpl.def
