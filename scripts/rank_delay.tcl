@@ -1,0 +1,112 @@
+source flow/settings.tcl
+
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/6_dpl.odb"}]
+set floor 600.0
+
+# lane registers by unit and name, as written in the RTL. The copies that carry
+# lane 3's terms to lane 0 (sample_back_*, square_back_*, cube_back_*) belong to
+# the rank of the registers they copy. Coefficient registers are no rank
+set ranks {
+  u_basis {
+    S0 {sample_main square_rows square_columns dither sample_low sample_high sample_next sample_forward sample_back_one sample_back_two sample_back_forward}
+    S1 {square_s1 sample_s1 digits_low digits_high cross_s1}
+    S2 {cube_own square_own sample_delay cross_delay cube_next square_next cube_forward square_forward
+        cube_back_one square_back_one cube_back_two square_back_two cube_back_forward square_back_forward}
+  }
+  u_weight {
+    S3 {weight}
+    coefficients {shadow active_low active_high}
+  }
+  u_sum {
+    S3 {sample_s3}
+    S4 {result}
+  }
+}
+
+proc fail {message} {
+  puts "FAIL rank_delay: $message"
+  exit 1
+}
+
+if {[catch {
+  read_db $database
+  read_libraries
+  read_sdc $func_sdc
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+} message]} {
+  fail "can't read the placed design: $message"
+}
+
+# registers of each lane and rank
+set endpoints {}
+set lanes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set plain [string map {\\ {}} $name]
+  if {![regexp {^(.*)\.(u_basis|u_weight|u_sum)\.(?:.*\.)?([a-z_0-9]+)(?:\[\d+\])?(?:\$\S*)?$} $plain -> prefix unit register]} {
+    continue
+  }
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![regexp {(\d+)\D*$} $prefix -> lane]} {
+    fail "no lane number in $plain"
+  }
+  set rank ""
+  dict for {group names} [dict get $ranks $unit] {
+    if {$register in $names} {
+      set rank $group
+    }
+  }
+  if {$rank eq ""} {
+    fail "register $plain has no rank in the table of lane registers"
+  }
+  if {$rank eq "coefficients"} {
+    continue
+  }
+  dict lappend endpoints "$lane $rank" [get_pins $name/D]
+  dict set lanes $lane 1
+}
+if {[dict size $lanes] != 4} {
+  fail "found registers of [dict size $lanes] lanes, not 4"
+}
+
+# worst path into each rank: data arrival less the launching clock's latency
+set failed {}
+foreach lane [lsort [dict keys $lanes]] {
+  foreach rank {S0 S1 S2 S3 S4} {
+    if {![dict exists $endpoints "$lane $rank"]} {
+      fail "lane $lane has no register of rank $rank"
+    }
+    set pins [dict get $endpoints "$lane $rank"]
+    set worst -1.0
+    set slack 1e9
+    foreach path_end [find_timing_paths -to $pins -path_delay max -group_path_count [llength $pins] -endpoint_path_count 1] {
+      set delay [expr {([$path_end data_arrival_time] - [$path_end source_clk_latency]) * 1e12}]
+      if {$delay > $worst} {
+        set worst $delay
+        set endpoint [get_full_name [get_property $path_end endpoint]]
+      }
+      set slack [expr {min($slack, [get_property $path_end slack])}]
+    }
+    if {$worst < 0} {
+      fail "no timed path ends at rank $rank of lane $lane"
+    }
+    set verdict ok
+    if {$slack < 0} {
+      set verdict "misses the period"
+    } elseif {$rank ne "S0" && $worst < $floor} {
+      set verdict "under [format %.0f $floor] ps"
+    }
+    if {$verdict ne "ok"} {
+      lappend failed "lane $lane $rank"
+    }
+    puts [format "lane %s %s %7.1f ps  slack %7.1f ps  %-18s %s" $lane $rank $worst $slack $verdict $endpoint]
+  }
+}
+
+if {[llength $failed]} {
+  fail "[join $failed {, }] outside [format %.0f $floor] ps to the period"
+}
+puts "PASS rank_delay: every rank from S1 on of every lane between [format %.0f $floor] ps and the period, S0 within the period"

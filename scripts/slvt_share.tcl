@@ -1,0 +1,41 @@
+source flow/settings.tcl
+
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/6_dpl.odb"}]
+set limit 32.0
+
+proc fail {message} {
+  puts "FAIL slvt_share: $message"
+  exit 1
+}
+
+if {[catch {read_db $database} message]} {
+  fail "can't read the placed design: $message"
+}
+
+# standard cells by threshold voltage, taps and fill aside
+set cells 0
+dict set flavours L 0
+dict set flavours R 0
+dict set flavours SL 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  set name [$master getName]
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {
+    fail "cell $name has no threshold voltage in its name"
+  }
+  dict incr flavours $flavour
+  incr cells
+}
+if {$cells == 0} {
+  fail "no standard cells"
+}
+
+set share [expr {100.0 * [dict get $flavours SL] / $cells}]
+puts [format "%d cells: LVT %d, RVT %d, SLVT %d (%.1f%%)" $cells [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL] $share]
+if {$share > $limit} {
+  fail [format "SLVT is %.1f%% of the cells, over %.0f%%" $share $limit]
+}
+puts [format "PASS slvt_share: SLVT is %.1f%% of the cells, within %.0f%%" $share $limit]

@@ -1,0 +1,51 @@
+source flow/settings.tcl
+
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/6_dpl.odb"}]
+set target [expr {100.0 * $utilization}]
+set tolerance 3.0
+set aspect_tolerance 0.02
+
+proc fail {message} {
+  puts "FAIL utilization: $message"
+  exit 1
+}
+
+if {[catch {read_db $database} message]} {
+  fail "can't read the placed design: $message"
+}
+
+# cells, taps and macros over the core
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+    fail "[$inst getName] is not placed"
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {$core_width <= 0 || $cell_area <= 0} {
+  fail "no core or no cells"
+}
+
+set used [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set aspect [expr {$core_width / $core_height}]
+puts [format "core %.2f x %.2f um (%.3f:1), cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+  $core_width $core_height $aspect $cell_area $macro_area $used]
+if {abs($used - $target) > $tolerance} {
+  fail [format "utilization %.1f%% is not within %.0f points of %.0f%%" $used $tolerance $target]
+}
+if {abs($aspect / $aspect_ratio - 1.0) > $aspect_tolerance} {
+  fail [format "aspect ratio %.3f:1 is not within %.0f%% of %.1f:1" $aspect [expr {100 * $aspect_tolerance}] $aspect_ratio]
+}
+puts [format "PASS utilization: %.1f%% at %.3f:1, target %.0f%% at %.1f:1" $used $aspect $target $aspect_ratio]
