@@ -1,5 +1,5 @@
 DESIGN := nlc
-DEPTH ?= 2
+DEPTH ?= 3
 BUILD_DIR ?= build/$(DESIGN)
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FILE := constraints/nlc_func.sdc

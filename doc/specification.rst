@@ -115,8 +115,11 @@ period) and the period less clock-to-output, setup, 30 ps of uncertainty and
 5% derate, about 880 ps at SS.
 
 Lane 0 needs the terms of lane 3 one cycle late. Each such bit passes through
-a register of its own beside lane 0, which gives the one-cycle delay. These
-registers copy registers of lane 3 and belong to the rank that they copy. At
+a register of its own beside lane 0, which gives the one-cycle delay. Such a
+register holds its data one register later than the lane 3 register that it
+copies, so it belongs to the next rank: the sample copies to S1, the square
+and cube copies to S3. Its own input path is a wire, and its rank's worst
+path is set by that rank's multiplier. At
 D = 3 lanes 0 and 1 take terms two samples back, from lanes 2 and 3 of the
 previous cycle, in the same way.
 

@@ -4,14 +4,15 @@ set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/6
 set floor 600.0
 
 # lane registers by unit and name, as written in the RTL. The copies that carry
-# lane 3's terms to lane 0 (sample_back_*, square_back_*, cube_back_*) belong to
-# the rank of the registers they copy. Coefficient registers are no rank
+# lane 3's terms to lane 0 hold their data one register later than the
+# registers they copy, so they belong to the next rank: the sample copies to
+# S1, the square and cube copies to S3. Coefficient registers are no rank
 set ranks {
   u_basis {
-    S0 {sample_main square_rows square_columns dither sample_low sample_high sample_next sample_forward sample_back_one sample_back_two sample_back_forward}
-    S1 {square_s1 sample_s1 digits_low digits_high cross_s1}
-    S2 {cube_own square_own sample_delay cross_delay cube_next square_next cube_forward square_forward
-        cube_back_one square_back_one cube_back_two square_back_two cube_back_forward square_back_forward}
+    S0 {sample_main square_rows square_columns dither sample_low sample_high sample_next sample_forward}
+    S1 {square_s1 sample_s1 digits_low digits_high cross_s1 sample_back_one sample_back_two sample_back_forward}
+    S2 {cube_own square_own sample_delay cross_delay cube_next square_next cube_forward square_forward}
+    S3 {cube_back_one square_back_one cube_back_two square_back_two cube_back_forward square_back_forward}
   }
   u_weight {
     S3 {weight}

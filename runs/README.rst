@@ -1,0 +1,55 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS in func, with 5%
+OCV and the specified uncertainty, on ideal clocks until the clock tree
+exists. Area is the standard-cell area after the stage (macros add
+3,579 µm²). Each run is recorded in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - DEPTH
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (µm²)
+     - record
+   * - first synthesis
+     - 54e160d
+     - 2
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3,507
+     - depth.rst
+   * - first synthesis
+     - 54e160d
+     - 3
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,999
+     - depth.rst
+   * - first placement
+     - see depth.rst
+     - 3
+     - detailed placement
+     - +47.5
+     - 0
+     - +41.6
+     - not run
+     - not run
+     - 5,608
+     - depth.rst
