@@ -28,3 +28,12 @@ endef
 define run_check
 $(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1; status=$$?; grep -E '^(PASS|FAIL) ' $(2) || tail -5 $(2); exit $$status
 endef
+
+# early sign-off of the constraints and taps on a placed DEF, whose best
+# verdict is PARTIAL: $(1) configuration, $(2) DEF, $(3) output folder, $(4) log
+define run_early
+signoff run $(1) -j $(THREADS) --early $(2) --out $(3) > $(4) 2>&1; status=$$?; cat $(4); \
+  [ $$status -eq 0 ] && tail -1 $(4) | grep -q '^SIGNOFF PARTIAL '
+endef
+
+include tools/equiv.mk
