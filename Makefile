@@ -15,7 +15,7 @@ REPORT_DIR := $(BUILD_DIR)/reports
 SETTINGS := flow/settings.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place detail checks image clean FORCE
+.PHONY: all synth floorplan pdn scan place detail equiv early checks image clean FORCE
 
 all: detail
 
@@ -56,6 +56,21 @@ $(eval $(call stage,3_pdn,$(BUILD_DIR)/2_floorplan.odb,pdn,))
 $(eval $(call stage,4_scan,$(BUILD_DIR)/3_pdn.odb,scan,))
 $(eval $(call stage,5_gpl,$(BUILD_DIR)/4_scan.odb,place,$(SDC_FILE) $(SDC_ARRIVAL)))
 $(eval $(call stage,6_dpl,$(BUILD_DIR)/5_gpl.odb,detail,$(SDC_FILE) $(SDC_ARRIVAL)))
+
+# netlist of the placed design
+$(BUILD_DIR)/6_dpl.v: $(BUILD_DIR)/6_dpl.odb flow/netlist.tcl $(SETTINGS)
+	$(call run_pnr,flow/netlist.tcl,$(LOG_DIR)/6_dpl_netlist.log)
+
+# equivalence of the placed netlist with the RTL
+equiv: $(BUILD_DIR)/6_dpl.v
+	$(call run_equiv,$<,$(BUILD_DIR),$(LOG_DIR)/equiv.log)
+
+# constraints and taps on the placed design, before routing
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+early: $(BUILD_DIR)/6_dpl.odb
+	@mkdir -p $(LOG_DIR)
+	$(call run_early,$(SIGNOFF_CONFIG),$(BUILD_DIR)/6_dpl.def,$(BUILD_DIR)/signoff_early,$(LOG_DIR)/early.log)
 
 # own measurements on the placed design
 CHECKS := rank_delay fanout utilization slvt_share floorplan_check
