@@ -87,3 +87,21 @@ image: $(BUILD_DIR)/6_dpl.odb
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# tests
+# CI runs them in this order and stops at the first failure
+SIGNOFF_OUT := build/signoff
+
+model:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+ci:
+	$(MAKE) model
+	$(MAKE) bench
+	$(MAKE) detail
+	$(MAKE) checks
+	$(MAKE) equiv
+	$(MAKE) early
