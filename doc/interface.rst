@@ -145,6 +145,8 @@ Field details:
 - PROFILE_STATUS.clean: the active coefficients equal the bank rows of the
   active profile (specification, section Coefficient bank and profiles).
   loaded profile is the profile in the shadow registers.
+- PROFILE_STATUS.loaded profile changes when a load starts. A reload request
+  that meets a PROFILE_NEXT write in the same cycle counts as cancelled.
 - CAPTURE.arm: written 1, the capture starts at the first frame strobe at
   which no capture runs and the estimator is idle. An arm while armed has no
   effect. armed stays set until the capture starts; complete is set when a
@@ -193,6 +195,10 @@ arm while a capture or replay runs     held, then starts at the first strobe
                                        after both have ended
 bank write to the active profile's     the profile stops being clean, and a
 rows (bus or estimator)                capture then in progress is invalid
+bus write to the capture profile's     the estimator steps the values stored
+rows while the estimator replays       when its write-back reads them
+bank write to a profile that is        the copy is stale: when it swaps in,
+loading or pending                     the active profile is not clean
 transfer while hresetn is low          not taken
 transfer in flight when hresetn        finished on clk, its answer dropped
 asserts

@@ -354,8 +354,10 @@ asynchronous reset, and both clocks run during reset. ``rst_n`` passes through
 ``nlc_reset_sync``, a plain two-flop synchronizer, so it asserts and releases
 on ``clk`` edges and reaches every compute register on the same edge.
 ``hresetn`` is released on an ``hclk`` edge by the bus, so the AHB-Lite slave
-uses it directly as a synchronous reset, timed as an ``hclk`` input. Each
-domain learns of the other's reset through a synchronizer. What a reset of
+uses it directly as a synchronous reset, timed as an ``hclk`` input. The
+slave learns of the compute reset through a synchronizer. The ``clk`` side
+needs no word of ``hresetn``, because the slave never drops a request that has
+reached it (interface description, section Resets). What a reset of
 one domain alone does is given in the interface description, section
 Resets.
 

@@ -36,24 +36,27 @@ module nlc_capture (
   output wire         event_unclean_capture
 );
 
-  // The count starts three below zero, so that it reaches capture cycle 0
-  // when the first sample and its result meet after the delay line. From
-  // there bit 0 selects the half row and bits 8:1 give the row.
+  // the count starts three below zero, so that it reaches capture cycle 0
+  // when the first sample and its result meet behind the delay line, and
+  // then bit 0 selects the half row and bits 8:1 the row
   reg  [9:0] count;
   reg        swap_seen;
   reg        bypass_seen;
   reg        unclean_seen;
 
-  wire start      = strobe_s0 & capture_armed & ~capture_running & ~capture_done & ~estimator_busy;
-  wire lead_in    = count[9];
-  wire last       = capture_running & ~lead_in & (&count[8:0]);
-  wire ram_write  = capture_running & ~lead_in & count[0];
+  wire start        = strobe_s0 & capture_armed & ~capture_running & ~capture_done & ~estimator_busy;
+  wire lead_in      = count[9];
+  wire last         = capture_running & ~lead_in & (&count[8:0]);
+  wire ram_write    = capture_running & ~lead_in & count[0];
   wire take_profile = capture_running & lead_in & ~count[0] & count[1];
 
   // a strobe from capture cycle 512 on corrects only later samples
   wire after_block = ~lead_in & (&count[8:2]);
 
   wire swap_seen_next    = swap_seen | (swap_event & ~after_block);
+
+  // bypass counts from the starting strobe to the last result, two cycles
+  // wider at each end than the weighting stage of the block needs
   wire bypass_seen_next  = bypass_seen | bypass;
   wire unclean_seen_next = unclean_seen | ~active_clean_next;
 
