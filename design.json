@@ -48,7 +48,33 @@
    "sync": true
   }
  ],
- "bench": null,
+ "bench": {
+  "top": "nlc_tb",
+  "files": [
+   "tb/nlc_tb_pkg.sv",
+   "tb/nlc_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=workload",
+   "+test=bypass",
+   "+test=compute_reset",
+   "+test=bus_reset",
+   "+test=bus",
+   "+test=profile_race",
+   "+test=calibration",
+   "+test=estimator",
+   "+test=vectors",
+   "+test=bus_reset +seed=2",
+   "+test=compute_reset +seed=3",
+   "+test=bus +seed=4"
+  ]
+ },
  "spec": "doc/specification.rst",
  "model": "model/nlc_model.py",
  "macros": [
