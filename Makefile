@@ -12,7 +12,7 @@ include tools/tools.mk
 
 LOG_DIR := $(BUILD_DIR)/logs
 REPORT_DIR := $(BUILD_DIR)/reports
-SETTINGS := flow/settings.tcl
+SETTINGS := flow/settings.tcl tools/hooks.tcl
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn scan place detail equiv early checks image clean FORCE
@@ -56,6 +56,34 @@ $(eval $(call stage,3_pdn,$(BUILD_DIR)/2_floorplan.odb,pdn,))
 $(eval $(call stage,4_scan,$(BUILD_DIR)/3_pdn.odb,scan,))
 $(eval $(call stage,5_gpl,$(BUILD_DIR)/4_scan.odb,place,$(SDC_FILE) $(SDC_ARRIVAL)))
 $(eval $(call stage,6_dpl,$(BUILD_DIR)/5_gpl.odb,detail,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call stage,7_stitch,$(BUILD_DIR)/6_dpl.odb,stitch,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call stage,8_cts,$(BUILD_DIR)/7_stitch.odb,cts,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call stage,9_grt,$(BUILD_DIR)/8_cts.odb,route_global,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call stage,10_route,$(BUILD_DIR)/9_grt.odb,route,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call stage,final,$(BUILD_DIR)/10_route.odb,fill,$(SDC_FILE) $(SDC_ARRIVAL)))
+
+.PHONY: stitch cts grt route final gds clock_skew
+
+stitch: $(BUILD_DIR)/7_stitch.odb
+cts: $(BUILD_DIR)/8_cts.odb
+grt: $(BUILD_DIR)/9_grt.odb
+route: $(BUILD_DIR)/10_route.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+
+# layout stream of the filled design, with the kit's cell layouts
+TECHNOLOGY_FILE := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(BUILD_DIR)/final_gds.stamp: $(BUILD_DIR)/final.odb flow/gds.py FORCE
+	$(call stamp,$(BUILD_DIR)/final.def $(BUILD_DIR)/final.views flow/gds.py $(TECHNOLOGY_FILE),$(shell klayout -v))
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final_gds.stamp
+	klayout -zz -r flow/gds.py -rd def_file=$(BUILD_DIR)/final.def -rd views=$(BUILD_DIR)/final.views \
+	  -rd technology_file=$(TECHNOLOGY_FILE) -rd gds_file=$@ > $(LOG_DIR)/final_gds.log 2>&1 || { tail -20 $(LOG_DIR)/final_gds.log; exit 1; }
+
+# own measurement of the clock trees on the routed design
+clock_skew: $(BUILD_DIR)/final.odb
+	@$(call run_check,scripts/clock_skew.tcl,$(LOG_DIR)/$@.log)
 
 # netlist of the placed design
 $(BUILD_DIR)/6_dpl.v: $(BUILD_DIR)/6_dpl.odb flow/netlist.tcl $(SETTINGS)
@@ -96,7 +124,7 @@ model:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
 
 ci:
 	$(MAKE) model

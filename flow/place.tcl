@@ -116,7 +116,7 @@ buffer_ports
 global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}[repair_design_options]
 
 # setup repair with a margin for what the clock tree will cost
 repair_timing -setup -setup_margin $setup_margin

@@ -1,3 +1,6 @@
+# router options outside OpenROAD's command set
+source tools/hooks.tcl
+
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 set macros {fakeram_256x64 fakeram_32x46}
@@ -15,7 +18,18 @@ foreach vt {LVT RVT SLVT} {
 foreach macro $macros {
   lappend slow_libs $platform/lib/NLDM/$macro.lib
 }
+
+set fast_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group [list AO_${vt}_FF_nldm_211120.lib.gz INVBUF_${vt}_FF_nldm_220122.lib.gz OA_${vt}_FF_nldm_211120.lib.gz SIMPLE_${vt}_FF_nldm_211120.lib.gz SEQ_${vt}_FF_nldm_220123.lib] {
+    lappend fast_libs $platform/lib/NLDM/asap7sc7p5t_$group
+  }
+}
+foreach macro $macros {
+  lappend fast_libs $platform/lib/NLDM/$macro.lib
+}
 set func_sdc constraints/nlc_func.sdc
+set mode_sdcs [list func $func_sdc shift constraints/nlc_shift.sdc]
 set pin_order flow/nlc.pins
 
 # cells the flow never adds
@@ -42,6 +56,7 @@ set tap_distance 25
 # routing layers
 set lowest_signal_layer M2
 set highest_signal_layer M7
+set lowest_clock_layer M4
 
 # power grid
 set rail_width 0.018
@@ -58,8 +73,79 @@ set place_density 0.62
 set spine_density 0.5
 set setup_margin 30
 
+# scan chains
+# chains are numbered in this order: 0 to 6 on clk, 7 on hclk
+set scan_chains {clk 7 hclk 1}
+set scan_port_buffer BUFx2_ASAP7_75t_R
+set scan_column_width 5.0
+set synchronizer_first_stage {*sync.stage1*}
+set scan_chain_file 7_stitch.chains
+
+# clock tree
+set clock_ports {clk hclk}
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 20
+set clock_max_slew 60
+set cts_setup_margin 10
+set clock_skew_limit 50
+set clock_insertion_limit 350
+set hold_margin 15
+
+# global routing
+set routing_adjustment 0.25
+set route_setup_margin 5
+set route_setup_floor 10
+
+# fill and stream
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set cell_gds [lmap vt {L R SL} { string cat $platform/gds/asap7sc7p5t_28_ $vt _220121a.gds }]
+
 proc read_libraries {} {
   foreach lib $::slow_libs {
     read_liberty $lib
+  }
+}
+
+# timing scenes: each mode at each corner, from libraries read once
+proc read_scenes {} {
+  set read {}
+  foreach lib [concat $::slow_libs $::fast_libs] {
+    if {$lib ni $read} {
+      read_liberty $lib
+      lappend read $lib
+    }
+  }
+  dict for {mode sdc} $::mode_sdcs {
+    read_sdc -mode $mode $sdc
+    define_scene ${mode}_ss -mode $mode -liberty $::slow_libs
+    define_scene ${mode}_ff -mode $mode -liberty $::fast_libs
+  }
+  set_mode func
+}
+
+# once the tree is built, the constraints are read again, so that port
+# delays count from the mean clock arrival at the registers
+proc read_built_constraints {} {
+  set ::clock_tree_built 1
+  dict for {mode sdc} $::mode_sdcs {
+    read_sdc -mode $mode $sdc
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+# worst slack and total negative slack of setup and hold in each scene
+proc report_scenes {stage} {
+  foreach scene [sta::scenes] {
+    set line "$stage [$scene name]:"
+    foreach side {max min} check {setup hold} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      append line [format " %s worst %.1f tns %.1f" $check $worst $total]
+    }
+    puts $line
   }
 }

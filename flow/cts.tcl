@@ -1,0 +1,121 @@
+source flow/settings.tcl
+
+read_db $build/7_stitch.odb
+read_scenes
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# clock wires are priced as M5, where the tree is routed, and not by the
+# platform's average of all layers, which is two and a half times as resistive
+set_wire_rc -clock -layer $clock_wire_layer
+
+# SRAM clock pins
+# the tree builder would put the SRAMs on a tree of their own, clocked well
+# ahead of the registers that feed them. They are taken off and hung on the
+# register tree once it is built
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    dict set sram_clocks $inst [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[clock_tree_options]
+
+# each SRAM gets a buffer of its own beside its clock pin, fed by the net
+# that feeds the nearest leaf buffer of its branch, so it is clocked at the
+# level of the registers
+proc is_register_clock {iterm} {
+  expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]}
+}
+
+proc leaf_buffers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {[llength [lsearch -all -inline -not [lmap load [$output getITerms] { is_register_clock $load }] 0]]} {
+        lappend found $inst
+      }
+      lappend nets $output
+    }
+  }
+  return $found
+}
+
+proc distance {inst x y} {
+  set box [$inst getBBox]
+  expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}
+}
+
+dict for {inst net} $sram_clocks {
+  set pin [[$inst findITerm clk] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set nearest ""
+  foreach leaf [leaf_buffers $net] {
+    if {$nearest eq "" || [distance $leaf $x $y] < [distance $nearest $x $y]} {
+      set nearest $leaf
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no leaf buffer of [$net getName] for [$inst getName]"
+  }
+  set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]_clock
+  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set sram_net [odb::dbNet_create $block $name]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $sram_net
+  [$inst findITerm clk] connect $sram_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$inst getName] clocked beside [$nearest getName]"
+}
+global_connect
+detailed_placement
+
+# a clock port must never drive registers itself, which the tree builder can
+# leave so on a clock of a few registers
+foreach clock $clock_ports {
+  set net [[$block findBTerm $clock] getNet]
+  set direct [lsearch -all -inline [lmap iterm [$net getITerms] { is_register_clock $iterm }] 1]
+  if {[llength $direct]} {
+    puts "cts: $clock drives [llength $direct] registers directly, which get a buffer"
+    insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer -buffer_name ${clock}_port -net_name ${clock}_port
+    detailed_placement
+  }
+}
+
+estimate_parasitics -placement
+read_built_constraints
+
+report_scenes "8_cts tree"
+
+# repair in both modes at both corners
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+set report $build/reports/8_cts.timing.rpt
+report_clock_latency > $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap input fanout} >> $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_scenes 8_cts
+
+write_db $build/8_cts.odb
+write_def $build/8_cts.def
