@@ -72,7 +72,9 @@ dict for {inst net} $sram_clocks {
     error "cts: no leaf buffer of [$net getName] for [$inst getName]"
   }
   set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]_clock
-  set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
+  # instance and net names must differ, or the written netlist declares a
+  # wire and a cell of one name
+  set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   set sram_net [odb::dbNet_create $block $name]
   $sram_net setSigType CLOCK
@@ -92,7 +94,7 @@ foreach clock $clock_ports {
   set direct [lsearch -all -inline [lmap iterm [$net getITerms] { is_register_clock $iterm }] 1]
   if {[llength $direct]} {
     puts "cts: $clock drives [llength $direct] registers directly, which get a buffer"
-    insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer -buffer_name ${clock}_port -net_name ${clock}_port
+    insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer -buffer_name ${clock}_port_buffer -net_name ${clock}_port
     detailed_placement
   }
 }
