@@ -37,3 +37,18 @@ signoff run $(1) -j $(THREADS) --early $(2) --out $(3) > $(4) 2>&1; status=$$?; 
 endef
 
 include tools/equiv.mk
+
+# simulation of the routed netlist with the kit's cell and SRAM models, delays
+# off and every register unknown at the start. A pass needs exit 0 and the
+# testbench's pass line as its last tagged line: $(1) top, $(2) files,
+# $(3) options and plusargs, $(4) tag of the testbench's lines, $(5) log
+SIM_THREADS ?= 4
+SIM_TIMEOUT ?= 300
+
+define run_gate_sim
+@mkdir -p $(dir $(5))
+@start=$$(date +%s); timeout $(SIM_TIMEOUT) $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) \
+  --top $(1) $(3) $(2) > $(5) 2>&1; status=$$?; grep -E '^($(4) |ERROR: )' $(5) || tail -20 $(5); \
+  echo "$(1): exit $$status after $$(($$(date +%s) - start)) s"; \
+  [ $$status -eq 0 ] && [ "$$(grep -E '^$(4) ' $(5) | tail -1)" = "$(4) PASS" ]
+endef
