@@ -62,7 +62,7 @@ $(eval $(call stage,9_grt,$(BUILD_DIR)/8_cts.odb,route_global,$(SDC_FILE) $(SDC_
 $(eval $(call stage,10_route,$(BUILD_DIR)/9_grt.odb,route,$(SDC_FILE) $(SDC_ARRIVAL)))
 $(eval $(call stage,final,$(BUILD_DIR)/10_route.odb,fill,$(SDC_FILE) $(SDC_ARRIVAL)))
 
-.PHONY: stitch cts grt route final gds clock_skew
+.PHONY: stitch cts grt route final gds clock_skew ir_ff
 
 stitch: $(BUILD_DIR)/7_stitch.odb
 cts: $(BUILD_DIR)/8_cts.odb
@@ -85,6 +85,10 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final_gds.stamp
 clock_skew: $(BUILD_DIR)/final.odb
 	@$(call run_check,scripts/clock_skew.tcl,$(LOG_DIR)/$@.log)
 
+# own static drop of both rails at FF, fed where sign-off feeds them
+ir_ff: $(BUILD_DIR)/final.odb
+	@$(call run_check,scripts/ir_ff.tcl,$(LOG_DIR)/$@.log)
+
 # netlist of the placed design
 $(BUILD_DIR)/6_dpl.v: $(BUILD_DIR)/6_dpl.odb flow/netlist.tcl $(SETTINGS)
 	$(call run_pnr,flow/netlist.tcl,$(LOG_DIR)/6_dpl_netlist.log)
@@ -92,6 +96,57 @@ $(BUILD_DIR)/6_dpl.v: $(BUILD_DIR)/6_dpl.odb flow/netlist.tcl $(SETTINGS)
 # equivalence of the placed netlist with the RTL
 equiv: $(BUILD_DIR)/6_dpl.v
 	$(call run_equiv,$<,$(BUILD_DIR),$(LOG_DIR)/equiv.log)
+
+# netlist of the routed design
+$(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb flow/final_netlist.tcl $(SETTINGS)
+	$(call run_pnr,flow/final_netlist.tcl,$(LOG_DIR)/final_netlist.log)
+
+# simulations of the routed netlist
+.PHONY: scan_flush reset_xprop
+
+SIM_DIR := $(BUILD_DIR)/sim
+GATE_NETLIST ?= $(BUILD_DIR)/final.v
+SIM_PLUSARGS ?=
+
+# the kit models its cells only under their RVT names. The LVT and SLVT cells
+# have the same functions, so they are simulated with renamed copies
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+RVT_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
+CELL_MODELS := $(RVT_MODELS) $(foreach vt,L SL,$(patsubst $(CELL_MODEL_DIR)/%.v,$(SIM_DIR)/cells/%_$(vt).v,$(RVT_MODELS)))
+SRAM_MODELS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/verilog/$(macro).v)
+
+$(SIM_DIR)/cells/%_L.v: $(CELL_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(SIM_DIR)/cells/%_SL.v: $(CELL_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# chain lengths and clocks from the stitch order, which must list every chain
+# in turn, each from position 0 without a gap
+$(BUILD_DIR)/7_stitch.chains: $(BUILD_DIR)/7_stitch.odb
+
+$(SIM_DIR)/scan_chains.svh: $(BUILD_DIR)/7_stitch.chains
+	@mkdir -p $(@D)
+	@awk -F '\t' 'BEGIN { count = 0 } \
+	  NR == 1 { if ($$0 != "chain\tclock\tposition\tinstance") bad = bad ? bad : NR; next } \
+	  NF != 4 { bad = bad ? bad : NR; next } \
+	  $$3 == 0 { if ($$1 != count) bad = bad ? bad : NR; clock[count] = $$2; flops[count] = 0; count++ } \
+	  $$1 != count - 1 || $$2 != clock[$$1] || $$3 != flops[$$1] { bad = bad ? bad : NR } \
+	  { flops[$$1]++ } \
+	  END { if (bad || !count) { printf "%s: unexpected line %d\n", FILENAME, bad > "/dev/stderr"; exit 1 } \
+	    printf "localparam int CHAIN_COUNT = %d;\nlocalparam int CHAIN_FLOPS [CHAIN_COUNT] = %s", count, "'"'"'{"; \
+	    for (chain = 0; chain < count; chain++) printf "%s%d", chain ? ", " : "", flops[chain]; \
+	    printf "};\nlocalparam string CHAIN_CLOCK [CHAIN_COUNT] = %s", "'"'"'{"; \
+	    for (chain = 0; chain < count; chain++) printf "%s\"%s\"", chain ? ", " : "", clock[chain]; \
+	    printf "};\n" }' $< > $@
+
+scan_flush: $(GATE_NETLIST) $(CELL_MODELS) $(SIM_DIR)/scan_chains.svh
+	$(call run_gate_sim,nlc_scan_tb,$(CELL_MODELS) $(SRAM_MODELS) $(GATE_NETLIST) tb/nlc_scan_tb.sv,+incdir+$(SIM_DIR) $(SIM_PLUSARGS),flush,$(LOG_DIR)/scan_flush.log)
+
+reset_xprop: $(GATE_NETLIST) $(CELL_MODELS)
+	$(call run_gate_sim,nlc_reset_tb,$(CELL_MODELS) $(SRAM_MODELS) $(GATE_NETLIST) tb/nlc_reset_tb.sv,$(SIM_PLUSARGS),xprop,$(LOG_DIR)/reset_xprop.log)
 
 # constraints and taps on the placed design, before routing
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -112,6 +167,11 @@ $(CHECKS): $(BUILD_DIR)/6_dpl.odb
 # layout picture of the placed design
 image: $(BUILD_DIR)/6_dpl.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/image.tcl > $(LOG_DIR)/image.log 2>&1
+
+# picture of the routed design for the README
+doc/images/nlc_routed.png: $(BUILD_DIR)/final.odb scripts/image.tcl
+	IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_PNG=$@ IMAGE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/image.tcl > $(LOG_DIR)/image_routed.log 2>&1
 
 clean:
 	rm -rf $(BUILD_DIR)

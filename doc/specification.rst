@@ -375,3 +375,91 @@ stitched by placement: seven on ``clk`` and one on ``hclk``, so no chain
 changes clock, and no chain ends on a synchronizer's first stage. ASAP7's
 scan flop has only an inverted output, so a chain inverts at every flop it
 passes, and the flush test allows for it. ``scan_en`` gets a buffer tree.
+
+Floorplan
+---------
+
+The block is a rectangle of 1.5:1 at 54% utilization, counting standard
+cells, taps and macros over the core. The core is sized from the synthesized
+netlist: its standard-cell area is multiplied by a growth factor for scan,
+the clock tree and repair, the macro area is added, and the sum is divided by
+0.54. At DEPTH 3 synthesis gives 4,999 µm² of cells and the six macros
+3,579 µm²: five 256x64 SRAMs of 16.72 by 42 µm and one 32x46 of 6.08 by
+11.2 µm. The growth factor was 1.2 for the first runs and measured 1.15 from
+synthesis to the routed design (runs/route.rst), which is now used.
+
+=============================  ==============================================
+item                           rule
+=============================  ==============================================
+core                           (cells x 1.15 + macros) / 0.54, at 1.5:1
+core margin                    2.16 µm on every side
+lane strips                    four strips of equal width along the south
+                               edge, west to east, under their pins
+control strip                  32 µm at the east end, under the frame strobe
+                               and AHB-Lite pins
+capture SRAMs                  against the north edge in back-to-back pairs,
+                               over lanes 0 and 1 and over lanes 2 and 3, pins
+                               facing out (orientation N on the west, FN on the
+                               east of each pair)
+accumulator SRAM               between the pairs, against the north edge, with
+                               the estimator placed around it
+coefficient bank               north-east corner over the control strip
+halo, pin channel              1 µm round every SRAM, 5 µm of soft blockage
+                               in front of its pin edge
+=============================  ==============================================
+
+The lanes' input and output registers (ranks S0 and S4) are held in the rows
+nearest their pins, because the 400 ps port budgets leave them no wire. The
+SRAMs' pins all lie on one edge, so each faces the logic it serves. The
+estimator, the largest block of control, takes the north band between the
+capture pairs and the top of the lane strip, where the lanes are sparser.
+
+Pins
+~~~~
+
+All ports but clocks, resets and scan are on the south edge on M5, in the
+order of the interface description's port table: lanes 0 to 3 west to east,
+each lane's sample bits LSB first, then its dither bit, then its result bits
+LSB first, then the frame strobe and the AHB-Lite ports. Each lane's pins
+spread over its own strip. ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_en``,
+``scan_in`` and ``scan_out`` are on the west edge on M4. The pin-order file
+(flow/nlc.pins) lists every pin with its edge, and the floorplan places the
+pins from it.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M2 to M7. M8 and M9 belong to the chip's grid and stay
+empty.
+
+=====  ==================================  ===================================
+layer  shape                               purpose
+=====  ==================================  ===================================
+M1     rails on every row                  cell supply
+M2     rails over the M1 rails             cell supply
+M5     straps 0.12 µm wide, 5.4 µm pitch   joins the rails
+M6     straps 0.288 µm, 5.4 µm pitch       joins M5, crosses the SRAMs' M4
+                                           supply pins
+M7     straps 0.544 µm, 21.6 µm pitch,     the block's supply pins, where the
+       VDD and VSS alternating             chip's M8 straps land
+=====  ==================================  ===================================
+
+The V6 cuts between M6 and M7 stand at a pitch of 0.078 µm, because the
+default array breaks the spacing rule of V6. The chip's M8 straps run east to
+west over the block, VDD and VSS alternating every 10.8 µm, so each rail is
+fed every 21.6 µm along each of its M7 straps. Static IR drop is judged at SS
+with 3 mW for each 256x64 SRAM and 1 mW for the 32x46, fed only at those
+crossings, and must stay within 3% of the supply on each rail. The chip's
+own grid adds its drop on top, so the block's share must be agreed with the
+chip.
+
+Clock tree
+~~~~~~~~~~
+
+Both trees are built after scan stitching, with wires priced on M5 and LVT
+buffers of 12 to 24 drives, skew bounded at 20 ps. The SRAMs' clock pins are
+taken off the tree before it is built and each is then driven by a buffer of
+its own from the branch of the registers that feed it, so that an SRAM is
+clocked with its registers rather than ahead of them. The constraints are
+read again once the tree is built, so that port budgets count from the
+propagated clock.

@@ -41,7 +41,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* S
 set site_name asap7sc7p5t
 set utilization 0.54
 set aspect_ratio 1.5
-set growth 1.2
+set growth 1.15
 set core_margin 2.16
 set control_width 32.0
 set macro_halo 1.0

@@ -9,9 +9,11 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $def
 
-# cells, macros and pins; of the grid only the M7 straps
+# cells, macros and pins, without fill; of the wiring only M2 to M7
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5 V6} {
+foreach layer {M1 V1} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image {*}$options -width 900 $png
+lappend options -display_option [list "Instances/Physical/Fill cell" false]
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 900}]
+save_image {*}$options -width $width $png

@@ -17,6 +17,7 @@ module nlc_tb;
   localparam int SOURCE_TONES = 2;
   localparam int SOURCE_FULL_SCALE = 3;
   localparam int SOURCE_VECTORS = 4;
+  localparam int SOURCE_LARGE = 5;
 
   // coefficient styles
   localparam int STYLE_SMALL = 1;
@@ -24,6 +25,7 @@ module nlc_tb;
   localparam int STYLE_FULL = 3;
   localparam int STYLE_HIGH = 4;
   localparam int STYLE_LOW = 5;
+  localparam int STYLE_MINUS_ZERO = 6;
 
   // ports
   logic clk = 1'b0;
@@ -418,6 +420,11 @@ module nlc_tb;
       end
       SOURCE_VECTORS: begin
         value = vector_sample(lane);
+      end
+      SOURCE_LARGE: begin
+        value = 1024 + int'(data_random(1024));
+        if (data_random(2) == 1)
+          value = -value;
       end
       default: begin
         value = int'(data_random(4096)) - 2048;
@@ -1120,6 +1127,13 @@ module nlc_tb;
     #(clk_period * 0.5);
   endtask
 
+  // wait_until_cycle can end a cycle late, so the last cycles are counted from where it ended
+  task automatic strobe_in_cycle(int target);
+    wait_until_cycle(target - 3);
+    wait_cycles(target - 1 - cycle);
+    request_strobe();
+  endtask
+
   task automatic wait_strobe();
     int seen;
     seen = strobe_count;
@@ -1302,12 +1316,40 @@ module nlc_tb;
       do_check_row(row, what);
   endtask
 
+  // coefficients with a Booth digit of minus zero (bits 111)
+  function automatic bit minus_zero_digit(int coefficient);
+    logic [9:0] field;
+    field = coefficient[9:0];
+    for (int digit = 1; digit < 5; digit++)
+      if (field[2 * digit - 1 +: 3] == 3'b111)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int minus_zero_value();
+    logic [9:0] field;
+    int digit;
+    case (control_random(6))
+      0: field = 10'b11_1111_1111;
+      1: field = 10'b11_1111_1101;
+      2: field = 10'b11_1111_1011;
+      3: field = 10'b11_1011_1111;
+      default: begin
+        field = 10'(control_random(1024));
+        digit = control_range(1, 4);
+        field[2 * digit - 1 +: 3] = 3'b111;
+      end
+    endcase
+    return int'(signed'(field));
+  endfunction
+
   function automatic int style_value(int style);
     case (style)
       STYLE_SMALL: return control_range(-16, 16);
       STYLE_MODERATE: return control_range(-96, 96);
       STYLE_HIGH: return 511;
       STYLE_LOW: return -512;
+      STYLE_MINUS_ZERO: return minus_zero_value();
       default: return control_range(-512, 511);
     endcase
   endfunction
@@ -2163,9 +2205,40 @@ module nlc_tb;
     check(stretch_results == 4 * stretch_cycles, "every result of the workload checked");
   endtask
 
+  // every term of every lane non-zero over a stretch of samples, and cubes and cross products of both signs
+  task automatic check_terms_exercised(int from_cycle, int to_cycle);
+    int value;
+    int j;
+    int zero;
+    int positive;
+    int negative;
+    bit square_term;
+    for (int lane = 0; lane < 4; lane++)
+      for (int k = 0; k < terms; k++) begin
+        zero = 0;
+        positive = 0;
+        negative = 0;
+        for (int c = from_cycle; c <= to_cycle; c++) begin
+          j = 4 * c + lane;
+          value = term(depth, k, history_sample(j), history_sample(j - 1), history_sample(j - 2));
+          if (value > 0)
+            positive++;
+          else if (value < 0)
+            negative++;
+          else
+            zero++;
+        end
+        square_term = k < 2 * depth && k % 2 == 0;
+        check(zero == 0 && positive > 0 && (negative > 0 || square_term),
+              $sformatf("term %0d of lane %0d: %0d zero, %0d positive and %0d negative over cycles %0d to %0d", k,
+                        lane, zero, positive, negative, from_cycle, to_cycle));
+      end
+  endtask
+
   // bypass keeps the latency; saturation at full scale with extreme coefficients
   task automatic test_bypass();
     int latency;
+    int first;
     source = SOURCE_RANDOM;
     start_up();
     make_profile(5, STYLE_FULL, 1'b1);
@@ -2207,6 +2280,21 @@ module nlc_tb;
     wait_cycles(200);
     swap_profile(5);
     wait_cycles(100);
+
+    // Booth digits of minus zero in every coefficient, on terms that are never zero
+    make_profile(9, STYLE_MINUS_ZERO, 1'b1);
+    source = SOURCE_LARGE;
+    swap_profile(9);
+    first = last_strobe_cycle;
+    for (int lane = 0; lane < 4; lane++)
+      for (int k = 0; k < terms; k++)
+        check(minus_zero_digit(set_coefficient[current_set][lane][k]),
+              $sformatf("coefficient %0d of lane %0d is %0d, without a digit of minus zero", k, lane,
+                        set_coefficient[current_set][lane][k]));
+    wait_cycles(300);
+    check_terms_exercised(first, cycle - 6);
+    source = SOURCE_RANDOM;
+    wait_cycles(20);
   endtask
 
   // rst_n alone in mid-traffic, the first access after it, and rst_n during bank writes
@@ -2786,13 +2874,16 @@ module nlc_tb;
     check_profile_status(11, 1'b1);
   endtask
 
-  // two capture and step rounds, each started by the strobe that applies the step before
+  // capture and step rounds, the second started by the strobe that applies the first step. A swap at the
+  // strobe 512 cycles after the start leaves the second block valid, one at 511 makes the third invalid.
   task automatic test_calibration();
     logic [31:0] data;
+    int start;
     source = SOURCE_RANDOM;
     start_up();
     write_shift(30);
     make_profile(13, STYLE_SMALL, 1'b0);
+    make_profile(14, STYLE_MODERATE, 1'b0);
     write_control(1'b0, 1'b1);
     load_profile(13);
     arm_capture();
@@ -2807,21 +2898,40 @@ module nlc_tb;
     finish_step(1'b1);
     expect_read(ADDR_CAPTURE, 32'h17, 32'h1, "CAPTURE still armed after the first step");
 
+    // profile 14 swaps in at capture cycle 512, after the last sample of the block
     write_shift(0);
     request_strobe();
     check(model_capturing && model_capture_profile == 13, "second capture started with the swap of the step");
     expect_read(ADDR_CAPTURE, 32'h3, 32'h2, "CAPTURE running after the second arm");
     check_profile_status(13, 1'b1);
+    start = model_capture_start;
+    load_profile(14);
+    strobe_in_cycle(start + 512);
+    check(last_strobe_cycle == start + 512,
+          $sformatf("swap %0d cycles after the starting strobe, expected 512", last_strobe_cycle - start));
     wait_capture_complete();
     check(model_last_valid, "second block valid");
+    check_events(model_events, "no swap_in_capture for a swap at capture cycle 512");
+    check_profile_status(14, 1'b1);
     reg_write(ADDR_CAPTURE, 32'h1);
     model_armed = 1'b1;
-    finish_step(1'b1);
+    finish_step(1'b0);
     check(model_steps == 2, "two steps");
     expect_read(ADDR_EST_STATUS, 32'h0003_FFFF, est_status(2, 1'b1, 1'b0), "EST_STATUS after two steps");
+
+    // the stepped profile 13 swaps in at capture cycle 511, inside the block
     request_strobe();
-    check(model_capturing, "third capture started");
+    check(model_capturing && model_capture_profile == 14, "third capture started");
+    start = model_capture_start;
+    load_profile(13);
+    strobe_in_cycle(start + 511);
+    check(last_strobe_cycle == start + 511,
+          $sformatf("swap %0d cycles after the starting strobe, expected 511", last_strobe_cycle - start));
     check_profile_status(13, 1'b1);
+    wait_capture_complete();
+    check(!model_last_valid, "third block invalid");
+    check_events(model_events, "swap_in_capture for a swap at capture cycle 511");
+    expect_read(ADDR_EST_STATUS, 32'h0003_FFFF, est_status(2, 1'b0, 1'b1), "EST_STATUS after a swap at capture cycle 511");
     wait_cycles(200);
   endtask
 
