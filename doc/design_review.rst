@@ -7,8 +7,8 @@ failing case, and the plan or the specification now carries its fix. A second
 reading of the plan added cases S1 to S6. No requirement was eased.
 
 The last column names the test or run that covers the finding. Bench runs are
-those of the top-level testbench (tb/README.rst). A column entry marked
-*planned* names a test that has not run yet.
+those of the top-level testbench (tb/README.rst), and model tests those of
+the reference model.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ those of the top-level testbench (tb/README.rst). A column entry marked
        the estimator requests a reload, carried out only if its profile is
        still active and nothing loads or is pending. A next-profile write
        cancels the request.
-     - bench run ``profiles``
+     - bench run ``profile_race``
    * - R2
      - With one error e = s y - A, a correct x² coefficient is pushed away
        and the cube never converges.
@@ -36,13 +36,14 @@ those of the top-level testbench (tb/README.rst). A column entry marked
      - One error for each delay, terms computed without dither, and each
        coefficient stepped by the correlation whose mean follows its own
        error (specification, section Background estimator).
-     - model tests of the estimator
+     - model tests LinearConverterTest and ConvergenceTest
    * - R3
      - Clock gates whose enables come from control in reset never pass the
        reset edge, so coefficients survive a compute reset.
      - medium
      - Every gate's enable includes its domain's synchronized reset.
-     - bench run ``clk_reset``; four-state run after reset (*planned*)
+     - bench run ``compute_reset``; four-state run of the routed netlist
+       (``make reset_xprop``)
    * - R4
      - The strobe that applies a stepped profile also starts the next
        capture, so every block was marked invalid.
@@ -78,13 +79,14 @@ those of the top-level testbench (tb/README.rst). A column entry marked
        chip enable and overwrote row 0.
      - high
      - Both resets assert and release on clock edges.
-     - bench run ``clk_reset``
+     - bench run ``compute_reset``
    * - R9
      - With scan_en held at 1 in shift mode the timer passed no clock through
        the clock gates, and hold into gated registers went unrepaired.
      - medium
      - scan_en is free in shift mode with its 4.0 ns budget.
-     - timing in mode shift at FF (*planned*)
+     - sign-off's slack check in mode shift at SS and FF on the routed
+       design
    * - R10
      - The estimator's slot between the capture SRAMs of lanes 1 and 2 had a
        local utilization of 117%.
@@ -101,7 +103,8 @@ those of the top-level testbench (tb/README.rst). A column entry marked
      - Five register ranks were counted as a latency of four.
      - medium
      - Latency is counted in register ranks from port to port: 5.
-     - bench figure latency_cycles on RTL and netlists
+     - bench figure latency_cycles on the RTL, and sign-off's gate
+       simulation of the bench on both netlists
    * - R13
      - The register that carries lane 3's sample to lane 0 has only a wire in
        front of it, far below the 600 ps floor.
@@ -116,14 +119,15 @@ those of the top-level testbench (tb/README.rst). A column entry marked
      - high
      - Terms are computed from the corrected result with its dither removed,
        at every delay.
-     - model test: coefficients settle at the known values
+     - model test ConvergenceTest: coefficients settle within 0.98 to 1.02
+       of the least-squares inverse
    * - S2
      - A plain 1% gain error in one sub-converter creates a false cubic
        correction through the nominal gain A.
      - high
      - Each lane and delay subtracts its measured mean of s y; the lane's
        delay-zero mean is the dither gain used to clean the terms.
-     - model test with a 1% gain error
+     - model test GainErrorTest
    * - S3
      - Rounding each block's step to whole LSBs discards a correction that is
        smaller than the noise of one block.
@@ -131,25 +135,27 @@ those of the top-level testbench (tb/README.rst). A column entry marked
      - Only the applied amount leaves the accumulator; the remainder carries
        to the next block of the same profile and is cleared when the profile
        changes.
-     - model test of the remainder carry
+     - model test RemainderCarryTest
    * - S4
      - An hclk reset one cycle after the request rose cleared the held
        address and data while the clk side sampled them.
      - high
      - The held request, address and data are kept until the handshake
        completes or the clk side is proven not to have seen the request.
-     - bench run ``bus_reset``
+     - bench run ``bus_reset`` (an hresetn pulse at every phase of the
+       handshake)
    * - S5
      - A second capture overwrote the block that the estimator was
        replaying.
      - high
      - An arm is held until the estimator has finished, then starts at the
        next strobe. CAPTURE shows the estimator busy.
-     - bench run ``calibration``
+     - bench runs ``calibration`` and ``estimator``
    * - S6
      - With bypass on, or after a compute reset, the estimator stepped stored
        coefficients that did not correct the captured samples.
      - high
      - A block is invalid if bypass was on in any cycle or the active
        profile was not clean.
-     - bench run ``calibration``
+     - bench run ``estimator`` (bypass, bank write, rst_n before the
+       capture)
