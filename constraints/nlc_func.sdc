@@ -68,7 +68,17 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # scan ports
-# the chains carry data only in shift mode, and nothing outside reads scan_out
-# or drives scan_in in functional mode, so these paths are not functional
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# in func scan_en holds every scan flop on its functional input, so scan_in
+# reaches nothing, while the last flop of each chain still drives scan_out.
+# The specification gives these ports no budget in func; they take the lane
+# ports' share of each chain's clock, chains 0 to 6 on clk and 7 on hclk
+set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$clk_registers -max 400 $clk_scan_inputs
+set_input_delay {*}$clk_registers -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_registers -max 400 $clk_scan_outputs
+set_output_delay {*}$clk_registers -min 0 $clk_scan_outputs
+set_input_delay {*}$hclk_registers -max 1200 [get_ports {scan_in[7]}]
+set_input_delay {*}$hclk_registers -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$hclk_registers -max 1200 [get_ports {scan_out[7]}]
+set_output_delay {*}$hclk_registers -min 0 [get_ports {scan_out[7]}]
