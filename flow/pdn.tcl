@@ -26,9 +26,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # SRAM grid
-# M5 straps across the SRAMs' M4 rails, joined to the M6 straps above
+# M5 straps across the SRAMs' M4 rails, joined to the M6 straps above. They
+# stand closer than the core's, because each SRAM draws its current through
+# the vias where they cross its rails, and the 32x46 is only 6 um wide
 define_pdn_grid -name sram -macro -cells {fakeram_.*} -voltage_domains CORE -halo $macro_halo
-add_pdn_stripe -grid sram -layer M5 -width $m5_width -pitch $m5_pitch -offset [expr {$m5_pitch / 2}]
+add_pdn_stripe -grid sram -layer M5 -width $m5_width -pitch $sram_m5_pitch -offset [expr {$sram_m5_pitch / 2}]
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

@@ -62,10 +62,11 @@ set lowest_clock_layer M4
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
+set sram_m5_pitch 2.16
 set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 21.6
+set m7_pitch 10.8
 set v6_cut_pitch 0.078
 
 # placement

@@ -36,8 +36,8 @@ reason = "flops become scan flops and chains are stitched after placement; the R
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-sources.VDD = [["M7", 23.76, 10.80], ["M7", 45.36, 10.80], ["M7", 66.96, 10.80], ["M7", 88.56, 10.80], ["M7", 110.16, 10.80], ["M7", 131.76, 10.80], ["M7", 153.36, 10.80], ["M7", 23.76, 32.40], ["M7", 45.36, 32.40], ["M7", 66.96, 32.40], ["M7", 88.56, 32.40], ["M7", 110.16, 32.40], ["M7", 131.76, 32.40], ["M7", 153.36, 32.40], ["M7", 23.76, 54.00], ["M7", 45.36, 54.00], ["M7", 66.96, 54.00], ["M7", 88.56, 54.00], ["M7", 110.16, 54.00], ["M7", 131.76, 54.00], ["M7", 153.36, 54.00], ["M7", 23.76, 75.60], ["M7", 45.36, 75.60], ["M7", 66.96, 75.60], ["M7", 88.56, 75.60], ["M7", 110.16, 75.60], ["M7", 131.76, 75.60], ["M7", 153.36, 75.60], ["M7", 23.76, 97.20], ["M7", 45.36, 97.20], ["M7", 66.96, 97.20], ["M7", 88.56, 97.20], ["M7", 110.16, 97.20], ["M7", 131.76, 97.20], ["M7", 153.36, 97.20]]
-sources.VSS = [["M7", 12.96, 21.60], ["M7", 34.56, 21.60], ["M7", 56.16, 21.60], ["M7", 77.76, 21.60], ["M7", 99.36, 21.60], ["M7", 120.96, 21.60], ["M7", 142.56, 21.60], ["M7", 164.16, 21.60], ["M7", 12.96, 43.20], ["M7", 34.56, 43.20], ["M7", 56.16, 43.20], ["M7", 77.76, 43.20], ["M7", 99.36, 43.20], ["M7", 120.96, 43.20], ["M7", 142.56, 43.20], ["M7", 164.16, 43.20], ["M7", 12.96, 64.80], ["M7", 34.56, 64.80], ["M7", 56.16, 64.80], ["M7", 77.76, 64.80], ["M7", 99.36, 64.80], ["M7", 120.96, 64.80], ["M7", 142.56, 64.80], ["M7", 164.16, 64.80], ["M7", 12.96, 86.40], ["M7", 34.56, 86.40], ["M7", 56.16, 86.40], ["M7", 77.76, 86.40], ["M7", 99.36, 86.40], ["M7", 120.96, 86.40], ["M7", 142.56, 86.40], ["M7", 164.16, 86.40], ["M7", 12.96, 108.00], ["M7", 34.56, 108.00], ["M7", 56.16, 108.00], ["M7", 77.76, 108.00], ["M7", 99.36, 108.00], ["M7", 120.96, 108.00], ["M7", 142.56, 108.00], ["M7", 164.16, 108.00]]
+sources.VDD = [["M7", 12.96, 10.80], ["M7", 23.76, 10.80], ["M7", 34.56, 10.80], ["M7", 45.36, 10.80], ["M7", 56.16, 10.80], ["M7", 66.96, 10.80], ["M7", 77.76, 10.80], ["M7", 88.56, 10.80], ["M7", 99.36, 10.80], ["M7", 110.16, 10.80], ["M7", 120.96, 10.80], ["M7", 131.76, 10.80], ["M7", 142.56, 10.80], ["M7", 153.36, 10.80], ["M7", 12.96, 32.40], ["M7", 23.76, 32.40], ["M7", 34.56, 32.40], ["M7", 45.36, 32.40], ["M7", 56.16, 32.40], ["M7", 66.96, 32.40], ["M7", 77.76, 32.40], ["M7", 88.56, 32.40], ["M7", 99.36, 32.40], ["M7", 110.16, 32.40], ["M7", 120.96, 32.40], ["M7", 131.76, 32.40], ["M7", 142.56, 32.40], ["M7", 153.36, 32.40], ["M7", 12.96, 54.00], ["M7", 23.76, 54.00], ["M7", 34.56, 54.00], ["M7", 45.36, 54.00], ["M7", 56.16, 54.00], ["M7", 66.96, 54.00], ["M7", 77.76, 54.00], ["M7", 88.56, 54.00], ["M7", 99.36, 54.00], ["M7", 110.16, 54.00], ["M7", 120.96, 54.00], ["M7", 131.76, 54.00], ["M7", 142.56, 54.00], ["M7", 153.36, 54.00], ["M7", 12.96, 75.60], ["M7", 23.76, 75.60], ["M7", 34.56, 75.60], ["M7", 45.36, 75.60], ["M7", 56.16, 75.60], ["M7", 66.96, 75.60], ["M7", 77.76, 75.60], ["M7", 88.56, 75.60], ["M7", 99.36, 75.60], ["M7", 110.16, 75.60], ["M7", 120.96, 75.60], ["M7", 131.76, 75.60], ["M7", 142.56, 75.60], ["M7", 153.36, 75.60], ["M7", 12.96, 97.20], ["M7", 23.76, 97.20], ["M7", 34.56, 97.20], ["M7", 45.36, 97.20], ["M7", 56.16, 97.20], ["M7", 66.96, 97.20], ["M7", 77.76, 97.20], ["M7", 88.56, 97.20], ["M7", 99.36, 97.20], ["M7", 110.16, 97.20], ["M7", 120.96, 97.20], ["M7", 131.76, 97.20], ["M7", 142.56, 97.20], ["M7", 153.36, 97.20]]
+sources.VSS = [["M7", 7.56, 21.60], ["M7", 18.36, 21.60], ["M7", 29.16, 21.60], ["M7", 39.96, 21.60], ["M7", 50.76, 21.60], ["M7", 61.56, 21.60], ["M7", 72.36, 21.60], ["M7", 83.16, 21.60], ["M7", 93.96, 21.60], ["M7", 104.76, 21.60], ["M7", 115.56, 21.60], ["M7", 126.36, 21.60], ["M7", 137.16, 21.60], ["M7", 147.96, 21.60], ["M7", 158.76, 21.60], ["M7", 7.56, 43.20], ["M7", 18.36, 43.20], ["M7", 29.16, 43.20], ["M7", 39.96, 43.20], ["M7", 50.76, 43.20], ["M7", 61.56, 43.20], ["M7", 72.36, 43.20], ["M7", 83.16, 43.20], ["M7", 93.96, 43.20], ["M7", 104.76, 43.20], ["M7", 115.56, 43.20], ["M7", 126.36, 43.20], ["M7", 137.16, 43.20], ["M7", 147.96, 43.20], ["M7", 158.76, 43.20], ["M7", 7.56, 64.80], ["M7", 18.36, 64.80], ["M7", 29.16, 64.80], ["M7", 39.96, 64.80], ["M7", 50.76, 64.80], ["M7", 61.56, 64.80], ["M7", 72.36, 64.80], ["M7", 83.16, 64.80], ["M7", 93.96, 64.80], ["M7", 104.76, 64.80], ["M7", 115.56, 64.80], ["M7", 126.36, 64.80], ["M7", 137.16, 64.80], ["M7", 147.96, 64.80], ["M7", 158.76, 64.80], ["M7", 7.56, 86.40], ["M7", 18.36, 86.40], ["M7", 29.16, 86.40], ["M7", 39.96, 86.40], ["M7", 50.76, 86.40], ["M7", 61.56, 86.40], ["M7", 72.36, 86.40], ["M7", 83.16, 86.40], ["M7", 93.96, 86.40], ["M7", 104.76, 86.40], ["M7", 115.56, 86.40], ["M7", 126.36, 86.40], ["M7", 137.16, 86.40], ["M7", 147.96, 86.40], ["M7", 158.76, 86.40], ["M7", 7.56, 108.00], ["M7", 18.36, 108.00], ["M7", 29.16, 108.00], ["M7", 39.96, 108.00], ["M7", 50.76, 108.00], ["M7", 61.56, 108.00], ["M7", 72.36, 108.00], ["M7", 83.16, 108.00], ["M7", 93.96, 108.00], ["M7", 104.76, 108.00], ["M7", 115.56, 108.00], ["M7", 126.36, 108.00], ["M7", 137.16, 108.00], ["M7", 147.96, 108.00], ["M7", 158.76, 108.00]]
 
 # crossings between clk and hclk
 [[crossing]]
