@@ -15,7 +15,7 @@ REPORT_DIR := $(BUILD_DIR)/reports
 SETTINGS := flow/settings.tcl tools/hooks.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place detail equiv early checks image clean FORCE
+.PHONY: all synth floorplan pdn scan place detail equiv early checks image clean signoff FORCE
 
 all: detail
 
@@ -193,3 +193,12 @@ ci:
 	$(MAKE) checks
 	$(MAKE) equiv
 	$(MAKE) early
+
+# the whole sign-off, outside CI: the routed design, the own measurements on
+# it, and the sign-off command at the one level
+# ir_ff takes the workload's activity from the sign-off's power check
+signoff: gds doc/images/nlc_routed.png
+	$(MAKE) checks CHECK_DB=$(BUILD_DIR)/final.odb
+	$(MAKE) clock_skew scan_flush reset_xprop
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; \
+	status=$$?; $(MAKE) ir_ff IR_ACTIVITY=$(SIGNOFF_OUT)/full/activity/activity.tcl && exit $$status
