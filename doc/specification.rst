@@ -341,7 +341,9 @@ ports                                       func            shift
 lane samples, dither bits and results       400 ps          4.0 ns
 frame_strobe                                450 ps          4.0 ns
 AHB-Lite and hresetn                        1.2 ns of hclk  4.0 ns
-scan_en, scan_in, scan_out                  not used        4.0 ns
+scan_in and scan_out of chains 0 to 6       400 ps          4.0 ns
+scan_in and scan_out of chain 7             1.2 ns of hclk  4.0 ns
+scan_en                                     held at 0       4.0 ns
 ==========================================  ==============  ==============
 
 Every port is driven by a BUFx2_ASAP7_75t_R and loaded with 10 fF.
@@ -438,16 +440,22 @@ layer  shape                               purpose
 M1     rails on every row                  cell supply
 M2     rails over the M1 rails             cell supply
 M5     straps 0.12 µm wide, 5.4 µm pitch   joins the rails
-M6     straps 0.288 µm, 5.4 µm pitch       joins M5, crosses the SRAMs' M4
-                                           supply pins
-M7     straps 0.544 µm, 21.6 µm pitch,     the block's supply pins, where the
-       VDD and VSS alternating             chip's M8 straps land
+M5     over each SRAM, 2.16 µm pitch       crosses the SRAM's M4 supply
+                                           rails
+M6     straps 0.288 µm, 5.4 µm pitch       joins M5
+M7     straps 0.544 µm, 10.8 µm pitch      the block's supply pins, where the
+       for each rail, VDD and VSS          chip's M8 straps land
+       alternating
 =====  ==================================  ===================================
 
 The V6 cuts between M6 and M7 stand at a pitch of 0.078 µm, because the
-default array breaks the spacing rule of V6. The chip's M8 straps run east to
-west over the block, VDD and VSS alternating every 10.8 µm, so each rail is
-fed every 21.6 µm along each of its M7 straps. Static IR drop is judged at SS
+default array breaks the spacing rule of V6. The SRAMs draw their current
+through the vias where the M5 straps cross their M4 rails, and the 32x46 is
+only 6 µm wide, so the straps over the SRAMs stand at 2.16 µm. The chip's M8
+straps run east to west over the block, VDD and VSS alternating every
+10.8 µm, so each rail is fed every 21.6 µm along each of its M7 straps, at
+70 points for VDD and 75 for VSS. The feed points are listed in the sign-off
+configuration. Static IR drop is judged at SS
 with 3 mW for each 256x64 SRAM and 1 mW for the 32x46, fed only at those
 crossings, and must stay within 3% of the supply on each rail. The chip's
 own grid adds its drop on top, so the block's share must be agreed with the

@@ -176,29 +176,40 @@ if {[info exists ::env(IR_VCD)]} {
   set activity "activity of $::env(IR_VCD)"
 } elseif {[info exists ::env(IR_ACTIVITY)]} {
   # the per-pin activity that the sign-off's power check took from the
-  # workload: toggle density in transitions a second, and duty
-  if {[catch {source $::env(IR_ACTIVITY)} message] || ![array exists ::so::activity]} {
-    fail "can't read $::env(IR_ACTIVITY)"
+  # workload: transitions a second and duty, by a name with dots for slashes
+  set activities {}
+  if {[catch {
+    set file [open $::env(IR_ACTIVITY)]
+    while {[gets $file line] >= 0} {
+      if {[regexp {^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$} $line -> name density duty]} {
+        # transitions a second to transitions a picosecond, the time unit here
+        dict set activities [subst -nocommands -novariables $name] [list [expr {$density * 1e-12}] $duty]
+      }
+    }
+    close $file
+  } message] || [dict size $activities] == 0} {
+    fail "can't read $::env(IR_ACTIVITY): $message"
   }
   set annotated 0
-  set missing 0
-  foreach name [array names ::so::activity] {
-    lassign $::so::activity($name) density duty
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0} {
-      set port [get_ports -quiet $name]
-      if {[llength $port] == 0} {
-        incr missing
-        continue
-      }
-      set_power_activity -input_ports $port -density $density -duty $duty
-    } else {
+  set pins [get_pins -hierarchical *]
+  foreach pin $pins {
+    set name [string map {\\ {} / .} [get_full_name $pin]]
+    if {[dict exists $activities $name]} {
+      lassign [dict get $activities $name] density duty
       set_power_activity -pins $pin -density $density -duty $duty
+      incr annotated
     }
-    incr annotated
   }
-  if {$annotated == 0 || $missing > 0.05 * ($annotated + $missing)} {
-    fail "$::env(IR_ACTIVITY) names $missing pins that the design lacks, against $annotated found"
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[dict exists $activities $name]} {
+      lassign [dict get $activities $name] density duty
+      set_power_activity -input_ports $port -density $density -duty $duty
+      incr annotated
+    }
+  }
+  if {$annotated < 0.95 * [dict size $activities]} {
+    fail "$::env(IR_ACTIVITY) gives [dict size $activities] pins, of which the design has $annotated"
   }
   set activity "workload activity of $::env(IR_ACTIVITY) ($annotated pins)"
 } else {

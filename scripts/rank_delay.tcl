@@ -34,10 +34,34 @@ if {[catch {
   read_libraries
   read_sdc $func_sdc
   source $platform/setRC.tcl
-  estimate_parasitics -placement
 } message]} {
   fail "can't read the placed design: $message"
 }
+
+# parasitics
+# a routed design is extracted, with the clocks propagated through its tree;
+# a placed one is timed on estimates and ideal clocks
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {[catch {
+  if {$routed} {
+    set ::clock_tree_built 1
+    read_sdc $func_sdc
+    set_propagated_clock [all_clocks]
+    set_extraction_rules_file $platform/rcx_patterns.rules
+    extract_parasitics -for_timing
+  } else {
+    estimate_parasitics -placement
+  }
+} message]} {
+  fail "can't time the design: $message"
+}
+puts "rank_delay: [expr {$routed ? {routed design, extracted} : {placed design, estimated wires}}]"
 
 # registers of each lane and rank
 set endpoints {}
@@ -84,7 +108,8 @@ foreach lane [lsort [dict keys $lanes]] {
     set worst -1.0
     set slack 1e9
     foreach path_end [find_timing_paths -to $pins -path_delay max -group_path_count [llength $pins] -endpoint_path_count 1] {
-      set delay [expr {([$path_end data_arrival_time] - [$path_end source_clk_latency]) * 1e12}]
+      set launch [get_property [lindex [get_property $path_end points] 0] arrival]
+      set delay [expr {[get_property $path_end arrival] - $launch}]
       if {$delay > $worst} {
         set worst $delay
         set endpoint [get_full_name [get_property $path_end endpoint]]

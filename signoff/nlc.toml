@@ -21,6 +21,20 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_32x46"
 
+# scan ports in func, which the specification budgets like the other ports
+# of each chain's clock: chain 7 on hclk, the others on clk
+[[timing.port]]
+name = ["scan_in[7]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 1.2]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
