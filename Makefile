@@ -15,7 +15,7 @@ REPORT_DIR := $(BUILD_DIR)/reports
 SETTINGS := flow/settings.tcl tools/hooks.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place detail equiv early checks image clean signoff FORCE
+.PHONY: all synth floorplan pdn scan place detail equiv early checks image clean signoff ci model bench views FORCE
 
 all: detail
 
@@ -184,7 +184,7 @@ model:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench
 
 ci:
 	$(MAKE) model
@@ -194,10 +194,16 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 
+# hand-off views of the routed block: LEF, Liberty and SPEF at SS and FF,
+# netlist, constraints and pin order, each corner in a session of its own
+views: $(BUILD_DIR)/final.odb flow/views.tcl
+	VIEW_CORNER=ss $(call run_pnr,flow/views.tcl,$(LOG_DIR)/views_ss.log)
+	VIEW_CORNER=ff $(call run_pnr,flow/views.tcl,$(LOG_DIR)/views_ff.log)
+
 # the whole sign-off, outside CI: the routed design, the own measurements on
 # it, and the sign-off command at the one level
 # ir_ff takes the workload's activity from the sign-off's power check
-signoff: gds doc/images/nlc_routed.png
+signoff: gds views doc/images/nlc_routed.png
 	$(MAKE) checks CHECK_DB=$(BUILD_DIR)/final.odb
 	$(MAKE) clock_skew scan_flush reset_xprop
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; \

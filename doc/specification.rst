@@ -471,3 +471,11 @@ its own from the branch of the registers that feed it, so that an SRAM is
 clocked with its registers rather than ahead of them. The constraints are
 read again once the tree is built, so that port budgets count from the
 propagated clock.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 059dbef, at DEPTH 3. The routed design holds
+5,734.5 µm² of standard cells and 3,579 µm² of SRAMs on a core of
+161.5 by 108.0 µm (runs/signoff.rst). A later change of the RTL needs a
+reason from a report, a review or a failing test, written in its commit.

@@ -53,3 +53,36 @@ exists. Area is the standard-cell area after the stage (macros add
      - not run
      - 5,608
      - depth.rst
+   * - routed, first
+     - 900575c
+     - 3
+     - GDS
+     - +40.8
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 5,754
+     - route.rst
+   * - first whole sign-off
+     - e0095d1
+     - 3
+     - sign-off, FAIL (ir, scan ports)
+     - +48.7
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 5,769
+     - signoff.rst
+   * - whole sign-off
+     - c986dca
+     - 3
+     - sign-off, PASS
+     - +32.0
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 5,735
+     - signoff.rst
