@@ -52,3 +52,10 @@ define run_gate_sim
   echo "$(1): exit $$status after $$(($$(date +%s) - start)) s"; \
   [ $$status -eq 0 ] && [ "$$(grep -E '^$(4) ' $(5) | tail -1)" = "$(4) PASS" ]
 endef
+
+# every tool that the flow and the checks call must be installed
+.PHONY: tools_present
+tools_present:
+	@for tool in signoff $(SYNTH) $(PNR) $(SIM) $(EQUIV) verilator openroad klayout; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; \
+	done
