@@ -8,6 +8,7 @@ MACROS := fakeram_256x64 fakeram_32x46
 
 export DEPTH BUILD_DIR RTL_FILES SDC_FILE MACROS
 
+.DEFAULT_GOAL := all
 include tools/tools.mk
 
 LOG_DIR := $(BUILD_DIR)/logs

@@ -33,8 +33,8 @@ layout at the chip level.
 
 The timing models were written with one corner loaded and with the port
 drivers removed from the constraints, so that no arc counts the driving cell
-of the clock port. The SDC sources a helper of the sign-off command that
-places port delays at the mean clock arrival; at the chip level the block is
+of the clock port. The SDC sources a procedure of the sign-off command
+(/opt/signoff/sdc.tcl) that places port delays at the mean clock arrival; at the chip level the block is
 timed by its Liberty view instead.
 
 Placement and pins
