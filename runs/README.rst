@@ -86,3 +86,14 @@ exists. Area is the standard-cell area after the stage (macros add
      - 0
      - 5,735
      - signoff.rst
+   * - make signoff, clean checkout
+     - 39f7319
+     - 3
+     - sign-off, PASS
+     - +32.0
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 5,735
+     - signoff.rst

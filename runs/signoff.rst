@@ -76,6 +76,16 @@ windows, as the command draws them). Antennas are not applicable on ASAP7.
 The routed ranks of the lane datapath lie between 729 and 814 ps at SS on
 extracted wires, against the floor of 600 ps and the period.
 
+Rebuilt from a clean checkout
+-----------------------------
+
+``make signoff`` in a fresh clone of 39f7319, with its build folder empty,
+rebuilt the design from the RTL to GDS in about four minutes and ran every
+own measurement and the whole sign-off in 20 minutes in all. It gave
+SIGNOFF PASS with 29 checks passed, record among them (every main figure
+within 2% of signoff.csv), and the own measurements passed with the same
+figures as above (excerpts/release_make_signoff.txt).
+
 What rests on estimates
 -----------------------
 

@@ -10,9 +10,10 @@ six SRAMs and an AHB-Lite slave on a 400 MHz fabric clock.
 
 ![routed layout](doc/images/nlc_routed.png)
 
-**Status: signed off.** The whole sign-off run at commit c986dca
-(`signoff run signoff/nlc.toml`) gave SIGNOFF PASS, and every own
-measurement passed on the same routed database (runs/signoff.rst).
+**Status: signed off.** `make signoff` from a clean checkout of 39f7319
+rebuilt the design to GDS and gave SIGNOFF PASS (29 checks passed), and
+every own measurement passed on the same routed database
+(runs/signoff.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
