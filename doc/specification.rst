@@ -21,8 +21,10 @@ Sizing parameter
 Each lane forms K = 3D - 1 terms: the square and the cube of the sample at
 each delay m = 0 to D - 1, and the product of the sample with each of its
 D - 1 predecessors. K is 2, 5 or 8. Latency and throughput do not depend on
-D. The value chosen after first synthesis is recorded in runs/ and in the
-README.
+D. DEPTH is 3, chosen after first synthesis (runs/depth.rst). The planned
+size at DEPTH 3 is 40,000 cells, from the 38,518 logic cells of first
+synthesis, in place of the first estimate of 50,000. The sign-off's size
+check allows 1.5 times the planned size.
 
 Number formats
 --------------
@@ -381,19 +383,31 @@ passes, and the flush test allows for it. ``scan_en`` gets a buffer tree.
 Floorplan
 ---------
 
-The block is a rectangle of 1.5:1 at 54% utilization, counting standard
-cells, taps and macros over the core. The core is sized from the synthesized
-netlist: its standard-cell area is multiplied by a growth factor for scan,
-the clock tree and repair, the macro area is added, and the sum is divided by
-0.54. At DEPTH 3 synthesis gives 4,999 µm² of cells and the six macros
-3,579 µm²: five 256x64 SRAMs of 16.72 by 42 µm and one 32x46 of 6.08 by
-11.2 µm. The growth factor was 1.2 for the first runs and measured 1.15 from
-synthesis to the routed design (runs/route.rst), which is now used.
+The block's outline, the die with its 2.16 µm core ring, is a rectangle of
+1.5:1 at 54% utilization, counting standard cells, taps and macros over the
+core, and covers at most 18,650 µm². The aspect ratio must be met within
+0.5% and the utilization within one point, in the placed and in the routed
+design.
+
+The core is sized from the synthesized netlist. Its standard-cell area is
+multiplied by a growth factor for scan, taps, the clock tree and repair, the
+macro area is added, and the sum is divided by the utilization aimed at.
+The die's height then follows from the aspect ratio and the ring, rounded to
+whole rows, and its width is rounded to whole sites. At DEPTH 3 synthesis
+gives 5,077 µm² of cells and the six macros 3,579 µm²: five 256x64 SRAMs of
+16.72 by 42 µm and one 32x46 of 6.08 by 11.2 µm. The growth factor measured
+1.144 from synthesis to the routed design at c986dca, taps included. The
+routed design is aimed at 54.5%, half a point over the target, because the
+placed design stands about a point lower until the clock tree and hold
+buffers are added. This gives a die of 166.05 by 110.70 µm (18,382 µm²,
+1.500:1) around a core of 161.73 by 106.38 µm, 394 rows of 2,995 sites.
 
 =============================  ==============================================
 item                           rule
 =============================  ==============================================
-core                           (cells x 1.15 + macros) / 0.54, at 1.5:1
+core                           (cells x 1.144 + macros) / 0.545
+die                            core and ring at 1.5:1, to whole rows and
+                               sites
 core margin                    2.16 µm on every side
 lane strips                    four strips of equal width along the south
                                edge, west to east, under their pins

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
+set core_area [expr {($cell_area * $growth + $macro_area) / $utilization_aim}]
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $site_name] ne "NULL"} {
     set site [$lib findSite $site_name]
@@ -33,9 +33,20 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set rows [expr {int(ceil(sqrt($core_area / $aspect_ratio) / $row_height))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %d rows of %d sites" $cell_area $macro_area $rows $sites]
+
+# outline
+# the die is 1.5:1 with the core ring. Its height solves
+# (aspect h - 2 margin)(h - 2 margin) = core area, rounded to whole rows, and its
+# width is then rounded to whole sites
+set sides [expr {2.0 * $core_margin}]
+set quadratic_b [expr {$sides * ($aspect_ratio + 1.0)}]
+set die_height [expr {($quadratic_b + sqrt($quadratic_b * $quadratic_b - 4.0 * $aspect_ratio * ($sides * $sides - $core_area))) / (2.0 * $aspect_ratio)}]
+set rows [expr {int(round(($die_height - $sides) / $row_height))}]
+set die_height [expr {$rows * $row_height + $sides}]
+set sites [expr {int(round(($aspect_ratio * $die_height - $sides) / $site_width))}]
+set die_width [expr {$sites * $site_width + $sides}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %d rows of %d sites, die %.3f x %.3f um (%.4f:1)" \
+  $cell_area $macro_area $rows $sites $die_width $die_height [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl

@@ -41,7 +41,14 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* S
 set site_name asap7sc7p5t
 set utilization 0.54
 set aspect_ratio 1.5
-set growth 1.15
+set aspect_tolerance 0.005
+set utilization_tolerance 1.0
+
+# the core is sized for the routed design half a point over the target,
+# because the placed design, before the clock tree and hold buffers, stands
+# about a point below the routed one and must also be within the tolerance
+set utilization_aim 0.545
+set growth 1.144
 set core_margin 2.16
 set control_width 32.0
 set macro_halo 1.0

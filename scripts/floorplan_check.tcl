@@ -62,12 +62,16 @@ if {$core_area <= 0 || $area <= 0} {
   fail "no core or no cells"
 }
 set used [expr {100.0 * $area / $core_area}]
-set aspect [expr {double([$core dx]) / [$core dy]}]
-if {abs($used - 54.0) > 3.0} {
-  miss [format "utilization %.1f%% is not within 3 points of 54%%" $used]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+if {abs($used - 54.0) > 1.0} {
+  miss [format "utilization %.2f%% is not within 1 point of 54%%" $used]
 }
-if {abs($aspect / 1.5 - 1.0) > 0.02} {
-  miss [format "core aspect %.3f:1 is not within 2%% of 1.5:1" $aspect]
+if {abs($aspect / 1.5 - 1.0) > 0.005} {
+  miss [format "die aspect %.4f:1 is not within 0.5%% of 1.5:1" $aspect]
+}
+if {$die_area > 18650.0} {
+  miss [format "die area %.1f um2 is over 18,650 um2" $die_area]
 }
 
 # macros: orientation, halo and pin channel
@@ -251,5 +255,5 @@ foreach bterm [$block getBTerms] {
 if {[llength $failures]} {
   fail "[llength $failures] misses, first: [lindex $failures 0]"
 }
-puts [format "PASS floorplan_check: utilization %.1f%%, aspect %.3f:1, %d macros in N or FN with halo and pin channel, %d pins in order, signals on M2-M7, nothing on M8 or M9" \
-  $used $aspect [llength $macros] [dict size $listed]]
+puts [format "PASS floorplan_check: utilization %.2f%%, die %.1f um2 at %.4f:1, %d macros in N or FN with halo and pin channel, %d pins in order, signals on M2-M7, nothing on M8 or M9" \
+  $used $die_area $aspect [llength $macros] [dict size $listed]]

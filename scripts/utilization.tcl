@@ -2,8 +2,6 @@ source flow/settings.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/6_dpl.odb"}]
 set target [expr {100.0 * $utilization}]
-set tolerance 3.0
-set aspect_tolerance 0.02
 
 proc fail {message} {
   puts "FAIL utilization: $message"
@@ -20,6 +18,9 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -39,13 +40,13 @@ if {$core_width <= 0 || $cell_area <= 0} {
 }
 
 set used [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-set aspect [expr {$core_width / $core_height}]
-puts [format "core %.2f x %.2f um (%.3f:1), cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
-  $core_width $core_height $aspect $cell_area $macro_area $used]
-if {abs($used - $target) > $tolerance} {
-  fail [format "utilization %.1f%% is not within %.0f points of %.0f%%" $used $tolerance $target]
+set aspect [expr {$die_width / $die_height}]
+puts [format "die %.3f x %.3f um (%.4f:1), core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.2f%%" \
+  $die_width $die_height $aspect $core_width $core_height $cell_area $macro_area $used]
+if {abs($used - $target) > $utilization_tolerance} {
+  fail [format "utilization %.2f%% is not within %.1f point of %.0f%%" $used $utilization_tolerance $target]
 }
 if {abs($aspect / $aspect_ratio - 1.0) > $aspect_tolerance} {
-  fail [format "aspect ratio %.3f:1 is not within %.0f%% of %.1f:1" $aspect [expr {100 * $aspect_tolerance}] $aspect_ratio]
+  fail [format "die aspect %.4f:1 is not within %.1f%% of %.1f:1" $aspect [expr {100 * $aspect_tolerance}] $aspect_ratio]
 }
-puts [format "PASS utilization: %.1f%% at %.3f:1, target %.0f%% at %.1f:1" $used $aspect $target $aspect_ratio]
+puts [format "PASS utilization: %.2f%% at %.4f:1, target %.0f%% at %.1f:1" $used $aspect $target $aspect_ratio]

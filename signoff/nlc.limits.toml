@@ -1,7 +1,7 @@
 # Wakefield-NLC: the specification's limits for the one level, nlc.
 kind = "block"
 kit = "asap7"
-cells = 100000                 # twice the planned 50,000, a ceiling for synthesis
+cells = 40000                  # planned cells at DEPTH 3, corrected from the estimate of 50,000 after first synthesis
 
 [limits]
 ir_drop_pct = 3                # static drop on each rail, at the slow corner
@@ -81,3 +81,10 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11
+
+# outline at RTL freeze: a 1.5:1 die at 54% utilization of the frozen design's
+# 9,385 um2 of cells, taps and SRAMs, with a 2.16 um core ring, is 18,561 um2;
+# the bound adds two rows of the site grid
+[[goal]]
+figure = "die_area_um2"
+max = 18650
