@@ -195,17 +195,30 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 
-# hand-off views of the routed block: LEF, Liberty and SPEF at SS and FF,
-# netlist, constraints and pin order, each corner in a session of its own
-views: $(BUILD_DIR)/final.odb flow/views.tcl
+# hand-off views of the routed block: GDS, LEF, netlist, pin order and scan
+# chains, and Liberty, SPEF and the constraints of each mode at SS and FF.
+# Each corner is written in a session of its own, because with both loaded the
+# fast timing model takes the slow clock-to-output
+views: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/7_stitch.chains flow/views.tcl
+	rm -rf $(BUILD_DIR)/views
+	@mkdir -p $(LOG_DIR)
 	VIEW_CORNER=ss $(call run_pnr,flow/views.tcl,$(LOG_DIR)/views_ss.log)
 	VIEW_CORNER=ff $(call run_pnr,flow/views.tcl,$(LOG_DIR)/views_ff.log)
 
+# own read-back of the views, against the sign-off of the same layout
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/full/report.json
+
+.PHONY: views_check
+views_check:
+	@mkdir -p $(LOG_DIR)
+	@SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(call run_check,scripts/views_check.tcl,$(LOG_DIR)/$@.log)
+
 # the whole sign-off, outside CI: the routed design, the own measurements on
 # it, and the sign-off command at the one level
-# ir_ff takes the workload's activity from the sign-off's power check
+# ir_ff takes the workload's activity from the sign-off's power check, and
+# the views are read back against its report
 signoff: gds views doc/images/nlc_routed.png
 	$(MAKE) checks CHECK_DB=$(BUILD_DIR)/final.odb
 	$(MAKE) clock_skew scan_flush reset_xprop
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; \
-	status=$$?; $(MAKE) ir_ff IR_ACTIVITY=$(SIGNOFF_OUT)/full/activity/activity.tcl && exit $$status
+	status=$$?; $(MAKE) ir_ff IR_ACTIVITY=$(SIGNOFF_OUT)/full/activity/activity.tcl && $(MAKE) views_check && exit $$status
