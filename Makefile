@@ -213,6 +213,13 @@ views_check:
 	@mkdir -p $(LOG_DIR)
 	@SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(call run_check,scripts/views_check.tcl,$(LOG_DIR)/$@.log)
 
+# port timing of the Liberty views against the port budgets
+.PHONY: port_timing
+port_timing:
+	@for corner in ss ff; do \
+	  python3 scripts/port_timing.py $(BUILD_DIR)/views/nlc_$$corner.lib $(BUILD_DIR)/views/nlc_func_$$corner.sdc || exit 1; \
+	done
+
 # the whole sign-off, outside CI: the routed design, the own measurements on
 # it, and the sign-off command at the one level
 # ir_ff takes the workload's activity from the sign-off's power check, and
@@ -221,4 +228,4 @@ signoff: gds views doc/images/nlc_routed.png
 	$(MAKE) checks CHECK_DB=$(BUILD_DIR)/final.odb
 	$(MAKE) clock_skew scan_flush reset_xprop
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; \
-	status=$$?; $(MAKE) ir_ff IR_ACTIVITY=$(SIGNOFF_OUT)/full/activity/activity.tcl && $(MAKE) views_check && exit $$status
+	status=$$?; $(MAKE) ir_ff IR_ACTIVITY=$(SIGNOFF_OUT)/full/activity/activity.tcl && $(MAKE) views_check port_timing && exit $$status
