@@ -72,7 +72,7 @@
    "+test=vectors",
    "+test=bus_reset +seed=2",
    "+test=compute_reset +seed=3",
-   "+test=bus +seed=4"
+   "+test=reset_values"
   ]
  },
  "spec": "doc/specification.rst",

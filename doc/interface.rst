@@ -111,28 +111,30 @@ from the SRAM. The held low word resets to zero with the compute reset.
 Registers
 ---------
 
-All registers are 32 bits in the ``clk`` domain and reset with the compute
-reset. Bits not listed read zero and ignore writes.
+All registers are 32 bits in the ``clk`` domain. Bits not listed read zero
+and ignore writes. The compute reset sets every field to zero, which gives
+the values in the reset column. ID is a constant, shown there at the default
+DEPTH of 3. ``hresetn`` changes no register.
 
-======  ===============  ======  ===========================================
-offset  name             access  fields
-======  ===============  ======  ===========================================
-0x00    ID               RO      31:16 0x4E4C, 15:8 DEPTH, 7:0 0x01
-0x04    CONTROL          RW      0 bypass, 1 adapt
-0x08    PROFILE_NEXT     RW      5:0 profile (4:0 at DEPTH 3)
-0x0C    PROFILE_STATUS   RO      5:0 active profile, 8 clean, 9 loading,
-                                 10 pending, 11 reload requested,
-                                 21:16 loaded profile
-0x10    CAPTURE          RW      write: 0 arm. read: 0 armed, 1 capturing,
-                                 2 estimator busy, 3 last block valid,
-                                 4 complete, 13:8 last capture's profile
-0x14    ESTIMATOR        RW      5:0 shift, 0 to 45
-0x18    EST_STATUS       RO      15:0 steps taken, 16 last block stepped,
-                                 17 last block skipped
-0x1C    EVENTS           RW1C    0 strobe_busy, 1 swap_in_capture,
-                                 2 bypass_in_capture, 3 unclean_capture,
-                                 4 reload_cancelled
-======  ===============  ======  ===========================================
+======  ===============  ======  ==========  ===========================================
+offset  name             access  reset       fields
+======  ===============  ======  ==========  ===========================================
+0x00    ID               RO      0x4E4C0301  31:16 0x4E4C, 15:8 DEPTH, 7:0 0x01
+0x04    CONTROL          RW      0x0         0 bypass, 1 adapt
+0x08    PROFILE_NEXT     RW      0x0         5:0 profile (4:0 at DEPTH 3)
+0x0C    PROFILE_STATUS   RO      0x0         5:0 active profile, 8 clean, 9 loading,
+                                             10 pending, 11 reload requested,
+                                             21:16 loaded profile
+0x10    CAPTURE          RW      0x0         write: 0 arm. read: 0 armed, 1 capturing,
+                                             2 estimator busy, 3 last block valid,
+                                             4 complete, 13:8 last capture's profile
+0x14    ESTIMATOR        RW      0x0         5:0 shift, 0 to 45
+0x18    EST_STATUS       RO      0x0         15:0 steps taken, 16 last block stepped,
+                                             17 last block skipped
+0x1C    EVENTS           RW1C    0x0         0 strobe_busy, 1 swap_in_capture,
+                                             2 bypass_in_capture, 3 unclean_capture,
+                                             4 reload_cancelled
+======  ===============  ======  ==========  ===========================================
 
 Field details:
 
@@ -158,6 +160,17 @@ Field details:
   stepped, an invalid one skipped.
 - EVENTS: sticky bits, each cleared by writing 1. swap_in_capture,
   bypass_in_capture and unclean_capture give the reason a block was invalid.
+
+Some reset values read like a state that the block is not in:
+
+- PROFILE_STATUS reads zero after the compute reset, but the active
+  coefficients are zero and not those of profile 0. clean stays 0 until the
+  first swap, so a capture started before it is invalid. The loaded profile
+  field reads 0 with nothing loaded.
+- PROFILE_NEXT reads 0, and the reset starts no load.
+- CAPTURE 13:8 reads 0 until the first capture after the reset starts.
+- ESTIMATOR.shift resets to 0, at which a step applies the whole
+  accumulator, so the shift is written before CONTROL.adapt is set.
 
 Requests that meet
 ------------------
@@ -215,18 +228,26 @@ Each reset is applied with both clocks running. At power-up ``rst_n`` is held
 for at least 16 ``hclk`` cycles.
 
 ``rst_n`` alone clears the lanes' active and shadow coefficients, the
-loader, capture, estimator and every register, and keeps the contents of all
-six SRAMs. A bank row being written when it asserts is either written whole
-or not at all, and no other row changes. Results read zero until samples
-after the release reach the ports, and equal 4x until a profile is loaded and
-swapped in. The accumulators of the estimator are cleared before its next
-step.
+loader, capture and estimator, sets every register to its reset value
+(section Registers), and keeps the contents of all six SRAMs. A bank row
+being written when it asserts is either written whole or not at all, and no
+other row changes. Results read zero until samples after the release reach
+the ports, and equal 4x until a profile is loaded and swapped in. The
+accumulators of the estimator are cleared before its next step.
 
-``hresetn`` alone resets the AHB-Lite slave. It never cuts a handshake short:
-a transfer that has reached ``clk`` is finished there and its answer is
+``hresetn`` alone resets the AHB-Lite slave and nothing in the ``clk``
+domain. The registers, the held low word, the coefficients, the loader,
+capture and estimator go on as before, so a read in the first cycle after
+the release returns the register values from before the reset, changed only
+by a write that was in flight. The slave never cuts a handshake short: a
+transfer that has reached ``clk`` is finished there and its answer is
 dropped. After the release the slave starts no handshake until the ``clk``
 side shows idle through a freshly filled synchronizer, and a transfer that
 arrives meanwhile waits.
+
+Both resets together leave every register at its reset value. Transfers
+after their release get ERROR until the slave sees the release of ``rst_n``,
+as for ``rst_n`` alone.
 
 The slave's request and its held address and data are not reset by
 ``hresetn``, and are cleared only after the slave has seen the compute reset

@@ -2064,6 +2064,7 @@ module nlc_tb;
       "calibration": test_calibration();
       "estimator": test_estimator();
       "vectors": test_vectors();
+      "reset_values": test_reset_values();
       default: abort({"unknown test ", test});
     endcase
   endtask
@@ -3036,6 +3037,222 @@ module nlc_tb;
     check_events(model_events, "unclean_capture after rst_n");
     expect_read(ADDR_EST_STATUS, 32'h0003_FFFF, est_status(0, 1'b0, 1'b1), "EST_STATUS after a block after rst_n");
     check_rows(first * profile_rows(depth), (first + 1) * profile_rows(depth) - 1, "profile of the first block kept through rst_n");
+  endtask
+
+  // reset values
+
+  logic [31:0] register_expected [REGISTERS];
+
+  task automatic expect_reset_values();
+    for (int index = 0; index < REGISTERS; index++)
+      register_expected[index] = reset_value(index, depth);
+  endtask
+
+  function automatic void add_register_reads(int rounds);
+    for (int round = 0; round < rounds; round++)
+      for (int index = 0; index < REGISTERS; index++)
+        void'(add_transfer(NONSEQ, 1'b1, 1'b0, register_addr(index), WORD, 32'h0));
+  endfunction
+
+  // one read of every register from transfer first on, all 32 bits against register_expected
+  task automatic check_register_reads(int first, string when);
+    int n;
+    for (int index = 0; index < REGISTERS; index++) begin
+      n = first + index;
+      check(transfer_error[n] === 1'b0 && transfer_rdata[n] === register_expected[index],
+            $sformatf("%s %s reads %h (%s), expected %h", register_name(index), when, transfer_rdata[n],
+                      string'(transfer_error[n] === 1'b0 ? "OKAY" : "ERROR"), register_expected[index]));
+    end
+  endtask
+
+  task automatic read_registers(string when);
+    clear_transfers();
+    add_register_reads(1);
+    bus_run();
+    check_register_reads(0, when);
+  endtask
+
+  // reads that begin while the slave still sees the compute reset may get ERROR, but none after an OKAY,
+  // and every one that gets OKAY must give the reset value
+  task automatic check_reads_after_reset(int first, string when);
+    logic [REGISTERS-1:0] answered;
+    int errors;
+    int index;
+    answered = '0;
+    errors = 0;
+    for (int n = first; n < transfer_total; n++) begin
+      index = (n - first) % REGISTERS;
+      if (transfer_error[n] === 1'b0) begin
+        answered[index] = 1'b1;
+        check(transfer_rdata[n] === register_expected[index],
+              $sformatf("%s after %s reads %h, expected %h", register_name(index), when, transfer_rdata[n],
+                        register_expected[index]));
+      end else begin
+        errors++;
+        check(answered == '0, $sformatf("%s after %s answered ERROR after an OKAY read", register_name(index), when));
+      end
+    end
+    check(&answered, $sformatf("after %s only the registers %b answered OKAY", when, answered));
+    $display("%s: %0d reads answered ERROR before the slave saw the release, then every register read its reset value",
+             when, errors);
+  endtask
+
+  // a valid block stepped while another profile is swapped in and a third loaded, so that the reload request
+  // of the stepped profile stands
+  task automatic prepare_stepped(int captured, int active, int loaded, int shift);
+    write_shift(shift);
+    write_control(1'b1, 1'b0);
+
+    // an unclean block in bypass with a later swap
+    arm_capture();
+    request_strobe();
+    load_profile(captured);
+    request_strobe();
+    wait_capture_complete();
+
+    // a valid block, armed again while it runs
+    write_control(1'b0, 1'b1);
+    arm_capture();
+    request_strobe();
+    wait_cycles(100);
+    arm_capture();
+    wait_capture_complete();
+
+    // profile changes during the step
+    swap_profile(active);
+    load_profile(loaded);
+    finish_step(1'b0);
+    check(model_reload_standing, "reload request standing after the step");
+    write_control(1'b1, 1'b1);
+
+    register_expected[0] = id_value(depth);
+    register_expected[1] = 32'h3;
+    register_expected[2] = 32'(loaded);
+    register_expected[3] = {10'h0, 6'(loaded), 4'h0, 4'b1101, 2'b00, 6'(active)};
+    register_expected[4] = {18'h0, 6'(captured), 3'b000, 5'b11001};
+    register_expected[5] = 32'(shift);
+    register_expected[6] = est_status(1, 1'b1, 1'b0);
+    register_expected[7] = 32'h0E;
+  endtask
+
+  // a skipped block, then strobes that find the loader busy
+  task automatic prepare_skipped(int captured, int active, int loaded, int shift);
+    bit train;
+    write_shift(shift);
+    swap_profile(captured);
+    write_control(1'b1, 1'b1);
+    arm_capture();
+    request_strobe();
+    wait_capture_complete();
+
+    // strobes every other cycle across a next-profile write. Results in bypass do not depend on the
+    // coefficients, so the bench need not know which strobe swaps.
+    strobe_free = 1'b1;
+    train = 1'b1;
+    fork
+      begin
+        while (train) begin
+          request_strobe();
+          wait_cycles(1);
+        end
+      end
+      begin
+        wait_cycles(20);
+        reg_write(ADDR_PROFILE_NEXT, 32'(active));
+        wait_cycles(40);
+        train = 1'b0;
+      end
+    join
+    strobe_free = 1'b0;
+    current_set = set_from_bank(active);
+    model_active = active;
+    model_clean = 1'b1;
+    model_pending = 1'b0;
+    model_events[EVENT_STROBE_BUSY] = 1'b1;
+    check_profile_status(active, 1'b1);
+
+    load_profile(loaded);
+    arm_capture();
+
+    register_expected[0] = id_value(depth);
+    register_expected[1] = 32'h3;
+    register_expected[2] = 32'(loaded);
+    register_expected[3] = {10'h0, 6'(loaded), 4'h0, 4'b0101, 2'b00, 6'(active)};
+    register_expected[4] = {18'h0, 6'(captured), 3'b000, 5'b00001};
+    register_expected[5] = 32'(shift);
+    register_expected[6] = est_status(0, 1'b0, 1'b1);
+    register_expected[7] = 32'h05;
+  endtask
+
+  // every register after power-up, hresetn alone, rst_n alone and both, the first read presented in the first
+  // hclk cycle after the release
+  task automatic test_reset_values();
+    source = SOURCE_NONZERO;
+    start_up();
+    expect_reset_values();
+    read_registers("after power-up");
+    make_profile(21, STYLE_MODERATE, 1'b0);
+    make_profile(31, STYLE_SMALL, 1'b1);
+    make_profile(30, STYLE_MODERATE, 1'b1);
+    make_profile(10, STYLE_MODERATE, 1'b0);
+    make_profile(12, STYLE_SMALL, 1'b1);
+    make_profile(17, STYLE_MODERATE, 1'b1);
+
+    // hresetn alone keeps every register
+    prepare_stepped(21, 31, 30, 45);
+    read_registers("before hresetn");
+    clear_transfers();
+    bus_reset_item = add_transfer(IDLE, 1'b1, 1'b0, ADDR_ID, WORD, 32'h0);
+    bus_reset_delay = 1;
+    bus_reset_length = 6;
+    add_register_reads(1);
+    bus_run();
+    check(transfer_time[1] > bus_release_time && transfer_time[1] < bus_release_time + hclk_period,
+          "read presented in the first cycle after hresetn");
+    check_register_reads(1, "after hresetn alone");
+    $display("hresetn alone: the read presented in the first cycle after the release waited %0d hclk cycles",
+             transfer_waits[1]);
+
+    // rst_n alone, released just before the hclk edge that takes the first read
+    @(posedge clk);
+    #(clk_period * 0.37);
+    assert_compute_reset();
+    wait_cycles(48);
+    clear_transfers();
+    add_register_reads(3);
+    fork
+      bus_run();
+      begin
+        @(address_taken);
+        release_compute_reset();
+      end
+    join
+    check(reset_release_time >= transfer_time[0] && reset_release_time < transfer_time[0] + hclk_period * 0.2,
+          "read presented in the first cycle after rst_n");
+    expect_reset_values();
+    check_reads_after_reset(0, "rst_n alone");
+
+    // both resets, from other values
+    prepare_skipped(10, 12, 17, 26);
+    read_registers("before rst_n and hresetn");
+    clear_transfers();
+    bus_reset_item = add_transfer(IDLE, 1'b1, 1'b0, ADDR_ID, WORD, 32'h0);
+    bus_reset_delay = 1;
+    bus_reset_length = 20;
+    add_register_reads(3);
+    fork
+      bus_run();
+      begin
+        @(negedge hresetn);
+        assert_compute_reset();
+        @(posedge hresetn);
+        release_compute_reset();
+      end
+    join
+    check(transfer_time[1] > bus_release_time && transfer_time[1] < bus_release_time + hclk_period,
+          "read presented in the first cycle after rst_n and hresetn");
+    expect_reset_values();
+    check_reads_after_reset(1, "rst_n and hresetn");
   endtask
 
   // watchdog

@@ -146,4 +146,30 @@ package nlc_tb_pkg;
     return {16'h4E4C, depth_field, 8'h01};
   endfunction
 
+  // registers in address order
+  localparam int REGISTERS = 8;
+
+  function automatic logic [13:0] register_addr(int index);
+    return 14'(4 * index);
+  endfunction
+
+  function automatic string register_name(int index);
+    case (index)
+      0: return "ID";
+      1: return "CONTROL";
+      2: return "PROFILE_NEXT";
+      3: return "PROFILE_STATUS";
+      4: return "CAPTURE";
+      5: return "ESTIMATOR";
+      6: return "EST_STATUS";
+      default: return "EVENTS";
+    endcase
+  endfunction
+
+  function automatic logic [31:0] reset_value(int index, int depth);
+    if (index == 0)
+      return id_value(depth);
+    return 32'h0;
+  endfunction
+
 endpackage
