@@ -157,7 +157,7 @@ early: $(BUILD_DIR)/6_dpl.odb
 	$(call run_early,$(SIGNOFF_CONFIG),$(BUILD_DIR)/6_dpl.def,$(BUILD_DIR)/signoff_early,$(LOG_DIR)/early.log)
 
 # own measurements on the placed design
-CHECKS := rank_delay fanout utilization slvt_share floorplan_check
+CHECKS := rank_delay fanout utilization slvt_share floorplan_check scan_plan
 .PHONY: $(CHECKS)
 
 checks: $(CHECKS)
@@ -173,6 +173,12 @@ image: $(BUILD_DIR)/6_dpl.odb
 doc/images/nlc_routed.png: $(BUILD_DIR)/final.odb scripts/image.tcl
 	IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_PNG=$@ IMAGE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/image.tcl > $(LOG_DIR)/image_routed.log 2>&1
+
+# placement of the routed design with its units told apart, for the
+# specification
+doc/images/nlc_placed_units.png: $(BUILD_DIR)/final.odb scripts/image_units.tcl
+	IMAGE_DEF=$(BUILD_DIR)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/image_units.tcl > $(LOG_DIR)/image_units.log 2>&1 || { tail -20 $(LOG_DIR)/image_units.log; exit 1; }
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -223,9 +229,10 @@ port_timing:
 # the whole sign-off, outside CI: the routed design, the own measurements on
 # it, and the sign-off command at the one level
 # ir_ff takes the workload's activity from the sign-off's power check, and
-# the views are read back against its report
-signoff: gds views doc/images/nlc_routed.png
+# the views are read back against its report. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv
+signoff: gds views doc/images/nlc_routed.png doc/images/nlc_placed_units.png
 	$(MAKE) checks CHECK_DB=$(BUILD_DIR)/final.odb
 	$(MAKE) clock_skew scan_flush reset_xprop
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full; \
 	status=$$?; $(MAKE) ir_ff IR_ACTIVITY=$(SIGNOFF_OUT)/full/activity/activity.tcl && $(MAKE) views_check port_timing && exit $$status

@@ -380,8 +380,40 @@ changes clock, and no chain ends on a synchronizer's first stage. ASAP7's
 scan flop has only an inverted output, so a chain inverts at every flop it
 passes, and the flush test allows for it. ``scan_en`` gets a buffer tree.
 
+The chains of a clock are balanced. Its n flops are sorted by height and cut
+into c strips of equal count, one for each chain, so chain k takes
+floor((k + 1) n / c) - floor(k n / c) flops and no two chains differ by more
+than one. At the frozen RTL the chains hold:
+
+=====  =====  =====
+chain  clock  flops
+=====  =====  =====
+0      clk    700
+1      clk    701
+2      clk    700
+3      clk    701
+4      clk    700
+5      clk    701
+6      clk    701
+7      hclk   141
+=====  =====  =====
+
 Floorplan
 ---------
+
+.. figure:: images/nlc_placed_units.png
+
+   Cells of the routed design of the signed-off run, coloured by unit:
+   lane 0 green, lane 1 cyan, lane 2 yellow, lane 3 pink, estimator red,
+   capture magenta, coefficient bank orange, AHB-Lite slave and register
+   file lime, clock-tree buffers blue and ``scan_en`` and scan port buffers
+   aquamarine. Registers take the unit of their hierarchical name, and
+   gates, which synthesis leaves without one, the unit of the cells they
+   drive. Each SRAM is hatched in its unit's colour.
+
+.. figure:: images/nlc_routed.png
+
+   The routed design of the same run, with its wiring on M2 to M7.
 
 The block's outline, the die with its 2.16 µm core ring, is a rectangle of
 1.5:1 at 54% utilization, counting standard cells, taps and macros over the
@@ -409,8 +441,9 @@ core                           (cells x 1.144 + macros) / 0.545
 die                            core and ring at 1.5:1, to whole rows and
                                sites
 core margin                    2.16 µm on every side
-lane strips                    four strips of equal width along the south
-                               edge, west to east, under their pins
+lane strips                    each lane's port registers (S0, S4) in a
+                               region along the south edge under its pins,
+                               lanes 0 to 3 west to east
 control strip                  32 µm at the east end, under the frame strobe
                                and AHB-Lite pins
 capture SRAMs                  against the north edge in back-to-back pairs,
@@ -429,6 +462,10 @@ nearest their pins, because the 400 ps port budgets leave them no wire. The
 SRAMs' pins all lie on one edge, so each faces the logic it serves. The
 estimator, the largest block of control, takes the north band between the
 capture pairs and the top of the lane strip, where the lanes are sparser.
+Only the port registers are held in regions. The rest of each lane is
+placed freely, so lanes mix in the middle of the block where terms pass
+between them: lane 0 reaches east for its delayed copies of the terms of
+lanes 2 and 3, as the first picture shows.
 
 Pins
 ~~~~

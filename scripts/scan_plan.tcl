@@ -1,0 +1,379 @@
+source flow/settings.tcl
+
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/6_dpl.odb"}]
+set specification [expr {[info exists ::env(CHECK_SPEC)] ? $::env(CHECK_SPEC) : "doc/specification.rst"}]
+set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$build/$scan_chain_file"}]
+set failures {}
+
+proc fail {message} {
+  puts "FAIL scan_plan: $message"
+  exit 1
+}
+
+proc miss {message} {
+  lappend ::failures $message
+  puts "miss: $message"
+}
+
+# chains of the specification
+# the table in section Test lists every chain with its clock and flop count
+if {[catch {open $specification} file]} {
+  fail "can't read the specification $specification"
+}
+set lines [split [read $file] \n]
+close $file
+set start [lsearch -exact $lines Test]
+if {$start < 0 || ![regexp {^-+$} [lindex $lines $start+1]]} {
+  fail "no section Test in $specification"
+}
+set planned {}
+set table 0
+for {set index [expr {$start + 2}]} {$index < [llength $lines]} {incr index} {
+  set line [string trim [lindex $lines $index]]
+  if {[regexp {^[-~]+$} $line] && $index > $start + 2} {
+    break
+  }
+  if {$table == 0 && [regexp {^chain\s+clock\s+flops$} $line]} {
+    set table 1
+  } elseif {$table == 1 && [regexp {^[= ]+$} $line]} {
+    set table 2
+  } elseif {$table == 2} {
+    if {[regexp {^[= ]+$} $line]} {
+      set table 3
+      break
+    }
+    if {![regexp {^(\d+)\s+(\S+)\s+(\d+)$} $line -> chain clock flops] || $chain != [llength $planned]} {
+      fail "unreadable chain row in $specification: $line"
+    }
+    lappend planned [list $clock $flops]
+  }
+}
+if {$table != 3 || ![llength $planned]} {
+  fail "no chain table (chain, clock, flops) in section Test of $specification"
+}
+
+# chain lengths by clock, such as 700/701 on clk, 141 on hclk
+proc describe {rows} {
+  set lengths {}
+  foreach row $rows {
+    dict lappend lengths [lindex $row 0] [lindex $row 1]
+  }
+  join [lmap {clock list} $lengths { string cat [join $list /] " on " $clock }] ", "
+}
+
+# settings against the specification
+set plan {}
+foreach row $planned {
+  dict incr plan [lindex $row 0]
+}
+set plan [concat {*}[lmap {clock count} $plan { list $clock $count }]]
+if {[list {*}$scan_chains] ne {clk 7 hclk 1}} {
+  miss "the settings plan chains {$scan_chains}, not {clk 7 hclk 1}"
+}
+if {[list {*}$scan_chains] ne $plan} {
+  miss "the settings plan chains {$scan_chains}, the specification's table {$plan}"
+}
+
+if {[catch {read_db $database} message]} {
+  fail "can't read the design: $message"
+}
+set block [ord::get_db_block]
+interp recursionlimit {} 20000
+
+proc master_of {inst} {
+  [$inst getMaster] getName
+}
+
+proc is_register {inst} {
+  regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} [master_of $inst]
+}
+
+proc net_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  $iterm getNet
+}
+
+# clock of a pin
+# traced back through buffers, inverters and clock gates to a port
+proc clock_of {net} {
+  if {[dict exists $::clock_cache $net]} {
+    return [dict get $::clock_cache $net]
+  }
+  set clock ""
+  set start $net
+  while {$net ne "NULL" && $clock eq ""} {
+    set next NULL
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set clock [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [master_of $inst]]} {
+        set next [net_of $inst A]
+      } elseif {[regexp {^ICG} [master_of $inst]]} {
+        set next [net_of $inst CLK]
+      }
+    }
+    if {$clock eq ""} {
+      set net $next
+    }
+  }
+  dict set ::clock_cache $start $clock
+  return $clock
+}
+set clock_cache {}
+
+# scan flops by clock
+set registers {}
+set domain {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set domain $inst [clock_of [net_of $inst clk]]
+    continue
+  }
+  if {![is_register $inst]} {
+    continue
+  }
+  if {![regexp {^SDF} [master_of $inst]]} {
+    miss "[$inst getName] is a [master_of $inst], not a scan flop"
+    continue
+  }
+  set clock [clock_of [net_of $inst CLK]]
+  dict set domain $inst $clock
+  dict lappend registers $clock $inst
+}
+set flop_count 0
+dict for {clock list} $registers {
+  incr flop_count [llength $list]
+  if {$clock ni $clock_ports} {
+    miss "[llength $list] scan flops are clocked from '$clock', such as [[lindex $list 0] getName]"
+  }
+}
+if {!$flop_count} {
+  fail "no scan flops in $database"
+}
+
+# lengths as the stitch splits each clock's flops: chain k of c takes
+# floor((k + 1) n / c) - floor(k n / c) of n
+set expected {}
+foreach {clock count} $scan_chains {
+  set total [expr {[dict exists $registers $clock] ? [llength [dict get $registers $clock]] : 0}]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lappend expected [list $clock [expr {($chain + 1) * $total / $count - $chain * $total / $count}]]
+  }
+}
+if {$expected ne $planned} {
+  miss "the stitch would make chains of [describe $expected], the specification gives [describe $planned]"
+}
+
+# synchronizer first stages
+# a register whose data cone reaches the other clock or an asynchronous port,
+# and whose output reaches one register of its own clock and nothing else, is
+# the first stage of a synchronizer. rst_n is the one asynchronous port, as
+# the constraints give it no clock
+set asynchronous_ports {rst_n}
+
+proc sources {net} {
+  if {[dict exists $::source_cache $net]} {
+    return [dict get $::source_cache $net]
+  }
+  dict set ::source_cache $net {}
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend found port:[$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $::domain $inst]} {
+      lappend found [dict get $::domain $inst]
+    } elseif {![is_register $inst] && ![regexp {^ICG} [master_of $inst]]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend found {*}[sources [$input getNet]]
+        }
+      }
+    }
+  }
+  set found [lsort -unique $found]
+  dict set ::source_cache $net $found
+  return $found
+}
+set source_cache {}
+
+# register and SRAM inputs reached from a net through gates, scan inputs and
+# clocks aside, at most two
+proc register_loads {net} {
+  set found {}
+  set seen {}
+  set nets [list $net]
+  while {[llength $nets] && [llength $found] < 2} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {[llength [$net getBTerms]]} {
+      lappend found port
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $::domain $inst]} {
+        if {[[$iterm getMTerm] getName] ni {SI SE CLK}} {
+          lappend found $inst
+        }
+      } elseif {![is_register $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+    set found [lsort -unique $found]
+  }
+  return $found
+}
+
+set first_stages {}
+dict for {clock list} $registers {
+  foreach inst $list {
+    set foreign {}
+    foreach source [sources [net_of $inst D]] {
+      if {[string match port:* $source]} {
+        if {[string range $source 5 end] in $asynchronous_ports} {
+          lappend foreign $source
+        }
+      } elseif {$source ne $clock} {
+        lappend foreign $source
+      }
+    }
+    if {![llength $foreign]} {
+      continue
+    }
+    set loads [register_loads [net_of $inst QN]]
+    if {[llength $loads] == 1 && [lindex $loads 0] ne "port" && [dict get $domain [lindex $loads 0]] eq $clock} {
+      lappend first_stages $inst
+    }
+  }
+}
+if {![llength $first_stages]} {
+  miss "no synchronizer first stage found"
+}
+foreach inst $first_stages {
+  puts "first stage: [$inst getName] on [dict get $domain $inst]"
+}
+
+# the stitch keeps every register of the settings' pattern off a chain's end,
+# which holds while each chain has a register outside it
+foreach inst $first_stages {
+  if {![string match $synchronizer_first_stage [$inst getName]]} {
+    miss "first stage [$inst getName] is not matched by '$synchronizer_first_stage'"
+  }
+}
+dict for {clock list} $registers {
+  set count 0
+  foreach inst $list {
+    if {[string match $synchronizer_first_stage [$inst getName]]} {
+      incr count
+      if {$inst ni $first_stages} {
+        miss "[$inst getName] matches '$synchronizer_first_stage' but is no synchronizer's first stage"
+      }
+    }
+  }
+  foreach row $expected {
+    if {[lindex $row 0] eq $clock && $count >= [lindex $row 1]} {
+      miss "$count first stages on $clock could fill a chain of [lindex $row 1]"
+    }
+  }
+}
+
+# stitched chains
+# the stitch writes them from the placed design, so a file older than that
+# belongs to an earlier run and is passed over unless named explicitly
+set chains_note "no chains file"
+set placed_design $build/6_dpl.odb
+if {[file exists $chain_file]} {
+  if {![info exists ::env(CHECK_CHAINS)] && [file exists $placed_design] && [file mtime $chain_file] < [file mtime $placed_design]} {
+    set chains_note "chains file older than the placed design, not compared"
+  } else {
+    set file [open $chain_file]
+    set header [gets $file]
+    if {$header ne "chain\tclock\tposition\tinstance"} {
+      close $file
+      fail "unreadable header in $chain_file"
+    }
+    set stitched {}
+    set ends {}
+    set placed {}
+    while {[gets $file line] >= 0} {
+      set fields [split $line \t]
+      if {[llength $fields] != 4} {
+        close $file
+        fail "unreadable line in $chain_file: $line"
+      }
+      lassign $fields chain clock position name
+      if {$position == 0 && $chain == [llength $stitched]} {
+        lappend stitched [list $clock 0]
+        lappend ends ""
+      } elseif {$position == 0 || $chain != [llength $stitched] - 1 || $position != [lindex $stitched end 1]} {
+        close $file
+        fail "chain $chain is out of order at position $position in $chain_file"
+      }
+      lset stitched end 1 [expr {$position + 1}]
+      lset ends end $name
+      if {[lindex $stitched end 0] ne $clock} {
+        miss "chain $chain changes clock at position $position"
+      }
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst $name]
+      }
+      if {$inst eq "NULL" || ![dict exists $domain $inst]} {
+        miss "$name of chain $chain is no register of the design"
+      } elseif {[dict get $domain $inst] ne $clock} {
+        miss "$name of chain $chain is clocked from [dict get $domain $inst], not $clock"
+      } else {
+        dict incr placed $inst
+      }
+    }
+    close $file
+    if {$stitched ne $planned} {
+      miss "$chain_file holds chains of [describe $stitched], the specification gives [describe $planned]"
+    }
+    if {[dict size $placed] != $flop_count || [llength [lsearch -all -not [dict values $placed] 1]]} {
+      miss "$chain_file holds [dict size $placed] distinct scan flops, not each of the $flop_count once"
+    }
+    set first_names [lmap inst $first_stages { string map {\\ {}} [$inst getName] }]
+    set chain 0
+    foreach name $ends {
+      if {[string match $synchronizer_first_stage $name] || $name in $first_names} {
+        miss "chain $chain ends on the first stage $name"
+      }
+      incr chain
+    }
+    set chains_note "[llength $stitched] chains in [file tail $chain_file] as planned"
+  }
+}
+
+if {[llength $failures]} {
+  fail "[llength $failures] misses, first: [lindex $failures 0]"
+}
+set counts [lmap {clock list} $registers { string cat [llength $list] " on " $clock }]
+puts [format "PASS scan_plan: chains {%s}, scan flops %s split as the specification gives (%s), %d synchronizer first stages matched by %s, %s" \
+  [list {*}$scan_chains] [join $counts " and "] [describe $planned] [llength $first_stages] $synchronizer_first_stage $chains_note]
