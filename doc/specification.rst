@@ -433,6 +433,8 @@ routed design is aimed at 54.5%, half a point over the target, because the
 placed design stands about a point lower until the clock tree and hold
 buffers are added. This gives a die of 166.05 by 110.70 µm (18,382 µm²,
 1.500:1) around a core of 161.73 by 106.38 µm, 394 rows of 2,995 sites.
+In the signed-off run at dd0749b the placed design stands at 53.42% and the
+routed one at 54.62%.
 
 =============================  ==============================================
 item                           rule
@@ -526,7 +528,9 @@ propagated clock.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 059dbef, at DEPTH 3. The routed design holds
-5,734.5 µm² of standard cells and 3,579 µm² of SRAMs on a core of
-161.5 by 108.0 µm (runs/signoff.rst). A later change of the RTL needs a
+The RTL is frozen at commit 059dbef, at DEPTH 3. In the run that signed off
+release 1.0 (``make signoff`` from a clean checkout of dd0749b), the routed
+design holds 5,748.7 µm² of standard cells and 3,579 µm² of SRAMs on a core
+of 161.73 by 106.38 µm, inside a die of 166.05 by 110.70 µm
+(runs/signoff.rst, runs/outline.rst). A later change of the RTL needs a
 reason from a report, a review or a failing test, written in its commit.

@@ -97,3 +97,25 @@ exists. Area is the standard-cell area after the stage (macros add
      - 0
      - 5,735
      - signoff.rst
+   * - outline at 1.5:1 on the die
+     - b54ae00
+     - 3
+     - sign-off, PASS
+     - +47.0
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 5,749
+     - outline.rst
+   * - make signoff, clean checkout, release 1.0
+     - dd0749b
+     - 3
+     - sign-off, PASS; --release PASS
+     - +47.0
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 5,749
+     - signoff.rst

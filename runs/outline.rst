@@ -25,10 +25,10 @@ about four minutes on eight threads, and ``signoff run signoff/nlc.toml``
 on it gave SIGNOFF PASS with 28 checks passed (lock was not applicable in
 that working copy, which had no locked limits beside it). Global routing
 first overflowed by 1,380 tracks on 778 edges, and its own iterations
-cleared them to none, as on the old outline. Nothing failed on the way to the sign-off
-itself. One ``make views`` failed when it was started beside ``make
-ir_ff`` on the same build folder, because both rewrote the synthesis stamp;
-run alone it passed.
+cleared them to none, as on the old outline. Nothing failed on the way to
+the sign-off itself. One ``make views`` failed when it was started beside
+``make ir_ff`` on the same build folder, because both rewrote the synthesis
+stamp. Run alone it passed.
 
 =========================  ========================  ========================
 figure                     before (39f7319)          after (b54ae00)
@@ -57,3 +57,11 @@ IR drop at FF is scripts/ir_ff.tcl with the workload's activity from the
 same sign-off, and the placed utilization is scripts/utilization.tcl on
 the placed database. The worst drop on both rails at SS is still at the
 32x46 SRAM of the estimator, now 14.3 mV on VDD.
+
+The flow's final report (build/nlc/reports/final.timing.rpt, SS and FF
+together) gives the worst setup paths in the lanes' arithmetic: lane 1's
+coefficient product, from an active coefficient to its weight register
+(+38.7 ps), and the cross products of lanes 0 and 1 into rank S1 (+41.7 and
++42.2 ps). The worst hold path at FF is the copy of an active coefficient
+into its shadow in lane 1 (+13.6 ps). The sign-off reads the same layout
+8.3 ps better in setup, with its own extraction.

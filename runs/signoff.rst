@@ -1,11 +1,12 @@
 Whole sign-off of the routed design
 ===================================
 
-Three whole runs of ``signoff run signoff/nlc.toml`` were made on the routed
-design at DEPTH 3. The last, with ``--record``, gave SIGNOFF PASS; its lines
-are in excerpts/signoff_full.txt and its figures in signoff.csv. The own
-measurements on the same database are in excerpts/own_checks.txt and
-excerpts/rank_delay.txt.
+Whole runs of ``signoff run signoff/nlc.toml`` were made on the routed
+design at DEPTH 3, first on the outline of a 1.5:1 core and then, for
+release 1.0, on a 1.5:1 die. The excerpts in excerpts/ (signoff_full.txt,
+own_checks.txt, rank_delay.txt, release.txt) and the figures in
+signoff.csv are from the last, the clean-checkout run at dd0749b. The
+clean-checkout run at 39f7319 is in excerpts/release_make_signoff.txt.
 
 First run
 ---------
@@ -85,6 +86,40 @@ own measurement and the whole sign-off in 20 minutes in all. It gave
 SIGNOFF PASS with 29 checks passed, record among them (every main figure
 within 2% of signoff.csv), and the own measurements passed with the same
 figures as above (excerpts/release_make_signoff.txt).
+
+Release 1.0 on the new outline
+------------------------------
+
+After the outline was set at 1.5:1 on the die (outline.rst), ``make signoff
+SIGNOFF_ARGS=--record`` ran in a fresh clone of dd0749b with an empty build
+folder, about 20 minutes in all. It gave SIGNOFF PASS with 28 checks passed,
+lock among them, and wrote the new figures to signoff.csv (record not
+applicable). Every own measurement passed on the same database, the views
+check and the port timing of the timing models among them
+(excerpts/signoff_full.txt, excerpts/own_checks.txt,
+excerpts/rank_delay.txt). ``signoff run signoff/nlc.toml --release`` on the
+same build then gave SIGNOFF PASS with 29 checks passed, record among
+them, every main figure within 2% of the new signoff.csv
+(excerpts/release.txt).
+
+=========================  ===================  ===================
+figure                     39f7319              dd0749b
+=========================  ===================  ===================
+setup, func SS / FF        +32.0 / +413.1 ps    +47.0 / +412.0 ps
+setup, shift SS / FF       +4,099 / +5,054 ps   +4,652 / +5,284 ps
+hold, SS / FF              +37.3 / +11.5 ps     +36.3 / +13.0 ps
+IR drop SS, VDD / VSS      2.21% / 2.09%        2.26% / 2.15%
+IR drop FF, VDD / VSS      0.92% / 1.20%        1.11% / 1.11%
+die                        165.8 x 112.3 µm     166.05 x 110.70 µm
+utilization                53.8%                54.62%
+standard-cell area         5,734.5 µm²          5,748.7 µm²
+ranks S1 to S4             729 to 814 ps        698 to 802 ps
+bench runs together        36 s                 45 s
+=========================  ===================  ===================
+
+The bench now holds the run reset_values in place of the third repeat of
+bus, and the machine was loaded by other runs, so the bench time is not
+comparable between the two.
 
 What rests on estimates
 -----------------------
