@@ -119,3 +119,14 @@ exists. Area is the standard-cell area after the stage (macros add
      - 0
      - 5,749
      - signoff.rst
+   * - make signoff and make views, clean checkout
+     - 5fcf266
+     - 3
+     - sign-off, PASS
+     - +47.0
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 5,749
+     - signoff.rst

@@ -117,6 +117,13 @@ ranks S1 to S4             729 to 814 ps        698 to 802 ps
 bench runs together        36 s                 45 s
 =========================  ===================  ===================
 
+After the release commit (5fcf266), ``make signoff`` and ``make views`` in
+another fresh clone with an empty build folder gave SIGNOFF PASS with 29
+checks passed, record among them, every own measurement passing, and a
+final DEF identical to the one of dd0749b. All 103 figures of the report
+equalled those of the dd0749b run but the bench's simulation time (45.9 s
+against 44.6 s), and so did the views' sizes and the read-back slacks.
+
 The bench now holds the run reset_values in place of the third repeat of
 bus, and the machine was loaded by other runs, so the bench time is not
 comparable between the two.
