@@ -34,3 +34,45 @@ make early         the lane input budget cut from 400 to       FAIL sdc ... [0, 
 The equivalence run on the damaged netlist found no counterexample within its
 budget and ended with no answer, which the target counts as a failure. A
 quicker refusal of a real fault was not seen.
+
+Checks added or tightened for release 1.0
+-----------------------------------------
+
+The utilization and floorplan checks were tightened to one point of
+utilization and 0.5% of aspect ratio on the die, and four checks were added.
+Each was run on a damaged input as below (exit 1 unless noted). The thinned
+database was written from the placed design at b54ae00 by deleting cells
+worth 520 µm² in a router session, and the damaged views were copies of the
+views of the design at 39f7319.
+
+=================  ==========================================  ===========================================
+check              damaged input                               what it printed
+=================  ==========================================  ===========================================
+utilization        the routed design at 39f7319 (die 1.476:1)  FAIL utilization: die aspect 1.4764:1 is
+                                                               not within 0.5% of 1.5:1
+utilization        placed design thinned to 50.4%              FAIL utilization: utilization 50.39% is
+                                                               not within 1.0 point of 54%
+floorplan_check    the routed design at 39f7319                FAIL floorplan_check: ... die aspect
+                                                               1.4764:1 is not within 0.5% of 1.5:1
+floorplan_check    placed design thinned to 50.4%              FAIL floorplan_check: ... utilization
+                                                               50.39% is not within 1 point of 54%
+scan_plan          settings with chains {clk 6 hclk 2}         FAIL scan_plan: 3 misses, first: the
+                                                               settings plan chains {clk 6 hclk 2}, not
+                                                               {clk 7 hclk 1}
+scan_plan          specification table with chain 7 at 140     FAIL scan_plan: ... the specification
+                                                               gives ... 140 on hclk
+scan_plan          chain file whose chain 7 ends on a          FAIL scan_plan: 1 misses, first: chain 7
+                   synchronizer's first stage                  ends on the first stage ...stage1...
+views_check        LEF with two south pins swapped             FAIL: 2 pins differ from the database,
+                                                               south order broken at position 110
+views_check        VDD pin moved to M8                         FAIL: shapes on M8, not on M7 alone
+views_check        FF SPEF deleted                             FAIL: view nlc_ff.spef is missing or empty
+views_check        SDC view that sources the sign-off's        FAIL: reaches outside the views
+                   procedures
+views_check        SS SDC view used at FF                      FAIL: setup and hold outside the tolerance
+port_timing        the func SDC of constraints/, which has     FAIL port_timing: no mean clock arrivals
+                   no arrivals                                 in constraints/nlc_func.sdc
+port_timing        the SS timing model cut at 300 kB           FAIL port_timing: 4 ports of lane samples,
+                                                               dither bits have arcs on clk, not 52
+=================  ==========================================  ===========================================
+
