@@ -22,7 +22,7 @@ $(SYNTH) ref --top $(DESIGN) -G DEPTH=$(DEPTH) --threads $(THREADS) $(addprefix 
   $(addprefix --blackbox ,$(MACROS)) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
   --findings $(call equiv_dir,$(2))/in/ref.findings -o $(call equiv_dir,$(2))/in/ref.v $(RTL_FILES) > $(3) 2>&1 \
   || { tail -20 $(3); exit 1; }
-python3 tools/equiv_netlist.py $(1) $(call equiv_dir,$(2))/in/net.v $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) >> $(3) 2>&1 \
+python3 tools/equiv_netlist.py $(1) $(call equiv_dir,$(2))/in/net.v $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) $(EQUIV_NETLIST_OPTIONS) >> $(3) 2>&1 \
   || { tail -5 $(3); exit 1; }
 @sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(EQUIV_LIBS)))|" \
   -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET)|' tools/equiv.yaml > $(call equiv_dir,$(2))/job.yaml

@@ -11,6 +11,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("copy")
     parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--before-scan", action="store_true", help="a netlist from synthesis, which holds no scan flop yet")
     args = parser.parse_args()
 
     with open(args.netlist) as file:
@@ -32,7 +33,7 @@ def main():
     flops = 0
     block = []
     for line in lines[header_end + 1:]:
-        declaration = re.match(r"^ output (\[\d+:\d+\] )?(\S+);$", line)
+        declaration = re.match(r"^\s+output (\[\d+:\d+\] )?(\S+);$", line)
         if declaration and declaration.group(2) in args.remove_port:
             output.append(f" wire {declaration.group(1) or ''}{declaration.group(2)};")
             removed.add(declaration.group(2))
@@ -56,8 +57,10 @@ def main():
     missing = set(args.remove_port) - removed
     if missing:
         sys.exit(f"equiv_netlist: no output declaration for {' '.join(sorted(missing))}")
-    if flops == 0:
+    if flops == 0 and not args.before_scan:
         sys.exit("equiv_netlist: no scan flop found")
+    if flops and args.before_scan:
+        sys.exit(f"equiv_netlist: {flops} scan flops in a netlist taken as before scan")
 
     with open(args.copy, "w") as file:
         file.write("\n".join(output))

@@ -1,7 +1,10 @@
 # synthesis, place and route, simulation and equivalence for the flow
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-THREADS ?= 8
+
+# placement and routing results depend on the thread count, and the ECO
+# starts from 1.0's database as it was built, so the count is fixed
+override THREADS := 8
 SYNTH_EFFORT ?= medium
 
 SYNTH := gatesyn
