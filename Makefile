@@ -8,6 +8,16 @@ MACROS := fakeram_256x64 fakeram_32x46
 
 export DEPTH BUILD_DIR RTL_FILES SDC_FILE MACROS
 
+# release 1.1, an ECO on the routed 1.0 design, in a folder of its own
+ECO := nlc_eco1
+ECO_DIR := build/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/$(ECO).patch
+ECO_BASE := $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) design.json
+ECO_CONFIG := signoff/$(ECO).toml
+
+export ECO_DIR
+
 .DEFAULT_GOAL := all
 include tools/tools.mk
 
@@ -124,24 +134,28 @@ $(SIM_DIR)/cells/%_SL.v: $(CELL_MODEL_DIR)/%.v
 	@mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
-# chain lengths and clocks from the stitch order, which must list every chain
-# in turn, each from position 0 without a gap
+# chain lengths and clocks from a stitch order, which must list every chain
+# in turn, each from position 0 without a gap: $(1) order
+define scan_chain_header
+@mkdir -p $(@D)
+@awk -F '\t' 'BEGIN { count = 0 } \
+  NR == 1 { if ($$0 != "chain\tclock\tposition\tinstance") bad = bad ? bad : NR; next } \
+  NF != 4 { bad = bad ? bad : NR; next } \
+  $$3 == 0 { if ($$1 != count) bad = bad ? bad : NR; clock[count] = $$2; flops[count] = 0; count++ } \
+  $$1 != count - 1 || $$2 != clock[$$1] || $$3 != flops[$$1] { bad = bad ? bad : NR } \
+  { flops[$$1]++ } \
+  END { if (bad || !count) { printf "%s: unexpected line %d\n", FILENAME, bad > "/dev/stderr"; exit 1 } \
+    printf "localparam int CHAIN_COUNT = %d;\nlocalparam int CHAIN_FLOPS [CHAIN_COUNT] = %s", count, "'"'"'{"; \
+    for (chain = 0; chain < count; chain++) printf "%s%d", chain ? ", " : "", flops[chain]; \
+    printf "};\nlocalparam string CHAIN_CLOCK [CHAIN_COUNT] = %s", "'"'"'{"; \
+    for (chain = 0; chain < count; chain++) printf "%s\"%s\"", chain ? ", " : "", clock[chain]; \
+    printf "};\n" }' $(1) > $@
+endef
+
 $(BUILD_DIR)/7_stitch.chains: $(BUILD_DIR)/7_stitch.odb
 
 $(SIM_DIR)/scan_chains.svh: $(BUILD_DIR)/7_stitch.chains
-	@mkdir -p $(@D)
-	@awk -F '\t' 'BEGIN { count = 0 } \
-	  NR == 1 { if ($$0 != "chain\tclock\tposition\tinstance") bad = bad ? bad : NR; next } \
-	  NF != 4 { bad = bad ? bad : NR; next } \
-	  $$3 == 0 { if ($$1 != count) bad = bad ? bad : NR; clock[count] = $$2; flops[count] = 0; count++ } \
-	  $$1 != count - 1 || $$2 != clock[$$1] || $$3 != flops[$$1] { bad = bad ? bad : NR } \
-	  { flops[$$1]++ } \
-	  END { if (bad || !count) { printf "%s: unexpected line %d\n", FILENAME, bad > "/dev/stderr"; exit 1 } \
-	    printf "localparam int CHAIN_COUNT = %d;\nlocalparam int CHAIN_FLOPS [CHAIN_COUNT] = %s", count, "'"'"'{"; \
-	    for (chain = 0; chain < count; chain++) printf "%s%d", chain ? ", " : "", flops[chain]; \
-	    printf "};\nlocalparam string CHAIN_CLOCK [CHAIN_COUNT] = %s", "'"'"'{"; \
-	    for (chain = 0; chain < count; chain++) printf "%s\"%s\"", chain ? ", " : "", clock[chain]; \
-	    printf "};\n" }' $< > $@
+	$(call scan_chain_header,$<)
 
 scan_flush: $(GATE_NETLIST) $(CELL_MODELS) $(SIM_DIR)/scan_chains.svh
 	$(call run_gate_sim,nlc_scan_tb,$(CELL_MODELS) $(SRAM_MODELS) $(GATE_NETLIST) tb/nlc_scan_tb.sv,+incdir+$(SIM_DIR) $(SIM_PLUSARGS),flush,$(LOG_DIR)/scan_flush.log)
@@ -200,39 +214,222 @@ ci:
 	$(MAKE) checks
 	$(MAKE) equiv
 	$(MAKE) early
+	$(MAKE) eco_model
+	$(MAKE) eco_bench
+	$(MAKE) eco_equiv
 
-# hand-off views of the routed block: GDS, LEF, netlist, pin order and scan
-# chains, and Liberty, SPEF and the constraints of each mode at SS and FF.
+# hand-off views of a release's routed block: GDS, LEF, netlist, pin order and
+# scan chains, and Liberty, SPEF and the constraints of each mode at SS and FF.
+# Release 1.1 is the ECO on the 1.0 database, and RELEASE=1.0 writes the views
+# of the signed-off 1.0 layout again.
 # Each corner is written in a session of its own, because with both loaded the
 # fast timing model takes the slow clock-to-output
-views: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/7_stitch.chains flow/views.tcl
-	rm -rf $(BUILD_DIR)/views
-	@mkdir -p $(LOG_DIR)
-	VIEW_CORNER=ss $(call run_pnr,flow/views.tcl,$(LOG_DIR)/views_ss.log)
-	VIEW_CORNER=ff $(call run_pnr,flow/views.tcl,$(LOG_DIR)/views_ff.log)
+RELEASE ?= 1.1
 
-# own read-back of the views, against the sign-off of the same layout
-SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/full/report.json
+RELEASE_BUILD_1.0 := $(BUILD_DIR)
+RELEASE_CHAINS_1.0 := $(BUILD_DIR)/7_stitch.chains
+RELEASE_SIGNOFF_1.0 := $(SIGNOFF_OUT)/full
+RELEASE_BUILD_1.1 := build/nlc_eco1
+RELEASE_CHAINS_1.1 := build/nlc_eco1/eco.chains
+RELEASE_SIGNOFF_1.1 := $(SIGNOFF_OUT)/eco_full
+
+VIEWS_BUILD := $(RELEASE_BUILD_$(RELEASE))
+VIEWS_CHAINS := $(RELEASE_CHAINS_$(RELEASE))
+VIEWS_LOG_DIR := $(VIEWS_BUILD)/logs
+$(if $(VIEWS_BUILD),,$(error RELEASE=$(RELEASE) names no release; views are built for 1.0 and 1.1))
+
+views: $(VIEWS_BUILD)/final.odb $(VIEWS_BUILD)/final.gds $(VIEWS_CHAINS) flow/views.tcl
+	rm -rf $(VIEWS_BUILD)/views
+	@mkdir -p $(VIEWS_LOG_DIR)
+	BUILD_DIR=$(VIEWS_BUILD) VIEW_CHAINS=$(VIEWS_CHAINS) VIEW_CORNER=ss $(call run_pnr,flow/views.tcl,$(VIEWS_LOG_DIR)/views_ss.log)
+	BUILD_DIR=$(VIEWS_BUILD) VIEW_CHAINS=$(VIEWS_CHAINS) VIEW_CORNER=ff $(call run_pnr,flow/views.tcl,$(VIEWS_LOG_DIR)/views_ff.log)
+
+# own read-back of a release's views, against the sign-off of the same layout.
+# Those of 1.1 are also held to the outline and pins of 1.0
+SIGNOFF_REPORT ?= $(RELEASE_SIGNOFF_$(RELEASE))/report.json
+VIEWS_BASE_DEF := $(if $(filter 1.1,$(RELEASE)),$(RELEASE_BUILD_1.0)/final.def)
 
 .PHONY: views_check
 views_check:
-	@mkdir -p $(LOG_DIR)
-	@SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(call run_check,scripts/views_check.tcl,$(LOG_DIR)/$@.log)
+	@mkdir -p $(VIEWS_LOG_DIR)
+	@BUILD_DIR=$(VIEWS_BUILD) SIGNOFF_REPORT=$(SIGNOFF_REPORT) BASE_DEF=$(VIEWS_BASE_DEF) $(call run_check,scripts/views_check.tcl,$(VIEWS_LOG_DIR)/$@.log)
 
-# port timing of the Liberty views against the port budgets
+# port timing of a release's Liberty views against the port budgets
 .PHONY: port_timing
 port_timing:
 	@for corner in ss ff; do \
-	  python3 scripts/port_timing.py $(BUILD_DIR)/views/nlc_$$corner.lib $(BUILD_DIR)/views/nlc_func_$$corner.sdc || exit 1; \
+	  python3 scripts/port_timing.py $(VIEWS_BUILD)/views/nlc_$$corner.lib $(VIEWS_BUILD)/views/nlc_func_$$corner.sdc || exit 1; \
 	done
 
-# the whole sign-off, outside CI: the routed design, the own measurements on
-# it, and the sign-off command at the one level
-# ir_ff takes the workload's activity from the sign-off's power check, and
-# the views are read back against its report. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv
-signoff: gds views doc/images/nlc_routed.png doc/images/nlc_placed_units.png
+# the whole sign-off, outside CI: 1.0's routed design and then the ECO's on
+# it, the own measurements on each, and the sign-off command at each
+# configuration. ir_ff takes the workload's activity from each sign-off's
+# power check, and the views are read back against its report.
+# SIGNOFF_ARGS=--record renews 1.0's figures in runs/signoff.csv, and
+# ECO_SIGNOFF_ARGS those of the ECO
+ECO_SIGNOFF_ARGS ?= --record
+
+.PHONY: signoff_1.0 signoff_1.1
+
+signoff:
+	$(MAKE) signoff_1.0; base=$$?; $(MAKE) signoff_1.1; eco=$$?; [ $$base -eq 0 ] && [ $$eco -eq 0 ]
+
+signoff_1.0: gds doc/images/nlc_routed.png doc/images/nlc_placed_units.png
+	$(MAKE) views RELEASE=1.0
 	$(MAKE) checks CHECK_DB=$(BUILD_DIR)/final.odb
 	$(MAKE) clock_skew scan_flush reset_xprop
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full; \
-	status=$$?; $(MAKE) ir_ff IR_ACTIVITY=$(SIGNOFF_OUT)/full/activity/activity.tcl && $(MAKE) views_check port_timing && exit $$status
+	status=$$?; $(MAKE) ir_ff IR_ACTIVITY=$(SIGNOFF_OUT)/full/activity/activity.tcl && $(MAKE) views_check port_timing RELEASE=1.0 && exit $$status
+
+signoff_1.1: eco_src eco_gds $(ECO_DIR)/final.v doc/images/nlc_eco1_routed.png
+	$(MAKE) eco_synth eco_equiv_final
+	$(MAKE) views RELEASE=1.1
+	$(MAKE) eco_checks
+	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco_full; \
+	status=$$?; $(MAKE) eco_ir_ff && $(MAKE) views_check port_timing RELEASE=1.1 && exit $$status
+
+# picture of the ECO's routed design with its new cells marked
+doc/images/nlc_eco1_routed.png: $(ECO_DIR)/final.odb scripts/image_eco.tcl
+	IMAGE_DEF=$(ECO_DIR)/final.def IMAGE_CELLS=$(ECO_DIR)/eco_cells.txt IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/image_eco.tcl > $(ECO_DIR)/logs/image_eco.log 2>&1 || { tail -20 $(ECO_DIR)/logs/image_eco.log; exit 1; }
+
+# release 1.1: lane saturation events, an ECO on the routed 1.0 design
+# the 1.0 files stay as they are. The patch is applied to a copy of them in
+# the ECO's build folder, whose RTL is synthesized for the equivalence proof
+# and the sign-off, while the layout is changed by script from 1.0's database
+
+.PHONY: eco_src eco_synth eco_equiv eco_bench eco eco_gds
+
+eco_src: $(ECO_SRC)/design.json
+eco_synth: $(ECO_DIR)/1_synth.v
+eco: $(ECO_DIR)/final.odb
+eco_gds: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/src.stamp: $(ECO_PATCH) $(ECO_BASE) FORCE
+	$(call stamp,$(ECO_PATCH) $(ECO_BASE))
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
+
+# synthesis of the patched RTL, which the ECO netlist is proved against
+$(ECO_DIR)/1_synth.stamp $(ECO_DIR)/1_synth.v: RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
+
+$(ECO_DIR)/1_synth.stamp: $(ECO_SRC)/design.json $(SDC_FILE) tools/synth.tcl FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SDC_ARRIVAL) tools/synth.tcl,DEPTH=$(DEPTH) SYNTH_EFFORT=$(SYNTH_EFFORT))
+
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.stamp
+	$(call run_synth,$@,$(ECO_DIR)/reports/1_synth,$(ECO_DIR)/logs/1_synth.log)
+
+# equivalence of the patched RTL's synthesized netlist, and of the ECO's
+# routed netlist, with that RTL
+# the proofs run in a make of their own, because the RTL list that they set
+# would otherwise pass on to the prerequisites, 1.0's synthesis among them
+.PHONY: eco_equiv_final eco_proof
+
+eco_equiv: $(ECO_DIR)/1_synth.v
+	@mkdir -p $(ECO_DIR)/synth_proof
+	$(MAKE) eco_proof PROOF_NETLIST=$(ECO_DIR)/1_synth.v PROOF_DIR=$(ECO_DIR)/synth_proof EQUIV_NETLIST_OPTIONS=--before-scan
+
+eco_equiv_final: $(ECO_DIR)/final.v
+	@mkdir -p $(ECO_DIR)/final_proof
+	$(MAKE) eco_proof PROOF_NETLIST=$(ECO_DIR)/final.v PROOF_DIR=$(ECO_DIR)/final_proof
+
+eco_proof: RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
+
+eco_proof:
+	$(call run_equiv,$(PROOF_NETLIST),$(PROOF_DIR),$(PROOF_DIR)/equiv.log)
+
+# model tests and bench, mutants and coverage of the patched RTL
+.PHONY: eco_model
+
+eco_model: $(ECO_SRC)/design.json
+	python3 -m unittest discover -s $(ECO_SRC)/model -p 'test_*.py'
+
+eco_bench: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/eco_bench
+
+# the ECO's layout stages, from 1.0's routed database
+# the limit select of each lane is searched for in 1.0's routed netlist
+$(ECO_DIR)/limit_select.tcl: $(BUILD_DIR)/final.v flow/eco1_limit_select.py
+	@mkdir -p $(@D)
+	python3 flow/eco1_limit_select.py $< $@ $(EQUIV_LIBS)
+
+ECO_SETTINGS := flow/eco1_settings.tcl $(SETTINGS)
+
+define eco_stage
+$(ECO_DIR)/$(1).stamp: $(2) flow/$(3).tcl $(ECO_SETTINGS) $(4) FORCE
+	$$(call stamp,$(2) flow/$(3).tcl $(ECO_SETTINGS) $(4))
+
+$(ECO_DIR)/$(1).odb: $(ECO_DIR)/$(1).stamp
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	$$(call run_pnr,flow/$(3).tcl,$(ECO_DIR)/logs/$(1).log)
+endef
+
+$(eval $(call eco_stage,9_grt,$(BUILD_DIR)/final.odb $(BUILD_DIR)/7_stitch.chains $(ECO_DIR)/limit_select.tcl,eco1_logic,$(SDC_FILE) $(SDC_ARRIVAL)))
+
+# detailed routing, fill and the stream of the ECO run 1.0's own scripts on
+# the ECO's folder. Target variables pass on to prerequisites, so the first
+# stage names 1.0's folder again
+BASE_DIR := $(BUILD_DIR)
+
+$(ECO_DIR)/9_grt.stamp $(ECO_DIR)/9_grt.odb $(ECO_DIR)/limit_select.tcl: BUILD_DIR = $(BASE_DIR)
+
+$(ECO_DIR)/10_route.stamp $(ECO_DIR)/10_route.odb $(ECO_DIR)/final.stamp $(ECO_DIR)/final.odb \
+  $(ECO_DIR)/final.v $(ECO_DIR)/final_gds.stamp $(ECO_DIR)/final.gds: BUILD_DIR = $(ECO_DIR)
+
+$(eval $(call eco_stage,10_route,$(ECO_DIR)/9_grt.odb,route,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call eco_stage,final,$(ECO_DIR)/10_route.odb,fill,$(SDC_FILE) $(SDC_ARRIVAL)))
+
+$(ECO_DIR)/final_gds.stamp: $(ECO_DIR)/final.odb flow/gds.py FORCE
+	$(call stamp,$(ECO_DIR)/final.def $(ECO_DIR)/final.views flow/gds.py $(TECHNOLOGY_FILE),$(shell klayout -v))
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final_gds.stamp
+	klayout -zz -r flow/gds.py -rd def_file=$(ECO_DIR)/final.def -rd views=$(ECO_DIR)/final.views \
+	  -rd technology_file=$(TECHNOLOGY_FILE) -rd gds_file=$@ > $(ECO_DIR)/logs/final_gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/final_gds.log; exit 1; }
+
+$(ECO_DIR)/final.v: $(ECO_DIR)/final.odb flow/final_netlist.tcl $(SETTINGS)
+	$(call run_pnr,flow/final_netlist.tcl,$(ECO_DIR)/logs/final_netlist.log)
+
+# own measurements and gate simulations of the ECO's routed design
+# they take the ECO's database, netlist and chain order as they stand and
+# list none of them as prerequisites, because a changed stamp would start the
+# ECO's layout stages here, beside a make eco_gds of their own. A missing file
+# fails its check
+ECO_DB ?= $(ECO_DIR)/final.odb
+ECO_NETLIST ?= $(ECO_DIR)/final.v
+ECO_CHAINS ?= $(ECO_DIR)/eco.chains
+ECO_CHECKS := $(addprefix eco_,$(CHECKS) clock_skew)
+ECO_CHECK_ENV := BUILD_DIR=$(ECO_DIR) CHECK_DB=$(ECO_DB) CHECK_RELEASE=1.1 CHECK_CHAINS=$(ECO_CHAINS) \
+  CHECK_BASE_CHAINS=$(BASE_DIR)/7_stitch.chains
+ECO_SIM_DIR := $(ECO_DIR)/sim
+
+.PHONY: eco_checks $(ECO_CHECKS) eco_ir_ff eco_scan_flush eco_reset_xprop
+
+eco_checks: $(ECO_CHECKS) eco_scan_flush eco_reset_xprop
+
+$(ECO_CHECKS): eco_%:
+	@mkdir -p $(ECO_DIR)/logs
+	@$(ECO_CHECK_ENV) $(call run_check,scripts/$*.tcl,$(ECO_DIR)/logs/$*.log)
+
+# the ECO's static drop takes the activity of the ECO's own sign-off, so it
+# runs after that sign-off rather than with the checks above
+ECO_IR_ACTIVITY ?= $(SIGNOFF_OUT)/eco_full/activity/activity.tcl
+
+eco_ir_ff:
+	@mkdir -p $(ECO_DIR)/logs
+	@$(ECO_CHECK_ENV) IR_CONFIG=$(ECO_CONFIG) IR_ACTIVITY=$(ECO_IR_ACTIVITY) $(call run_check,scripts/ir_ff.tcl,$(ECO_DIR)/logs/ir_ff.log)
+
+# the scan and reset testbenches of the patched copy, on the ECO's netlist.
+# The chain header is written on every run, since ECO_CHAINS can name another
+# order than the one it was last written from
+$(ECO_SIM_DIR)/scan_chains.svh: FORCE
+	$(call scan_chain_header,$(ECO_CHAINS))
+
+eco_scan_flush: $(ECO_SRC)/tb/nlc_scan_tb.sv $(CELL_MODELS) $(ECO_SIM_DIR)/scan_chains.svh
+	$(call run_gate_sim,nlc_scan_tb,$(CELL_MODELS) $(SRAM_MODELS) $(ECO_NETLIST) $(ECO_SRC)/tb/nlc_scan_tb.sv,+incdir+$(ECO_SIM_DIR) $(SIM_PLUSARGS),flush,$(ECO_DIR)/logs/scan_flush.log)
+
+eco_reset_xprop: $(ECO_SRC)/tb/nlc_reset_tb.sv $(CELL_MODELS)
+	$(call run_gate_sim,nlc_reset_tb,$(CELL_MODELS) $(SRAM_MODELS) $(ECO_NETLIST) $(ECO_SRC)/tb/nlc_reset_tb.sv,$(SIM_PLUSARGS),xprop,$(ECO_DIR)/logs/reset_xprop.log)
