@@ -20,9 +20,15 @@ set ranks {
   }
   u_sum {
     S3 {sample_s3}
-    S4 {result}
+    S4 {result saturated}
   }
 }
+
+# saturated came with release 1.1. A database that holds it, or the EVENTS
+# bits it feeds, is of 1.1 and must hold it in every lane, while 1.0's has
+# neither
+set release_register saturated
+set release_marker u_regs.saturation_events*
 
 proc fail {message} {
   puts "FAIL rank_delay: $message"
@@ -66,9 +72,14 @@ puts "rank_delay: [expr {$routed ? {routed design, extracted} : {placed design, 
 # registers of each lane and rank
 set endpoints {}
 set lanes {}
+set release_pins {}
+set release 1.0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   set plain [string map {\\ {}} $name]
+  if {[string match $release_marker $plain]} {
+    set release 1.1
+  }
   if {![regexp {^(.*)\.(u_basis|u_weight|u_sum)\.(?:.*\.)?([a-z_0-9]+)(?:\[\d+\])?(?:\$\S*)?$} $plain -> prefix unit register]} {
     continue
   }
@@ -92,9 +103,24 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   dict lappend endpoints "$lane $rank" [get_pins $name/D]
   dict set lanes $lane 1
+  if {$register eq $release_register} {
+    dict lappend release_pins $lane [get_pins $name/D]
+    set release 1.1
+  }
 }
 if {[dict size $lanes] != 4} {
   fail "found registers of [dict size $lanes] lanes, not 4"
+}
+puts "rank_delay: release $release database"
+if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
+  fail "$database is of release $release, not $::env(CHECK_RELEASE)"
+}
+if {$release eq "1.1"} {
+  foreach lane [dict keys $lanes] {
+    if {![dict exists $release_pins $lane]} {
+      fail "lane $lane has no $release_register register, which a release 1.1 database must hold"
+    }
+  }
 }
 
 # worst path into each rank: data arrival less the launching clock's latency
@@ -130,9 +156,24 @@ foreach lane [lsort [dict keys $lanes]] {
     }
     puts [format "lane %s %s %7.1f ps  slack %7.1f ps  %-18s %s" $lane $rank $worst $slack $verdict $endpoint]
   }
+
+  # the release 1.1 register on its own, which must be timed
+  if {$release eq "1.1"} {
+    set pins [dict get $release_pins $lane]
+    set path_ends [find_timing_paths -to $pins -path_delay max -group_path_count [llength $pins] -endpoint_path_count 1]
+    if {![llength $path_ends]} {
+      fail "no timed path ends at $release_register of lane $lane"
+    }
+    foreach path_end $path_ends {
+      set launch [get_property [lindex [get_property $path_end points] 0] arrival]
+      puts [format "lane %s S4 %7.1f ps  slack %7.1f ps  %-18s %s" $lane [expr {[get_property $path_end arrival] - $launch}] \
+        [get_property $path_end slack] "of $release_register" [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
 }
 
 if {[llength $failed]} {
   fail "[join $failed {, }] outside [format %.0f $floor] ps to the period"
 }
-puts "PASS rank_delay: every rank from S1 on of every lane between [format %.0f $floor] ps and the period, S0 within the period"
+set held [expr {$release eq "1.1" ? ", $release_register at S4 in every lane" : ""}]
+puts "PASS rank_delay: every rank from S1 on of every lane between [format %.0f $floor] ps and the period, S0 within the period (release $release$held)"

@@ -3,6 +3,7 @@ source flow/settings.tcl
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/6_dpl.odb"}]
 set specification [expr {[info exists ::env(CHECK_SPEC)] ? $::env(CHECK_SPEC) : "doc/specification.rst"}]
 set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$build/$scan_chain_file"}]
+set base_chain_file [expr {[info exists ::env(CHECK_BASE_CHAINS)] ? $::env(CHECK_BASE_CHAINS) : ""}]
 set failures {}
 
 proc fail {message} {
@@ -16,7 +17,8 @@ proc miss {message} {
 }
 
 # chains of the specification
-# the table in section Test lists every chain with its clock and flop count
+# section Test gives one table of every chain with its clock and flop count
+# for each release, titled "Release 1.0", "Release 1.1"
 if {[catch {open $specification} file]} {
   fail "can't read the specification $specification"
 }
@@ -26,31 +28,48 @@ set start [lsearch -exact $lines Test]
 if {$start < 0 || ![regexp {^-+$} [lindex $lines $start+1]]} {
   fail "no section Test in $specification"
 }
-set planned {}
+set tables {}
+set title ""
 set table 0
 for {set index [expr {$start + 2}]} {$index < [llength $lines]} {incr index} {
   set line [string trim [lindex $lines $index]]
   if {[regexp {^[-~]+$} $line] && $index > $start + 2} {
     break
   }
+  if {$table == 0 && [regexp {^\.\.\s+table::\s*(.*)$} $line -> title]} {
+    continue
+  }
   if {$table == 0 && [regexp {^chain\s+clock\s+flops$} $line]} {
+    if {![regexp {^Release \d+\.\d+$} $title] || [dict exists $tables $title]} {
+      fail "chain table without a release title of its own in section Test of $specification ('$title')"
+    }
+    set rows {}
     set table 1
   } elseif {$table == 1 && [regexp {^[= ]+$} $line]} {
     set table 2
   } elseif {$table == 2} {
     if {[regexp {^[= ]+$} $line]} {
-      set table 3
-      break
+      if {![llength $rows]} {
+        fail "$title of $specification holds no chain"
+      }
+      dict set tables $title $rows
+      set title ""
+      set table 0
+      continue
     }
-    if {![regexp {^(\d+)\s+(\S+)\s+(\d+)$} $line -> chain clock flops] || $chain != [llength $planned]} {
+    if {![regexp {^(\d+)\s+(\S+)\s+(\d+)$} $line -> chain clock flops] || $chain != [llength $rows]} {
       fail "unreadable chain row in $specification: $line"
     }
-    lappend planned [list $clock $flops]
+    lappend rows [list $clock $flops]
   }
 }
-if {$table != 3 || ![llength $planned]} {
-  fail "no chain table (chain, clock, flops) in section Test of $specification"
+if {$table != 0} {
+  fail "the chain table of $title in $specification has no end"
 }
+if {![dict exists $tables "Release 1.0"]} {
+  fail "no chain table of release 1.0 (chain, clock, flops) in section Test of $specification"
+}
+set base_planned [dict get $tables "Release 1.0"]
 
 # chain lengths by clock, such as 700/701 on clk, 141 on hclk
 proc describe {rows} {
@@ -60,6 +79,31 @@ proc describe {rows} {
   }
   join [lmap {clock list} $lengths { string cat [join $list /] " on " $clock }] ", "
 }
+
+if {[catch {read_db $database} message]} {
+  fail "can't read the design: $message"
+}
+set block [ord::get_db_block]
+
+# release of the database
+# release 1.1 added saturated to every lane and the lane saturated bits of
+# EVENTS, which 1.0's database lacks
+set release 1.0
+foreach inst [$block getInsts] {
+  set plain [string map {\\ {}} [$inst getName]]
+  if {[string match {*.u_sum.saturated*} $plain] || [string match {u_regs.saturation_events*} $plain]} {
+    set release 1.1
+    break
+  }
+}
+if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
+  fail "$database is of release $release, not $::env(CHECK_RELEASE)"
+}
+if {![dict exists $tables "Release $release"]} {
+  fail "$database is of release $release, which has no chain table in section Test of $specification"
+}
+set planned [dict get $tables "Release $release"]
+puts "release $release database, chains of [describe $planned] in the specification"
 
 # settings against the specification
 set plan {}
@@ -74,10 +118,6 @@ if {[list {*}$scan_chains] ne $plan} {
   miss "the settings plan chains {$scan_chains}, the specification's table {$plan}"
 }
 
-if {[catch {read_db $database} message]} {
-  fail "can't read the design: $message"
-}
-set block [ord::get_db_block]
 interp recursionlimit {} 20000
 
 proc master_of {inst} {
@@ -170,8 +210,45 @@ foreach {clock count} $scan_chains {
     lappend expected [list $clock [expr {($chain + 1) * $total / $count - $chain * $total / $count}]]
   }
 }
-if {$expected ne $planned} {
+if {$release eq "1.0" && $expected ne $planned} {
   miss "the stitch would make chains of [describe $expected], the specification gives [describe $planned]"
+}
+
+# release 1.1 keeps the 1.0 chains and puts every new flop into one of the
+# shortest chains of its clock
+if {$release ne "1.0"} {
+  set expected $planned
+  if {[llength $planned] != [llength $base_planned]} {
+    miss "release $release plans [llength $planned] chains, release 1.0 [llength $base_planned]"
+  }
+  set chain 0
+  foreach row $planned base_row $base_planned {
+    if {[lindex $row 0] ne [lindex $base_row 0] || [lindex $row 1] < [lindex $base_row 1]} {
+      miss "chain $chain holds [lindex $row 1] flops on [lindex $row 0] in release $release, against [lindex $base_row 1] on [lindex $base_row 0] in 1.0"
+    }
+    incr chain
+  }
+  foreach {clock count} $scan_chains {
+    set lengths [lmap row $planned { expr {[lindex $row 0] eq $clock ? [lindex $row 1] : [continue]} }]
+    set base_lengths [lmap row $base_planned { expr {[lindex $row 0] eq $clock ? [lindex $row 1] : [continue]} }]
+    if {![llength $lengths] || ![llength $base_lengths]} {
+      miss "no chain on $clock in the table of release 1.0 or $release"
+      continue
+    }
+    set total [expr {[dict exists $registers $clock] ? [llength [dict get $registers $clock]] : 0}]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set base_longest [tcl::mathfunc::max {*}$base_lengths]
+    if {[tcl::mathop::+ {*}$lengths] != $total} {
+      miss "the chains of release $release on $clock hold [tcl::mathop::+ {*}$lengths] flops, the design has $total"
+    }
+    if {$longest - $shortest > 1} {
+      miss "the chains of release $release on $clock differ by [expr {$longest - $shortest}] flops, more than one"
+    }
+    if {$longest - $base_longest > 2} {
+      miss "the longest chain on $clock grew from $base_longest to $longest flops, by more than two"
+    }
+  }
 }
 
 # synchronizer first stages
@@ -304,55 +381,82 @@ dict for {clock list} $registers {
 }
 
 # stitched chains
-# the stitch writes them from the placed design, so a file older than that
-# belongs to an earlier run and is passed over unless named explicitly
+# each chain as its clock and its flops in order, from a file of the stitch
+proc read_chains {path} {
+  if {[catch {open $path} file]} {
+    fail "can't read $path"
+  }
+  if {[gets $file] ne "chain\tclock\tposition\tinstance"} {
+    close $file
+    fail "unreadable header in $path"
+  }
+  set chains {}
+  while {[gets $file line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 4} {
+      close $file
+      fail "unreadable line in $path: $line"
+    }
+    lassign $fields chain clock position name
+    if {$position == 0 && $chain == [llength $chains]} {
+      lappend chains [list $clock {}]
+    } elseif {$position == 0 || $chain != [llength $chains] - 1 || $position != [llength [lindex $chains end 1]]} {
+      close $file
+      fail "chain $chain is out of order at position $position in $path"
+    }
+    if {[lindex $chains end 0] ne $clock} {
+      miss "chain $chain changes clock at position $position in $path"
+    }
+    lset chains end 1 [concat [lindex $chains end 1] [list $name]]
+  }
+  close $file
+  if {![llength $chains]} {
+    fail "no chain in $path"
+  }
+  return $chains
+}
+
+# the stitch writes them from the placed design, so a 1.0 file older than
+# that belongs to an earlier run and is passed over unless named explicitly.
+# Release 1.1 is checked only with its own chains and 1.0's
 set chains_note "no chains file"
 set placed_design $build/6_dpl.odb
+if {$release ne "1.0" || [info exists ::env(CHECK_CHAINS)]} {
+  if {![file exists $chain_file]} {
+    fail "no chains file $chain_file"
+  }
+}
+if {$release ne "1.0" && ($base_chain_file eq "" || ![file exists $base_chain_file])} {
+  fail "a release $release database is checked against 1.0's chain order, and CHECK_BASE_CHAINS names no file ('$base_chain_file')"
+}
 if {[file exists $chain_file]} {
   if {![info exists ::env(CHECK_CHAINS)] && [file exists $placed_design] && [file mtime $chain_file] < [file mtime $placed_design]} {
     set chains_note "chains file older than the placed design, not compared"
   } else {
-    set file [open $chain_file]
-    set header [gets $file]
-    if {$header ne "chain\tclock\tposition\tinstance"} {
-      close $file
-      fail "unreadable header in $chain_file"
-    }
+    set chains [read_chains $chain_file]
     set stitched {}
     set ends {}
     set placed {}
-    while {[gets $file line] >= 0} {
-      set fields [split $line \t]
-      if {[llength $fields] != 4} {
-        close $file
-        fail "unreadable line in $chain_file: $line"
+    set chain 0
+    foreach row $chains {
+      lassign $row clock names
+      lappend stitched [list $clock [llength $names]]
+      lappend ends [lindex $names end]
+      foreach name $names {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst $name]
+        }
+        if {$inst eq "NULL" || ![dict exists $domain $inst]} {
+          miss "$name of chain $chain is no register of the design"
+        } elseif {[dict get $domain $inst] ne $clock} {
+          miss "$name of chain $chain is clocked from [dict get $domain $inst], not $clock"
+        } else {
+          dict incr placed $inst
+        }
       }
-      lassign $fields chain clock position name
-      if {$position == 0 && $chain == [llength $stitched]} {
-        lappend stitched [list $clock 0]
-        lappend ends ""
-      } elseif {$position == 0 || $chain != [llength $stitched] - 1 || $position != [lindex $stitched end 1]} {
-        close $file
-        fail "chain $chain is out of order at position $position in $chain_file"
-      }
-      lset stitched end 1 [expr {$position + 1}]
-      lset ends end $name
-      if {[lindex $stitched end 0] ne $clock} {
-        miss "chain $chain changes clock at position $position"
-      }
-      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst $name]
-      }
-      if {$inst eq "NULL" || ![dict exists $domain $inst]} {
-        miss "$name of chain $chain is no register of the design"
-      } elseif {[dict get $domain $inst] ne $clock} {
-        miss "$name of chain $chain is clocked from [dict get $domain $inst], not $clock"
-      } else {
-        dict incr placed $inst
-      }
+      incr chain
     }
-    close $file
     if {$stitched ne $planned} {
       miss "$chain_file holds chains of [describe $stitched], the specification gives [describe $planned]"
     }
@@ -368,6 +472,42 @@ if {[file exists $chain_file]} {
       incr chain
     }
     set chains_note "[llength $stitched] chains in [file tail $chain_file] as planned"
+
+    # 1.0's flops in 1.0's order, chain by chain, with the new flops between
+    # them
+    if {$release ne "1.0"} {
+      set base_chains [read_chains $base_chain_file]
+      set base_stitched [lmap row $base_chains { list [lindex $row 0] [llength [lindex $row 1]] }]
+      if {$base_stitched ne $base_planned} {
+        miss "$base_chain_file holds chains of [describe $base_stitched], the specification gives [describe $base_planned] for release 1.0"
+      }
+      set base_flops {}
+      foreach row $base_chains {
+        foreach name [lindex $row 1] {
+          dict set base_flops $name 1
+        }
+      }
+      set added {}
+      set chain 0
+      foreach row $chains base_row $base_chains {
+        set names [lindex $row 1]
+        set kept [lmap name $names { expr {[dict exists $base_flops $name] ? $name : [continue]} }]
+        set base_names [lindex $base_row 1]
+        if {$kept ne $base_names} {
+          set position 0
+          while {[lindex $kept $position] eq [lindex $base_names $position]} {
+            incr position
+          }
+          miss "chain $chain leaves 1.0's order at its 1.0 flop $position: [lindex $kept $position] where 1.0 has [lindex $base_names $position]"
+        }
+        set count [expr {[llength $names] - [llength $kept]}]
+        if {$count} {
+          lappend added "$count in chain $chain"
+        }
+        incr chain
+      }
+      set chains_note "$chains_note, 1.0's order kept, new flops [join $added {, }]"
+    }
   }
 }
 
@@ -375,5 +515,5 @@ if {[llength $failures]} {
   fail "[llength $failures] misses, first: [lindex $failures 0]"
 }
 set counts [lmap {clock list} $registers { string cat [llength $list] " on " $clock }]
-puts [format "PASS scan_plan: chains {%s}, scan flops %s split as the specification gives (%s), %d synchronizer first stages matched by %s, %s" \
-  [list {*}$scan_chains] [join $counts " and "] [describe $planned] [llength $first_stages] $synchronizer_first_stage $chains_note]
+puts [format "PASS scan_plan: release %s, chains {%s}, scan flops %s split as the specification gives (%s), %d synchronizer first stages matched by %s, %s" \
+  $release [list {*}$scan_chains] [join $counts " and "] [describe $planned] [llength $first_stages] $synchronizer_first_stage $chains_note]
