@@ -24,19 +24,62 @@ extract_parasitics -for_timing
 write_spef $views/nlc_$corner.spef
 
 # constraints without the sign-off procedures
-# every port delay becomes a plain number. An input delay counts from the
-# mean clock arrival at the registers, so the arrival is added; an output
-# delay is taken off the capture edge, so the arrival is subtracted
+# every port delay becomes a plain number. The sign-off counts port delays
+# from one register near the mean clock arrival, late for setup and early for
+# hold, and which register it takes turns on fractions of a picosecond. The
+# views take the bounds over the registers within 1 ps of the mean, widened by
+# 2% of the mean because the router's extraction reads the trees about 1%
+# faster, so that no port path reads better than in the sign-off
+set reference_window 1.0
+set reference_allowance 0.02
+
+proc register_arrivals {clock scene} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      lappend arrivals [list $early $late]
+    }
+  }
+  return $arrivals
+}
+
+proc reference_arrivals {clock scene} {
+  global reference_window reference_allowance
+  set arrivals [register_arrivals $clock $scene]
+  if {![llength $arrivals]} {
+    error "no register of $clock has a rising clock arrival in $scene"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap pair $arrivals { expr {[tcl::mathop::+ {*}$pair] / 2.0} }]] / [llength $arrivals]}]
+  set near [lmap pair $arrivals {
+    if {abs([tcl::mathop::+ {*}$pair] / 2.0 - $mean) > $reference_window} continue
+    set pair
+  }]
+  set earlies [lmap pair $near { lindex $pair 0 }]
+  set lates [lmap pair $near { lindex $pair 1 }]
+  set allowance [expr {$reference_allowance * $mean}]
+  list $mean [llength $near] \
+    [expr {floor(([tcl::mathfunc::min {*}$earlies] - $allowance) * 10.0) / 10.0}] \
+    [expr {ceil(([tcl::mathfunc::max {*}$earlies] + $allowance) * 10.0) / 10.0}] \
+    [expr {floor(([tcl::mathfunc::min {*}$lates] - $allowance) * 10.0) / 10.0}] \
+    [expr {ceil(([tcl::mathfunc::max {*}$lates] + $allowance) * 10.0) / 10.0}]
+}
+
 proc write_mode_view {mode source target} {
-  global corner corner_name build
+  global corner corner_name build reference_window reference_allowance
   set_mode $mode
   set_propagated_clock [all_clocks]
+  set scene ${mode}_$corner
 
-  set arrivals {}
+  set references {}
   foreach clock [lmap clock [all_clocks] { get_name $clock }] {
-    set arrival [expr {round([mean_clock_arrival $clock ${mode}_$corner] * 10) / 10.0}]
-    dict set arrivals $clock $arrival
-    puts [format "mean arrival of %s at the registers, %s at %s: %.1f ps" $clock $mode $corner_name $arrival]
+    dict set references $clock [reference_arrivals $clock $scene]
+    lassign [dict get $references $clock] mean count early_low early_high late_low late_high
+    puts [format "%s, %s at %s: mean arrival %.1f ps, %d registers within %.1f ps, bounds early %.1f to %.1f ps, late %.1f to %.1f ps" \
+      $clock $mode $corner_name $mean $count $reference_window $early_low $early_high $late_low $late_high]
   }
 
   set file [open $source]
@@ -53,9 +96,15 @@ proc write_mode_view {mode source target} {
       lappend text "# the port delays below hold only with the routed clock tree"
       lappend text "set_propagated_clock \[all_clocks\]"
       lappend text ""
-      set summary [join [lmap {clock arrival} $arrivals { format "%s %.1f ps" $clock $arrival }] ", "]
-      lappend text "# mean clock arrival at the registers at $corner_name: $summary."
-      lappend text "# Each input delay below adds it to the budget, each output delay takes it off"
+      lappend text [format "# port delays count from the clock arrival at the registers within %.1f ps of" $reference_window]
+      lappend text [format "# the mean, widened by %.0f%% of the mean for extraction. Input delays take the" [expr {$reference_allowance * 100}]]
+      lappend text "# latest late arrival for -max and the earliest early arrival for -min,"
+      lappend text "# output delays the earliest late arrival and the latest early arrival"
+      dict for {clock reference} $references {
+        lassign $reference mean count early_low early_high late_low late_high
+        lappend text [format "# %s at %s: mean %.1f ps, %d registers, early %.1f to %.1f ps, late %.1f to %.1f ps" \
+          $clock $corner_name $mean $count $early_low $early_high $late_low $late_high]
+      }
       continue
     }
     if {[regexp {^set (\S+) \[at_mean_arrival (\S+)\]$} $line -> handle clock]} {
@@ -67,8 +116,12 @@ proc write_mode_view {mode source target} {
         error "$source: $handle is not set by at_mean_arrival"
       }
       set clock [dict get $handles $handle]
-      set arrival [dict get $arrivals $clock]
-      set delay [expr {$command eq "set_input_delay" ? $budget + $arrival : $budget - $arrival}]
+      lassign [dict get $references $clock] mean count early_low early_high late_low late_high
+      if {$command eq "set_input_delay"} {
+        set delay [expr {$budget + ($side eq "max" ? $late_high : $early_low)}]
+      } else {
+        set delay [expr {$budget - ($side eq "max" ? $late_low : $early_high)}]
+      }
       set line [format "%s -clock %s -%s %.1f %s" $command $clock $side $delay $rest]
     }
     if {[regexp {\{\*\}|at_mean_arrival|mean_clock_arrival|::} $line]} {
@@ -125,6 +178,6 @@ if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/nlc.lef
   write_verilog -remove_cells [concat $filler_cells $tap_cell] $views/nlc.v
   copy_view $pin_order $views/nlc.pins
-  copy_view $build/$scan_chain_file $views/nlc.chains
+  copy_view $::env(VIEW_CHAINS) $views/nlc.chains
   copy_view $build/final.gds $views/nlc.gds
 }

@@ -6,9 +6,8 @@ import bisect
 import re
 import sys
 
-# budgets outside the block in func, counted from the mean clock arrival at
-# the registers (specification, section Clocks and modes), and the number of
-# ports with arcs. ahb_htrans[0] is never read, so it has none
+# budgets outside the block in func (specification, section Clocks and modes),
+# and the number of ports with arcs. ahb_htrans[0] is never read, so it has none
 GROUPS = [
     ("lane samples, dither bits", "clk", 400, 52, r"lane\d_(sample\[\d+\]|dither)$"),
     ("lane results", "clk", 400, 56, r"lane\d_result\[\d+\]$"),
@@ -80,18 +79,21 @@ def parse(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("liberty")
-    parser.add_argument("sdc", help="SDC view of func at the same corner, for the mean clock arrivals")
+    parser.add_argument("sdc", help="SDC view of func at the same corner, for the clock arrivals of its port delays")
     parser.add_argument("--clock-transition", type=float, default=40.0)
     parser.add_argument("--input-transition", type=float, default=20.0)
     parser.add_argument("--load", type=float, default=10.0)
     arguments = parser.parse_args()
 
+    # bounds of the clock arrival that the view's port delays count from
     sdc = open(arguments.sdc).read()
-    found = re.search(r"mean clock arrival at the registers at (\w+): clk ([0-9.]+) ps, hclk ([0-9.]+) ps", sdc)
-    if not found:
-        sys.exit(f"FAIL port_timing: no mean clock arrivals in {arguments.sdc}")
-    corner = found.group(1)
-    arrivals = {"clk": float(found.group(2)), "hclk": float(found.group(3))}
+    found = re.findall(r"^# (\w+) at (\w+): mean [-0-9.]+ ps, \d+ registers, "
+                       r"early (-?[0-9.]+) to (-?[0-9.]+) ps, late (-?[0-9.]+) to (-?[0-9.]+) ps$", sdc, re.M)
+    arrivals = {clock: tuple(float(value) for value in values) for clock, corner, *values in found}
+    corners = {corner for clock, corner, *values in found}
+    if sorted(arrivals) != sorted(PERIODS) or len(found) != len(PERIODS) or len(corners) != 1:
+        sys.exit(f"FAIL port_timing: no clock arrivals of clk and hclk in {arguments.sdc}")
+    corner = corners.pop()
     arcs = parse(arguments.liberty)
 
     # constraint tables run over the clock's and the data pin's transitions,
@@ -101,7 +103,8 @@ def main():
         second = arguments.input_transition if variable == "constrained_pin_transition" else arguments.load
         return interpolate(xs, ys, rows, arguments.clock_transition, second)
 
-    print(f"corner {corner}: mean arrival clk {arrivals['clk']:.1f} ps, hclk {arrivals['hclk']:.1f} ps; "
+    print(f"corner {corner}: clock arrival clk {arrivals['clk'][0]:.1f} to {arrivals['clk'][3]:.1f} ps, "
+          f"hclk {arrivals['hclk'][0]:.1f} to {arrivals['hclk'][3]:.1f} ps; "
           f"clock transition {arguments.clock_transition:g} ps, input transition {arguments.input_transition:g} ps, "
           f"load {arguments.load:g} fF")
     failed = False
@@ -111,22 +114,22 @@ def main():
             print(f"FAIL port_timing: {len(pins)} ports of {name} have arcs on {clock}, not {count}")
             sys.exit(1)
         period = PERIODS[clock]
-        arrival = arrivals[clock]
+        early_low, early_high, late_low, late_high = arrivals[clock]
         setups = [value(template, rows) for pin in pins for template, rows in arcs.get((pin, clock, "setup_rising"), [])]
         holds = [value(template, rows) for pin in pins for template, rows in arcs.get((pin, clock, "hold_rising"), [])]
         delays = [value(template, rows) for pin in pins for template, rows in arcs.get((pin, clock, "rising_edge"), [])]
         if setups and holds:
             setup, hold = max(setups), max(holds)
-            # the chip may launch at the budget past the registers' mean arrival,
-            # and the pin must then still meet the model's setup
-            setup_margin = period - setup - (budget + arrival)
-            hold_margin = arrival - hold
+            # the chip may launch at the budget past the latest arrival, and the
+            # pin must then still meet the model's setup
+            setup_margin = period - setup - (budget + late_high)
+            hold_margin = early_low - hold
             print(f"{name:28s} {len(pins):3d} inputs  setup {setup:7.1f} ps  hold {hold:7.1f} ps  "
                   f"margin over the budget: setup {setup_margin:7.1f} ps, hold {hold_margin:7.1f} ps")
         elif delays:
             latest, earliest = max(delays), min(delays)
-            setup_margin = period + arrival - budget - latest
-            hold_margin = earliest - arrival
+            setup_margin = period + late_low - budget - latest
+            hold_margin = earliest - early_high
             print(f"{name:28s} {len(pins):3d} outputs clock to output {earliest:7.1f} to {latest:7.1f} ps  "
                   f"margin over the budget: setup {setup_margin:7.1f} ps, hold {hold_margin:7.1f} ps")
         else:

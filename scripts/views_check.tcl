@@ -6,6 +6,7 @@ lappend auto_path /usr/share/tcltk
 
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
 set report [expr {[info exists ::env(SIGNOFF_REPORT)] ? $::env(SIGNOFF_REPORT) : "build/signoff/full/report.json"}]
+set base_def [expr {[info exists ::env(BASE_DEF)] ? $::env(BASE_DEF) : ""}]
 set failures {}
 
 proc fail {message} {
@@ -52,48 +53,70 @@ foreach name $names {
   }
 }
 
-# die and pins of the routed database
+# die and pins of a routed database, in nm
+proc read_def_pins {def_file} {
+  if {[catch {open $def_file} file]} {
+    fail "can't read the routed design $def_file: $file"
+  }
+  set def_units 0
+  set die {}
+  set shapes {}
+  set section ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} continue
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> x0 y0 x1 y1]} {
+      set die [lmap value [list $x0 $y0 $x1 $y1] { expr {$value * 1000 / $def_units} }]
+      continue
+    }
+    if {[regexp {^PINS } $line]} {
+      set section pins
+      continue
+    }
+    if {$section ne "pins"} continue
+    if {[regexp {^END PINS} $line]} break
+    if {[regexp {^\s*- (\S+) } $line -> pin]} {
+      set pending {}
+      dict set shapes $pin {}
+    } elseif {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+      lappend pending [list $layer $x0 $y0 $x1 $y1]
+    } elseif {[regexp {\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient]} {
+      if {$orient ne "N"} {
+        miss "pin $pin of $def_file is placed $orient, which this check does not turn"
+      }
+      foreach shape $pending {
+        lassign $shape layer x0 y0 x1 y1
+        dict lappend shapes $pin [list $layer {*}[lmap value [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] { expr {$value * 1000 / $def_units} }]]
+      }
+      set pending {}
+    }
+  }
+  close $file
+  if {[llength $die] != 4 || ![dict size $shapes]} {
+    fail "no die or no pins found in $def_file"
+  }
+  list $die $shapes
+}
+
 set def_file $build/final.def
-if {[catch {open $def_file} file]} {
-  fail "can't read the routed design $def_file: $file"
-}
-set def_units 0
-set die {}
-set def_shapes {}
-set section ""
-while {[gets $file line] >= 0} {
-  if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} continue
-  if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> x0 y0 x1 y1]} {
-    set die [lmap value [list $x0 $y0 $x1 $y1] { expr {$value * 1000 / $def_units} }]
-    continue
-  }
-  if {[regexp {^PINS } $line]} {
-    set section pins
-    continue
-  }
-  if {$section ne "pins"} continue
-  if {[regexp {^END PINS} $line]} break
-  if {[regexp {^\s*- (\S+) } $line -> pin]} {
-    set pending {}
-    dict set def_shapes $pin {}
-  } elseif {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
-    lappend pending [list $layer $x0 $y0 $x1 $y1]
-  } elseif {[regexp {\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient]} {
-    if {$orient ne "N"} {
-      miss "pin $pin of the database is placed $orient, which this check does not turn"
-    }
-    foreach shape $pending {
-      lassign $shape layer x0 y0 x1 y1
-      dict lappend def_shapes $pin [list $layer {*}[lmap value [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] { expr {$value * 1000 / $def_units} }]]
-    }
-    set pending {}
-  }
-}
-close $file
-if {[llength $die] != 4 || ![dict size $def_shapes]} {
-  fail "no die or no pins found in $def_file"
-}
+lassign [read_def_pins $def_file] die def_shapes
 lassign $die die_x0 die_y0 die_x1 die_y1
+
+# outline and pins as in the release before
+if {$base_def ne ""} {
+  lassign [read_def_pins $base_def] base_die base_shapes
+  if {$base_die ne $die} {
+    miss "die $die nm differs from $base_die nm of $base_def"
+  }
+  set changed [lmap pin [lsort -unique [concat [dict keys $def_shapes] [dict keys $base_shapes]]] {
+    if {[dict exists $def_shapes $pin] && [dict exists $base_shapes $pin] &&
+        [lsort [dict get $def_shapes $pin]] eq [lsort [dict get $base_shapes $pin]]} continue
+    set pin
+  }]
+  if {[llength $changed]} {
+    miss "[llength $changed] pins differ from $base_def, first [lindex $changed 0]"
+  }
+  puts "outline and [dict size $def_shapes] pins compared with $base_def"
+}
 
 # sign-off figures, which must be of the same layout
 if {[catch {json::json2dict [read_text $report]} signoff]} {
@@ -350,7 +373,10 @@ if {[dict get $delays ff] >= [dict get $delays ss]} {
   miss "the FF timing view is not faster than the SS view"
 }
 
-# each mode at each corner from the views alone
+# each mode at each corner from the views alone, with the checks that the
+# sign-off times besides setup and hold
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
 dict for {corner label} $corners {
   if {[catch {read_spef -name $corner $views/nlc_$corner.spef} message]} {
     fail "can't read nlc_$corner.spef: $message"
@@ -424,7 +450,104 @@ dict for {corner label} $corners {
   }
 }
 
+# port paths against the sign-off's
+# the sign-off keeps the worst path to each endpoint, with its startpoint, and
+# a path is a port path where it ends on an output or starts at an input.
+# The views are timed over the same ports and endpoints, because the worst
+# path to an endpoint can start at a register in one timer and at a port in
+# the other. Ports are grouped by name without the bit
+proc port_group {start end} {
+  if {[string first / $end] < 0} {
+    return [list to [regsub {\[\d+\]$} $end {}]]
+  }
+  if {[string first / $start] < 0} {
+    return [list from [regsub {\[\d+\]$} $start {}]]
+  }
+  return {}
+}
+
+proc signoff_port_paths {file} {
+  set found {}
+  set ports {}
+  set ends {}
+  set complete 0
+  foreach line [split [read_text $file] "\n"] {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] eq "end"} {
+      set complete 1
+    }
+    if {[lindex $fields 0] ne "slack"} continue
+    if {[llength $fields] != 7 || [lindex $fields 1] ni {max min} || ![string is double -strict [lindex $fields 4]]} {
+      fail "unexpected slack line in $file: '$line'"
+    }
+    lassign $fields kind side role port slack end start
+    set group [port_group $start $end]
+    if {![llength $group]} continue
+    set key [list $side {*}$group]
+    set slack [expr {$slack * 1000.0}]
+    if {![dict exists $found $key] || $slack < [dict get $found $key]} {
+      dict set found $key $slack
+    }
+    dict lappend ports $key [expr {[lindex $group 0] eq "to" ? $end : $start}]
+    dict lappend ends $key $end
+  }
+  if {!$complete || ![dict size $found]} {
+    fail "$file is incomplete or holds no port path"
+  }
+  list $found $ports $ends
+}
+
+proc view_port_slack {scene side direction ports ends} {
+  set ports [get_ports [lsort -unique $ports]]
+  if {$direction eq "to"} {
+    set paths [find_timing_paths -path_delay $side -to $ports -group_path_count 10000000 -scenes $scene]
+  } else {
+    set paths [find_timing_paths -path_delay $side -from $ports -to [get_pins [lsort -unique $ends]] -group_path_count 10000000 -scenes $scene]
+  }
+  if {![llength $paths]} {
+    return ""
+  }
+  tcl::mathfunc::min {*}[lmap path $paths { sta::time_sta_ui [$path slack] }]
+}
+
+set timing [file join [file dirname $report] timing]
+set port_groups 0
+dict for {corner label} $corners {
+  foreach mode $modes {
+    set scene ${mode}_$corner
+    set_mode $scene
+    lassign [signoff_port_paths [file join $timing $mode $label sta.tsv]] signoff_paths signoff_ports signoff_ends
+    foreach side {max min} check {setup hold} {
+      set worst {}
+      foreach key [lsort [dict keys $signoff_paths]] {
+        lassign $key key_side direction bus
+        if {$key_side ne $side} continue
+        set reference [dict get $signoff_paths $key]
+        set slack [view_port_slack $scene $side $direction [dict get $signoff_ports $key] [dict get $signoff_ends $key]]
+        if {$slack eq ""} {
+          miss "$mode $label $check: the views time no path $direction $bus"
+          continue
+        }
+        set gain [expr {$slack - $reference}]
+        puts [format "port  %-5s %s %-5s %-4s %-18s views %9.1f ps, sign-off %9.1f ps, difference %+6.1f ps" \
+          $mode $label $check $direction $bus $slack $reference $gain]
+        if {$gain > 0} {
+          miss [format "%s %s %s: port paths %s %s read %.2f ps better in the views" $mode $label $check $direction $bus $gain]
+        }
+        if {![llength $worst] || $gain > [lindex $worst 1]} {
+          set worst [list "$direction $bus" $gain]
+        }
+        incr port_groups
+      }
+      if {![llength $worst]} {
+        fail "no port path of $mode $check at $label in the sign-off"
+      }
+      puts [format "%-5s %s %-5s port paths, views against sign-off: at most %+6.1f ps (%s)" $mode $label $check {*}[lreverse $worst]]
+    }
+  }
+}
+
 if {[llength $failures]} {
   fail "[llength $failures] of the checks missed"
 }
-puts "PASS views_check: [llength $names] views read, slacks within 2% of the period of sign-off's at SS and FF, LEF held to the die and the pin order"
+puts "PASS views_check: [llength $names] views read, slacks within 2% of the period of sign-off's at SS and FF, $port_groups port groups no better than in the sign-off, LEF held to the die and the pin order"
