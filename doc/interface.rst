@@ -133,7 +133,8 @@ offset  name             access  reset       fields
                                              17 last block skipped
 0x1C    EVENTS           RW1C    0x0         0 strobe_busy, 1 swap_in_capture,
                                              2 bypass_in_capture, 3 unclean_capture,
-                                             4 reload_cancelled
+                                             4 reload_cancelled, 5 + i lane i
+                                             saturated (i = 0 to 3, release 1.1)
 ======  ===============  ======  ==========  ===========================================
 
 Field details:
@@ -160,6 +161,17 @@ Field details:
   stepped, an invalid one skipped.
 - EVENTS: sticky bits, each cleared by writing 1. swap_in_capture,
   bypass_in_capture and unclean_capture give the reason a block was invalid.
+  A raise and a clear of one bit in the same ``clk`` cycle leave it set, so
+  no event is lost.
+- EVENTS.lane i saturated (bits 8:5, release 1.1; they read zero in 1.0):
+  set in every cycle in which lane i's sum unit limits its result to 8191 or
+  -8192, whatever else runs. A result that equals a limit without having
+  been limited raises nothing. The bit is set one ``clk`` cycle after the
+  limited result appears at the result port, so a read whose access reaches
+  ``clk`` after that cycle sees it. With bypass set the weighted terms are
+  zero and 4x of a 12-bit sample fits 14 bits, so a bypassed lane never
+  raises its bit. In the 8 cycles after a change of bypass the bit follows
+  the result that was actually limited.
 
 Some reset values read like a state that the block is not in:
 
@@ -234,6 +246,9 @@ being written when it asserts is either written whole or not at all, and no
 other row changes. Results read zero until samples after the release reach
 the ports, and equal 4x until a profile is loaded and swapped in. The
 accumulators of the estimator are cleared before its next step.
+
+The lane saturated bits of EVENTS are cleared by ``rst_n`` like every other
+field, and are raised again only by samples taken after its release.
 
 ``hresetn`` alone resets the AHB-Lite slave and nothing in the ``clk``
 domain. The registers, the held low word, the coefficients, the loader,

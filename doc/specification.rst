@@ -103,7 +103,7 @@ S0     sample and dither, at the input pins       port to register
 S1     sq_0, cross products, delayed sample       squarer and cross multiplier
 S2     cube_0, delayed square and cross           cube multiplier
 S3     weighted terms w_k                         coefficient multipliers
-S4     result, at the output pins                 sum, saturation, bypass
+S4     result and saturated, at the output pins   sum, saturation, bypass
 =====  =========================================  ========================
 
 The latency from sample port to result port is 5 register ranks: a sample
@@ -129,6 +129,26 @@ Registers that feed a whole multiplier are duplicated, one copy for each
 reader, so that no datapath register drives more than 16 loads after
 placement. The coefficients are Booth-recoded when they are loaded into the
 shadow registers.
+
+Saturation events
+-----------------
+
+From release 1.1 each lane's sum unit has a one-bit register ``saturated``
+beside ``result``. It is loaded on the same edge with the overflow of the
+16-bit total, the select of the limit multiplexers, and is reset with the
+lane. It is an S4 register and keeps the rank and fanout rules of the lane
+datapath.
+
+The four bits run to the register file as ``lane_saturated[3:0]``, where
+each sets its EVENTS bit (interface description, section Registers). The
+event bits are flops of their own on the ungated ``clk``, loaded every cycle
+with hold, raise and clear. A lane can saturate for a single cycle with no
+bus transfer and no other event, which opens no register clock gate, so the
+bits are kept off the gated register clock, whose gate and enable stay as in
+1.0. The path from lane 0's ``saturated`` at the west end to its event flop
+at the east end crosses about 170 µm of the die in a whole cycle, so it has
+no second register. Such a register inside the lane would be a rank of wire
+alone, far under the 600 ps floor.
 
 Coefficient bank and profiles
 -----------------------------
@@ -385,18 +405,44 @@ into c strips of equal count, one for each chain, so chain k takes
 floor((k + 1) n / c) - floor(k n / c) flops and no two chains differ by more
 than one. At the frozen RTL the chains hold:
 
-=====  =====  =====
-chain  clock  flops
-=====  =====  =====
-0      clk    700
-1      clk    701
-2      clk    700
-3      clk    701
-4      clk    700
-5      clk    701
-6      clk    701
-7      hclk   141
-=====  =====  =====
+.. table:: Release 1.0
+
+   =====  =====  =====
+   chain  clock  flops
+   =====  =====  =====
+   0      clk    700
+   1      clk    701
+   2      clk    700
+   3      clk    701
+   4      clk    700
+   5      clk    701
+   6      clk    701
+   7      hclk   141
+   =====  =====  =====
+
+Release 1.1 is an ECO on the routed 1.0 design and adds eight flops on
+``clk``: ``saturated`` in the sum unit of each lane and the four lane
+saturated bits of EVENTS in the register file. The 1.0 chains keep their
+order. Each new flop is inserted next to the nearest register of one of the
+shortest ``clk`` chains at the time, so the chains of a clock still differ
+by at most one flop and the longest ``clk`` chain grows by at most two. No
+chain changes clock or ends on a synchronizer's first stage. The 1.1
+chains hold:
+
+.. table:: Release 1.1
+
+   =====  =====  =====
+   chain  clock  flops
+   =====  =====  =====
+   0      clk    702
+   1      clk    701
+   2      clk    702
+   3      clk    702
+   4      clk    702
+   5      clk    702
+   6      clk    701
+   7      hclk   141
+   =====  =====  =====
 
 Floorplan
 ---------
@@ -524,6 +570,51 @@ its own from the branch of the registers that feed it, so that an SRAM is
 clocked with its registers rather than ahead of them. The constraints are
 read again once the tree is built, so that port budgets count from the
 propagated clock.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the saturation events as a functional ECO on the routed
+1.0 database. 1.0's RTL, testbench, design description and the scripts that
+build its database stay as they are, so 1.0 is still built and signed off
+unchanged. The change to the RTL, the model, the testbench and the design
+description is a patch, eco/nlc_eco1.patch, which make applies to a copy of
+the 1.0 files in build/nlc_eco1/src. The copy is synthesized, and its model,
+testbench, mutants and coverage run there.
+
+No tool computes a functional patch, and a copy of the new registers' input
+cones from the patched netlist would copy each lane's sum tree, because the
+overflow depends on every bit of the total. That is 300 to 400 cells a lane,
+more than the utilization window leaves. The ECO is therefore written
+against 1.0's own logic, in flow/eco1_logic.tcl:
+
+- Each lane's overflow is taken from the limit multiplexers of 1.0's routed
+  netlist. The routed netlist keeps register names but not the names of
+  combinational nets, so flow/eco1_limit_select.py simulates the cone in
+  front of each lane's result registers from random weights and samples and
+  finds the nets whose function is the overflow. In every lane of 1.0 the
+  overflow is the OR of two select nets of the limit multiplexers, one of
+  them inverted, so each ``saturated`` flop takes two gates.
+  The equivalence proof of the ECO netlist settles what the simulation finds.
+- The event flops, their raise and clear logic, and the wider EVENTS read
+  are new gates, about 26, fed from 1.0's access registers. Bits 8:5 of the
+  read data are ORed into the D inputs of 1.0's read data flops, which 1.0
+  loads with zero in those bits for EVENTS.
+- The new cells are placed beside the cells they connect to, and legalized
+  with every 1.0 cell locked. Repair may size and buffer only new cells and
+  nets. The new flops are scan flops on the clock leaf nets of neighbouring
+  ungated registers and join the chains as section Test states.
+- The nets that new cells join or leave are routed again incrementally, and
+  1.0's detailed routing, fill and stream scripts complete the database in
+  build/nlc_eco1.
+
+The budget is set by utilization, which must stay within one point of 54%.
+The routed 1.0 design stands at 54.62% of a core of 17,205 µm², which leaves
+about 65 µm² of cells. The sign-off configuration of the ECO,
+signoff/nlc_eco1.toml, holds the same locked limits as 1.0, compares the
+layout with 1.0's routed design (ports, pins, pin order, outline, placement
+and clock tree, where only the eight new flops may join), and bounds the
+cells added, removed, moved and resized and the nets rerouted.
 
 RTL freeze
 ----------
