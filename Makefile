@@ -13,7 +13,7 @@ ECO := nlc_eco1
 ECO_DIR := build/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCH := eco/$(ECO).patch
-ECO_BASE := $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) design.json
+ECO_BASE := $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) $(wildcard tests/cases/*) design.json
 ECO_CONFIG := signoff/$(ECO).toml
 
 export ECO_DIR
@@ -311,7 +311,7 @@ $(ECO_DIR)/src.stamp: $(ECO_PATCH) $(ECO_BASE) FORCE
 $(ECO_SRC)/design.json: $(ECO_DIR)/src.stamp
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model design.json $(ECO_SRC)/
+	cp -r rtl tb model tests design.json $(ECO_SRC)/
 	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
 
 # synthesis of the patched RTL, which the ECO netlist is proved against
