@@ -159,3 +159,66 @@ the reference model.
        profile was not clean.
      - bench run ``estimator`` (bypass, bank write, rst_n before the
        capture)
+
+Release 1.1
+-----------
+
+The ECO that adds the lane saturation events was reviewed once, before any
+of its work, against the requirements, the plan and the released 1.0
+design, by working cases at limits, errors and mode changes and against the
+budgets. Each finding was checked against the 1.0 RTL and its run records,
+and the plan now carries its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - A copy of each new ``saturated`` flop's input cone from the patched
+       netlist copies the lane's sum tree, because the overflow depends on
+       every bit of the total: 1,200 cells or more, against about 65 µm² of
+       cells that the utilization window leaves on the routed 1.0 design.
+       The copies would also load the S3 registers a second time.
+     - high
+     - Each ``saturated`` flop is fed from 1.0's own limit select, found in
+       the routed netlist by simulation and proved by equivalence. A goal
+       bounds the cells added.
+     - ``make eco_checks`` (utilization 54.66%); sign-off goals of
+       nlc_eco1 (54 cells added); sign-off equiv and rtl and
+       ``make eco_equiv_final`` on the ECO netlist
+   * - E2
+     - With the new bits on the gated register clock, a lane that saturates
+       for one cycle with no bus transfer and no other event opens no
+       register clock gate, so its bit is never set.
+     - medium
+     - The event bits are flops on the ungated ``clk``, loaded every cycle.
+       1.0's register clock gate and its enable are unchanged.
+     - bench run ``bypass`` of release 1.1: each lane saturates alone for
+       one cycle with the bus idle and no other event, then EVENTS is read
+   * - E3
+     - The four ``saturated`` flops sit in the lowest rows, chain 0's strip.
+       Stitching by strip makes chain 0 704 flops long against 700 elsewhere,
+       which breaks the chain rule, and the rank-delay script knows no rank
+       for ``saturated``.
+     - medium
+     - The new flops are spread over the shortest ``clk`` chains beside near
+       neighbours, with 1.0's order kept, and the longest chain grows by one.
+       The specification gives the 1.1 rule and table, and ``saturated``
+       joins S4.
+     - ``make eco_checks`` (scan_plan, rank_delay, scan_flush on the ECO
+       netlist)
+   * - E4
+     - ``saturated`` loads on the same edge as the result, so the EVENTS bit
+       is set one cycle after the limited result is at the port, not two. A
+       second stage inside the lane would be a rank of wire alone.
+     - low
+     - The bit is visible one cycle after the result, as the interface
+       description states, with no second stage.
+     - bench run ``bypass`` of release 1.1: the read started right after
+       the limited result has left the port sees the bit; sign-off rtl on
+       the ECO netlist
