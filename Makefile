@@ -321,6 +321,7 @@ $(ECO_DIR)/1_synth.stamp: $(ECO_SRC)/design.json $(SDC_FILE) tools/synth.tcl FOR
 	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SDC_ARRIVAL) tools/synth.tcl,DEPTH=$(DEPTH) SYNTH_EFFORT=$(SYNTH_EFFORT))
 
 $(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.stamp
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	$(call run_synth,$@,$(ECO_DIR)/reports/1_synth,$(ECO_DIR)/logs/1_synth.log)
 
 # equivalence of the patched RTL's synthesized netlist, and of the ECO's
