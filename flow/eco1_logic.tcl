@@ -324,14 +324,18 @@ close $file
 
 # placement of the new cells
 # the 1.0 cells are locked while the new ones are legalized beside them
-dict for {inst status} $frozen {
-  $inst setPlacementStatus LOCKED
+proc legalize_new_cells {} {
+  dict for {inst status} $::frozen {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  dict for {inst status} $::frozen {
+    $inst setPlacementStatus $status
+  }
+  check_placement
 }
-detailed_placement
-dict for {inst status} $frozen {
-  $inst setPlacementStatus $status
-}
-check_placement
+
+legalize_new_cells
 global_connect
 
 # global routes of every net that a new cell joined or left
@@ -389,14 +393,7 @@ repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 puts "eco: repair added [expr {[llength [$block getInsts]] - $before}] cells"
 
-dict for {inst status} $frozen {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-dict for {inst status} $frozen {
-  $inst setPlacementStatus $status
-}
-check_placement
+legalize_new_cells
 foreach object $held {
   $object setDoNotTouch 0
 }
