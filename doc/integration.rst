@@ -11,8 +11,10 @@ is named.
 Views
 -----
 
-``make views`` writes the hand-off views of the routed block into
-build/nlc/views/, from the committed sources:
+``make views`` writes the hand-off views of release 1.1 into
+build/nlc_eco1/views/, from the ECO database, and ``make views RELEASE=1.0``
+writes those of release 1.0 into build/nlc/views/, from the signed-off
+layout. Both are built from the committed sources:
 
 ====================  =======================================================
 file                  contents
@@ -35,17 +37,31 @@ nlc.chains            scan-chain order: chain, clock, position, instance
 ====================  =======================================================
 
 Each SDC view stands alone. Its port delays are plain numbers that include
-the mean clock arrival at the block's registers at that corner, given in the
-file's comments, so the views of one corner must be used together. Each
-timing model was written in a session with only its own corner loaded, and
-from constraints without port drivers, so that no arc counts the driving
-cell of the clock port.
+the block's clock arrival at that corner, so the views of one corner must be
+used together. The sign-off counts every port delay from one register near
+the mean clock arrival, at that register's late arrival for setup and its
+early arrival for hold. Which register it takes depends on fractions of a
+picosecond, and the router's extraction reads the trees about 1% faster than
+the sign-off's. The views therefore bound the arrival over the registers
+within 1 ps of the mean and widen the bounds by 2% of the mean. Input delays
+take the latest late arrival for -max and the earliest early arrival for
+-min. Output delays take the earliest late arrival for -max and the latest
+early arrival for -min. No port path can then read better in the views than
+in the sign-off. The bounds are given in the file's comments and under Port
+timing below. Each timing model was written in a session with only its own
+corner loaded, and from constraints without port drivers, so that no arc
+counts the driving cell of the clock port.
 
-``make views_check`` reads the views back in a fresh timer session and
+``make views_check`` reads the views of a release back in a fresh timer
+session, those of 1.1 against the sign-off in build/signoff/eco_full/ and
+those of 1.0 (``RELEASE=1.0``) against the one in build/signoff/full/. It
 compares setup and hold in func and shift at SS and FF with the sign-off's
-figures (within 2% of the period). It also holds the LEF to the routed
-design. ``make port_timing`` gives the port timing below from the timing
-models.
+figures (within 2% of the period). For each port bus, named by the port
+without its bit, it compares the worst port path with the sign-off's worst
+path over the same ports and endpoints, and fails if the views read better.
+It also holds the LEF to the routed design, and the outline and pins of 1.1
+to the 1.0 database. ``make port_timing`` gives the port timing below from
+the timing models.
 
 The kit has no layout of its SRAM macros, so nlc.gds holds each of the six
 SRAMs as an empty cell of its master's name (``fakeram_256x64``,
@@ -113,24 +129,36 @@ Port timing
 The sample and result ports have 400 ps outside the block in each direction,
 the frame strobe 450 ps and the AHB-Lite ports and ``hresetn`` 1.2 ns of
 ``hclk``, counted from the mean clock arrival at the registers
-(specification, section Clocks and modes). The timing models give this port
-timing at 40 ps of clock and 20 ps of data transition and a 10 fF load
+(specification, section Clocks and modes). The SDC views count them from
+these bounds of the clock arrival (Views):
+
+=====  ======  ==========================  ==========================
+clock  corner  early arrival               late arrival
+=====  ======  ==========================  ==========================
+clk    SS      218.5 to 234.0 ps           259.9 to 275.6 ps
+hclk   SS      116.5 to 123.1 ps           137.6 to 144.4 ps
+clk    FF      139.3 to 147.8 ps           162.7 to 171.4 ps
+hclk   FF      74.3 to 78.8 ps             86.5 to 91.4 ps
+=====  ======  ==========================  ==========================
+
+The timing models give this port timing at 40 ps of clock and 20 ps of data
+transition and a 10 fF load, with the margins counted from the same bounds
 (``make port_timing``):
 
 ==========================  =====  ==================================  ==================  ==================
 ports                       count  SS: setup, hold or clock to output  SS margin (setup,   FF margin (setup,
                                                                        hold)               hold)
 ==========================  =====  ==================================  ==================  ==================
-lane samples, dither bits   52     setup 33.6, hold 135.7 ps           319.4, 111.3 ps     459.5, 49.5 ps
-lane results                56     394.3 to 491.9 ps                   355.1, 147.3 ps     483.6, 73.5 ps
-frame_strobe                1      setup -71.6, hold 153.0 ps          374.6, 94.0 ps      460.2, 37.4 ps
-AHB-Lite inputs, hresetn    54     setup 328.4, hold 60.7 ps           841.2, 69.7 ps      1,059.9, 30.8 ps
-AHB-Lite outputs            34     275.6 to 355.8 ps                   1,074.6, 145.2 ps   1,195.4, 73.6 ps
+lane samples, dither bits   52     setup 33.6, hold 135.7 ps           290.8, 82.8 ps      443.3, 33.6 ps
+lane results                56     394.3 to 491.9 ps                   368.0, 160.3 ps     491.1, 80.9 ps
+frame_strobe                1      setup -71.6, hold 153.0 ps          346.0, 65.5 ps      444.1, 21.5 ps
+AHB-Lite inputs, hresetn    54     setup 328.4, hold 60.7 ps           827.2, 55.8 ps      1,051.1, 22.5 ps
+AHB-Lite outputs            34     275.6 to 355.8 ps                   1,081.8, 152.5 ps   1,199.3, 77.4 ps
 ==========================  =====  ==================================  ==================  ==================
 
 The margin is what remains when the chip uses its whole budget. The hold
 margin at the inputs is the hold that the chip may still lose to skew
-between its launching register and the block's mean arrival.
+between its launching register and the earliest arrival of the bounds.
 
 Resets
 ------
@@ -164,3 +192,57 @@ The SRAM timing views are typical only, so paths into and out of the SRAMs
 are timed with twice the on-chip derate, and the kit has no power or layout
 view of its SRAMs. The SRAM power of 3 mW and 1 mW, and therefore the IR
 drop, are estimates, and DRC and LVS take the SRAMs as their LEF pins.
+
+Release 1.1
+-----------
+
+Release 1.1 adds lane saturation events. It is a functional ECO on the
+routed 1.0 database, so the chip places, powers, clocks and tests the block
+as in 1.0, apart from what this section names.
+
+Firmware sees four new bits in EVENTS, which read zero in 1.0 (interface
+description, section Registers):
+
+=====  ================  ======  =====  ===========================================
+bit    field             access  reset  set
+=====  ================  ======  =====  ===========================================
+5 + i  lane i saturated  RW1C    0      one ``clk`` cycle after a result of lane i
+                                        that was limited is at its result port
+=====  ================  ======  =====  ===========================================
+
+The ECO changes cells and wires inside the core only. The outline, the pins,
+the pin order and the LEF are those of 1.0: in the ``make signoff`` run at
+2e3f3a5, ``make views_check`` compared the die and all 220 pin shapes of the
+ECO database with the 1.0 database and found no difference, and held the
+1.1 LEF to the die and the pin order. The sign-off's frozen check of the
+same run found no change of ports, pins, pin order, outline or placement of
+any 1.0 cell.
+
+The timing models, the SPEF and the SDC views of 1.1 are written from the
+ECO database and replace those of 1.0 at both corners. Their clock arrival
+bounds differ from those of 1.0 by 0.1 ps at most (``clk`` at SS: early
+218.6 to 234.1 ps, late 260.0 to 275.7 ps; at FF: early 139.4 to 147.8 ps,
+late 162.8 to 171.5 ps; ``hclk`` unchanged). The least port timing margin
+is 21.8 ps of hold on frame_strobe at FF (21.5 ps in 1.0), and every other
+margin moved by 1.6 ps or less. The mean ``clk`` insertion is 247.2 ps at SS
+and 155.3 ps at FF, with 19.9 ps and 18.5 ps of skew, against 247.0 ps and
+155.2 ps in 1.0.
+
+These are as in 1.0: the ports and their budgets, the memory map, the
+latency of 5 ``clk`` cycles from sample to result, one sample and one result
+for each lane in every ``clk`` cycle, the reset value of every register and
+the scan ports. The eight chains keep their clocks and grow by the eight
+flops that the ECO adds:
+
+=====  =====  =========  =========
+chain  clock  1.0 flops  1.1 flops
+=====  =====  =========  =========
+0      clk    700        702
+1      clk    701        701
+2      clk    700        702
+3      clk    701        702
+4      clk    700        702
+5      clk    701        702
+6      clk    701        701
+7      hclk   141        141
+=====  =====  =========  =========

@@ -1,5 +1,81 @@
-Wakefield-NLC release 1.0
-=========================
+Wakefield-NLC releases
+======================
+
+Release 1.1 of Wakefield-NLC adds the lane saturation events (EVENTS bits
+8:5) to the hard macro ``nlc`` as a functional ECO on the routed database of
+release 1.0. Release 1.0 stays buildable from the same checkout, and both are
+signed off. ``make signoff`` in a clean checkout of 2e3f3a5 with an empty
+build folder rebuilt 1.0 from the RTL to GDS, then the ECO on it, and gave
+SIGNOFF PASS for both configurations: ``nlc`` with 28 checks passed, record
+among them (20 of 20 figures within 2% of runs/signoff.csv, so 1.0's record
+is unchanged), and ``nlc_eco1`` with 28 checks passed, recorded with
+``--record``. Every own measurement passed on both routed databases.
+``signoff run signoff/nlc_eco1.toml --release`` on the same build gave
+SIGNOFF PASS as well, with 29 checks passed, record among them
+(runs/eco1.rst, runs/excerpts/eco_release.txt). The commits after 2e3f3a5 change
+documents and records, and make the ECO's log folder before its synthesis.
+The clean checkouts lay outside the project's usual place, so the lock check
+had no locked files to compare there and was not applicable; in the working
+tree it passes.
+
+Release 1.1
+-----------
+
+The change is the patch eco/nlc_eco1.patch to 1.0's RTL, model, testbench
+and design description, and the scripted stages flow/eco1_logic.tcl and
+flow/eco1_limit_select.py on 1.0's routed database (specification, section
+Release 1.1 ECO). The views of 1.1 come from ``make views`` and are written
+to build/nlc_eco1/views/, with the same files as 1.0's below.
+
+To build both releases from a clean checkout::
+
+    mkdir -p /var/cache/nlc/build && ln -s /var/cache/nlc/build build
+    make signoff
+    signoff run signoff/nlc_eco1.toml --release --out build/signoff/eco_release
+
+``make signoff`` took 42 minutes on eight threads. ``make views RELEASE=1.0``
+writes the views of 1.0 again.
+
+All figures are from the ``make signoff`` run at 2e3f3a5, at SS (0.63 V,
+100 C) or FF (0.77 V, 0 C) with extracted parasitics and 5% on-chip
+variation.
+
+========================================  ==========================  ==============================  ====================
+target                                    limit                       1.1 measured                    run
+========================================  ==========================  ==============================  ====================
+setup, func, SS and FF                    slack >= 0 at 1.0 GHz       +45.2 ps, +411.6 ps             sign-off slack
+setup, shift, SS and FF                   slack >= 0 at 100 MHz       +4,652 ps, +5,283 ps            sign-off slack
+hold, func and shift, SS and FF           slack >= 0                  +36.3 ps, +13.0 ps              sign-off slack
+throughput                                4 samples per cycle         4.000                           bench run workload
+latency, same in bypass                   at most 11 cycles           5, 5                            bench, gate simulation
+rank S1 to S4 worst path, routed, SS      600 ps to the period        699 to 802 ps                   ``make eco_checks``
+lane register fanout                      at most 16                  13 (saturated 2)                ``make eco_checks``
+die                                       1.5:1 within 0.5%           166.05 x 110.70 µm, 1.500:1     sign-off placement
+utilization, routed                       54% within one point        54.66%                          ``make eco_checks``
+static IR drop, SS, VDD and VSS           3% per rail                 2.26%, 2.15%                    sign-off ir
+static IR drop, FF, VDD and VSS           3% per rail                 1.11%, 1.13%                    ``make eco_ir_ff``
+clock skew, clk, SS and FF                at most 50 ps               19.9 ps, 18.5 ps                ``make eco_checks``
+SLVT share                                at most 32% of cells        6.2%                            ``make eco_checks``
+DRC, LVS                                  no error beyond a stock     0 judged markers, clean         sign-off drc, lvs
+                                          block's
+scan                                      8 chains, 7 clk, 1 hclk     701/702 and 141 flops, flushed  ``make eco_checks``
+ECO cells added, removed, moved, resized  65, 0, 0, 0 at most         54, 0, 0, 0                     sign-off goals
+ECO nets rerouted                         130 at most                 105                             sign-off goals
+1.0 layout kept                           ports, pins, outline,       no change but the eight new     sign-off frozen
+                                          placement, clock tree       flops on the clock tree
+mutants, all and control                  85% and 70%                 93.3% (28 of 30), 100%          sign-off mutants
+coverage, lines and branches              90%                         100%, 99.7%                     sign-off coverage
+views read back                           no port path better than    180 port groups, none better    ``make views_check``
+                                          in the sign-off
+port timing of the timing models          budgets met                 least margin 21.8 ps            ``make port_timing``
+========================================  ==========================  ==============================  ====================
+
+The ECO's routed netlist is proved equal to the patched RTL by ``make
+eco_equiv_final``, and the patched RTL's synthesis by ``make eco_equiv`` in
+CI. The design draws 48.1 mW at SS on the workload of the testbench.
+
+Release 1.0
+-----------
 
 Release 1.0 of Wakefield-NLC is the hard macro ``nlc`` at DEPTH 3, with the
 RTL frozen at 059dbef and the layout built from commit dd0749b. A clean
@@ -13,10 +89,10 @@ The lines of both runs are in runs/excerpts/, and the recorded figures in
 runs/signoff.csv.
 
 Contents
---------
+~~~~~~~~
 
-Everything is built from the repository. The views come from ``make views``
-and are written to build/nlc/views/:
+Everything is built from the repository. The views come from ``make views
+RELEASE=1.0`` and are written to build/nlc/views/:
 
 ====================  ==========  =============================================
 view                  size        built by
@@ -41,18 +117,14 @@ describe each view and how the chip uses it. The source documents are the
 specification, the interface description, the design review and the
 integration notes, all in doc/.
 
-To build the release from a clean checkout::
-
-    mkdir -p /var/cache/nlc/build && ln -s /var/cache/nlc/build build
-    make signoff
-    signoff run signoff/nlc.toml --release --out build/signoff/release
-
-``make signoff`` runs synthesis, the layout to GDS, the views, the pictures,
-the own measurements and the sign-off, and took about 20 minutes on eight
-threads. The test command of CI is ``make ci``.
+``make signoff`` builds 1.0 as the first of the two releases: synthesis, the
+layout to GDS, the views, the pictures, the own measurements and the
+sign-off. ``signoff run signoff/nlc.toml --release --out
+build/signoff/release`` judges it against the release bars. The test command
+of CI is ``make ci``.
 
 Targets
--------
+~~~~~~~
 
 All figures are from the ``make signoff`` run at dd0749b, at SS (0.63 V,
 100 C) or FF (0.77 V, 0 C) with extracted parasitics and 5% on-chip
@@ -91,8 +163,16 @@ port timing of the timing models          budgets met                 least marg
 
 The design draws 48.1 mW at SS on the workload of the testbench.
 
+The views of 1.0 were since rebuilt with the port delays of release 1.1
+(integration notes, section Views). In the ``make signoff`` run at 2e3f3a5
+they read back with no port path better than in the sign-off, and the least
+port timing margin of the 1.0 timing models is 21.5 ps, of hold on
+frame_strobe at FF. The other figures above were met again by that run.
+
 Estimates and what was not run
 ------------------------------
+
+The following holds for both releases unless a figure of 1.1 is named.
 
 The kit's SRAM models have a typical timing view only, with no power view
 and no layout. Paths into and out of the SRAMs are timed from the typical

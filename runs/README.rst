@@ -130,3 +130,36 @@ exists. Area is the standard-cell area after the stage (macros add
      - 0
      - 5,749
      - signoff.rst
+   * - release 1.1 ECO, before repair
+     - see eco1.rst
+     - 3
+     - global route of the ECO
+     - -5.2
+     - -8.3
+     - -6.0
+     - 0
+     - not run
+     - 
+     - eco1.rst
+   * - make signoff of both releases, clean checkout: 1.0
+     - 2e3f3a5
+     - 3
+     - sign-off, PASS, record unchanged
+     - +47.0
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 5,749
+     - eco1.rst
+   * - make signoff of both releases, clean checkout: 1.1
+     - 2e3f3a5
+     - 3
+     - sign-off, PASS; --release PASS
+     - +45.2
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 5,755
+     - eco1.rst

@@ -76,3 +76,55 @@ port_timing        the SS timing model cut at 300 kB           FAIL port_timing:
                                                                dither bits have arcs on clk, not 52
 =================  ==========================================  ===========================================
 
+
+Checks added or tightened for release 1.1
+-----------------------------------------
+
+rank_delay, fanout and scan_plan tell the release from the database and on
+1.1 require the new registers and the 1.1 chain table. views_check compares
+the port paths of the views with the sign-off's and holds 1.1's outline and
+pins to 1.0's database. The ECO's own proof and limit-select search were
+tried on damaged netlists. Each run below ended with exit 1, or with exit 2
+where the proof gave no answer, and the line shown.
+
+=================  ==========================================  ===========================================
+check              damaged input                               what it printed
+=================  ==========================================  ===========================================
+rank_delay         ECO database with the four ``saturated``    FAIL rank_delay: lane 0 has no saturated
+                   flops deleted                               register, which a release 1.1 database
+                                                               must hold
+fanout             16 extra loads on lane 0's ``saturated``    FAIL fanout: 1 lane registers drive more
+                                                               than 16 loads, up to 18
+scan_plan          ECO chain file with two 1.0 flops of        FAIL scan_plan: 1 misses, first: chain 3
+                   chain 3 swapped                             leaves 1.0's order at its 1.0 flop 100
+scan_plan          1.1 table with chains 0 and 1 at 703 and    FAIL scan_plan: 3 misses ... differ by 3
+                   700                                         flops, more than one
+scan_plan          1.0 table with every clk chain at 699       FAIL scan_plan: ... the longest chain on
+                                                               clk grew from 699 to 702 flops, by more
+                                                               than two
+scan_plan          1.0 database under the ECO's target         FAIL scan_plan: build/nlc/final.odb is of
+                                                               release 1.0, not 1.1
+eco_scan_flush     ECO netlist with 1.0's chain order          flush FAIL: chain 0 ... first known output
+                                                               at cycle 702, 730 mismatches
+eco_reset_xprop    ECO netlist with lane0_result[0]'s          xprop: 560 unknown or floating output
+                   output buffer driven from 1'bx              bits after the release
+views_check        1.0 views as released, port delays from     FAIL views_check: 109 of the checks
+                   the mean clock arrival                      missed, up to 24.13 ps better (from
+                                                               scan_en, shift at SS)
+views_check        FF func view with the lane input -max       FAIL views_check: 3 of the checks missed
+                   cut by 5 ps                                 (lane0, lane2 and lane3 dither)
+views_check        base DEF with lane0_sample[0] moved 36 nm   FAIL views_check: 1 pins differ ...
+                                                               first lane0_sample[0]
+port_timing        SDC views of 1.0 as released, with mean     FAIL port_timing: no clock arrivals of
+                   arrivals only                               clk and hclk in .../nlc_func_ss.sdc
+eco_proof          ECO netlist with lane 2's overflow term     INCONCLUSIVE (exit 2) after 583 s; the
+                   taken uninverted                            target fails
+=================  ==========================================  ===========================================
+
+The 5 ps cut of the lane input delay failed only the dither buses, because
+the sample buses were already 5.3 to 5.9 ps pessimistic. As for 1.0, the
+equivalence proof found no counterexample on the damaged ECO netlist within
+its budget and gave no answer, which its target counts as a failure. The
+reset run on the ECO netlist passes with lane 0's ``saturated`` input
+unknown, because its testbench never reads EVENTS, so it does not see the
+new flops (runs/eco1.rst).

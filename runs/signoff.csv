@@ -17,3 +17,21 @@ nlc,setup_slack_ns,0.046993
 nlc,synth_cells,38540
 nlc,timed_endpoints,26201
 nlc,wire_length_um,190809
+nlc_eco1,bench_cycles,44895
+nlc_eco1,bench_latency_cycles,5
+nlc_eco1,bench_samples_per_cycle,4
+nlc_eco1,bench_workload_end_ns,44876
+nlc_eco1,bench_workload_start_ns,1676
+nlc_eco1,cell_area_um2,5755.45
+nlc_eco1,core_area_um2,17204.8
+nlc_eco1,die_area_um2,18381.7
+nlc_eco1,excepted_endpoints,10450
+nlc_eco1,exceptions,13
+nlc_eco1,hold_slack_ns,0.013017
+nlc_eco1,max_delays_ns,13.5
+nlc_eco1,period_ns,1
+nlc_eco1,power_mw,48.1258
+nlc_eco1,setup_slack_ns,0.04522
+nlc_eco1,synth_cells,37897
+nlc_eco1,timed_endpoints,26241
+nlc_eco1,wire_length_um,191683
