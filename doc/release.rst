@@ -14,9 +14,11 @@ is unchanged), and ``nlc_eco1`` with 28 checks passed, recorded with
 SIGNOFF PASS as well, with 29 checks passed, record among them
 (runs/eco1.rst, runs/excerpts/eco_release.txt). The commits after 2e3f3a5 change
 documents and records, and make the ECO's log folder before its synthesis.
-The clean checkouts lay outside the project's usual place, so the lock check
-had no locked files to compare there and was not applicable; in the working
-tree it passes.
+That checkout lay outside the project's usual place, so its lock check had
+no locked files to compare and was not applicable. ``make signoff`` in a
+clean checkout of 7b0e465 beside the project, where the lock was checked,
+gave SIGNOFF PASS for both with 29 checks each, lock included, and the same
+DEFs and figures (runs/eco1.rst).
 
 Release 1.1
 -----------

@@ -163,3 +163,14 @@ exists. Area is the standard-cell area after the stage (macros add
      - 0
      - 5,755
      - eco1.rst
+   * - make signoff of both releases, clean checkout beside the project
+     - 7b0e465
+     - 3
+     - sign-off, PASS for both, lock checked
+     - +47.0 and +45.2
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 5,749 and 5,755
+     - eco1.rst

@@ -80,6 +80,19 @@ with 29 checks passed, record among them (excerpts/eco_release.txt). The check l
 are in excerpts/eco_signoff_full.txt, and those of every own measurement of
 both releases in excerpts/own_checks_both.txt.
 
+Confirming run
+--------------
+
+After the release commit, ``make signoff`` ran again in a clean checkout of
+7b0e465 with an empty build folder, placed beside the project's usual
+checkout so that the lock check had the locked files. It gave SIGNOFF PASS
+for ``nlc`` with 29 checks passed, lock and record among them, and for
+``nlc_eco1`` with 29 checks passed, lock among them, in 39 minutes. Both
+final DEFs, every sign-off figure above and runs/signoff.csv came out
+unchanged, and every own measurement passed again. A trial of .ci/run in a
+clean clone of the same commit with an empty environment passed in
+13 minutes 56 seconds.
+
 What failed on the way
 ----------------------
 
@@ -114,6 +127,7 @@ What was not checked
 The scan plan check holds the new flops to the shortest chains and 1.0's
 order, but not to the distance from their neighbour (0.8 to 39.6 µm in the
 ECO's log). The four-state reset run never reads EVENTS, so it does not see
-the new flops. The clean checkouts lay outside the project's usual place,
-so their lock check had no locked files and was not applicable. The DRC
-deck ran on 41 of the die's 204 windows.
+the new flops. The first clean checkout lay outside the project's usual
+place, so its lock check had no locked files and was not applicable; the
+confirming run checked the lock. The DRC deck ran on 41 of the die's 204
+windows.

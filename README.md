@@ -19,8 +19,9 @@ ECO on it, and gave SIGNOFF PASS for both `nlc` (28 checks passed, its
 record unchanged) and `nlc_eco1` (28 checks passed, recorded). Every own
 measurement passed on both databases. `signoff run signoff/nlc_eco1.toml
 --release` on the same build gave SIGNOFF PASS with 29 checks passed, record
-among them. No item is open in
-signoff/pending.
+among them. A second clean checkout, of 7b0e465, gave SIGNOFF PASS for
+both with 29 checks each, lock included, and the same layouts and figures.
+No item is open in signoff/pending.
 
 | target | limit | 1.1 measured | run |
 |---|---|---|---|
