@@ -112,12 +112,12 @@ Clocks
 have these insertion delays from the clock pin to the registers
 (scripts/clock_skew.tcl):
 
-=====  =========  ==============================  ==============================
-clock  registers  SS: mean (range), skew          FF: mean (range), skew
-=====  =========  ==============================  ==============================
+=====  =========  ===============================  ===============================
+clock  registers  SS: mean (range), skew           FF: mean (range), skew
+=====  =========  ===============================  ===============================
 clk    4,904      247.0 ps (239.7 to 259.5), 19.9  155.2 ps (146.2 to 164.7), 18.5
 hclk   141        130.4 ps (129.7 to 131.1), 1.4   82.6 ps (82.1 to 83.4), 1.3
-=====  =========  ==============================  ==============================
+=====  =========  ===============================  ===============================
 
 The chip must balance the registers that talk to the block's ports to these
 mean arrivals, at each corner. The port budgets below count from them, and
