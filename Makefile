@@ -434,3 +434,82 @@ eco_scan_flush: $(ECO_SRC)/tb/nlc_scan_tb.sv $(CELL_MODELS) $(ECO_SIM_DIR)/scan_
 
 eco_reset_xprop: $(ECO_SRC)/tb/nlc_reset_tb.sv $(CELL_MODELS)
 	$(call run_gate_sim,nlc_reset_tb,$(CELL_MODELS) $(SRAM_MODELS) $(ECO_NETLIST) $(ECO_SRC)/tb/nlc_reset_tb.sv,$(SIM_PLUSARGS),xprop,$(ECO_DIR)/logs/reset_xprop.log)
+
+# release 1.2: power recovery, a new implementation of the 1.1 RTL with gated
+# coefficient registers and SRAM clocks. Its patch applies after 1.1's to a
+# copy of its own, which is synthesized and laid out from the floorplan on
+# with 1.0's stage scripts
+LP := nlc_lp
+LP_DIR := build/$(LP)
+LP_SRC := $(LP_DIR)/src
+LP_PATCH := eco/$(LP).patch
+LP_CONFIG := signoff/$(LP).toml
+LP_RTL = $(sort $(wildcard $(LP_SRC)/rtl/*.v))
+
+export LP_DIR
+
+.PHONY: lp_src lp_synth lp_detail lp_final lp_gds
+
+lp_src: $(LP_SRC)/design.json
+lp_synth: $(LP_DIR)/1_synth.v
+lp_detail: $(LP_DIR)/6_dpl.odb
+lp_final: $(LP_DIR)/final.odb
+lp_gds: $(LP_DIR)/final.gds
+
+$(LP_DIR)/src.stamp: $(ECO_PATCH) $(LP_PATCH) $(ECO_BASE) FORCE
+	$(call stamp,$(ECO_PATCH) $(LP_PATCH) $(ECO_BASE))
+
+$(LP_SRC)/design.json: $(LP_DIR)/src.stamp
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r rtl tb model tests design.json $(LP_SRC)/
+	patch -p1 -s -d $(LP_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -p1 -s -d $(LP_SRC) --no-backup-if-mismatch < $(LP_PATCH)
+
+# synthesis of the 1.2 copy
+$(LP_DIR)/1_synth.stamp $(LP_DIR)/1_synth.v: RTL_FILES = $(LP_RTL)
+
+$(LP_DIR)/1_synth.stamp: $(LP_SRC)/design.json $(SDC_FILE) tools/synth.tcl FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SDC_ARRIVAL) tools/synth.tcl,DEPTH=$(DEPTH) SYNTH_EFFORT=$(SYNTH_EFFORT))
+
+$(LP_DIR)/1_synth.v: $(LP_DIR)/1_synth.stamp
+	@mkdir -p $(LP_DIR)/logs $(LP_DIR)/reports
+	$(call run_synth,$@,$(LP_DIR)/reports/1_synth,$(LP_DIR)/logs/1_synth.log)
+
+# layout stages of 1.2, 1.0's scripts on 1.2's folder
+define lp_stage
+$(LP_DIR)/$(1).stamp: $(2) flow/$(3).tcl $(SETTINGS) $(4) FORCE
+	$$(call stamp,$(2) flow/$(3).tcl $(SETTINGS) $(4))
+
+$(LP_DIR)/$(1).odb: $(LP_DIR)/$(1).stamp
+	@mkdir -p $(LP_DIR)/logs $(LP_DIR)/reports
+	$$(call run_pnr,flow/$(3).tcl,$(LP_DIR)/logs/$(1).log)
+
+$(LP_DIR)/$(1).stamp $(LP_DIR)/$(1).odb: BUILD_DIR = $(LP_DIR)
+endef
+
+$(eval $(call lp_stage,2_floorplan,$(LP_DIR)/1_synth.v,floorplan,flow/nlc.pins))
+$(eval $(call lp_stage,3_pdn,$(LP_DIR)/2_floorplan.odb,pdn,))
+$(eval $(call lp_stage,4_scan,$(LP_DIR)/3_pdn.odb,scan,))
+$(eval $(call lp_stage,5_gpl,$(LP_DIR)/4_scan.odb,place,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call lp_stage,6_dpl,$(LP_DIR)/5_gpl.odb,detail,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call lp_stage,7_stitch,$(LP_DIR)/6_dpl.odb,stitch,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call lp_stage,8_cts,$(LP_DIR)/7_stitch.odb,cts,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call lp_stage,9_grt,$(LP_DIR)/8_cts.odb,route_global,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call lp_stage,10_route,$(LP_DIR)/9_grt.odb,route,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call lp_stage,final,$(LP_DIR)/10_route.odb,fill,$(SDC_FILE) $(SDC_ARRIVAL)))
+
+$(LP_DIR)/final_gds.stamp $(LP_DIR)/final.gds $(LP_DIR)/final.v $(LP_DIR)/6_dpl.v: BUILD_DIR = $(LP_DIR)
+
+$(LP_DIR)/final_gds.stamp: $(LP_DIR)/final.odb flow/gds.py FORCE
+	$(call stamp,$(LP_DIR)/final.def $(LP_DIR)/final.views flow/gds.py $(TECHNOLOGY_FILE),$(shell klayout -v))
+
+$(LP_DIR)/final.gds: $(LP_DIR)/final_gds.stamp
+	klayout -zz -r flow/gds.py -rd def_file=$(LP_DIR)/final.def -rd views=$(LP_DIR)/final.views \
+	  -rd technology_file=$(TECHNOLOGY_FILE) -rd gds_file=$@ > $(LP_DIR)/logs/final_gds.log 2>&1 || { tail -20 $(LP_DIR)/logs/final_gds.log; exit 1; }
+
+$(LP_DIR)/final.v: $(LP_DIR)/final.odb flow/final_netlist.tcl $(SETTINGS)
+	$(call run_pnr,flow/final_netlist.tcl,$(LP_DIR)/logs/final_netlist.log)
+
+$(LP_DIR)/6_dpl.v: $(LP_DIR)/6_dpl.odb flow/netlist.tcl $(SETTINGS)
+	$(call run_pnr,flow/netlist.tcl,$(LP_DIR)/logs/6_dpl_netlist.log)
