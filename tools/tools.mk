@@ -56,6 +56,23 @@ define run_gate_sim
   [ $$status -eq 0 ] && [ "$$(grep -E '^$(4) ' $(5) | tail -1)" = "$(4) PASS" ]
 endef
 
+# workload activity of a netlist: the testbench's workload in Verilator, in
+# two states and without delays, with the switching of every pin of the design
+# traced between the workload's FIGURE times. A pass needs exit 0 and BENCH
+# PASS: $(1) netlist, $(2) SAIF, $(3) testbench folder, $(4) cell models,
+# $(5) work folder
+ACTIVITY_PLUSARGS ?= +test=workload +period_ns=1.0
+
+define run_activity
+verilator --cc --exe --build -j $(THREADS) --timing --timescale 1ns/1ps --trace-saif --trace-underscore \
+  -Wno-fatal -Wno-lint -Wno-style --prefix Vbench --top-module nlc_tb -Mdir $(5)/obj \
+  $(4) tools/activity_srams.sv $(1) $(3)/nlc_tb_pkg.sv $(3)/nlc_tb.sv tools/activity_window.sv tools/activity.cpp \
+  > $(5)/build.log 2>&1 || { grep -m 20 '%Error' $(5)/build.log; tail -5 $(5)/build.log; exit 1; }
+@$(5)/obj/Vbench $(ACTIVITY_PLUSARGS) +activity=$(2) +activity_scope=TOP.nlc_tb.dut > $(5)/run.log 2>&1; status=$$?; \
+  grep -E '^(FIGURE workload|checks: |BENCH |activity: )' $(5)/run.log || tail -20 $(5)/run.log; \
+  [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $(5)/run.log | tail -1)" = "BENCH PASS" ]
+endef
+
 # every tool that the flow and the checks call must be installed
 .PHONY: tools_present
 tools_present:
