@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source scripts/release.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/final.odb"}]
 set failures {}
@@ -15,6 +16,11 @@ proc miss {message} {
 
 if {[catch {read_db $database} message]} {
   fail "can't read the design: $message"
+}
+set block [ord::get_db_block]
+set release [database_release $block]
+if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
+  fail "$database is of release $release, not $::env(CHECK_RELEASE)"
 }
 read_scenes
 source $platform/setRC.tcl
@@ -67,11 +73,12 @@ foreach clock {clk hclk} {
       if {$time eq ""} {
         fail "no rising arrival of $clock at [get_full_name $pin] at $corner, the clock is not propagated"
       }
-      if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} {
+      if {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
         dict set macros [get_full_name $cell] $time
       } else {
         dict set registers [get_full_name $cell] $time
       }
+      set latencies($corner,[get_full_name $cell]) $time
     }
     if {![dict size $registers]} {
       fail "$clock reaches no register at $corner"
@@ -106,7 +113,109 @@ foreach clock {clk hclk} {
   }
 }
 
+# clock gates
+# the enable of every gate meets setup at SS and hold at FF in both modes
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+if {![llength $gates]} {
+  fail "no clock gate in $database"
+}
+set enable_worst {}
+foreach mode {func shift} {
+  set_mode $mode
+  foreach corner {ss ff} side {max min} check {setup hold} {
+    set worst {}
+    foreach gate $gates {
+      set paths [find_timing_paths -to [get_pins [$gate getName]/ENA] -path_delay $side -scenes ${mode}_$corner]
+      if {![llength $paths]} {
+        fail "no timed path to the enable of [$gate getName] in ${mode}_$corner"
+      }
+      set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+      if {![llength $worst] || $slack < [lindex $worst 0]} {
+        set worst [list $slack [string map {\\ {}} [$gate getName]]]
+      }
+    }
+    puts [format "gate enables %s_%s %s: worst %.1f ps at %s" $mode $corner $check {*}$worst]
+    if {![dict exists $enable_worst $check] || [lindex $worst 0] < [dict get $enable_worst $check]} {
+      dict set enable_worst $check [lindex $worst 0]
+    }
+    if {[lindex $worst 0] < 0} {
+      miss [format "the enable of %s misses %s by %.1f ps in %s_%s" [lindex $worst 1] $check [expr {-[lindex $worst 0]}] $mode $corner]
+    }
+  }
+}
+set_mode func
+
+proc sinks_of {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# in 1.2 the coefficient registers of each lane sit behind its lane's gates,
+# and each 256x64 SRAM alone behind a gate of its own
+set coefficient_pattern {^lane\[(\d)\]\.u_lane\.u_weight\.coefficient\[\d\]\.(shadow|active_low|active_high)\[}
+if {$release eq "1.2"} {
+  set gated {}
+  set alone {}
+  foreach gate $gates {
+    set name [string map {\\ {}} [$gate getName]]
+    set sinks [sinks_of $gate]
+    set names [lmap inst $sinks { string map {\\ {}} [$inst getName] }]
+    if {[regexp {^lane\[(\d)\]\.u_lane\.u_weight\.} $name -> lane]} {
+      set times {}
+      foreach sink $names {
+        if {![regexp $coefficient_pattern $sink -> sink_lane] || $sink_lane != $lane || ![info exists latencies(func_ss,$sink)]} {
+          miss "$name clocks $sink, no coefficient register of lane $lane"
+          continue
+        }
+        dict set gated $sink $name
+        lappend times $latencies(func_ss,$sink)
+      }
+      if {![llength $times]} {
+        miss "$name clocks no register"
+        continue
+      }
+      puts [format "gate %s: %d registers at %.1f to %.1f ps at func_ss" $name [llength $times] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    } elseif {[llength $sinks] == 1 && [[[lindex $sinks 0] getMaster] getName] eq "fakeram_256x64"} {
+      dict set alone [lindex $names 0] $name
+      puts "gate $name: SRAM [lindex $names 0] alone"
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDF} $master] && [regexp $coefficient_pattern $name] && ![dict exists $gated $name]} {
+      miss "coefficient register $name is behind no gate of its lane"
+    }
+    if {$master eq "fakeram_256x64" && ![dict exists $alone $name]} {
+      miss "SRAM $name is behind no gate of its own"
+    }
+  }
+  puts "release 1.2: [llength [lsort -unique [dict values $gated]]] lane gates clock [dict size $gated] coefficient registers, [dict size $alone] SRAMs alone behind a gate"
+}
+
 if {[llength $failures]} {
   fail "[llength $failures] limits missed"
 }
-puts "PASS clock_skew: skew within $clock_skew_limit ps and insertion within $clock_insertion_limit ps at every corner"
+puts [format "PASS clock_skew: release %s, skew within %s ps and insertion within %s ps at every corner, %d gate enables with %.1f ps of setup slack at SS and %.1f ps of hold slack at FF" \
+  $release $clock_skew_limit $clock_insertion_limit [llength $gates] [dict get $enable_worst setup] [dict get $enable_worst hold]]

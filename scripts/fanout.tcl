@@ -1,13 +1,13 @@
 source flow/settings.tcl
+source scripts/release.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/6_dpl.odb"}]
 set limit 16
 
-# release 1.1 added saturated to each lane's sum unit. It is a datapath
-# register and is held to the same limit, so a 1.1 database, known by the
-# EVENTS bits that saturated feeds, must show it in all four lanes
+# release 1.1 added saturated to each lane's sum unit, and 1.2 keeps it. It
+# is a datapath register and is held to the same limit, so a database of
+# either must show it in all four lanes
 set release_register saturated
-set release_marker u_regs.saturation_events*
 
 proc fail {message} {
   puts "FAIL fanout: $message"
@@ -22,13 +22,10 @@ if {[catch {read_db $database} message]} {
 set count 0
 set worst 0
 set over {}
-set release 1.0
+set release [database_release [ord::get_db_block]]
 set release_loads {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[string match $release_marker [string map {\\ {}} $name]]} {
-    set release 1.1
-  }
   if {![regexp {\.(u_basis|u_weight|u_sum)\.} $name]} {
     continue
   }
@@ -49,7 +46,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr count
   if {[regexp "(\\d+)\\D*\\.u_sum\\.$release_register\\M" $name -> lane]} {
     dict set release_loads $lane $loads
-    set release 1.1
   }
   if {$loads > $worst} {
     set worst $loads
@@ -67,9 +63,9 @@ puts "$count lane registers, largest fanout $worst at $worst_name"
 if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
   fail "$database is of release $release, not $::env(CHECK_RELEASE)"
 }
-if {$release eq "1.1"} {
+if {$release ne "1.0"} {
   if {[lsort [dict keys $release_loads]] ne {0 1 2 3}} {
-    fail "release 1.1 database with $release_register in lanes {[lsort [dict keys $release_loads]]}, not in each of 0 to 3"
+    fail "release $release database with $release_register in lanes {[lsort [dict keys $release_loads]]}, not in each of 0 to 3"
   }
   dict for {lane loads} $release_loads {
     puts "lane $lane $release_register: $loads loads"
@@ -79,5 +75,5 @@ if {[llength $over]} {
   puts [join $over \n]
   fail "[llength $over] lane registers drive more than $limit loads, up to $worst"
 }
-set held [expr {$release eq "1.1" ? ", $release_register at most [tcl::mathfunc::max {*}[dict values $release_loads]]" : ""}]
+set held [expr {$release ne "1.0" ? ", $release_register at most [tcl::mathfunc::max {*}[dict values $release_loads]]" : ""}]
 puts "PASS fanout: no lane register drives more than $limit loads (largest $worst$held, release $release)"

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source scripts/release.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/6_dpl.odb"}]
 if {[info exists ::env(CHECK_PINS)]} {
@@ -18,6 +19,10 @@ proc miss {message} {
 
 if {[catch {read_db $database} message]} {
   fail "can't read the placed design: $message"
+}
+set release [database_release [ord::get_db_block]]
+if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
+  fail "$database is of release $release, not $::env(CHECK_RELEASE)"
 }
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -255,5 +260,5 @@ foreach bterm [$block getBTerms] {
 if {[llength $failures]} {
   fail "[llength $failures] misses, first: [lindex $failures 0]"
 }
-puts [format "PASS floorplan_check: utilization %.2f%%, die %.1f um2 at %.4f:1, %d macros in N or FN with halo and pin channel, %d pins in order, signals on M2-M7, nothing on M8 or M9" \
-  $used $die_area $aspect [llength $macros] [dict size $listed]]
+puts [format "PASS floorplan_check: release %s, utilization %.2f%%, die %.3f x %.3f um, %.1f um2 at %.4f:1, %d macros in N or FN with halo and pin channel, %d pins in order, signals on M2-M7, nothing on M8 or M9" \
+  $release $used [um [$die dx]] [um [$die dy]] $die_area $aspect [llength $macros] [dict size $listed]]

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source scripts/power_inputs.tcl
 
 set start [clock seconds]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/final.odb"}]
@@ -10,79 +11,17 @@ proc fail {message} {
   exit 1
 }
 
-# keys of one section of a TOML file, as text. Only the plain one-line form of
-# key = value is read, which is how the sign-off files are written
-proc toml_section {path section} {
-  if {[catch {open $path} channel]} {
-    fail "can't read $path: $channel"
-  }
-  set values {}
-  set current ""
-  foreach line [split [read $channel] \n] {
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} {
-      continue
-    }
-    if {[regexp {^\[\[?\s*([^]\s]+)\s*\]\]?$} $line -> current]} {
-      continue
-    }
-    if {$current ne $section} {
-      continue
-    }
-    set hash [string last # $line]
-    if {$hash > 0 && [string first \" [string range $line $hash end]] < 0} {
-      set line [string trimright [string range $line 0 $hash-1]]
-    }
-    if {![regexp {^([A-Za-z0-9_.]+)\s*=\s*(.+)$} $line -> key value]} {
-      close $channel
-      fail "$path: can't read the line '$line' of \[$section\]"
-    }
-    dict set values $key $value
-  }
-  close $channel
-  return $values
-}
-
-# a key that the configuration or the file it includes gives, but not both
-proc setting {files section key} {
-  set found {}
-  foreach path $files {
-    set values [toml_section $path $section]
-    if {[dict exists $values $key]} {
-      lappend found $path [dict get $values $key]
-    }
-  }
-  if {[llength $found] != 2} {
-    fail "\[$section\] $key is given [expr {[llength $found] / 2}] times in [join $files {, }], not once"
-  }
-  lindex $found 1
-}
-
 # sign-off configuration
 # feed points, limit and SRAM powers are read where sign-off reads them, so
 # that no second copy of them exists
-set top [toml_section $config ""]
-if {![dict exists $top include] || ![regexp {^"([^"]+)"$} [dict get $top include] -> limits_file]} {
-  fail "$config includes no limits file"
-}
-set files [list $config $limits_file]
+set files [config_files $config]
 
 set limit_pct [setting $files limits ir_drop_pct]
 if {![string is double -strict $limit_pct] || $limit_pct <= 0} {
   fail "ir_drop_pct = $limit_pct is no positive number"
 }
 
-set macro_table [setting $files power macro_mw]
-if {![regexp {^\{(.*)\}$} $macro_table -> body]} {
-  fail "can't read macro_mw = $macro_table"
-}
-set macro_mw {}
-foreach entry [split $body ,] {
-  if {![regexp {^\s*"?([A-Za-z0-9_]+)"?\s*=\s*([0-9.eE+-]+)\s*$} $entry -> name milliwatts] || ![string is double -strict $milliwatts]} {
-    fail "can't read '$entry' in macro_mw"
-  }
-  dict set macro_mw $name $milliwatts
-}
+set macro_mw [macro_powers $files]
 
 set sources {}
 dict for {key value} [toml_section $config power] {
@@ -175,41 +114,9 @@ if {[info exists ::env(IR_VCD)]} {
   }
   set activity "activity of $::env(IR_VCD)"
 } elseif {[info exists ::env(IR_ACTIVITY)]} {
-  # the per-pin activity that the sign-off's power check took from the
-  # workload: transitions a second and duty, by a name with dots for slashes
-  set activities {}
-  if {[catch {
-    set file [open $::env(IR_ACTIVITY)]
-    while {[gets $file line] >= 0} {
-      if {[regexp {^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$} $line -> name density duty]} {
-        # transitions a second to transitions a picosecond, the time unit here
-        dict set activities [subst -nocommands -novariables $name] [list [expr {$density * 1e-12}] $duty]
-      }
-    }
-    close $file
-  } message] || [dict size $activities] == 0} {
-    fail "can't read $::env(IR_ACTIVITY): $message"
-  }
-  set annotated 0
-  set pins [get_pins -hierarchical *]
-  foreach pin $pins {
-    set name [string map {\\ {} / .} [get_full_name $pin]]
-    if {[dict exists $activities $name]} {
-      lassign [dict get $activities $name] density duty
-      set_power_activity -pins $pin -density $density -duty $duty
-      incr annotated
-    }
-  }
-  foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {[dict exists $activities $name]} {
-      lassign [dict get $activities $name] density duty
-      set_power_activity -input_ports $port -density $density -duty $duty
-      incr annotated
-    }
-  }
-  if {$annotated < 0.95 * [dict size $activities]} {
-    fail "$::env(IR_ACTIVITY) gives [dict size $activities] pins, of which the design has $annotated"
+  lassign [read_activity_file $::env(IR_ACTIVITY)] listed annotated
+  if {$annotated < 0.95 * $listed} {
+    fail "$::env(IR_ACTIVITY) gives $listed pins, of which the design has $annotated"
   }
   set activity "workload activity of $::env(IR_ACTIVITY) ($annotated pins)"
 } else {

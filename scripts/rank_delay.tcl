@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source scripts/release.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/6_dpl.odb"}]
 set floor 600.0
@@ -24,11 +25,10 @@ set ranks {
   }
 }
 
-# saturated came with release 1.1. A database that holds it, or the EVENTS
-# bits it feeds, is of 1.1 and must hold it in every lane, while 1.0's has
-# neither
+# saturated came with release 1.1 and stays in 1.2. A database of either
+# must hold it in every lane, and one of 1.2 the same coefficient gates in
+# every lane
 set release_register saturated
-set release_marker u_regs.saturation_events*
 
 proc fail {message} {
   puts "FAIL rank_delay: $message"
@@ -70,16 +70,13 @@ if {[catch {
 puts "rank_delay: [expr {$routed ? {routed design, extracted} : {placed design, estimated wires}}]"
 
 # registers of each lane and rank
+set release [database_release [ord::get_db_block]]
 set endpoints {}
 set lanes {}
 set release_pins {}
-set release 1.0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   set plain [string map {\\ {}} $name]
-  if {[string match $release_marker $plain]} {
-    set release 1.1
-  }
   if {![regexp {^(.*)\.(u_basis|u_weight|u_sum)\.(?:.*\.)?([a-z_0-9]+)(?:\[\d+\])?(?:\$\S*)?$} $plain -> prefix unit register]} {
     continue
   }
@@ -105,7 +102,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set lanes $lane 1
   if {$register eq $release_register} {
     dict lappend release_pins $lane [get_pins $name/D]
-    set release 1.1
   }
 }
 if {[dict size $lanes] != 4} {
@@ -115,12 +111,23 @@ puts "rank_delay: release $release database"
 if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
   fail "$database is of release $release, not $::env(CHECK_RELEASE)"
 }
-if {$release eq "1.1"} {
+if {$release ne "1.0"} {
   foreach lane [dict keys $lanes] {
     if {![dict exists $release_pins $lane]} {
-      fail "lane $lane has no $release_register register, which a release 1.1 database must hold"
+      fail "lane $lane has no $release_register register, which a release $release database must hold"
     }
   }
+}
+if {$release eq "1.2"} {
+  set gates [coefficient_gates [ord::get_db_block]]
+  set expected [lsort [dict get $gates [lindex [dict keys $gates] 0]]]
+  foreach lane [lsort [dict keys $lanes]] {
+    set found [expr {[dict exists $gates $lane] ? [lsort [dict get $gates $lane]] : ""}]
+    if {$found ne $expected} {
+      fail "lane $lane has the coefficient gates {$found}, another lane {$expected}"
+    }
+  }
+  puts "rank_delay: coefficient gates [join $expected {, }] in every lane"
 }
 
 # worst path into each rank: data arrival less the launching clock's latency
@@ -158,7 +165,7 @@ foreach lane [lsort [dict keys $lanes]] {
   }
 
   # the release 1.1 register on its own, which must be timed
-  if {$release eq "1.1"} {
+  if {$release ne "1.0"} {
     set pins [dict get $release_pins $lane]
     set path_ends [find_timing_paths -to $pins -path_delay max -group_path_count [llength $pins] -endpoint_path_count 1]
     if {![llength $path_ends]} {
@@ -175,5 +182,5 @@ foreach lane [lsort [dict keys $lanes]] {
 if {[llength $failed]} {
   fail "[join $failed {, }] outside [format %.0f $floor] ps to the period"
 }
-set held [expr {$release eq "1.1" ? ", $release_register at S4 in every lane" : ""}]
+set held [expr {$release ne "1.0" ? ", $release_register at S4 in every lane" : ""}]
 puts "PASS rank_delay: every rank from S1 on of every lane between [format %.0f $floor] ps and the period, S0 within the period (release $release$held)"

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source scripts/release.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/6_dpl.odb"}]
 set specification [expr {[info exists ::env(CHECK_SPEC)] ? $::env(CHECK_SPEC) : "doc/specification.rst"}]
@@ -18,7 +19,7 @@ proc miss {message} {
 
 # chains of the specification
 # section Test gives one table of every chain with its clock and flop count
-# for each release, titled "Release 1.0", "Release 1.1"
+# for each release, titled "Release 1.0", "Release 1.1" and so on
 if {[catch {open $specification} file]} {
   fail "can't read the specification $specification"
 }
@@ -86,16 +87,9 @@ if {[catch {read_db $database} message]} {
 set block [ord::get_db_block]
 
 # release of the database
-# release 1.1 added saturated to every lane and the lane saturated bits of
-# EVENTS, which 1.0's database lacks
-set release 1.0
-foreach inst [$block getInsts] {
-  set plain [string map {\\ {}} [$inst getName]]
-  if {[string match {*.u_sum.saturated*} $plain] || [string match {u_regs.saturation_events*} $plain]} {
-    set release 1.1
-    break
-  }
-}
+# 1.1 keeps the 1.0 chains and adds its flops to them, while 1.2 is a new
+# layout whose chains are stitched afresh by the rule of 1.0
+set release [database_release $block]
 if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
   fail "$database is of release $release, not $::env(CHECK_RELEASE)"
 }
@@ -210,13 +204,13 @@ foreach {clock count} $scan_chains {
     lappend expected [list $clock [expr {($chain + 1) * $total / $count - $chain * $total / $count}]]
   }
 }
-if {$release eq "1.0" && $expected ne $planned} {
+if {$release ne "1.1" && $expected ne $planned} {
   miss "the stitch would make chains of [describe $expected], the specification gives [describe $planned]"
 }
 
 # release 1.1 keeps the 1.0 chains and puts every new flop into one of the
 # shortest chains of its clock
-if {$release ne "1.0"} {
+if {$release eq "1.1"} {
   set expected $planned
   if {[llength $planned] != [llength $base_planned]} {
     miss "release $release plans [llength $planned] chains, release 1.0 [llength $base_planned]"
@@ -416,17 +410,17 @@ proc read_chains {path} {
   return $chains
 }
 
-# the stitch writes them from the placed design, so a 1.0 file older than
-# that belongs to an earlier run and is passed over unless named explicitly.
-# Release 1.1 is checked only with its own chains and 1.0's
+# the stitch writes them from the placed design, so a file of 1.0 or 1.2
+# older than that belongs to an earlier run and is passed over unless named
+# explicitly. Release 1.1 is checked only with its own chains and 1.0's
 set chains_note "no chains file"
 set placed_design $build/6_dpl.odb
-if {$release ne "1.0" || [info exists ::env(CHECK_CHAINS)]} {
+if {$release eq "1.1" || [info exists ::env(CHECK_CHAINS)]} {
   if {![file exists $chain_file]} {
     fail "no chains file $chain_file"
   }
 }
-if {$release ne "1.0" && ($base_chain_file eq "" || ![file exists $base_chain_file])} {
+if {$release eq "1.1" && ($base_chain_file eq "" || ![file exists $base_chain_file])} {
   fail "a release $release database is checked against 1.0's chain order, and CHECK_BASE_CHAINS names no file ('$base_chain_file')"
 }
 if {[file exists $chain_file]} {
@@ -475,7 +469,7 @@ if {[file exists $chain_file]} {
 
     # 1.0's flops in 1.0's order, chain by chain, with the new flops between
     # them
-    if {$release ne "1.0"} {
+    if {$release eq "1.1"} {
       set base_chains [read_chains $base_chain_file]
       set base_stitched [lmap row $base_chains { list [lindex $row 0] [llength [lindex $row 1]] }]
       if {$base_stitched ne $base_planned} {

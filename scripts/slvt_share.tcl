@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source scripts/release.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/6_dpl.odb"}]
 set limit 32.0
@@ -10,6 +11,10 @@ proc fail {message} {
 
 if {[catch {read_db $database} message]} {
   fail "can't read the placed design: $message"
+}
+set release [database_release [ord::get_db_block]]
+if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
+  fail "$database is of release $release, not $::env(CHECK_RELEASE)"
 }
 
 # standard cells by threshold voltage, taps and fill aside
@@ -38,4 +43,4 @@ puts [format "%d cells: LVT %d, RVT %d, SLVT %d (%.1f%%)" $cells [dict get $flav
 if {$share > $limit} {
   fail [format "SLVT is %.1f%% of the cells, over %.0f%%" $share $limit]
 }
-puts [format "PASS slvt_share: SLVT is %.1f%% of the cells, within %.0f%%" $share $limit]
+puts [format "PASS slvt_share: SLVT is %.1f%% of the cells, within %.0f%%, release %s" $share $limit $release]

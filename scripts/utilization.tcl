@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source scripts/release.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/6_dpl.odb"}]
 set target [expr {100.0 * $utilization}]
@@ -10,6 +11,10 @@ proc fail {message} {
 
 if {[catch {read_db $database} message]} {
   fail "can't read the placed design: $message"
+}
+set release [database_release [ord::get_db_block]]
+if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
+  fail "$database is of release $release, not $::env(CHECK_RELEASE)"
 }
 
 # cells, taps and macros over the core
@@ -49,4 +54,4 @@ if {abs($used - $target) > $utilization_tolerance} {
 if {abs($aspect / $aspect_ratio - 1.0) > $aspect_tolerance} {
   fail [format "die aspect %.4f:1 is not within %.1f%% of %.1f:1" $aspect [expr {100 * $aspect_tolerance}] $aspect_ratio]
 }
-puts [format "PASS utilization: %.2f%% at %.4f:1, target %.0f%% at %.1f:1" $used $aspect $target $aspect_ratio]
+puts [format "PASS utilization: %.2f%% at %.4f:1, target %.0f%% at %.1f:1, release %s" $used $aspect $target $aspect_ratio $release]

@@ -7,6 +7,7 @@ lappend auto_path /usr/share/tcltk
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
 set report [expr {[info exists ::env(SIGNOFF_REPORT)] ? $::env(SIGNOFF_REPORT) : "build/signoff/full/report.json"}]
 set base_def [expr {[info exists ::env(BASE_DEF)] ? $::env(BASE_DEF) : ""}]
+set base_keep [expr {[info exists ::env(BASE_KEEP)] && $::env(BASE_KEEP) ne "" ? $::env(BASE_KEEP) : "outline"}]
 set failures {}
 
 proc fail {message} {
@@ -53,7 +54,7 @@ foreach name $names {
   }
 }
 
-# die and pins of a routed database, in nm
+# die, pins and their directions of a routed database, in nm
 proc read_def_pins {def_file} {
   if {[catch {open $def_file} file]} {
     fail "can't read the routed design $def_file: $file"
@@ -61,6 +62,7 @@ proc read_def_pins {def_file} {
   set def_units 0
   set die {}
   set shapes {}
+  set directions {}
   set section ""
   while {[gets $file line] >= 0} {
     if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} continue
@@ -77,6 +79,9 @@ proc read_def_pins {def_file} {
     if {[regexp {^\s*- (\S+) } $line -> pin]} {
       set pending {}
       dict set shapes $pin {}
+      if {[regexp {\+ DIRECTION (\S+)} $line -> direction]} {
+        dict set directions $pin $direction
+      }
     } elseif {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
       lappend pending [list $layer $x0 $y0 $x1 $y1]
     } elseif {[regexp {\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient]} {
@@ -94,15 +99,46 @@ proc read_def_pins {def_file} {
   if {[llength $die] != 4 || ![dict size $shapes]} {
     fail "no die or no pins found in $def_file"
   }
-  list $die $shapes
+  list $die $shapes $directions
+}
+
+# pins on each edge of a die in order, south and north west to east, west and
+# east south to north, each with its layer. Pins off the edges, such as the
+# supply pins, are listed under inside
+proc edge_order {die shapes} {
+  lassign $die x0 y0 x1 y1
+  set edges {}
+  dict for {pin boxes} $shapes {
+    lassign [lindex $boxes 0] layer px0 py0 px1 py1
+    if {![llength $boxes]} {
+      dict lappend edges none [list $pin 0 ""]
+    } elseif {$py0 == $y0} {
+      dict lappend edges south [list $pin [expr {$px0 + $px1}] $layer]
+    } elseif {$px0 == $x0} {
+      dict lappend edges west [list $pin [expr {$py0 + $py1}] $layer]
+    } elseif {$py1 == $y1} {
+      dict lappend edges north [list $pin [expr {$px0 + $px1}] $layer]
+    } elseif {$px1 == $x1} {
+      dict lappend edges east [list $pin [expr {$py0 + $py1}] $layer]
+    } else {
+      dict lappend edges inside [list $pin 0 $layer]
+    }
+  }
+  dict map {edge pins} $edges {
+    lmap entry [lsort -integer -index 1 [lsort -index 0 $pins]] { list [lindex $entry 0] [lindex $entry 2] }
+  }
 }
 
 set def_file $build/final.def
-lassign [read_def_pins $def_file] die def_shapes
+lassign [read_def_pins $def_file] die def_shapes def_directions
 lassign $die die_x0 die_y0 die_x1 die_y1
 
+if {$base_keep ni {outline pin_order}} {
+  fail "BASE_KEEP=$base_keep holds a release to neither its outline nor its pin order"
+}
+
 # outline and pins as in the release before
-if {$base_def ne ""} {
+if {$base_def ne "" && $base_keep eq "outline"} {
   lassign [read_def_pins $base_def] base_die base_shapes
   if {$base_die ne $die} {
     miss "die $die nm differs from $base_die nm of $base_def"
@@ -116,6 +152,38 @@ if {$base_def ne ""} {
     miss "[llength $changed] pins differ from $base_def, first [lindex $changed 0]"
   }
   puts "outline and [dict size $def_shapes] pins compared with $base_def"
+}
+
+# ports and their order on each edge as in the release before, on an outline
+# of its own
+if {$base_def ne "" && $base_keep eq "pin_order"} {
+  lassign [read_def_pins $base_def] base_die base_shapes base_directions
+  if {[lsort [dict keys $def_shapes]] ne [lsort [dict keys $base_shapes]]} {
+    set gone [lmap pin [dict keys $base_shapes] { if {[dict exists $def_shapes $pin]} continue; set pin }]
+    set new [lmap pin [dict keys $def_shapes] { if {[dict exists $base_shapes $pin]} continue; set pin }]
+    miss "ports differ from $base_def: [llength $gone] gone ([lrange $gone 0 2]), [llength $new] new ([lrange $new 0 2])"
+  }
+  dict for {pin direction} $base_directions {
+    if {[dict exists $def_directions $pin] && [dict get $def_directions $pin] ne $direction} {
+      miss "port $pin is [dict get $def_directions $pin], $direction in $base_def"
+    }
+  }
+  set base_edges [edge_order $base_die $base_shapes]
+  set def_edges [edge_order $die $def_shapes]
+  foreach edge [lsort -unique [concat [dict keys $base_edges] [dict keys $def_edges]]] {
+    set expected [expr {[dict exists $base_edges $edge] ? [dict get $base_edges $edge] : {}}]
+    set found [expr {[dict exists $def_edges $edge] ? [dict get $def_edges $edge] : {}}]
+    if {$found ne $expected} {
+      set at 0
+      while {[lindex $found $at] eq [lindex $expected $at]} {
+        incr at
+      }
+      miss "the $edge pins leave the order of $base_def at position $at ([lindex $found $at 0] on [lindex $found $at 1] for [lindex $expected $at 0] on [lindex $expected $at 1])"
+    }
+  }
+  puts [format "ports, edges and order of %d pins compared with %s, die %.3f by %.3f um against %.3f by %.3f um" \
+    [dict size $def_shapes] $base_def [expr {($die_x1 - $die_x0) / 1000.0}] [expr {($die_y1 - $die_y0) / 1000.0}] \
+    [expr {([lindex $base_die 2] - [lindex $base_die 0]) / 1000.0}] [expr {([lindex $base_die 3] - [lindex $base_die 1]) / 1000.0}]]
 }
 
 # sign-off figures, which must be of the same layout
