@@ -88,6 +88,7 @@ set scan_port_buffer BUFx2_ASAP7_75t_R
 set scan_column_width 5.0
 set synchronizer_first_stage {*sync.stage1*}
 set scan_chain_file 7_stitch.chains
+set scan_branch_band 0
 
 # clock tree
 set clock_ports {clk hclk}
@@ -109,6 +110,11 @@ set route_setup_floor 10
 # fill and stream
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set cell_gds [lmap vt {L R SL} { string cat $platform/gds/asap7sc7p5t_28_ $vt _220121a.gds }]
+
+# a later release's own values, which replace those above
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
+  source $::env(RELEASE_SETTINGS)
+}
 
 proc read_libraries {} {
   foreach lib $::slow_libs {

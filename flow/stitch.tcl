@@ -53,19 +53,55 @@ proc clock_registers {port} {
 # the registers are cut into horizontal strips of equal count, one a chain. In
 # its strip a chain runs east through the lower half and back west through the
 # upper half, so both ends lie near the scan ports on the west edge. Each half
-# is walked in columns, up one column and down the next
+# is walked in columns, up one column and down the next.
+# With scan_branch_band set, a half is walked in bands of that many columns,
+# and in a band one clock branch after the other, so that a chain goes from
+# one branch to another as seldom as it can. The hold check of such a step
+# carries the derates of both branches below the point where they part, and
+# stepping freely between gated and ungated registers costs hold buffers
+proc branch_of {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 proc serpentine {registers width direction} {
+  set band_width [expr {max(1, $::scan_branch_band) * $width}]
   set keyed {}
   foreach inst $registers {
     lassign [center $inst] x y
+    set band [expr {int($x / $band_width)}]
     set column [expr {int($x / $width)}]
     if {$direction eq "west"} {
+      set band [expr {-$band}]
       set column [expr {-$column}]
     }
     set rise [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $rise $x $inst]
+    set branch [expr {$::scan_branch_band ? [branch_of $inst] : ""}]
+    lappend keyed [list $band $branch $column $rise $x $inst]
   }
-  lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] { lindex $item 3 }
+  if {!$::scan_branch_band} {
+    return [lmap item [lsort -integer -index 2 [lsort -integer -index 3 [lsort -integer -index 4 $keyed]]] { lindex $item 5 }]
+  }
+
+  set order {}
+  set turn 0
+  foreach band [lsort -integer -unique [lmap item $keyed { lindex $item 0 }]] {
+    set in_band [lsearch -all -inline -exact -index 0 $keyed $band]
+    foreach branch [lsort -unique [lmap item $in_band { lindex $item 1 }]] {
+      set walk [lsearch -all -inline -exact -index 1 $in_band $branch]
+      set walk [lsort -integer -index 2 [lsort -integer -index 3 [lsort -integer -index 4 $walk]]]
+      if {$turn % 2} {
+        set walk [lreverse $walk]
+      }
+      incr turn
+      lappend order {*}[lmap item $walk { lindex $item 5 }]
+    }
+  }
+  return $order
 }
 
 proc by_height {registers} {
