@@ -73,7 +73,7 @@ $(eval $(call stage,9_grt,$(BUILD_DIR)/8_cts.odb,route_global,$(SDC_FILE) $(SDC_
 $(eval $(call stage,10_route,$(BUILD_DIR)/9_grt.odb,route,$(SDC_FILE) $(SDC_ARRIVAL)))
 $(eval $(call stage,final,$(BUILD_DIR)/10_route.odb,fill,$(SDC_FILE) $(SDC_ARRIVAL)))
 
-.PHONY: stitch cts grt route final gds clock_skew ir_ff
+.PHONY: stitch cts grt route final gds clock_skew gated_hold ir_ff
 
 stitch: $(BUILD_DIR)/7_stitch.odb
 cts: $(BUILD_DIR)/8_cts.odb
@@ -95,6 +95,11 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final_gds.stamp
 # own measurement of the clock trees on the routed design
 clock_skew: $(BUILD_DIR)/final.odb
 	@$(call run_check,scripts/clock_skew.tcl,$(LOG_DIR)/$@.log)
+
+# own hold measurement at FF into the registers behind clock gates, in shift
+# beside func
+gated_hold: $(BUILD_DIR)/final.odb
+	@$(call run_check,scripts/gated_hold.tcl,$(LOG_DIR)/$@.log)
 
 # own static drop of both rails at FF, fed where sign-off feeds them
 ir_ff: $(BUILD_DIR)/final.odb
@@ -217,14 +222,20 @@ ci:
 	$(MAKE) eco_model
 	$(MAKE) eco_bench
 	$(MAKE) eco_equiv
+	$(MAKE) lp_bench
+	$(MAKE) lp_equiv_rtl
+	$(MAKE) lp_detail
+	$(MAKE) lp_checks
+	$(MAKE) lp_equiv
+	$(MAKE) lp_early
 
 # hand-off views of a release's routed block: GDS, LEF, netlist, pin order and
 # scan chains, and Liberty, SPEF and the constraints of each mode at SS and FF.
-# Release 1.1 is the ECO on the 1.0 database, and RELEASE=1.0 writes the views
-# of the signed-off 1.0 layout again.
+# Release 1.2 is the default, RELEASE=1.1 writes those of the ECO on the 1.0
+# database, and RELEASE=1.0 those of the signed-off 1.0 layout again.
 # Each corner is written in a session of its own, because with both loaded the
 # fast timing model takes the slow clock-to-output
-RELEASE ?= 1.1
+RELEASE ?= 1.2
 
 RELEASE_BUILD_1.0 := $(BUILD_DIR)
 RELEASE_CHAINS_1.0 := $(BUILD_DIR)/7_stitch.chains
@@ -232,27 +243,44 @@ RELEASE_SIGNOFF_1.0 := $(SIGNOFF_OUT)/full
 RELEASE_BUILD_1.1 := build/nlc_eco1
 RELEASE_CHAINS_1.1 := build/nlc_eco1/eco.chains
 RELEASE_SIGNOFF_1.1 := $(SIGNOFF_OUT)/eco_full
+RELEASE_BUILD_1.2 := build/nlc_lp
+RELEASE_CHAINS_1.2 := build/nlc_lp/7_stitch.chains
+RELEASE_SIGNOFF_1.2 := $(SIGNOFF_OUT)/lp_full
 
 VIEWS_BUILD := $(RELEASE_BUILD_$(RELEASE))
 VIEWS_CHAINS := $(RELEASE_CHAINS_$(RELEASE))
 VIEWS_LOG_DIR := $(VIEWS_BUILD)/logs
-$(if $(VIEWS_BUILD),,$(error RELEASE=$(RELEASE) names no release; views are built for 1.0 and 1.1))
+$(if $(VIEWS_BUILD),,$(error RELEASE=$(RELEASE) names no release; views are built for 1.0, 1.1 and 1.2))
 
-views: $(VIEWS_BUILD)/final.odb $(VIEWS_BUILD)/final.gds $(VIEWS_CHAINS) flow/views.tcl
+# 1.2's views take its routed design as it stands, since its layout is rebuilt
+# by runs of its own and a changed stamp would start its stages here. The
+# stream must then be no older than the database
+VIEWS_INPUTS := $(VIEWS_BUILD)/final.odb $(VIEWS_BUILD)/final.gds $(VIEWS_CHAINS)
+
+views: $(if $(filter 1.2,$(RELEASE)),,$(VIEWS_INPUTS)) flow/views.tcl
+	@for file in $(VIEWS_INPUTS); do [ -s $$file ] || { echo "views: $$file is missing" >&2; exit 1; }; done
+	@[ ! $(VIEWS_BUILD)/final.odb -nt $(VIEWS_BUILD)/final.gds ] || { echo "views: $(VIEWS_BUILD)/final.gds is older than final.odb" >&2; exit 1; }
 	rm -rf $(VIEWS_BUILD)/views
 	@mkdir -p $(VIEWS_LOG_DIR)
 	BUILD_DIR=$(VIEWS_BUILD) VIEW_CHAINS=$(VIEWS_CHAINS) VIEW_CORNER=ss $(call run_pnr,flow/views.tcl,$(VIEWS_LOG_DIR)/views_ss.log)
 	BUILD_DIR=$(VIEWS_BUILD) VIEW_CHAINS=$(VIEWS_CHAINS) VIEW_CORNER=ff $(call run_pnr,flow/views.tcl,$(VIEWS_LOG_DIR)/views_ff.log)
 
 # own read-back of a release's views, against the sign-off of the same layout.
-# Those of 1.1 are also held to the outline and pins of 1.0
+# Those of 1.1 are also held to the outline and pins of 1.0, and those of 1.2,
+# on an outline of its own, to the ports and pin order of 1.1
 SIGNOFF_REPORT ?= $(RELEASE_SIGNOFF_$(RELEASE))/report.json
-VIEWS_BASE_DEF := $(if $(filter 1.1,$(RELEASE)),$(RELEASE_BUILD_1.0)/final.def)
+RELEASE_BASE_1.1 := $(RELEASE_BUILD_1.0)/final.def
+RELEASE_KEEP_1.1 := outline
+RELEASE_BASE_1.2 := $(RELEASE_BUILD_1.1)/final.def
+RELEASE_KEEP_1.2 := pin_order
+VIEWS_BASE_DEF := $(RELEASE_BASE_$(RELEASE))
+VIEWS_BASE_KEEP := $(RELEASE_KEEP_$(RELEASE))
 
 .PHONY: views_check
 views_check:
 	@mkdir -p $(VIEWS_LOG_DIR)
-	@BUILD_DIR=$(VIEWS_BUILD) SIGNOFF_REPORT=$(SIGNOFF_REPORT) BASE_DEF=$(VIEWS_BASE_DEF) $(call run_check,scripts/views_check.tcl,$(VIEWS_LOG_DIR)/$@.log)
+	@BUILD_DIR=$(VIEWS_BUILD) SIGNOFF_REPORT=$(SIGNOFF_REPORT) BASE_DEF=$(VIEWS_BASE_DEF) BASE_KEEP=$(VIEWS_BASE_KEEP) \
+	  $(call run_check,scripts/views_check.tcl,$(VIEWS_LOG_DIR)/$@.log)
 
 # port timing of a release's Liberty views against the port budgets
 .PHONY: port_timing
@@ -265,14 +293,17 @@ port_timing:
 # it, the own measurements on each, and the sign-off command at each
 # configuration. ir_ff takes the workload's activity from each sign-off's
 # power check, and the views are read back against its report.
-# SIGNOFF_ARGS=--record renews 1.0's figures in runs/signoff.csv, and
-# ECO_SIGNOFF_ARGS those of the ECO
-ECO_SIGNOFF_ARGS ?= --record
+# SIGNOFF_ARGS=--record renews 1.0's figures in runs/signoff.csv,
+# ECO_SIGNOFF_ARGS those of the ECO and LP_SIGNOFF_ARGS those of 1.2, the
+# release in work
+ECO_SIGNOFF_ARGS ?=
+LP_SIGNOFF_ARGS ?= --record
 
-.PHONY: signoff_1.0 signoff_1.1
+.PHONY: signoff_1.0 signoff_1.1 signoff_1.2
 
 signoff:
-	$(MAKE) signoff_1.0; base=$$?; $(MAKE) signoff_1.1; eco=$$?; [ $$base -eq 0 ] && [ $$eco -eq 0 ]
+	$(MAKE) signoff_1.0; base=$$?; $(MAKE) signoff_1.1; eco=$$?; $(MAKE) signoff_1.2; lp=$$?; \
+	  [ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$lp -eq 0 ]
 
 signoff_1.0: gds doc/images/nlc_routed.png doc/images/nlc_placed_units.png
 	$(MAKE) views RELEASE=1.0
@@ -407,13 +438,17 @@ ECO_CHECK_ENV := BUILD_DIR=$(ECO_DIR) CHECK_DB=$(ECO_DB) CHECK_RELEASE=1.1 CHECK
   CHECK_BASE_CHAINS=$(BASE_DIR)/7_stitch.chains
 ECO_SIM_DIR := $(ECO_DIR)/sim
 
-.PHONY: eco_checks $(ECO_CHECKS) eco_ir_ff eco_scan_flush eco_reset_xprop
+.PHONY: eco_checks $(ECO_CHECKS) eco_gated_hold eco_ir_ff eco_scan_flush eco_reset_xprop
 
 eco_checks: $(ECO_CHECKS) eco_scan_flush eco_reset_xprop
 
 $(ECO_CHECKS): eco_%:
 	@mkdir -p $(ECO_DIR)/logs
 	@$(ECO_CHECK_ENV) $(call run_check,scripts/$*.tcl,$(ECO_DIR)/logs/$*.log)
+
+eco_gated_hold:
+	@mkdir -p $(ECO_DIR)/logs
+	@$(ECO_CHECK_ENV) $(call run_check,scripts/gated_hold.tcl,$(ECO_DIR)/logs/gated_hold.log)
 
 # the ECO's static drop takes the activity of the ECO's own sign-off, so it
 # runs after that sign-off rather than with the checks above
@@ -434,6 +469,36 @@ eco_scan_flush: $(ECO_SRC)/tb/nlc_scan_tb.sv $(CELL_MODELS) $(ECO_SIM_DIR)/scan_
 
 eco_reset_xprop: $(ECO_SRC)/tb/nlc_reset_tb.sv $(CELL_MODELS)
 	$(call run_gate_sim,nlc_reset_tb,$(CELL_MODELS) $(SRAM_MODELS) $(ECO_NETLIST) $(ECO_SRC)/tb/nlc_reset_tb.sv,$(SIM_PLUSARGS),xprop,$(ECO_DIR)/logs/reset_xprop.log)
+
+# own power breakdown at SS by group and unit, on the workload's activity:
+# the activity file of a sign-off's power check or a SAIF of the workload
+# (POWER_ACTIVITY). Without CHECK_DB it takes 1.0's routed design and the
+# activity of 1.0's sign-off. A database whose activity leaves over a tenth of
+# its pins to propagation, such as a clock tree on a placed netlist's SAIF,
+# needs POWER_PROPAGATED=1
+POWER_DB = $(or $(CHECK_DB),$(BUILD_DIR)/final.odb)
+POWER_DIR = $(patsubst %/,%,$(dir $(POWER_DB)))
+POWER_ACTIVITY ?= $(if $(CHECK_DB),,$(SIGNOFF_OUT)/full/activity/activity.tcl)
+
+.PHONY: power eco_power
+
+power:
+	@mkdir -p $(POWER_DIR)/logs
+	@BUILD_DIR=$(POWER_DIR) CHECK_DB=$(POWER_DB) POWER_ACTIVITY=$(POWER_ACTIVITY) $(call run_check,scripts/power.tcl,$(POWER_DIR)/logs/power.log)
+
+eco_power:
+	@mkdir -p $(ECO_DIR)/logs
+	@$(ECO_CHECK_ENV) POWER_CONFIG=$(ECO_CONFIG) POWER_ACTIVITY=$(ECO_IR_ACTIVITY) $(call run_check,scripts/power.tcl,$(ECO_DIR)/logs/power.log)
+
+# workload activity of a netlist, such as build/nlc_lp/6_dpl.saif from
+# 6_dpl.v, with the testbench of the netlist's own copy, or 1.0's
+ACTIVITY_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+%.saif: %.v tools/activity.cpp tools/activity_window.sv tools/activity_srams.sv tools/activity_cells.py
+	@mkdir -p $*_activity
+	@python3 tools/activity_cells.py $*_activity/cells.v $(ACTIVITY_LIBS)
+	$(call run_activity,$<,$@,$(or $(wildcard $(@D)/src/tb),tb),$*_activity/cells.v,$*_activity)
 
 # release 1.2: power recovery, a new implementation of the 1.1 RTL with gated
 # coefficient registers and SRAM clocks. Its patch applies after 1.1's to a
@@ -476,16 +541,23 @@ $(LP_DIR)/1_synth.v: $(LP_DIR)/1_synth.stamp
 	@mkdir -p $(LP_DIR)/logs $(LP_DIR)/reports
 	$(call run_synth,$@,$(LP_DIR)/reports/1_synth,$(LP_DIR)/logs/1_synth.log)
 
-# layout stages of 1.2, 1.0's scripts on 1.2's folder
+# layout stages of 1.2, 1.0's scripts on 1.2's folder with 1.2's own settings
+# on top of 1.0's
+LP_SETTINGS := flow/lp_settings.tcl
+RELEASE_SETTINGS :=
+
+export RELEASE_SETTINGS
+
 define lp_stage
-$(LP_DIR)/$(1).stamp: $(2) flow/$(3).tcl $(SETTINGS) $(4) FORCE
-	$$(call stamp,$(2) flow/$(3).tcl $(SETTINGS) $(4))
+$(LP_DIR)/$(1).stamp: $(2) flow/$(3).tcl $(SETTINGS) $(LP_SETTINGS) $(4) FORCE
+	$$(call stamp,$(2) flow/$(3).tcl $(SETTINGS) $(LP_SETTINGS) $(4))
 
 $(LP_DIR)/$(1).odb: $(LP_DIR)/$(1).stamp
 	@mkdir -p $(LP_DIR)/logs $(LP_DIR)/reports
 	$$(call run_pnr,flow/$(3).tcl,$(LP_DIR)/logs/$(1).log)
 
 $(LP_DIR)/$(1).stamp $(LP_DIR)/$(1).odb: BUILD_DIR = $(LP_DIR)
+$(LP_DIR)/$(1).odb: RELEASE_SETTINGS = $(LP_SETTINGS)
 endef
 
 $(eval $(call lp_stage,2_floorplan,$(LP_DIR)/1_synth.v,floorplan,flow/nlc.pins))
@@ -513,3 +585,131 @@ $(LP_DIR)/final.v: $(LP_DIR)/final.odb flow/final_netlist.tcl $(SETTINGS)
 
 $(LP_DIR)/6_dpl.v: $(LP_DIR)/6_dpl.odb flow/netlist.tcl $(SETTINGS)
 	$(call run_pnr,flow/netlist.tcl,$(LP_DIR)/logs/6_dpl_netlist.log)
+
+$(LP_DIR)/7_stitch.chains: $(LP_DIR)/7_stitch.odb
+
+# own measurements of 1.2, on the placed design or, given
+# CHECK_DB=$(LP_DIR)/final.odb, on the routed one
+LP_CHECKS := $(addprefix lp_,$(CHECKS))
+LP_CHECK_ENV := BUILD_DIR=$(LP_DIR) CHECK_RELEASE=1.2
+
+.PHONY: lp_checks $(LP_CHECKS) lp_clock_skew lp_gated_hold
+
+lp_checks: $(LP_CHECKS)
+
+$(LP_CHECKS): lp_%: $(LP_DIR)/6_dpl.odb
+	@$(LP_CHECK_ENV) $(call run_check,scripts/$*.tcl,$(LP_DIR)/logs/$*.log)
+
+lp_clock_skew: $(LP_DIR)/final.odb
+	@$(LP_CHECK_ENV) $(call run_check,scripts/clock_skew.tcl,$(LP_DIR)/logs/clock_skew.log)
+
+lp_gated_hold: $(LP_DIR)/final.odb
+	@$(LP_CHECK_ENV) $(call run_check,scripts/gated_hold.tcl,$(LP_DIR)/logs/gated_hold.log)
+
+# scan and reset testbenches of the 1.2 copy, which are 1.1's, on the routed
+# netlist
+LP_SIM_DIR := $(LP_DIR)/sim
+
+.PHONY: lp_scan_flush lp_reset_xprop
+
+$(LP_SIM_DIR)/scan_chains.svh: $(LP_DIR)/7_stitch.chains
+	$(call scan_chain_header,$<)
+
+lp_scan_flush: $(LP_DIR)/final.v $(LP_SRC)/design.json $(CELL_MODELS) $(LP_SIM_DIR)/scan_chains.svh
+	$(call run_gate_sim,nlc_scan_tb,$(CELL_MODELS) $(SRAM_MODELS) $(LP_DIR)/final.v $(LP_SRC)/tb/nlc_scan_tb.sv,+incdir+$(LP_SIM_DIR) $(SIM_PLUSARGS),flush,$(LP_DIR)/logs/scan_flush.log)
+
+lp_reset_xprop: $(LP_DIR)/final.v $(LP_SRC)/design.json $(CELL_MODELS)
+	$(call run_gate_sim,nlc_reset_tb,$(CELL_MODELS) $(SRAM_MODELS) $(LP_DIR)/final.v $(LP_SRC)/tb/nlc_reset_tb.sv,$(SIM_PLUSARGS),xprop,$(LP_DIR)/logs/reset_xprop.log)
+
+# constraints and taps on the placed design, before routing
+.PHONY: lp_early
+
+lp_early: $(LP_DIR)/6_dpl.odb
+	$(call run_early,$(LP_CONFIG),$(LP_DIR)/6_dpl.def,$(LP_DIR)/signoff_early,$(LP_DIR)/logs/early.log)
+
+# equivalence of the placed netlist with the 1.2 RTL, in a make of its own
+# like 1.1's proofs
+.PHONY: lp_equiv lp_placed_proof
+
+lp_equiv: $(LP_DIR)/6_dpl.v
+	@mkdir -p $(LP_DIR)/placed_proof
+	$(MAKE) lp_placed_proof PROOF_NETLIST=$(LP_DIR)/6_dpl.v PROOF_DIR=$(LP_DIR)/placed_proof
+
+lp_placed_proof: RTL_FILES = $(LP_RTL)
+
+lp_placed_proof:
+	$(call run_equiv,$(PROOF_NETLIST),$(PROOF_DIR),$(PROOF_DIR)/equiv.log)
+
+# equivalence of the 1.2 synthesized netlist with the 1.1 RTL, every clock
+# gate that 1.1 lacks proved as the enable of what it clocks
+# the proof runs in a make of its own, like 1.1's, with the 1.1 RTL as its
+# reference
+.PHONY: lp_equiv_rtl lp_rtl_proof
+
+lp_equiv_rtl: $(LP_DIR)/1_synth.v $(ECO_SRC)/design.json
+	@mkdir -p $(LP_DIR)/rtl_proof
+	$(MAKE) lp_rtl_proof PROOF_NETLIST=$(LP_DIR)/1_synth.v PROOF_DIR=$(LP_DIR)/rtl_proof
+
+lp_rtl_proof: RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
+lp_rtl_proof: EQUIV_NETLIST_OPTIONS = --before-scan
+lp_rtl_proof: EQUIV_JOB = tools/equiv.yaml tools/equiv_gates.yaml
+
+lp_rtl_proof:
+	$(call run_equiv,$(PROOF_NETLIST),$(PROOF_DIR),$(PROOF_DIR)/equiv.log)
+
+# bench, mutants and coverage of the 1.2 RTL, with 1.1's testbench
+.PHONY: lp_bench
+
+lp_bench: $(LP_SRC)/design.json
+	signoff run $(LP_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/lp_bench
+
+# own power breakdown of the routed 1.2 design, on the activity of its own
+# sign-off
+LP_ACTIVITY ?= $(SIGNOFF_OUT)/lp_full/activity/activity.tcl
+
+.PHONY: lp_power
+
+lp_power:
+	@mkdir -p $(LP_DIR)/logs
+	@$(LP_CHECK_ENV) CHECK_DB=$(LP_DIR)/final.odb POWER_CONFIG=$(LP_CONFIG) POWER_ACTIVITY=$(LP_ACTIVITY) $(call run_check,scripts/power.tcl,$(LP_DIR)/logs/power.log)
+
+# the 1.2 part of make signoff: the proof against 1.1's RTL, the views, the
+# own measurements on the routed design and the sign-off, whose activity the
+# static drop at FF and the power breakdown then take
+signoff_1.2: lp_src lp_gds $(LP_DIR)/final.v doc/images/nlc_lp_routed.png doc/images/nlc_lp_placed_units.png
+	$(MAKE) lp_equiv_rtl
+	$(MAKE) views RELEASE=1.2
+	$(MAKE) lp_checks CHECK_DB=$(LP_DIR)/final.odb
+	$(MAKE) lp_clock_skew lp_gated_hold lp_scan_flush lp_reset_xprop
+	signoff run $(LP_CONFIG) $(LP_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lp_full; \
+	status=$$?; $(MAKE) lp_ir_ff lp_power && $(MAKE) views_check port_timing RELEASE=1.2 && exit $$status
+
+# feed points of 1.2's rails where the chip's M8 straps cross its M7 straps,
+# as the lines of the configuration's [power] table. FEED_CONFIG names a
+# configuration whose lines must equal them
+.PHONY: lp_feed_points
+
+lp_feed_points:
+	@mkdir -p $(LP_DIR)/logs
+	@($(LP_CHECK_ENV) FEED_CONFIG=$(FEED_CONFIG) $(call run_check,scripts/feed_points.tcl,$(LP_DIR)/logs/feed_points.log)) && \
+	  grep '^sources\.' $(LP_DIR)/logs/feed_points.log
+
+# 1.2's static drop at FF, fed at the points of its configuration, on the
+# activity of its own sign-off
+.PHONY: lp_ir_ff
+
+lp_ir_ff:
+	@mkdir -p $(LP_DIR)/logs
+	@$(LP_CHECK_ENV) IR_CONFIG=$(LP_CONFIG) IR_ACTIVITY=$(LP_ACTIVITY) $(call run_check,scripts/ir_ff.tcl,$(LP_DIR)/logs/ir_ff.log)
+
+# pictures of 1.2's routed design, drawn from its DEF as it stands, so that
+# they start none of its layout stages
+doc/images/nlc_lp_routed.png: $(LP_DIR)/final.def scripts/image.tcl
+	@mkdir -p $(LP_DIR)/logs
+	IMAGE_DEF=$(LP_DIR)/final.def IMAGE_PNG=$@ IMAGE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/image.tcl > $(LP_DIR)/logs/image_routed.log 2>&1 || { tail -20 $(LP_DIR)/logs/image_routed.log; exit 1; }
+
+doc/images/nlc_lp_placed_units.png: $(LP_DIR)/final.def scripts/image_units.tcl scripts/units.tcl
+	@mkdir -p $(LP_DIR)/logs
+	IMAGE_DEF=$(LP_DIR)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/image_units.tcl > $(LP_DIR)/logs/image_units.log 2>&1 || { tail -20 $(LP_DIR)/logs/image_units.log; exit 1; }

@@ -81,52 +81,155 @@ diff -ruN -x __pycache__ a/rtl/nlc.v b/rtl/nlc.v
          .sample_in    (samples[12*i +: 12]),
          .dither_in    (dithers[i]),
          .result_out   (result[14*i +: 14]),
-diff -ruN -x __pycache__ a/rtl/nlc_capture.v b/rtl/nlc_capture.v
---- a/rtl/nlc_capture.v
-+++ b/rtl/nlc_capture.v
-@@ -174,12 +174,13 @@
-       wire ram_enable = ram_write | estimator_capture_read | (bus_issue & (bus_capture_lane == i));
+diff -ruN -x __pycache__ a/rtl/nlc_estimator.v b/rtl/nlc_estimator.v
+--- a/rtl/nlc_estimator.v
++++ b/rtl/nlc_estimator.v
+@@ -253,6 +253,7 @@
+   wire slot_before_end = (state == PASS1) ? (cycle == PASS1_LAST - 1) : (cycle == PASS2_LAST - 1);
+   wire fetch           = passing & slot_before_end & ~index[11];
+   wire take_sample     = passing & slot_end & ~index[11];
++  wire shift_window    = passing & slot_end;
  
-       nlc_ram_256x64 u_ram (
--        .clk        (clk),
--        .enable     (ram_enable),
--        .write      (ram_write),
--        .address    (ram_address),
--        .write_data ({10'd0, field, staged}),
--        .read_data  (capture_read_data[64*i +: 64])
-+        .clk         (clk),
-+        .test_enable (scan_en),
-+        .enable      (ram_enable),
-+        .write       (ram_write),
-+        .address     (ram_address),
-+        .write_data  ({10'd0, field, staged}),
-+        .read_data   (capture_read_data[64*i +: 64])
-       );
-     end
-   endgenerate
-diff -ruN -x __pycache__ a/rtl/nlc_coef_bank.v b/rtl/nlc_coef_bank.v
---- a/rtl/nlc_coef_bank.v
-+++ b/rtl/nlc_coef_bank.v
-@@ -80,12 +80,13 @@
-   assign ram_write_data = estimator_bank_enable ? estimator_bank_write_data : bus_bank_write_data;
+   assign estimator_capture_read = fetch;
+   assign estimator_capture_row  = index[10:3];
+@@ -260,7 +261,20 @@
+   wire [63:0] lane_word = capture_read_data[64 * index[1:0] +: 64];
+   wire [26:0] field     = index[2] ? lane_word[53:27] : lane_word[26:0];
  
-   nlc_ram_256x64 u_bank (
--    .clk        (clk),
--    .enable     (ram_enable),
--    .write      (ram_write),
--    .address    (ram_address),
--    .write_data (ram_write_data),
--    .read_data  (ram_read_data)
-+    .clk         (clk),
+-  always @(posedge gated_clock) begin
++  // register clocks of the replay
++  // the registers below load in few cycles of each slot, so each group takes
++  // its clock through a gate of its own, enabled by the union of its loads
++  // and the reset. Their selects stay, so the gates only drop idle edges
++  wire slot_clock;
++
++  nlc_clock_gate u_slot_gate (
++    .clk         (gated_clock),
++    .enable      (reset | shift_window),
 +    .test_enable (scan_en),
-+    .enable      (ram_enable),
-+    .write       (ram_write),
-+    .address     (ram_address),
-+    .write_data  (ram_write_data),
-+    .read_data   (ram_read_data)
-   );
++    .gated_clk   (slot_clock)
++  );
++
++  always @(posedge slot_clock) begin
+     if (reset) begin
+       sample_result <= 14'd0;
+       sample_sign   <= 1'b0;
+@@ -273,7 +287,6 @@
+   // dither of the sample m back
+   wire       front_work   = passing & (cycle < DEPTH) & (index != 12'd0);
+   wire [1:0] front_delay  = cycle[1:0];
+-  wire       shift_window = passing & slot_end;
+   reg        delayed_sign;
  
-   // read data is valid only in the cycle after its read
+   generate
+@@ -282,7 +295,7 @@
+       wire [DEPTH-1:0] recent_signs = {window_sign, sample_sign};
+       integer m;
+ 
+-      always @(posedge gated_clock) begin
++      always @(posedge slot_clock) begin
+         if (reset) begin
+           window_sign <= {(DEPTH-1){1'b0}};
+         end else if (shift_window) begin
+@@ -337,8 +350,16 @@
+   end
+ 
+   wire [23*RING+22:0] ring_rotated = {ring_tail, ring};
++  wire                ring_clock;
+ 
+-  always @(posedge gated_clock) begin
++  nlc_clock_gate u_ring_gate (
++    .clk         (gated_clock),
++    .enable      (reset | rotate),
++    .test_enable (scan_en),
++    .gated_clk   (ring_clock)
++  );
++
++  always @(posedge ring_clock) begin
+     if (reset) begin
+       ring <= {(23*RING){1'b0}};
+     end else if (rotate) begin
+@@ -351,8 +372,16 @@
+   // entry DEPTH-1-m. The copy in error serves the updates of sample n-2.
+   wire take_error = (state == PASS2) & front_work;
+   wire [19*DEPTH+18:0] error_shifted = {error_next, front_sum[18:0]};
++  wire                 front_clock;
+ 
+-  always @(posedge gated_clock) begin
++  nlc_clock_gate u_front_gate (
++    .clk         (gated_clock),
++    .enable      (reset | take_error),
++    .test_enable (scan_en),
++    .gated_clk   (front_clock)
++  );
++
++  always @(posedge front_clock) begin
+     if (reset) begin
+       error_next <= {(19*DEPTH){1'b0}};
+     end else if (take_error) begin
+@@ -360,7 +389,7 @@
+     end
+   end
+ 
+-  always @(posedge gated_clock) begin
++  always @(posedge slot_clock) begin
+     if (reset) begin
+       error <= {(19*DEPTH){1'b0}};
+     end else if ((state == PASS2) & slot_end) begin
+@@ -380,8 +409,16 @@
+ 
+   wire take_clean  = (state == PASS2) & (cycle == 4'd1);
+   wire take_square = (state == PASS2) & (cycle == PASS2_LAST - 2);
++  wire term_clock;
+ 
+-  always @(posedge gated_clock) begin
++  nlc_clock_gate u_term_gate (
++    .clk         (gated_clock),
++    .enable      (reset | take_clean | take_square),
++    .test_enable (scan_en),
++    .gated_clk   (term_clock)
++  );
++
++  always @(posedge term_clock) begin
+     if (reset) begin
+       clean_sample <= 12'd0;
+     end else if (take_clean) begin
+@@ -408,7 +445,7 @@
+     end
+   end
+ 
+-  always @(posedge gated_clock) begin
++  always @(posedge term_clock) begin
+     if (reset) begin
+       square_next <= 15'd0;
+     end else if (take_square) begin
+@@ -419,7 +456,7 @@
+   wire [15*DEPTH+14:0] square_shifted = {window_square, square_next};
+   wire [16*DEPTH+15:0] cube_shifted   = {window_cube, cube_value};
+ 
+-  always @(posedge gated_clock) begin
++  always @(posedge slot_clock) begin
+     if (reset) begin
+       window_square <= {(15*DEPTH){1'b0}};
+       window_cube   <= {(16*DEPTH){1'b0}};
+@@ -591,8 +628,16 @@
+   wire        coefficient_low  = coefficient_difference[13] & ~(&coefficient_difference[12:9]);
+   wire [9:0]  coefficient_new  = coefficient_high ? 10'h1ff : (coefficient_low ? 10'h200 : coefficient_difference[9:0]);
+   wire [9:0]  coefficient_field = coefficient_active ? coefficient_new : row[9:0];
++  wire        row_clock;
+ 
+-  always @(posedge gated_clock) begin
++  nlc_clock_gate u_row_gate (
++    .clk         (gated_clock),
++    .enable      (reset | (state == ROW_LOAD) | (stepping & (cycle == 4'd3))),
++    .test_enable (scan_en),
++    .gated_clk   (row_clock)
++  );
++
++  always @(posedge row_clock) begin
+     if (reset) begin
+       row <= 64'd0;
+     end else if (state == ROW_LOAD) begin
 diff -ruN -x __pycache__ a/rtl/nlc_lane.v b/rtl/nlc_lane.v
 --- a/rtl/nlc_lane.v
 +++ b/rtl/nlc_lane.v
@@ -146,37 +249,6 @@ diff -ruN -x __pycache__ a/rtl/nlc_lane.v b/rtl/nlc_lane.v
      .terms        (terms),
      .shadow_write (shadow_write),
      .shadow_lane  (shadow_lane),
-diff -ruN -x __pycache__ a/rtl/nlc_ram_256x64.v b/rtl/nlc_ram_256x64.v
---- a/rtl/nlc_ram_256x64.v
-+++ b/rtl/nlc_ram_256x64.v
-@@ -1,5 +1,6 @@
- module nlc_ram_256x64 (
-   input  wire        clk,
-+  input  wire        test_enable,
-   input  wire        enable,
-   input  wire        write,
-   input  wire [7:0]  address,
-@@ -7,8 +8,19 @@
-   output wire [63:0] read_data
- );
- 
-+  // the macro is clocked only on the edges where it reads or writes, since
-+  // its clock pin draws power on every edge whatever the chip enable
-+  wire gated_clk;
-+
-+  nlc_clock_gate u_gate (
-+    .clk         (clk),
-+    .enable      (enable),
-+    .test_enable (test_enable),
-+    .gated_clk   (gated_clk)
-+  );
-+
-   fakeram_256x64 u_macro (
--    .clk     (clk),
-+    .clk     (gated_clk),
-     .ce_in   (enable),
-     .we_in   (write),
-     .addr_in (address),
 diff -ruN -x __pycache__ a/rtl/nlc_weight.v b/rtl/nlc_weight.v
 --- a/rtl/nlc_weight.v
 +++ b/rtl/nlc_weight.v

@@ -170,12 +170,11 @@ proc sinks_of {gate} {
   return $found
 }
 
-# in 1.2 the coefficient registers of each lane sit behind its lane's gates,
-# and each 256x64 SRAM alone behind a gate of its own
+# in 1.2 the coefficient registers of each lane sit behind its lane's gates.
+# The SRAMs stay on the clock of 1.1, so none may sit alone behind a gate
 set coefficient_pattern {^lane\[(\d)\]\.u_lane\.u_weight\.coefficient\[\d\]\.(shadow|active_low|active_high)\[}
 if {$release eq "1.2"} {
   set gated {}
-  set alone {}
   foreach gate $gates {
     set name [string map {\\ {}} [$gate getName]]
     set sinks [sinks_of $gate]
@@ -196,9 +195,8 @@ if {$release eq "1.2"} {
       }
       puts [format "gate %s: %d registers at %.1f to %.1f ps at func_ss" $name [llength $times] \
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-    } elseif {[llength $sinks] == 1 && [[[lindex $sinks 0] getMaster] getName] eq "fakeram_256x64"} {
-      dict set alone [lindex $names 0] $name
-      puts "gate $name: SRAM [lindex $names 0] alone"
+    } elseif {[llength $sinks] == 1 && [[[lindex $sinks 0] getMaster] isBlock]} {
+      miss "$name clocks SRAM [lindex $names 0] alone"
     }
   }
   foreach inst [$block getInsts] {
@@ -207,11 +205,8 @@ if {$release eq "1.2"} {
     if {[regexp {^SDF} $master] && [regexp $coefficient_pattern $name] && ![dict exists $gated $name]} {
       miss "coefficient register $name is behind no gate of its lane"
     }
-    if {$master eq "fakeram_256x64" && ![dict exists $alone $name]} {
-      miss "SRAM $name is behind no gate of its own"
-    }
   }
-  puts "release 1.2: [llength [lsort -unique [dict values $gated]]] lane gates clock [dict size $gated] coefficient registers, [dict size $alone] SRAMs alone behind a gate"
+  puts "release 1.2: [llength [lsort -unique [dict values $gated]]] lane gates clock [dict size $gated] coefficient registers"
 }
 
 if {[llength $failures]} {

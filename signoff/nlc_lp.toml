@@ -45,7 +45,8 @@ reason = "flops become scan flops and chains are stitched after placement; the R
 # static IR drop
 # the chip's M8 straps run east-west, VDD and VSS alternating every 10.8 um,
 # so each rail is fed where its M8 straps, 21.6 um apart, cross the block's
-# M7 straps of that rail
+# M7 straps of that rail. The lines below are written by
+# scripts/feed_points.tcl (make lp_feed_points) from build/nlc_lp/final.odb
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
@@ -88,6 +89,12 @@ reason = "held by the clk side while the acknowledge is high, and taken on hclk 
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "IDLE and BUSY both get a zero-wait OKAY and NONSEQ and SEQ are served alike, so only htrans[1] is read"
+
+# clock gates of the coefficient registers and the SRAMs
+[[extra_bench]]
+top = "nlc_gating_tb"
+files = ["build/nlc_lp/src/tb/nlc_tb_pkg.sv", "tb/nlc_gating_tb.sv"]
+plusargs = ["+test=load", "+test=swap", "+test=reset", "+test=memories"]
 
 # release 1.2 is a new implementation with its own outline, so only the ports
 # and their order on each edge are held to 1.1's routed design
