@@ -222,3 +222,72 @@ and the plan now carries its fix.
      - bench run ``bypass`` of release 1.1: the read started right after
        the limited result has left the port sees the bit; sign-off rtl on
        the ECO netlist
+
+Release 1.2
+-----------
+
+The plan of the power recovery was reviewed once, before any of its work,
+against the requirements, the plan, the released RTL, the kit's Liberty
+views and the run records, by working cases in ordinary operation, at
+limits and mode changes, and against the budgets. Each finding was checked
+against the kit's SRAM view, the RTL and the records, and the plan now
+carries its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - The plan took 48.13 less 16 mW as the logic's share, but the
+       sign-off adds the 3 mW and 1 mW to the SRAMs' Liberty power, and the
+       kit's SRAM view charges 1.345 pJ on every clock edge whatever the chip
+       enable. The standard cells draw about 15.4 mW, so a cut of 3.2 mW was
+       a fifth of the logic, and gating the SRAM clocks would have met it in
+       the model alone.
+     - high
+     - The goal bounds ``power_mw - macro_power_mw`` by nine tenths of 1.1's
+       figure from 1.1's sign-off run. The SRAM gates count toward no goal
+       and their saving is reported as a model estimate.
+     - ``make eco_power`` and ``make lp_power`` (runs/power.rst); sign-off
+       goals of nlc_lp
+   * - P2
+     - The coefficient clock gates save about 1.45 mW, under a tenth on
+       their own, and the other observations had no planned change or
+       estimate.
+     - high
+     - Each lever is sized by the breakdown at placement or global route,
+       and the goal is met by their sum.
+     - lever table of runs/power.rst
+   * - P3
+     - The 1,440 hold selects take at least 189 µm². On 1.1's die 1.2 sits
+       near 52.3% placed, outside the window, and 1.0's rule alone moves
+       every south pin and leaves a feed row above the core.
+     - high
+     - 1.2 gets its own outline by 1.0's rule from its synthesized area,
+       with the pin order and edges kept and feed points of its own. The
+       frozen table keeps ports and pin order only.
+     - ``make lp_checks`` (utilization, floorplan_check) at placement in
+       CI; sign-off goals and frozen of nlc_lp; ``make lp_feed_points``
+   * - P4
+     - A 1.2 database holds ``saturated``, so the scan plan check takes it
+       for 1.1 and demands 1.0's order and 1.1's table, and fails at the
+       first 1.2 placement.
+     - medium
+     - The specification gives a 1.2 chain table from the split rule, and
+       the own checks tell the three databases apart by the lane
+       coefficient gates.
+     - ``make lp_checks`` (scan_plan) and ``make lp_scan_flush``
+   * - P5
+     - Used unchanged, 1.1's design description runs the bench, coverage
+       and mutants of 1.2 on 1.1's RTL; placed in the same copy, 1.1's
+       sign-off would read 1.2's RTL.
+     - medium
+     - The 1.2 copy has a design description of its own, equal to 1.1's
+       except for its paths.
+     - ``make lp_bench`` (sign-off design, bench, mutants and coverage of
+       nlc_lp) in CI

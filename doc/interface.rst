@@ -5,6 +5,12 @@ This is what a user of the block sees at its ports and registers. The
 arithmetic behind the results, the capture format and the estimator's rules
 are given in the specification (doc/specification.rst).
 
+Release 1.2 changes nothing that is seen here. Its ports, pin order, memory
+map, registers, fields, reset values, results, latency and throughput are
+those of release 1.1. Its new clock gates drop only clock edges on which the
+registers behind them would hold their value, and the equivalence proof of
+the 1.2 RTL against 1.1's covers every register and output.
+
 Ports
 -----
 

@@ -444,6 +444,32 @@ chains hold:
    7      hclk   141
    =====  =====  =====
 
+Release 1.2 is a new implementation, so its chains are stitched afresh by the
+split rule above, from 4,912 flops on ``clk`` and 141 on ``hclk``. In each
+half strip the chain is walked in bands of four columns (20 µm), and in a
+band the flops of one clock branch (the tree below one clock gate, or the
+ungated tree) before those of the next. A chain then steps between branches
+only where a band or a branch ends. The hold check of such a step carries
+the derates of both branches below the point where they part. The 1.0 walk
+steps freely between the lanes' gated coefficient registers and their
+ungated neighbours, and took about 1,300 more hold buffers than the walk by
+branch (runs/power.rst). The 1.2 chains hold:
+
+.. table:: Release 1.2
+
+   =====  =====  =====
+   chain  clock  flops
+   =====  =====  =====
+   0      clk    701
+   1      clk    702
+   2      clk    702
+   3      clk    701
+   4      clk    702
+   5      clk    702
+   6      clk    702
+   7      hclk   141
+   =====  =====  =====
+
 Floorplan
 ---------
 
@@ -481,6 +507,16 @@ buffers are added. This gives a die of 166.05 by 110.70 µm (18,382 µm²,
 1.500:1) around a core of 161.73 by 106.38 µm, 394 rows of 2,995 sites.
 In the signed-off run at dd0749b the placed design stands at 53.42% and the
 routed one at 54.62%.
+
+Release 1.2 is sized by the same rule from its own synthesized netlist,
+4,940 µm² of cells. Its gated branches take more hold buffers, so in its
+first full run the design grew by 1.167 from synthesis to the routed
+database and the routed design stood 1.7 points above the placed one. Its
+core is therefore aimed at 54.9% routed with that factor
+(flow/lp_settings.tcl), which gives a die of 165.24 by 110.16 µm
+(18,203 µm², 1.500:1) around a core of 160.92 by 105.84 µm, 392 rows of
+2,980 sites. The pins keep 1.1's order and edges, and are spread over the
+narrower strips by the same rule.
 
 =============================  ==============================================
 item                           rule
@@ -615,6 +651,85 @@ signoff/nlc_eco1.toml, holds the same locked limits as 1.0, compares the
 layout with 1.0's routed design (ports, pins, pin order, outline, placement
 and clock tree, where only the eight new flops may join), and bounds the
 cells added, removed, moved and resized and the nets rerouted.
+
+Release 1.2
+-----------
+
+Release 1.2 lowers the power of the standard cells with the function,
+latency, throughput, ports, pin order, memory map, registers and every other
+target of release 1.1 unchanged. It is a new implementation from RTL,
+because gating 1,440 coefficient registers rebuilds the clock tree and
+removes their selects, which no change within 1.1's frozen placement could
+do.
+
+The RTL change is eco/nlc_lp.patch. Make applies it after 1.1's patch to a
+copy of its own in build/nlc_lp/src, which also holds a design description
+that differs from 1.1's only in its paths. The model and the testbench are
+1.1's. The synthesized 1.2 RTL is proved equal to the 1.1 RTL by the
+equivalence checker, with each new clock gate taken as the enable of the
+registers that it clocks.
+
+Coefficient clock gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's weighting unit keeps its coefficients as Booth digits, a 15-bit
+shadow register and two 15-bit active copies for each of its eight terms,
+360 flops a lane. In 1.1 they took every edge of ``clk`` behind hold
+selects, although they load only when the loader writes the lane's shadow
+row or a frame strobe swaps the profile in. In 1.2 each group takes its
+clock through an ``nlc_clock_gate`` of its own, and the hold selects are
+gone, so a gated register loads on every edge that its gate passes.
+
+====================================  ==========================  ===============================  =====
+gate, in ``lane<i>.u_lane.u_weight``  registers                   enable, besides the reset        flops
+====================================  ==========================  ===============================  =====
+``row[0].u_shadow_gate``              shadow, terms 0 to 5        loader write of row 0 of lane i  90
+``row[1].u_shadow_gate``              shadow, terms 6 and 7       loader write of row 1 of lane i  30
+``u_active_low_gate``                 ``active_low``, all terms   swap of lane i                   120
+``u_active_high_gate``                ``active_high``, all terms  swap of lane i                   120
+====================================  ==========================  ===============================  =====
+
+Replay clock gates
+~~~~~~~~~~~~~~~~~~
+
+The estimator's clock runs for the whole replay, but most of its registers
+load in only a few cycles of each slot. On the workload of release 1.1,
+its 653 registers with a load enable took about 592 flop clocks a cycle
+while their outputs changed about 31 times a cycle in all. In 1.2 the
+larger groups take the estimator's gated clock through a second gate, whose
+enable is the union of the group's load conditions. The registers keep
+their selects, so each gate only drops edges on which its registers hold.
+
+================  =============================================  ===============================
+gate, in          registers                                      enable, besides the reset
+``u_estimator``
+================  =============================================  ===============================
+``u_ring_gate``   ``ring`` (sums and means, 276 flops)           a ring turn
+``u_front_gate``  ``error_next``                                 an error taken in pass 2
+``u_slot_gate``   ``sample_result``, ``sample_sign``,            the last cycle of a slot of
+                  ``window_sign``, ``error``, ``window_square``,  pass 1 or 2
+                  ``window_cube``
+``u_term_gate``   ``clean_sample``, ``square_next``              the cycles that take them
+``u_row_gate``    ``row``                                        a bank row loaded or stepped
+================  =============================================  ===============================
+
+Every new gate follows the block's rule: its enable includes the
+synchronized compute reset, so a reset of ``clk`` still clears the
+registers behind it, and its test enable is ``scan_en``. The enables come
+from registers of the coefficient bank and of the estimator's sequence, so
+they settle early in the cycle. The lane datapath still runs ungated.
+
+SRAM clocks
+~~~~~~~~~~~
+
+A gate in front of each 256x64 SRAM, enabled by its chip enable, was built
+and measured, and then taken out. The kit's SRAM view charges every clock
+edge whatever the chip enable, so the sign-off's model put the four capture
+SRAMs and the bank about 12.4 mW lower with it, which would be an estimate
+in any case. The equivalence checker compares SRAMs at their pins and takes
+a gate as an enable only for flip-flops, so it found the gated clock pin
+different from 1.1's and did not prove the RTL equal. The SRAMs therefore
+stay on the ungated ``clk``, as in 1.1.
 
 RTL freeze
 ----------
