@@ -246,3 +246,77 @@ chain  clock  1.0 flops  1.1 flops
 6      clk    701        701
 7      hclk   141        141
 =====  =====  =========  =========
+
+Release 1.2
+-----------
+
+Release 1.2 lowers the block's power with clock gates on the lanes'
+coefficient registers and on the estimator's replay registers. It is a new
+layout from RTL, so it has its own outline and its own views, which
+``make views`` writes into build/nlc_lp/views/ (``RELEASE=1.1`` and
+``RELEASE=1.0`` write those of the earlier releases). The ports, the pin
+order and edges, the memory map, the registers and their reset values, the
+latency of 5 ``clk`` cycles and the throughput of one sample a lane every
+cycle are those of 1.1 (interface description). Figures below are from the
+whole sign-off of 1.2 and the own measurements on the same database
+(doc/release.rst names the run).
+
+The block is 165.24 by 110.16 µm (18,203 µm², 1.500:1), 0.81 µm narrower
+and 0.54 µm lower than 1.1, with its core 2.16 µm inside each edge. The
+pins keep their edges, layers and order. Each lane's south pins spread over
+a strip of 32.23 µm instead of 32.43 µm, so a south pin moves west by up to
+0.8 µm, and the west pins keep their distances from the south edge. The
+LEF of 1.2 gives every pin's place. ``make views_check`` holds the 1.2
+views to 1.1's pin order on 1.2's own die.
+
+The M7 straps keep their pitch and their offsets from the block's corner,
+and the chip's M8 straps are assumed as for 1.1, so the same 70 VDD and 75
+VSS feed points serve (``make lp_feed_points`` writes them from the routed
+database). The drop on each rail:
+
+======  ===============================  ====================================
+rail    SS, 0.63 V (sign-off)            FF, 0.77 V (scripts/ir_ff.tcl)
+======  ===============================  ====================================
+VDD     2.24% (14.1 mV)                  0.93% (7.2 mV)
+VSS     1.65% (10.4 mV)                  1.13% (8.7 mV)
+======  ===============================  ====================================
+
+The block draws 45.97 mW at SS on the workload of the testbench, of which
+32.74 mW are the SRAMs (their Liberty power and the 3 mW and 1 mW of the
+specification, an estimate) and 13.23 mW the standard cells, against
+48.13 mW and 15.39 mW in 1.1.
+
+Every gated branch has a clock gate and buffers of its own below the tree's
+leaves, so the clock reaches the registers later than in 1.1:
+
+=====  ======  ====================  ======  ====================
+clock  corner  1.2 insertion, mean   skew    1.1 insertion, mean
+=====  ======  ====================  ======  ====================
+clk    SS      290.5 ps              16.4 ps 247.2 ps
+clk    FF      178.4 ps              20.9 ps 155.3 ps
+hclk   SS      127.3 ps              1.4 ps  130.4 ps
+hclk   FF      80.1 ps               1.5 ps  82.6 ps
+=====  ======  ====================  ======  ====================
+
+The SDC views of 1.2 carry the new arrival bounds (``clk`` at SS 257.9 to
+324.3 ps, at FF 159.8 to 197.2 ps), and ``make port_timing RELEASE=1.2``
+meets every port budget. The least margin is 22.9 ps of hold on the
+AHB-Lite inputs at FF.
+
+The eight chains are stitched afresh and keep their clocks:
+
+=====  =====  =========  =========
+chain  clock  1.1 flops  1.2 flops
+=====  =====  =========  =========
+0      clk    702        701
+1      clk    701        702
+2      clk    702        702
+3      clk    702        701
+4      clk    702        702
+5      clk    702        702
+6      clk    701        702
+7      hclk   141        141
+=====  =====  =========  =========
+
+The scan-chain order file of 1.2 (nlc.chains) replaces 1.1's, and the
+chip's test patterns must be generated again from it.
