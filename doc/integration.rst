@@ -289,14 +289,14 @@ specification, an estimate) and 13.23 mW the standard cells, against
 Every gated branch has a clock gate and buffers of its own below the tree's
 leaves, so the clock reaches the registers later than in 1.1:
 
-=====  ======  ====================  ======  ====================
-clock  corner  1.2 insertion, mean   skew    1.1 insertion, mean
-=====  ======  ====================  ======  ====================
-clk    SS      290.5 ps              16.4 ps 247.2 ps
-clk    FF      178.4 ps              20.9 ps 155.3 ps
-hclk   SS      127.3 ps              1.4 ps  130.4 ps
-hclk   FF      80.1 ps               1.5 ps  82.6 ps
-=====  ======  ====================  ======  ====================
+=====  ======  ====================  =======  ====================
+clock  corner  1.2 insertion, mean   skew     1.1 insertion, mean
+=====  ======  ====================  =======  ====================
+clk    SS      290.5 ps              16.4 ps  247.2 ps
+clk    FF      178.4 ps              20.9 ps  155.3 ps
+hclk   SS      127.3 ps              1.4 ps   130.4 ps
+hclk   FF      80.1 ps               1.5 ps   82.6 ps
+=====  ======  ====================  =======  ====================
 
 The SDC views of 1.2 carry the new arrival bounds (``clk`` at SS 257.9 to
 324.3 ps, at FF 159.8 to 197.2 ps), and ``make port_timing RELEASE=1.2``

@@ -700,18 +700,18 @@ larger groups take the estimator's gated clock through a second gate, whose
 enable is the union of the group's load conditions. The registers keep
 their selects, so each gate only drops edges on which its registers hold.
 
-================  =============================================  ===============================
-gate, in          registers                                      enable, besides the reset
+================  ==============================================  ===============================
+gate, in          registers                                       enable, besides the reset
 ``u_estimator``
-================  =============================================  ===============================
-``u_ring_gate``   ``ring`` (sums and means, 276 flops)           a ring turn
-``u_front_gate``  ``error_next``                                 an error taken in pass 2
-``u_slot_gate``   ``sample_result``, ``sample_sign``,            the last cycle of a slot of
+================  ==============================================  ===============================
+``u_ring_gate``   ``ring`` (sums and means, 276 flops)            a ring turn
+``u_front_gate``  ``error_next``                                  an error taken in pass 2
+``u_slot_gate``   ``sample_result``, ``sample_sign``,             the last cycle of a slot of
                   ``window_sign``, ``error``, ``window_square``,  pass 1 or 2
                   ``window_cube``
-``u_term_gate``   ``clean_sample``, ``square_next``              the cycles that take them
-``u_row_gate``    ``row``                                        a bank row loaded or stepped
-================  =============================================  ===============================
+``u_term_gate``   ``clean_sample``, ``square_next``               the cycles that take them
+``u_row_gate``    ``row``                                         a bank row loaded or stepped
+================  ==============================================  ===============================
 
 Every new gate follows the block's rule: its enable includes the
 synchronized compute reset, so a reset of ``clk`` still clears the
