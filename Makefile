@@ -212,17 +212,16 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench
 
+# the three releases' benches share no stamp, so they run side by side
 ci:
 	$(MAKE) model
-	$(MAKE) bench
+	$(MAKE) eco_model
+	$(MAKE) -j 3 --output-sync=target bench eco_bench lp_bench
 	$(MAKE) detail
 	$(MAKE) checks
 	$(MAKE) equiv
 	$(MAKE) early
-	$(MAKE) eco_model
-	$(MAKE) eco_bench
 	$(MAKE) eco_equiv
-	$(MAKE) lp_bench
 	$(MAKE) lp_equiv_rtl
 	$(MAKE) lp_detail
 	$(MAKE) lp_checks

@@ -669,6 +669,15 @@ that differs from 1.1's only in its paths. The model and the testbench are
 equivalence checker, with each new clock gate taken as the enable of the
 registers that it clocks.
 
+.. figure:: images/nlc_lp_placed_units.png
+
+   Cells of the routed 1.2 design, coloured by unit as in the figure of
+   section Floorplan, with the 16 coefficient clock gates ringed in white.
+
+.. figure:: images/nlc_lp_routed.png
+
+   The routed 1.2 design, with its wiring on M2 to M7.
+
 Coefficient clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -174,3 +174,58 @@ exists. Area is the standard-cell area after the stage (macros add
      - 0
      - 5,749 and 5,755
      - eco1.rst
+   * - 1.2, coefficient and SRAM gates, 1.0's chain walk
+     - c4a27ba
+     - 3
+     - GDS; routed utilization 55.38%, outside the window
+     - +19.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 
+     - power.rst
+   * - 1.2, chains walked by clock branch
+     - see power.rst
+     - 3
+     - GDS
+     - +40.0
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 
+     - power.rst
+   * - 1.2, coefficient gates alone, SRAM gates out
+     - see power.rst
+     - 3
+     - GDS, power check
+     - +27.1
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 
+     - power.rst
+   * - 1.2, replay gates, 1.0's outline rule
+     - 6b4993d
+     - 3
+     - GDS, power check; routed utilization 55.13%
+     - +24.4
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 5,765
+     - power.rst
+   * - 1.2 on its own outline, whole sign-off of the working build
+     - 486fd0c
+     - 3
+     - sign-off, FAIL (record only, before --record)
+     - +47.3
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 5,687
+     - power.rst
