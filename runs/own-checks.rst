@@ -128,3 +128,60 @@ its budget and gave no answer, which its target counts as a failure. The
 reset run on the ECO netlist passes with lane 0's ``saturated`` input
 unknown, because its testbench never reads EVENTS, so it does not see the
 new flops (runs/eco1.rst).
+
+Release 1.2
+-----------
+
+The own checks that release 1.2 added or changed were each run on bad
+inputs, in scratch copies of the databases and files, during the work on
+1.2. Every check that tells releases apart (rank_delay, fanout,
+utilization, slvt_share, floorplan_check, scan_plan, clock_skew) failed on
+1.1's routed database given ``CHECK_RELEASE=1.2`` and on 1.2's given
+``CHECK_RELEASE=1.1``.
+
+=================  ==========================================  ===========================================
+check              bad input                                   outcome
+=================  ==========================================  ===========================================
+scan_plan          specification with the 1.2 chains 3 and 4   FAIL scan_plan, the split gives another
+                   swapped, and without a 1.2 table            table
+rank_delay         1.2 database with lane 2's                  FAIL rank_delay, the lane lacks a gate
+                   ``u_active_high_gate`` deleted
+clock_skew         1.2 database with one flop moved under      FAIL clock_skew: 8 limits missed
+                   lane 1's gate and one SRAM onto another's
+                   gate
+clock_skew         a gate enable tied to a late net            FAIL clock_skew, enable setup missed by
+                                                               110.1 ps
+utilization,       the first routed 1.2 trials, 55.38% and     FAIL utilization: utilization 55.13% is
+floorplan_check    55.13%                                      not within 1.0 point of 54%
+feed_points        no M7 box, one VSS strap cut to 50 µm, no   FAIL feed_points: VSS has no M7 straps;
+                   database                                    VSS point (158.760, 64.800) um lands on no
+                                                               M7 strap
+views_check        two south pins swapped, a port renamed and  FAIL views_check in each case
+                   turned, 1.2 held to 1.1's outline, an
+                   unknown keep value
+gated_hold         1.0 database without the three hold         FAIL gated_hold: 2 misses (-20.7 ps in
+                   buffers from scan_in[4]                     shift and func at FF)
+gated_hold         the clock pin of ``u_profile_gate`` cut     FAIL gated_hold, 18 registers unclocked
+gated_hold         the clock arc of ``u_bus_gate`` disabled    FAIL gated_hold, 63 registers unclocked in
+                   in a copy of the shift constraints          shift only
+power              a missing activity file; half of the        FAIL power: can't read the activity; covers
+                   activity file                               50.1% of the pins, under 90%
+activity run       the harness with ``+test=bypass``           the workload window never opened, exit 1
+lp_rtl_proof       1.2 netlist with the SRAM clock gates       NOT-EQUIVALENT, exit 1
+lp_rtl_proof       shadow gate enable without the reset term   INCONCLUSIVE, exit 2, the target fails
+nlc_gating_tb      RTL copies with the shadow row select       each fails the run written for it
+                   inverted, the active gate opened by
+                   shadow writes, the active gate without
+                   the reset, the SRAM gate on writes alone
+=================  ==========================================  ===========================================
+
+Two cases did not fail as first planned. Tying a clock gate's test enable
+to 1 does not leave its registers unclocked in the router's timer, whose
+ICG view passes the clock while ENA or SE is high, so gated_hold cannot show
+the mechanism of review finding R9 that way and was failed by the cut clock
+pin and the disabled arc instead. A shadow gate without the reset term
+changes no output, because the loader rewrites every shadow row before a
+swap can use it, so the gating testbench passes on it and only the proof
+fails. The rule of clock_skew that no SRAM may sit alone behind a gate,
+which replaced the rule of the SRAM-gated trials, has not been seen to fail
+on a database of its own.
