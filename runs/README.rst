@@ -229,3 +229,14 @@ exists. Area is the standard-cell area after the stage (macros add
      - 0
      - 5,687
      - power.rst
+   * - make signoff of three releases, clean checkout beside the project
+     - 486fd0c
+     - 3
+     - sign-off, PASS for nlc, nlc_eco1 and nlc_lp (recorded)
+     - +47.0, +45.2 and +47.3
+     - 0
+     - +13.0, +13.0 and +12.8
+     - 0
+     - 0
+     - 5,749, 5,755 and 5,687
+     - power.rst

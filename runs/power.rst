@@ -138,8 +138,12 @@ inside the window: 53.40% placed and 54.81% routed, on a die of 165.24 by
 Before and after
 ----------------
 
-1.1 from ``make signoff`` at 2e3f3a5, 1.2 from the whole sign-off of the
-routed 1.2 database of 486fd0c and the own measurements on it.
+1.1 from ``make signoff`` at 2e3f3a5, 1.2 from ``make signoff`` in a clean
+checkout of 486fd0c beside the project, with an empty build folder
+(runs/excerpts/lp_signoff_full.txt, runs/excerpts/lp_own_checks.txt). That
+run gave SIGNOFF PASS for all three releases in 57 minutes, and its final
+DEFs equal the working builds (1.0 ``797de5c9...``, 1.1 ``d9fbf86e...``,
+1.2 ``27b0bf9e...`` by MD5), so 1.0's and 1.1's records are unchanged.
 
 =====================================  =======================  =======================
 figure                                 1.1                      1.2

@@ -35,3 +35,22 @@ nlc_eco1,setup_slack_ns,0.04522
 nlc_eco1,synth_cells,37897
 nlc_eco1,timed_endpoints,26241
 nlc_eco1,wire_length_um,191683
+nlc_lp,bench_cycles,44895
+nlc_lp,bench_latency_cycles,5
+nlc_lp,bench_samples_per_cycle,4
+nlc_lp,bench_workload_end_ns,44876
+nlc_lp,bench_workload_start_ns,1676
+nlc_lp,cell_area_um2,5687.03
+nlc_lp,core_area_um2,17031.8
+nlc_lp,die_area_um2,18202.8
+nlc_lp,excepted_endpoints,10492
+nlc_lp,exceptions,13
+nlc_lp,hold_slack_ns,0.012827
+nlc_lp,max_delays_ns,13.5
+nlc_lp,period_ns,1
+nlc_lp,power_mw,45.9665
+nlc_lp,setup_slack_ns,0.04725
+nlc_lp,standard_cell_power_mw,13.2305
+nlc_lp,synth_cells,37120
+nlc_lp,timed_endpoints,26304
+nlc_lp,wire_length_um,188273
