@@ -1,6 +1,88 @@
 Wakefield-NLC releases
 ======================
 
+Release 1.2 of Wakefield-NLC lowers the power of the hard macro ``nlc``
+with clock gates on the lanes' coefficient registers and on the estimator's
+replay registers, and keeps 1.1's function, latency, throughput, ports, pin
+order and registers. It is a new implementation from RTL with an outline of
+its own. Releases 1.0 and 1.1 stay buildable from the same checkout, and all
+three are signed off. ``make signoff`` in a clean checkout of 486fd0c beside
+the project, with an empty build folder, rebuilt 1.0 from the RTL to GDS,
+the 1.1 ECO on it and 1.2 from its RTL, and gave SIGNOFF PASS for ``nlc``
+and ``nlc_eco1`` with their records unchanged and for ``nlc_lp``, recorded
+with ``--record``. Every own measurement passed on the three routed
+databases. The final DEFs of 1.0 and 1.1 equal those of their earlier
+sign-offs. ``signoff run signoff/nlc_lp.toml --release`` on the same build
+gave SIGNOFF PASS with 30 checks passed, record among them (runs/power.rst,
+runs/excerpts/lp_release.txt). The commits after 486fd0c change documents
+and records, and run the three benches side by side in CI.
+
+Release 1.2
+-----------
+
+The change is the patch eco/nlc_lp.patch to the 1.1 RTL and to the design
+description's paths (specification, section Release 1.2). 1.2 is laid out
+by 1.0's stage scripts with its own settings, flow/lp_settings.tcl, which
+walk the scan chains by clock branch and size the core for 1.2's growth
+from synthesis to routing. Its views come from ``make views`` and are
+written to build/nlc_lp/views/, with the same files as 1.0's below.
+
+To build the three releases from a clean checkout::
+
+    mkdir -p /var/cache/nlc/build && ln -s /var/cache/nlc/build build
+    make signoff
+    signoff run signoff/nlc_lp.toml --release --out build/signoff/lp_release
+
+``make signoff`` took 57 minutes on eight threads. ``make views
+RELEASE=1.1`` and ``RELEASE=1.0`` write the views of the earlier releases
+again.
+
+All figures are from the ``make signoff`` run at 486fd0c, at SS (0.63 V,
+100 C) or FF (0.77 V, 0 C) with extracted parasitics and 5% on-chip
+variation.
+
+========================================  ==========================  ==============================  ====================
+target                                    limit                       1.2 measured                    run
+========================================  ==========================  ==============================  ====================
+standard cells' power, SS, workload       at most 13.855 mW           13.230 mW (1.1: 15.394 mW)      sign-off power, goals
+setup, func, SS and FF                    slack >= 0 at 1.0 GHz       +47.3 ps, +393.1 ps             sign-off slack
+setup, shift, SS and FF                   slack >= 0 at 100 MHz       +4,702 ps, +5,352 ps            sign-off slack
+hold, func and shift, SS and FF           slack >= 0                  +36.7 ps, +12.8 ps              sign-off slack
+hold into gated registers, shift, FF      slack >= 0                  +14.2 ps                        ``make lp_gated_hold``
+clock gate enables, SS setup, FF hold     slack >= 0                  +222.6 ps, +118.2 ps            ``make lp_clock_skew``
+throughput                                4 samples per cycle         4.000                           bench run workload
+latency, same in bypass                   at most 11 cycles           5, 5                            bench, gate simulation
+rank S1 to S4 worst path, routed, SS      600 ps to the period        692 to 801 ps                   ``make lp_checks``
+lane register fanout, placed              at most 16                  10 (saturated 2)                ``make lp_checks``
+die                                       1.5:1 within 0.5%,          165.24 x 110.16 µm, 1.500:1,    sign-off placement,
+                                          at most 18,650 µm²          18,203 µm²                      goals
+utilization, placed and routed            54% within one point        53.40%, 54.81%                  ``make lp_checks``
+static IR drop, SS, VDD and VSS           3% per rail                 2.24%, 1.65%                    sign-off ir
+static IR drop, FF, VDD and VSS           3% per rail                 0.93%, 1.13%                    ``make lp_ir_ff``
+clock skew, clk, SS and FF                at most 50 ps               16.4 ps, 20.9 ps                ``make lp_clock_skew``
+SLVT share                                at most 32% of cells        5.0%                            ``make lp_checks``
+DRC, LVS                                  no error beyond a stock     0 judged markers, clean         sign-off drc, lvs
+                                          block's
+scan                                      8 chains, 7 clk, 1 hclk     701/702 and 141 flops, flushed  ``make lp_checks``
+1.1 interface kept                        ports, pin order            unchanged                       sign-off frozen
+mutants, all and control                  85% and 70%                 90.0% (27 of 30), 100%          sign-off mutants
+coverage, lines and branches              90%                         100%, 98.4%                     sign-off coverage
+views read back                           no port path better than    184 port groups, none better    ``make views_check``
+                                          in the sign-off
+port timing of the timing models          budgets met                 least margin 22.9 ps            ``make port_timing``
+========================================  ==========================  ==============================  ====================
+
+The synthesized 1.2 RTL is proved equal to the 1.1 RTL by ``make
+lp_equiv_rtl``, with each clock gate taken as the enable of its flops, and
+the placed 1.2 netlist equal to the 1.2 RTL by ``make lp_equiv``, both in
+CI. The design draws 45.97 mW at SS on the workload of the testbench, of
+which 32.74 mW are the SRAMs, an estimate. Clock gates in front of the
+SRAMs would have taken the model's SRAM power down by about 12.4 mW, but
+failed the proof against 1.1 and are not in 1.2.
+
+Release 1.1
+-----------
+
 Release 1.1 of Wakefield-NLC adds the lane saturation events (EVENTS bits
 8:5) to the hard macro ``nlc`` as a functional ECO on the routed database of
 release 1.0. Release 1.0 stays buildable from the same checkout, and both are
@@ -20,14 +102,12 @@ clean checkout of 7b0e465 beside the project, where the lock was checked,
 gave SIGNOFF PASS for both with 29 checks each, lock included, and the same
 DEFs and figures (runs/eco1.rst).
 
-Release 1.1
------------
-
 The change is the patch eco/nlc_eco1.patch to 1.0's RTL, model, testbench
 and design description, and the scripted stages flow/eco1_logic.tcl and
 flow/eco1_limit_select.py on 1.0's routed database (specification, section
-Release 1.1 ECO). The views of 1.1 come from ``make views`` and are written
-to build/nlc_eco1/views/, with the same files as 1.0's below.
+Release 1.1 ECO). The views of 1.1 come from ``make views RELEASE=1.1``
+and are written to build/nlc_eco1/views/, with the same files as 1.0's
+below.
 
 To build both releases from a clean checkout::
 
