@@ -389,7 +389,9 @@ Clock gates (``nlc_clock_gate``, an ICGx1 cell with its test enable on
 ``scan_en``) stop the estimator, the capture staging, the coefficient control
 registers and the register file when they are idle. Every gate's enable
 includes its domain's synchronized reset, so gated registers see the edge that
-resets them. The lane datapath runs ungated.
+resets them. The lane datapath runs ungated. Release 1.2 adds gates for the
+lanes' coefficient registers and the estimator's replay registers under the
+same rules (section Release 1.2).
 
 Test
 ----
