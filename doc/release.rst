@@ -80,6 +80,10 @@ which 32.74 mW are the SRAMs, an estimate. Clock gates in front of the
 SRAMs would have taken the model's SRAM power down by about 12.4 mW, but
 failed the proof against 1.1 and are not in 1.2.
 
+A trial of .ci/run in a clean clone of f375d56 with an empty environment
+passed in 14 minutes 25 seconds, with the benches, mutants and coverage of
+the three releases run side by side.
+
 Release 1.1
 -----------
 
