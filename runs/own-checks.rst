@@ -182,6 +182,10 @@ the mechanism of review finding R9 that way and was failed by the cut clock
 pin and the disabled arc instead. A shadow gate without the reset term
 changes no output, because the loader rewrites every shadow row before a
 swap can use it, so the gating testbench passes on it and only the proof
-fails. The rule of clock_skew that no SRAM may sit alone behind a gate,
-which replaced the rule of the SRAM-gated trials, has not been seen to fail
-on a database of its own.
+fails. The rule of clock_skew that no SRAM may sit alone behind a gate
+replaced the rule of the SRAM-gated trials. On a copy of the routed 1.2
+database of 486fd0c with an ICG put in front of lane 0's capture SRAM,
+enabled by its chip enable, it gave ``miss: bad_sram_gate clocks SRAM
+u_capture.lane[0].u_ram.u_macro alone`` and ``FAIL clock_skew: 3 limits
+missed``, the other two being the SRAM's clock arrival, 168.3 ps from the
+registers' mean at SS and 74.4 ps at FF.
