@@ -7,6 +7,12 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_verilog $build/1_synth.v
 link_design nlc
 
+# a release laid out from another's netlist is named in the database, where
+# the own checks find it
+if {[info exists release_name]} {
+  odb::dbStringProperty_create [ord::get_db_block] release $release_name
+}
+
 # core size
 # cells and macros of the netlist, with room for scan, clock tree and repair,
 # fill the core to the target utilization
