@@ -22,6 +22,9 @@ set release [database_release $block]
 if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
   fail "$database is of release $release, not $::env(CHECK_RELEASE)"
 }
+if {$func_sdc ne [release_func_sdc $release]} {
+  fail "$database is of release $release, timed with $func_sdc instead of [release_func_sdc $release]"
+}
 read_scenes
 source $platform/setRC.tcl
 
@@ -170,10 +173,10 @@ proc sinks_of {gate} {
   return $found
 }
 
-# in 1.2 the coefficient registers of each lane sit behind its lane's gates.
-# The SRAMs stay on the clock of 1.1, so none may sit alone behind a gate
+# in 1.2 and 1.3 the coefficient registers of each lane sit behind its lane's
+# gates. The SRAMs stay on the clock of 1.1, so none may sit alone behind a gate
 set coefficient_pattern {^lane\[(\d)\]\.u_lane\.u_weight\.coefficient\[\d\]\.(shadow|active_low|active_high)\[}
-if {$release eq "1.2"} {
+if {$release in {1.2 1.3}} {
   set gated {}
   foreach gate $gates {
     set name [string map {\\ {}} [$gate getName]]
@@ -206,7 +209,7 @@ if {$release eq "1.2"} {
       miss "coefficient register $name is behind no gate of its lane"
     }
   }
-  puts "release 1.2: [llength [lsort -unique [dict values $gated]]] lane gates clock [dict size $gated] coefficient registers"
+  puts "release $release: [llength [lsort -unique [dict values $gated]]] lane gates clock [dict size $gated] coefficient registers"
 }
 
 if {[llength $failures]} {

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source scripts/power_inputs.tcl
+source scripts/release.tcl
 
 set start [clock seconds]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/final.odb"}]
@@ -83,6 +84,12 @@ foreach lib $fast_libs {
 }
 if {[catch {read_db $database} message]} {
   fail "can't read the design: $message"
+}
+
+# the clock of the release that the database holds
+set release [database_release [ord::get_db_block]]
+if {$func_sdc ne [release_func_sdc $release]} {
+  fail "$database is of release $release, timed with $func_sdc instead of [release_func_sdc $release]"
 }
 set ::clock_tree_built 1
 if {[catch {read_sdc $func_sdc} message]} {

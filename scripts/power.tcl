@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source scripts/power_inputs.tcl
+source scripts/release.tcl
 source scripts/units.tcl
 
 set start [clock seconds]
@@ -35,6 +36,12 @@ if {[catch {read_db $database} message]} {
   fail "can't read the design: $message"
 }
 set block [ord::get_db_block]
+
+# the clock of the release that the database holds
+set release [database_release [ord::get_db_block]]
+if {$func_sdc ne [release_func_sdc $release]} {
+  fail "$database is of release $release, timed with $func_sdc instead of [release_func_sdc $release]"
+}
 
 # clocks are propagated once a tree drives them from the port
 set tree 0

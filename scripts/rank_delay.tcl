@@ -2,32 +2,15 @@ source flow/settings.tcl
 source scripts/release.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/6_dpl.odb"}]
-set floor 600.0
 
-# lane registers by unit and name, as written in the RTL. The copies that carry
-# lane 3's terms to lane 0 hold their data one register later than the
-# registers they copy, so they belong to the next rank: the sample copies to
-# S1, the square and cube copies to S3. Coefficient registers are no rank
-set ranks {
-  u_basis {
-    S0 {sample_main square_rows square_columns dither sample_low sample_high sample_next sample_forward}
-    S1 {square_s1 sample_s1 digits_low digits_high cross_s1 sample_back_one sample_back_two sample_back_forward}
-    S2 {cube_own square_own sample_delay cross_delay cube_next square_next cube_forward square_forward}
-    S3 {cube_back_one square_back_one cube_back_two square_back_two cube_back_forward square_back_forward}
-  }
-  u_weight {
-    S3 {weight}
-    coefficients {shadow active_low active_high}
-  }
-  u_sum {
-    S3 {sample_s3}
-    S4 {result saturated}
-  }
-}
+# the floor is 60% of the compute clock's period in the release's constraints
+set floor_share 0.6
 
-# saturated came with release 1.1 and stays in 1.2. A database of either
-# must hold it in every lane, and one of 1.2 the same coefficient gates in
-# every lane
+source scripts/ranks.tcl
+
+# saturated came with release 1.1 and stays in 1.2 and 1.3. A database of
+# any of them must hold it in every lane, and one of 1.2 or 1.3 the same
+# coefficient gates in every lane
 set release_register saturated
 
 proc fail {message} {
@@ -68,6 +51,9 @@ if {[catch {
   fail "can't time the design: $message"
 }
 puts "rank_delay: [expr {$routed ? {routed design, extracted} : {placed design, estimated wires}}]"
+set period [get_property [get_clocks clk] period]
+set floor [expr {$floor_share * $period}]
+puts [format "rank_delay: clk period %.0f ps from %s, floor %.0f ps" $period $func_sdc $floor]
 
 # registers of each lane and rank
 set release [database_release [ord::get_db_block]]
@@ -77,24 +63,16 @@ set release_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   set plain [string map {\\ {}} $name]
-  if {![regexp {^(.*)\.(u_basis|u_weight|u_sum)\.(?:.*\.)?([a-z_0-9]+)(?:\[\d+\])?(?:\$\S*)?$} $plain -> prefix unit register]} {
-    continue
-  }
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
     continue
   }
-  if {![regexp {(\d+)\D*$} $prefix -> lane]} {
-    fail "no lane number in $plain"
+  if {[catch {lane_rank $plain} found]} {
+    fail $found
   }
-  set rank ""
-  dict for {group names} [dict get $ranks $unit] {
-    if {$register in $names} {
-      set rank $group
-    }
+  if {$found eq ""} {
+    continue
   }
-  if {$rank eq ""} {
-    fail "register $plain has no rank in the table of lane registers"
-  }
+  lassign $found lane rank register
   if {$rank eq "coefficients"} {
     continue
   }
@@ -111,6 +89,9 @@ puts "rank_delay: release $release database"
 if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
   fail "$database is of release $release, not $::env(CHECK_RELEASE)"
 }
+if {$func_sdc ne [release_func_sdc $release]} {
+  fail "$database is of release $release, timed with $func_sdc instead of [release_func_sdc $release]"
+}
 if {$release ne "1.0"} {
   foreach lane [dict keys $lanes] {
     if {![dict exists $release_pins $lane]} {
@@ -118,7 +99,7 @@ if {$release ne "1.0"} {
     }
   }
 }
-if {$release eq "1.2"} {
+if {$release in {1.2 1.3}} {
   set gates [coefficient_gates [ord::get_db_block]]
   set expected [lsort [dict get $gates [lindex [dict keys $gates] 0]]]
   foreach lane [lsort [dict keys $lanes]] {

@@ -1,8 +1,13 @@
 # release of a database, told by what it holds
 # 1.1 added saturated to the sum unit of each lane and the lane bits of
 # EVENTS. 1.2 keeps them and adds clock gates for the coefficient registers
-# in the weighting unit of each lane, which 1.0 and 1.1 lack
+# in the weighting unit of each lane, which 1.0 and 1.1 lack. 1.3 holds 1.2's
+# netlist laid out for 1.1 GHz, so its floorplan names the release
 proc database_release {block} {
+  set named [odb::dbStringProperty_find $block release]
+  if {$named ne "NULL"} {
+    return [$named getValue]
+  }
   set release 1.0
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
@@ -27,4 +32,10 @@ proc coefficient_gates {block} {
     }
   }
   return $gates
+}
+
+# functional constraints of each release: 1.3 runs the compute clock at
+# 0.909 ns, the others at 1.0 ns
+proc release_func_sdc {release} {
+  expr {$release eq "1.3" ? "constraints/nlc_fast_func.sdc" : "constraints/nlc_func.sdc"}
 }
