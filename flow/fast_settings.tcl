@@ -5,3 +5,9 @@ set release_name 1.3
 # constraints
 set func_sdc constraints/nlc_fast_func.sdc
 set mode_sdcs [list func $func_sdc shift constraints/nlc_shift.sdc]
+
+# hand-off views
+# on 1.3's first routed design the views read the hold path to ahb_hreadyout
+# at SS 0.07 ps better than the sign-off, although they widened the reference
+# arrivals by 2% of the mean, so 1.3 widens them by 3%
+set reference_allowance 0.03

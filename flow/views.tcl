@@ -29,9 +29,12 @@ write_spef $views/nlc_$corner.spef
 # hold, and which register it takes turns on fractions of a picosecond. The
 # views take the bounds over the registers within 1 ps of the mean, widened by
 # 2% of the mean because the router's extraction reads the trees about 1%
-# faster, so that no port path reads better than in the sign-off
+# faster, so that no port path reads better than in the sign-off. A release's
+# settings can widen it further
 set reference_window 1.0
-set reference_allowance 0.02
+if {![info exists reference_allowance]} {
+  set reference_allowance 0.02
+}
 
 proc register_arrivals {clock scene} {
   set arrivals {}
