@@ -22,12 +22,16 @@ if {[catch {
 }
 set block [ord::get_db_block]
 set release [database_release $block]
-if {$func_sdc ne [release_func_sdc $release]} {
-  fail "$database is of release $release, timed with $func_sdc instead of [release_func_sdc $release]"
+
+# TIME_AT names another release whose constraints time the design, such as
+# 1.2's routed design at 1.3's period
+set timed_at [expr {[info exists ::env(TIME_AT)] ? $::env(TIME_AT) : $release}]
+if {$func_sdc ne [release_func_sdc $timed_at]} {
+  fail "$database is timed at release $timed_at with $func_sdc instead of [release_func_sdc $timed_at]"
 }
 
 # parasitics as in rank_delay: extracted with propagated clocks once routed,
-# estimated with ideal clocks when placed
+# estimated when placed, with propagated clocks once the tree is built
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -35,6 +39,7 @@ foreach net [$block getNets] {
     break
   }
 }
+set tree [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 if {[catch {
   if {$routed} {
     set ::clock_tree_built 1
@@ -43,6 +48,12 @@ if {[catch {
     set_extraction_rules_file $platform/rcx_patterns.rules
     extract_parasitics -for_timing
   } else {
+    if {$tree} {
+      set ::clock_tree_built 1
+      read_sdc $func_sdc
+      set_propagated_clock [all_clocks]
+      set_wire_rc -clock -layer $clock_wire_layer
+    }
     estimate_parasitics -placement
   }
 } message]} {
@@ -109,6 +120,7 @@ set count {}
 set failing {}
 set negative {}
 set cone {}
+set delay {}
 set worst_paths {}
 set all_failing_cells {}
 foreach path_end $path_ends {
@@ -127,8 +139,17 @@ foreach path_end $path_ends {
     dict incr failing $group
     dict set negative $group [expr {([dict exists $negative $group] ? [dict get $negative $group] : 0.0) + $slack}]
     lappend worst_paths [list $slack $group [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    # wire share: the arrival gained into an input pin is the net's delay
+    set previous ""
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne ""} {
+        set step [expr {$arrival - $previous}]
+        set side [expr {[get_property $pin direction] eq "input" ? "wire" : "cell"}]
+        dict set delay $group $side [expr {([dict exists $delay $group $side] ? [dict get $delay $group $side] : 0.0) + $step}]
+      }
+      set previous $arrival
       if {[string first / [get_full_name $pin]] < 0} {
         continue
       }
@@ -162,9 +183,9 @@ proc share {counts vt} {
 
 set file [open $report_file w]
 set lines {}
-lappend lines [format "slack_units: %s, release %s, %s, clk period %.0f ps from %s, SS" \
-  $database $release [expr {$routed ? "routed, extracted" : "placed, estimated wires"}] $period $func_sdc]
-lappend lines [format "%-26s %9s %8s %10s %11s %6s %6s %6s" group endpoints failing "worst ps" "tns ps" LVT RVT SLVT]
+lappend lines [format "slack_units: %s, release %s timed at %s, %s, clk period %.0f ps from %s, SS" \
+  $database $release $timed_at [expr {$routed ? "routed, extracted" : ($tree ? "placed with its clock tree, estimated wires" : "placed, estimated wires")}] $period $func_sdc]
+lappend lines [format "%-26s %9s %8s %10s %11s %6s %6s %6s %6s" group endpoints failing "worst ps" "tns ps" LVT RVT SLVT wire%]
 foreach group [lsort -dictionary [dict keys $groups]] {
   set vts {}
   if {[dict exists $cone $group]} {
@@ -172,10 +193,14 @@ foreach group [lsort -dictionary [dict keys $groups]] {
       dict incr vts [dict get $all_failing_cells $cell_name]
     }
   }
-  lappend lines [format "%-26s %9d %8d %10.1f %11.1f %6d %6d %6d" $group [dict get $count $group] \
+  set wire_share "-"
+  if {[dict exists $delay $group wire] && [dict exists $delay $group cell]} {
+    set wire_share [format %.0f [expr {100.0 * [dict get $delay $group wire] / ([dict get $delay $group wire] + [dict get $delay $group cell])}]]
+  }
+  lappend lines [format "%-26s %9d %8d %10.1f %11.1f %6d %6d %6d %6s" $group [dict get $count $group] \
     [expr {[dict exists $failing $group] ? [dict get $failing $group] : 0}] [dict get $groups $group] \
     [expr {[dict exists $negative $group] ? [dict get $negative $group] : 0.0}] \
-    {*}[lmap vt {LVT RVT SLVT} { expr {[dict exists $vts $vt] ? [dict get $vts $vt] : 0} }]]
+    {*}[lmap vt {LVT RVT SLVT} { expr {[dict exists $vts $vt] ? [dict get $vts $vt] : 0} }] $wire_share]
 }
 set failing_total [tcl::mathop::+ 0 {*}[dict values $failing]]
 set failing_mix {}
