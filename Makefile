@@ -212,26 +212,29 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench
 
-# the three releases' benches share no stamp, so they run side by side
+# the four releases' benches share no stamp, so they run side by side, as do
+# the layouts of 1.2 and 1.3 and the steps on them
 ci:
 	$(MAKE) model
 	$(MAKE) eco_model
-	$(MAKE) -j 3 --output-sync=target bench eco_bench lp_bench
+	$(MAKE) -j 4 --output-sync=target bench eco_bench lp_bench fast_bench
 	$(MAKE) detail
 	$(MAKE) checks
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) eco_equiv
 	$(MAKE) lp_equiv_rtl
-	$(MAKE) lp_detail
+	$(MAKE) -j 2 --output-sync=target lp_detail fast_detail
 	$(MAKE) lp_checks
-	$(MAKE) lp_equiv
-	$(MAKE) lp_early
+	$(MAKE) fast_checks
+	$(MAKE) -j 2 --output-sync=target lp_equiv fast_equiv
+	$(MAKE) -j 2 --output-sync=target lp_early fast_early
 
 # hand-off views of a release's routed block: GDS, LEF, netlist, pin order and
 # scan chains, and Liberty, SPEF and the constraints of each mode at SS and FF.
-# Release 1.2 is the default, RELEASE=1.1 writes those of the ECO on the 1.0
-# database, and RELEASE=1.0 those of the signed-off 1.0 layout again.
+# Release 1.2 is the default, RELEASE=1.3 writes those of the 1.1 GHz grade,
+# RELEASE=1.1 those of the ECO on the 1.0 database, and RELEASE=1.0 those of
+# the signed-off 1.0 layout again.
 # Each corner is written in a session of its own, because with both loaded the
 # fast timing model takes the slow clock-to-output
 RELEASE ?= 1.2
@@ -245,24 +248,29 @@ RELEASE_SIGNOFF_1.1 := $(SIGNOFF_OUT)/eco_full
 RELEASE_BUILD_1.2 := build/nlc_lp
 RELEASE_CHAINS_1.2 := build/nlc_lp/7_stitch.chains
 RELEASE_SIGNOFF_1.2 := $(SIGNOFF_OUT)/lp_full
+RELEASE_BUILD_1.3 := build/nlc_fast
+RELEASE_CHAINS_1.3 := build/nlc_fast/7_stitch.chains
+RELEASE_SIGNOFF_1.3 := $(SIGNOFF_OUT)/fast_full
+RELEASE_SETTINGS_1.3 := flow/fast_settings.tcl
 
 VIEWS_BUILD := $(RELEASE_BUILD_$(RELEASE))
 VIEWS_CHAINS := $(RELEASE_CHAINS_$(RELEASE))
 VIEWS_LOG_DIR := $(VIEWS_BUILD)/logs
-$(if $(VIEWS_BUILD),,$(error RELEASE=$(RELEASE) names no release; views are built for 1.0, 1.1 and 1.2))
+VIEWS_SETTINGS := $(RELEASE_SETTINGS_$(RELEASE))
+$(if $(VIEWS_BUILD),,$(error RELEASE=$(RELEASE) names no release; views are built for 1.0, 1.1, 1.2 and 1.3))
 
-# 1.2's views take its routed design as it stands, since its layout is rebuilt
-# by runs of its own and a changed stamp would start its stages here. The
-# stream must then be no older than the database
+# the views of 1.2 and 1.3 take their routed designs as they stand, since
+# their layouts are rebuilt by runs of their own and a changed stamp would
+# start their stages here. The stream must then be no older than the database
 VIEWS_INPUTS := $(VIEWS_BUILD)/final.odb $(VIEWS_BUILD)/final.gds $(VIEWS_CHAINS)
 
-views: $(if $(filter 1.2,$(RELEASE)),,$(VIEWS_INPUTS)) flow/views.tcl
+views: $(if $(filter 1.2 1.3,$(RELEASE)),,$(VIEWS_INPUTS)) flow/views.tcl
 	@for file in $(VIEWS_INPUTS); do [ -s $$file ] || { echo "views: $$file is missing" >&2; exit 1; }; done
 	@[ ! $(VIEWS_BUILD)/final.odb -nt $(VIEWS_BUILD)/final.gds ] || { echo "views: $(VIEWS_BUILD)/final.gds is older than final.odb" >&2; exit 1; }
 	rm -rf $(VIEWS_BUILD)/views
 	@mkdir -p $(VIEWS_LOG_DIR)
-	BUILD_DIR=$(VIEWS_BUILD) VIEW_CHAINS=$(VIEWS_CHAINS) VIEW_CORNER=ss $(call run_pnr,flow/views.tcl,$(VIEWS_LOG_DIR)/views_ss.log)
-	BUILD_DIR=$(VIEWS_BUILD) VIEW_CHAINS=$(VIEWS_CHAINS) VIEW_CORNER=ff $(call run_pnr,flow/views.tcl,$(VIEWS_LOG_DIR)/views_ff.log)
+	BUILD_DIR=$(VIEWS_BUILD) RELEASE_SETTINGS=$(VIEWS_SETTINGS) VIEW_CHAINS=$(VIEWS_CHAINS) VIEW_CORNER=ss $(call run_pnr,flow/views.tcl,$(VIEWS_LOG_DIR)/views_ss.log)
+	BUILD_DIR=$(VIEWS_BUILD) RELEASE_SETTINGS=$(VIEWS_SETTINGS) VIEW_CHAINS=$(VIEWS_CHAINS) VIEW_CORNER=ff $(call run_pnr,flow/views.tcl,$(VIEWS_LOG_DIR)/views_ff.log)
 
 # own read-back of a release's views, against the sign-off of the same layout.
 # Those of 1.1 are also held to the outline and pins of 1.0, and those of 1.2,
@@ -272,13 +280,15 @@ RELEASE_BASE_1.1 := $(RELEASE_BUILD_1.0)/final.def
 RELEASE_KEEP_1.1 := outline
 RELEASE_BASE_1.2 := $(RELEASE_BUILD_1.1)/final.def
 RELEASE_KEEP_1.2 := pin_order
+RELEASE_BASE_1.3 := $(RELEASE_BUILD_1.2)/final.def
+RELEASE_KEEP_1.3 := pin_order
 VIEWS_BASE_DEF := $(RELEASE_BASE_$(RELEASE))
 VIEWS_BASE_KEEP := $(RELEASE_KEEP_$(RELEASE))
 
 .PHONY: views_check
 views_check:
 	@mkdir -p $(VIEWS_LOG_DIR)
-	@BUILD_DIR=$(VIEWS_BUILD) SIGNOFF_REPORT=$(SIGNOFF_REPORT) BASE_DEF=$(VIEWS_BASE_DEF) BASE_KEEP=$(VIEWS_BASE_KEEP) \
+	@BUILD_DIR=$(VIEWS_BUILD) RELEASE_SETTINGS=$(VIEWS_SETTINGS) SIGNOFF_REPORT=$(SIGNOFF_REPORT) BASE_DEF=$(VIEWS_BASE_DEF) BASE_KEEP=$(VIEWS_BASE_KEEP) \
 	  $(call run_check,scripts/views_check.tcl,$(VIEWS_LOG_DIR)/$@.log)
 
 # port timing of a release's Liberty views against the port budgets
@@ -289,20 +299,20 @@ port_timing:
 	done
 
 # the whole sign-off, outside CI: 1.0's routed design and then the ECO's on
-# it, the own measurements on each, and the sign-off command at each
-# configuration. ir_ff takes the workload's activity from each sign-off's
-# power check, and the views are read back against its report.
+# it, 1.2 and 1.3, the own measurements on each, and the sign-off command at
+# each configuration. ir_ff takes the workload's activity from each
+# sign-off's power check, and the views are read back against its report.
 # SIGNOFF_ARGS=--record renews 1.0's figures in runs/signoff.csv,
-# ECO_SIGNOFF_ARGS those of the ECO and LP_SIGNOFF_ARGS those of 1.2, the
-# release in work
+# ECO_SIGNOFF_ARGS those of the ECO, LP_SIGNOFF_ARGS those of 1.2 and
+# FAST_SIGNOFF_ARGS those of 1.3, the release in work
 ECO_SIGNOFF_ARGS ?=
-LP_SIGNOFF_ARGS ?= --record
+LP_SIGNOFF_ARGS ?=
 
-.PHONY: signoff_1.0 signoff_1.1 signoff_1.2
+.PHONY: signoff_1.0 signoff_1.1 signoff_1.2 signoff_1.3
 
 signoff:
-	$(MAKE) signoff_1.0; base=$$?; $(MAKE) signoff_1.1; eco=$$?; $(MAKE) signoff_1.2; lp=$$?; \
-	  [ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$lp -eq 0 ]
+	$(MAKE) signoff_1.0; base=$$?; $(MAKE) signoff_1.1; eco=$$?; $(MAKE) signoff_1.2; lp=$$?; $(MAKE) signoff_1.3; fast=$$?; \
+	  [ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$lp -eq 0 ] && [ $$fast -eq 0 ]
 
 signoff_1.0: gds doc/images/nlc_routed.png doc/images/nlc_placed_units.png
 	$(MAKE) views RELEASE=1.0
@@ -712,3 +722,198 @@ doc/images/nlc_lp_placed_units.png: $(LP_DIR)/final.def scripts/image_units.tcl 
 	@mkdir -p $(LP_DIR)/logs
 	IMAGE_DEF=$(LP_DIR)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/image_units.tcl > $(LP_DIR)/logs/image_units.log 2>&1 || { tail -20 $(LP_DIR)/logs/image_units.log; exit 1; }
+
+# release 1.3: the 1.1 GHz grade, a new implementation of the 1.2 RTL. Its
+# copy is 1.2's with a design description of its own (the clock period and
+# the paths), synthesized and laid out at 0.909 ns with 1.0's stage scripts
+# and 1.2's settings under its own
+FAST := nlc_fast
+FAST_DIR := build/$(FAST)
+FAST_SRC := $(FAST_DIR)/src
+FAST_PATCH := eco/$(FAST).patch
+FAST_CONFIG := signoff/$(FAST).toml
+FAST_SDC := constraints/nlc_fast_func.sdc
+FAST_SETTINGS := flow/fast_settings.tcl
+FAST_RTL = $(sort $(wildcard $(FAST_SRC)/rtl/*.v))
+
+export FAST_DIR
+
+.PHONY: fast_src fast_synth fast_detail fast_grt fast_final fast_gds
+
+fast_src: $(FAST_SRC)/design.json
+fast_synth: $(FAST_DIR)/1_synth.v
+fast_detail: $(FAST_DIR)/6_dpl.odb
+fast_grt: $(FAST_DIR)/9_grt.odb
+fast_final: $(FAST_DIR)/final.odb
+fast_gds: $(FAST_DIR)/final.gds
+
+$(FAST_DIR)/src.stamp: $(ECO_PATCH) $(LP_PATCH) $(FAST_PATCH) $(ECO_BASE) FORCE
+	$(call stamp,$(ECO_PATCH) $(LP_PATCH) $(FAST_PATCH) $(ECO_BASE))
+
+$(FAST_SRC)/design.json: $(FAST_DIR)/src.stamp
+	rm -rf $(FAST_SRC)
+	mkdir -p $(FAST_SRC)
+	cp -r rtl tb model tests design.json $(FAST_SRC)/
+	patch -p1 -s -d $(FAST_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -p1 -s -d $(FAST_SRC) --no-backup-if-mismatch < $(LP_PATCH)
+	patch -p1 -s -d $(FAST_SRC) --no-backup-if-mismatch < $(FAST_PATCH)
+
+# synthesis of the 1.3 copy at 0.909 ns
+$(FAST_DIR)/1_synth.stamp $(FAST_DIR)/1_synth.v: RTL_FILES = $(FAST_RTL)
+$(FAST_DIR)/1_synth.stamp $(FAST_DIR)/1_synth.v: SDC_FILE = $(FAST_SDC)
+
+$(FAST_DIR)/1_synth.stamp: $(FAST_SRC)/design.json $(FAST_SDC) tools/synth.tcl FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SDC_ARRIVAL) tools/synth.tcl,DEPTH=$(DEPTH) SYNTH_EFFORT=$(SYNTH_EFFORT))
+
+$(FAST_DIR)/1_synth.v: $(FAST_DIR)/1_synth.stamp
+	@mkdir -p $(FAST_DIR)/logs $(FAST_DIR)/reports
+	$(call run_synth,$@,$(FAST_DIR)/reports/1_synth,$(FAST_DIR)/logs/1_synth.log)
+
+# layout stages of 1.3, 1.0's scripts on 1.3's folder with 1.3's settings,
+# which take 1.2's first
+FAST_STAGE_SETTINGS := $(SETTINGS) $(LP_SETTINGS) $(FAST_SETTINGS)
+
+define fast_stage
+$(FAST_DIR)/$(1).stamp: $(2) flow/$(3).tcl $(FAST_STAGE_SETTINGS) $(4) FORCE
+	$$(call stamp,$(2) flow/$(3).tcl $(FAST_STAGE_SETTINGS) $(4))
+
+$(FAST_DIR)/$(1).odb: $(FAST_DIR)/$(1).stamp
+	@mkdir -p $(FAST_DIR)/logs $(FAST_DIR)/reports
+	$$(call run_pnr,flow/$(3).tcl,$(FAST_DIR)/logs/$(1).log)
+
+$(FAST_DIR)/$(1).stamp $(FAST_DIR)/$(1).odb: BUILD_DIR = $(FAST_DIR)
+$(FAST_DIR)/$(1).odb: RELEASE_SETTINGS = $(FAST_SETTINGS)
+endef
+
+$(eval $(call fast_stage,2_floorplan,$(FAST_DIR)/1_synth.v,floorplan,flow/nlc.pins))
+$(eval $(call fast_stage,3_pdn,$(FAST_DIR)/2_floorplan.odb,pdn,))
+$(eval $(call fast_stage,4_scan,$(FAST_DIR)/3_pdn.odb,scan,))
+$(eval $(call fast_stage,5_gpl,$(FAST_DIR)/4_scan.odb,place,$(FAST_SDC) $(SDC_ARRIVAL)))
+$(eval $(call fast_stage,6_dpl,$(FAST_DIR)/5_gpl.odb,detail,$(FAST_SDC) $(SDC_ARRIVAL)))
+$(eval $(call fast_stage,7_stitch,$(FAST_DIR)/6_dpl.odb,stitch,$(FAST_SDC) $(SDC_ARRIVAL)))
+$(eval $(call fast_stage,8_cts,$(FAST_DIR)/7_stitch.odb,cts,$(FAST_SDC) $(SDC_ARRIVAL)))
+$(eval $(call fast_stage,9_grt,$(FAST_DIR)/8_cts.odb,route_global,$(FAST_SDC) $(SDC_ARRIVAL)))
+$(eval $(call fast_stage,10_route,$(FAST_DIR)/9_grt.odb,route,$(FAST_SDC) $(SDC_ARRIVAL)))
+$(eval $(call fast_stage,final,$(FAST_DIR)/10_route.odb,fill,$(FAST_SDC) $(SDC_ARRIVAL)))
+
+$(FAST_DIR)/final_gds.stamp $(FAST_DIR)/final.gds $(FAST_DIR)/final.v $(FAST_DIR)/6_dpl.v: BUILD_DIR = $(FAST_DIR)
+$(FAST_DIR)/final.v $(FAST_DIR)/6_dpl.v: RELEASE_SETTINGS = $(FAST_SETTINGS)
+
+$(FAST_DIR)/final_gds.stamp: $(FAST_DIR)/final.odb flow/gds.py FORCE
+	$(call stamp,$(FAST_DIR)/final.def $(FAST_DIR)/final.views flow/gds.py $(TECHNOLOGY_FILE),$(shell klayout -v))
+
+$(FAST_DIR)/final.gds: $(FAST_DIR)/final_gds.stamp
+	klayout -zz -r flow/gds.py -rd def_file=$(FAST_DIR)/final.def -rd views=$(FAST_DIR)/final.views \
+	  -rd technology_file=$(TECHNOLOGY_FILE) -rd gds_file=$@ > $(FAST_DIR)/logs/final_gds.log 2>&1 || { tail -20 $(FAST_DIR)/logs/final_gds.log; exit 1; }
+
+$(FAST_DIR)/final.v: $(FAST_DIR)/final.odb flow/final_netlist.tcl $(SETTINGS)
+	$(call run_pnr,flow/final_netlist.tcl,$(FAST_DIR)/logs/final_netlist.log)
+
+$(FAST_DIR)/6_dpl.v: $(FAST_DIR)/6_dpl.odb flow/netlist.tcl $(SETTINGS)
+	$(call run_pnr,flow/netlist.tcl,$(FAST_DIR)/logs/6_dpl_netlist.log)
+
+$(FAST_DIR)/7_stitch.chains: $(FAST_DIR)/7_stitch.odb
+
+# own measurements of 1.3, on the placed design or, given
+# CHECK_DB=$(FAST_DIR)/final.odb, on the routed one. They read 1.3's settings,
+# so that they time the design at 0.909 ns
+FAST_CHECKS := $(addprefix fast_,$(CHECKS) slack_units)
+FAST_CHECK_ENV := BUILD_DIR=$(FAST_DIR) CHECK_RELEASE=1.3 RELEASE_SETTINGS=$(FAST_SETTINGS)
+
+.PHONY: fast_checks $(FAST_CHECKS) fast_clock_skew fast_gated_hold
+
+fast_checks: $(addprefix fast_,$(CHECKS))
+
+$(FAST_CHECKS): fast_%: $(FAST_DIR)/6_dpl.odb
+	@$(FAST_CHECK_ENV) $(call run_check,scripts/$*.tcl,$(FAST_DIR)/logs/$*.log)
+
+fast_clock_skew: $(FAST_DIR)/final.odb
+	@$(FAST_CHECK_ENV) $(call run_check,scripts/clock_skew.tcl,$(FAST_DIR)/logs/clock_skew.log)
+
+fast_gated_hold: $(FAST_DIR)/final.odb
+	@$(FAST_CHECK_ENV) $(call run_check,scripts/gated_hold.tcl,$(FAST_DIR)/logs/gated_hold.log)
+
+# scan and reset testbenches of the 1.3 copy, which are 1.1's, on the routed
+# netlist
+FAST_SIM_DIR := $(FAST_DIR)/sim
+
+.PHONY: fast_scan_flush fast_reset_xprop
+
+$(FAST_SIM_DIR)/scan_chains.svh: $(FAST_DIR)/7_stitch.chains
+	$(call scan_chain_header,$<)
+
+fast_scan_flush: $(FAST_DIR)/final.v $(FAST_SRC)/design.json $(CELL_MODELS) $(FAST_SIM_DIR)/scan_chains.svh
+	$(call run_gate_sim,nlc_scan_tb,$(CELL_MODELS) $(SRAM_MODELS) $(FAST_DIR)/final.v $(FAST_SRC)/tb/nlc_scan_tb.sv,+incdir+$(FAST_SIM_DIR) $(SIM_PLUSARGS),flush,$(FAST_DIR)/logs/scan_flush.log)
+
+fast_reset_xprop: $(FAST_DIR)/final.v $(FAST_SRC)/design.json $(CELL_MODELS)
+	$(call run_gate_sim,nlc_reset_tb,$(CELL_MODELS) $(SRAM_MODELS) $(FAST_DIR)/final.v $(FAST_SRC)/tb/nlc_reset_tb.sv,$(SIM_PLUSARGS),xprop,$(FAST_DIR)/logs/reset_xprop.log)
+
+# constraints and taps on the placed design, before routing
+.PHONY: fast_early
+
+fast_early: $(FAST_DIR)/6_dpl.odb
+	$(call run_early,$(FAST_CONFIG),$(FAST_DIR)/6_dpl.def,$(FAST_DIR)/signoff_early,$(FAST_DIR)/logs/early.log)
+
+# equivalence of the placed netlist with the 1.3 RTL, which is 1.2's
+.PHONY: fast_equiv fast_placed_proof
+
+fast_equiv: $(FAST_DIR)/6_dpl.v
+	@mkdir -p $(FAST_DIR)/placed_proof
+	$(MAKE) fast_placed_proof PROOF_NETLIST=$(FAST_DIR)/6_dpl.v PROOF_DIR=$(FAST_DIR)/placed_proof
+
+fast_placed_proof: RTL_FILES = $(FAST_RTL)
+
+fast_placed_proof:
+	$(call run_equiv,$(PROOF_NETLIST),$(PROOF_DIR),$(PROOF_DIR)/equiv.log)
+
+# bench of the 1.3 copy at 0.909 ns. Its RTL is 1.2's, whose mutants and
+# coverage lp_bench runs
+.PHONY: fast_bench
+
+fast_bench: $(FAST_SRC)/design.json
+	signoff run $(FAST_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/fast_bench
+
+# own power breakdown of the routed 1.3 design, on the activity of its own
+# sign-off
+FAST_ACTIVITY ?= $(SIGNOFF_OUT)/fast_full/activity/activity.tcl
+
+.PHONY: fast_power fast_feed_points fast_ir_ff
+
+fast_power:
+	@mkdir -p $(FAST_DIR)/logs
+	@$(FAST_CHECK_ENV) CHECK_DB=$(FAST_DIR)/final.odb POWER_CONFIG=$(FAST_CONFIG) POWER_ACTIVITY=$(FAST_ACTIVITY) $(call run_check,scripts/power.tcl,$(FAST_DIR)/logs/power.log)
+
+# feed points of 1.3's rails, as for 1.2
+fast_feed_points:
+	@mkdir -p $(FAST_DIR)/logs
+	@($(FAST_CHECK_ENV) FEED_CONFIG=$(FEED_CONFIG) $(call run_check,scripts/feed_points.tcl,$(FAST_DIR)/logs/feed_points.log)) && \
+	  grep '^sources\.' $(FAST_DIR)/logs/feed_points.log
+
+# 1.3's static drop at FF, with the scaled SRAM powers of its limits
+fast_ir_ff:
+	@mkdir -p $(FAST_DIR)/logs
+	@$(FAST_CHECK_ENV) IR_CONFIG=$(FAST_CONFIG) IR_ACTIVITY=$(FAST_ACTIVITY) $(call run_check,scripts/ir_ff.tcl,$(FAST_DIR)/logs/ir_ff.log)
+
+# pictures of 1.3's placement with its units told apart and of its routed
+# design, drawn from its DEF as it stands
+doc/images/nlc_fast_routed.png: $(FAST_DIR)/final.def scripts/image.tcl
+	@mkdir -p $(FAST_DIR)/logs
+	IMAGE_DEF=$(FAST_DIR)/final.def IMAGE_PNG=$@ IMAGE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/image.tcl > $(FAST_DIR)/logs/image_routed.log 2>&1 || { tail -20 $(FAST_DIR)/logs/image_routed.log; exit 1; }
+
+doc/images/nlc_fast_placed_units.png: $(FAST_DIR)/final.def scripts/image_units.tcl scripts/units.tcl
+	@mkdir -p $(FAST_DIR)/logs
+	IMAGE_DEF=$(FAST_DIR)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/image_units.tcl > $(FAST_DIR)/logs/image_units.log 2>&1 || { tail -20 $(FAST_DIR)/logs/image_units.log; exit 1; }
+
+# the 1.3 part of make signoff: the views, the own measurements on the routed
+# design and the sign-off, whose activity the static drop at FF and the power
+# breakdown then take
+FAST_SIGNOFF_ARGS ?= --record
+
+signoff_1.3: fast_src fast_gds $(FAST_DIR)/final.v doc/images/nlc_fast_routed.png doc/images/nlc_fast_placed_units.png
+	$(MAKE) views RELEASE=1.3
+	$(MAKE) fast_checks fast_slack_units CHECK_DB=$(FAST_DIR)/final.odb
+	$(MAKE) fast_clock_skew fast_gated_hold fast_scan_flush fast_reset_xprop
+	signoff run $(FAST_CONFIG) $(FAST_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/fast_full; \
+	status=$$?; $(MAKE) fast_ir_ff fast_power && $(MAKE) views_check port_timing RELEASE=1.3 && exit $$status
