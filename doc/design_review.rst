@@ -291,3 +291,55 @@ carries its fix.
        except for its paths.
      - ``make lp_bench`` (sign-off design, bench, mutants and coverage of
        nlc_lp) in CI
+
+Release 1.3
+-----------
+
+The plan of the faster grade, first written for 1.2 GHz, was reviewed once
+and independently of its preparation, against the requirements, the plan,
+the released RTL, the constraints, the flow, the rank report and the run
+records. Each of the two findings was checked against the run records and
+the kit's views, and the plan now carries its fix, which also sets the grade
+at 1.1 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - The plan kept 1.0's limits with the die bound of 18,650 µm² and sized
+       the die by 1.0's rule from the 1.3 synthesized area. A 1.5:1 die of
+       18,650 µm² has a core of 17,464 µm², which at 54.5 to 55% routed
+       holds only 183 to 270 µm² of cells more than 1.2 (5,687 µm² of cells
+       on a die of 18,203 µm²). A grade closed by upsizing and more hold
+       buffers breaks either the die bound or the utilization window.
+     - high
+     - The die bound stays, as the chip's slot of 1.0 and 1.1. The grade is
+       1.1 GHz, which threshold-voltage swaps can close at no area cost.
+       Upsizing and hold buffers are counted against the 183 to 270 µm² at
+       placement.
+     - utilization and floorplan checks of 1.3 at placement in CI; sign-off
+       goals of nlc_fast; cell area beside 1.2's in the run record of the
+       grade
+   * - S2
+     - At 0.833 ns (1.2 GHz) every lane rank S1 to S4 fails by 78 to
+       128 ps, from 38.7 to 89.1 ps of slack at 1.0 ns in 1.0's routed rank
+       report. No rank has time to lend, and skewing the lane clocks gains
+       nothing. A skew of the 110 ps between ranks would also break the
+       tree's skew bound and move the mean arrival from which the port
+       budgets count, while the port registers are held within 30 ps of it.
+       Closing 128 ps needs SLVT beyond its 32% share or a sixth rank, which
+       the latency of 5 cycles rules out.
+     - medium
+     - Clock skew is not a lever, and the tree stays balanced. The grade is
+       1.1 GHz (0.909 ns), where the ranks fail by 2 to 52 ps. The levers
+       are synthesis at the period, threshold voltage within the SLVT share,
+       lane placement and sizing within the area budget, and last a
+       restructure inside one rank, proved equal to 1.2's RTL.
+     - rank report of 1.3 against the 545 ps floor (own rank-delay script);
+       clock skew check of 1.3; sign-off slack and sdc of nlc_fast

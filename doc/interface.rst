@@ -11,6 +11,11 @@ those of release 1.1. Its new clock gates drop only clock edges on which the
 registers behind them would hold their value, and the equivalence proof of
 the 1.2 RTL against 1.1's covers every register and output.
 
+Release 1.3 is the 1.1 GHz grade of release 1.2. Its ports, pin order,
+registers, fields, reset values and memory map are exactly those of release
+1.2. Only the period of ``clk`` differs, 0.909 ns in place of 1.0 ns, so the
+latency of 5 cycles is 4.545 ns in place of 5 ns.
+
 Ports
 -----
 
@@ -35,7 +40,8 @@ ahb_hwdata[31:0]       in     hclk     write data
 ahb_hreadyout          out    hclk     transfer finished
 ahb_hresp              out    hclk     ERROR response
 ahb_hrdata[31:0]       out    hclk     read data
-clk                    in              compute clock, 1.0 GHz
+clk                    in              compute clock, 1.0 GHz (1.1 GHz in
+                                       release 1.3)
 rst_n                  in              compute reset, active low, asynchronous
 hclk                   in              fabric clock, 400 MHz, asynchronous to clk
 hresetn                in     hclk     fabric reset, active low, released on an

@@ -472,6 +472,26 @@ branch (runs/power.rst). The 1.2 chains hold:
    7      hclk   141
    =====  =====  =====
 
+Release 1.3 is a new layout of the 1.2 RTL, and its chains are stitched
+afresh by the same split rule and walk as 1.2's. It holds the same 4,912
+flops on ``clk`` and 141 on ``hclk``, so the 1.3 chains have the lengths of
+1.2's:
+
+.. table:: Release 1.3
+
+   =====  =====  =====
+   chain  clock  flops
+   =====  =====  =====
+   0      clk    701
+   1      clk    702
+   2      clk    702
+   3      clk    701
+   4      clk    702
+   5      clk    702
+   6      clk    702
+   7      hclk   141
+   =====  =====  =====
+
 Floorplan
 ---------
 
@@ -741,6 +761,78 @@ in any case. The equivalence checker compares SRAMs at their pins and takes
 a gate as an enable only for flip-flops, so it found the gated clock pin
 different from 1.1's and did not prove the RTL equal. The SRAMs therefore
 stay on the ungated ``clk``, as in 1.1.
+
+Release 1.3: the 1.1 GHz grade
+------------------------------
+
+Release 1.3 is the speed grade for a member of the converter family that
+samples at 4.4 GS/s, with four sub-converters at 1.1 GS/s. It has the RTL,
+function, ports, registers, memory map and clock gates of release 1.2, and is
+closed with ``clk`` at 1.1 GHz (0.909 ns) in place of 1.0 GHz. The corners,
+clock uncertainties, derates and absolute port budgets of section Clocks and
+modes are kept, as are ``hclk`` at 400 MHz and the shift mode at 100 MHz
+with its constraints.
+
+The functional constraints are constraints/nlc_fast_func.sdc. They are 1.0's
+with ``clk`` at 909 ps and with the bounds on crossings from ``hclk`` into
+``clk`` and on ``rst_n`` into the reset synchronizer set to one ``clk``
+period. Crossings into ``hclk`` keep their bound of 2.5 ns. As in 1.0, the
+crossing bounds ignore clock latency and carry no hold check.
+
+=======================================  ==================  ==================
+item                                     release 1.2         release 1.3
+=======================================  ==================  ==================
+``clk`` period in func                   1.0 ns              0.909 ns
+rank floor, 60% of the period            600 ps              545 ps
+crossings from ``hclk`` into ``clk``     1.0 ns              909 ps
+``rst_n`` into the reset synchronizer    1.0 ns              909 ps
+latency, with or without correction      5 cycles, 5 ns      5 cycles, 4.545 ns
+throughput, 4 samples a cycle            4.0 GS/s            4.4 GS/s
+SRAM power for IR drop, 256x64, 32x46    3 mW, 1 mW          3.3 mW, 1.1 mW
+die area                                 at most 18,650 µm²  at most 18,650 µm²
+=======================================  ==================  ==================
+
+Every rank from S1 on must have its worst path between 545 ps and the period
+less clock-to-output, setup, uncertainty and derate. The latency is unchanged
+in cycles, so every latency given in cycles holds for 1.3.
+
+The sign-off limits are those of 1.0 with ``clk`` at 0.909 ns in func and the
+SRAM powers scaled with the clock. The die bound is kept, because it is the
+chip's slot for 1.0 and 1.1, into which the faster grade drops. Every other
+target of 1.2 holds: setup and hold at SS and FF in func and shift, the port
+budgets, a fanout of at most 16, the 1.5:1 outline at 54% within one point,
+static IR drop within 3% on each rail at SS and FF, SLVT in at most 32% of
+the cells, eight scan chains balanced within their clock and flushed, hold
+into every gated register in shift at FF, timed clock gate enables, no
+unknown control output after reset, and clean DRC and LVS. Power has no goal
+and is reported beside 1.2's with the energy per sample.
+
+Release 1.3 is a new implementation of the 1.2 RTL. Make applies
+eco/nlc_fast.patch after 1.1's and 1.2's patches to a copy in
+build/nlc_fast/src, whose design description differs from 1.2's only in the
+clock period, the paths and one more bench run (Testbench, section Release
+1.3). The copy is synthesized at 0.909 ns and laid out with 1.0's stage
+scripts and 1.2's settings (flow/lp_settings.tcl). Settings
+of its own (flow/fast_settings.tcl) are added only where a measured cause
+asks for them. A 1.3 database holds 1.2's netlist, so the floorplan writes
+the release name into it, and the own checks read the period and the rank
+floor from the release that they measure. The RTL is changed only if a path
+report shows a path that no implementation lever closes. It may then be
+restructured inside one rank, as a patch of its own proved equal to 1.2's
+RTL.
+
+The outline is sized by 1.0's rule from the 1.3 synthesized netlist, with
+1.2's pin order and edges and feed points of its own. A 1.5:1 die of
+18,650 µm² has a core of 17,464 µm², which at 54.5 to 55% routed holds about
+183 to 270 µm² of cells more than 1.2's 5,687 µm². Threshold-voltage swaps
+cost no area and are used first. Upsizing and added hold buffers are counted
+against that budget.
+
+The clock tree stays balanced, with skew bounded at 20 ps when it is built
+and at 50 ps in the check. Every lane rank S1 to S4 misses 0.909 ns in 1.2's
+routed design, so no rank has time to lend to a neighbour, and the port
+registers are held to the mean clock arrival from which the port budgets
+count. Clock skew is therefore not used to close the ranks.
 
 RTL freeze
 ----------
