@@ -79,3 +79,19 @@ tools_present:
 	@for tool in signoff $(SYNTH) $(PNR) $(SIM) $(EQUIV) verilator openroad klayout; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; \
 	done
+
+# the top-level testbench in Verilator, in two states without delays, on the
+# RTL or a netlist, with the cell models that activity_cells.py writes and the
+# SRAM models of the activity run. A pass needs exit 0 and BENCH PASS as the
+# last BENCH line: $(1) design files, $(2) testbench folder, $(3) plusargs,
+# $(4) work folder
+define run_bench
+@mkdir -p $(4)
+@python3 tools/activity_cells.py $(4)/cells.v $(ACTIVITY_LIBS)
+verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module nlc_tb -Mdir $(4)/obj -o bench $(4)/cells.v tools/activity_srams.sv $(1) $(2)/nlc_tb_pkg.sv $(2)/nlc_tb.sv \
+  > $(4)/build.log 2>&1 || { grep -m 20 '%Error' $(4)/build.log; tail -5 $(4)/build.log; exit 1; }
+@$(4)/obj/bench $(3) > $(4)/run.log 2>&1; status=$$?; \
+  grep -E '^(clk period|FIGURE latency_cycles|checks: |BENCH )' $(4)/run.log || tail -20 $(4)/run.log; \
+  [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $(4)/run.log | tail -1)" = "BENCH PASS" ]
+endef
