@@ -873,6 +873,22 @@ fast_placed_proof:
 fast_bench: $(FAST_SRC)/design.json
 	signoff run $(FAST_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/fast_bench
 
+# the bench's run bypass with clk at 0.900 ns, on the 1.3 RTL and routed
+# netlist. At 0.909 ns the locked testbench aborts that run before it judges
+# the design, because the clk phase of its timed bus accesses recurs only
+# every 91 hclk edges, beyond its wait of 64. At 0.900 ns it recurs every 9
+FAST_BYPASS_ARGS := +test=bypass +period_ns=0.9
+
+.PHONY: fast_bypass fast_bypass_rtl fast_bypass_final
+
+fast_bypass: fast_bypass_rtl fast_bypass_final
+
+fast_bypass_rtl: $(FAST_SRC)/design.json
+	$(call run_bench,$(FAST_RTL),$(FAST_SRC)/tb,$(FAST_BYPASS_ARGS),$(FAST_DIR)/bypass_rtl)
+
+fast_bypass_final: $(FAST_DIR)/final.v $(FAST_SRC)/design.json
+	$(call run_bench,$(FAST_DIR)/final.v,$(FAST_SRC)/tb,$(FAST_BYPASS_ARGS),$(FAST_DIR)/bypass_final)
+
 # own power breakdown of the routed 1.3 design, on the activity of its own
 # sign-off
 FAST_ACTIVITY ?= $(SIGNOFF_OUT)/fast_full/activity/activity.tcl
@@ -914,6 +930,6 @@ FAST_SIGNOFF_ARGS ?= --record
 signoff_1.3: fast_src fast_gds $(FAST_DIR)/final.v doc/images/nlc_fast_routed.png doc/images/nlc_fast_placed_units.png
 	$(MAKE) views RELEASE=1.3
 	$(MAKE) fast_checks fast_slack_units CHECK_DB=$(FAST_DIR)/final.odb
-	$(MAKE) fast_clock_skew fast_gated_hold fast_scan_flush fast_reset_xprop
+	$(MAKE) fast_clock_skew fast_gated_hold fast_scan_flush fast_reset_xprop fast_bypass
 	signoff run $(FAST_CONFIG) $(FAST_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/fast_full; \
 	status=$$?; $(MAKE) fast_ir_ff fast_power && $(MAKE) views_check port_timing RELEASE=1.3 && exit $$status

@@ -323,9 +323,9 @@ at 1.1 GHz.
        1.1 GHz, which threshold-voltage swaps can close at no area cost.
        Upsizing and hold buffers are counted against the 183 to 270 µm² at
        placement.
-     - utilization and floorplan checks of 1.3 at placement in CI; sign-off
-       goals of nlc_fast; cell area beside 1.2's in the run record of the
-       grade
+     - ``make fast_checks`` (utilization, floorplan_check) on the placed
+       1.3 design in CI; sign-off goals of nlc_fast; cell area and hold
+       buffers beside 1.2's in runs/speed_grade.rst
    * - S2
      - At 0.833 ns (1.2 GHz) every lane rank S1 to S4 fails by 78 to
        128 ps, from 38.7 to 89.1 ps of slack at 1.0 ns in 1.0's routed rank
@@ -341,5 +341,6 @@ at 1.1 GHz.
        are synthesis at the period, threshold voltage within the SLVT share,
        lane placement and sizing within the area budget, and last a
        restructure inside one rank, proved equal to 1.2's RTL.
-     - rank report of 1.3 against the 545 ps floor (own rank-delay script);
-       clock skew check of 1.3; sign-off slack and sdc of nlc_fast
+     - ``make fast_rank_delay`` against the 545 ps floor and ``make
+       fast_clock_skew`` on the routed 1.3 design in ``make signoff``;
+       sign-off slack, clocks and sdc of nlc_fast

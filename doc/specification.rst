@@ -810,8 +810,7 @@ and is reported beside 1.2's with the energy per sample.
 Release 1.3 is a new implementation of the 1.2 RTL. Make applies
 eco/nlc_fast.patch after 1.1's and 1.2's patches to a copy in
 build/nlc_fast/src, whose design description differs from 1.2's only in the
-clock period, the paths and one more bench run (Testbench, section Release
-1.3). The copy is synthesized at 0.909 ns and laid out with 1.0's stage
+clock period and the paths. The copy is synthesized at 0.909 ns and laid out with 1.0's stage
 scripts and 1.2's settings (flow/lp_settings.tcl). Settings
 of its own (flow/fast_settings.tcl) are added only where a measured cause
 asks for them. A 1.3 database holds 1.2's netlist, so the floorplan writes

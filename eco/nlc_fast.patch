@@ -70,13 +70,7 @@ diff -ruN -x __pycache__ a/design.json b/design.json
    ],
    "inc": [],
    "data": [
-@@ -72,11 +72,12 @@
-    "+test=vectors",
-    "+test=bus_reset +seed=2",
-    "+test=compute_reset +seed=3",
--   "+test=reset_values"
-+   "+test=reset_values",
-+   "+test=bypass +period_ns=0.9"
+@@ -76,7 +76,7 @@
    ]
   },
   "spec": "doc/specification.rst",
@@ -85,7 +79,7 @@ diff -ruN -x __pycache__ a/design.json b/design.json
   "macros": [
    "fakeram_256x64",
    "fakeram_32x46"
-@@ -85,7 +86,7 @@
+@@ -85,7 +85,7 @@
   "flow": {
    "config": "Makefile",
    "sdc": [
