@@ -35,6 +35,24 @@ nlc_eco1,setup_slack_ns,0.04522
 nlc_eco1,synth_cells,37897
 nlc_eco1,timed_endpoints,26241
 nlc_eco1,wire_length_um,191683
+nlc_fast,bench_cycles,45296
+nlc_fast,bench_latency_cycles,5
+nlc_fast,bench_samples_per_cycle,4
+nlc_fast,bench_workload_end_ns,41203
+nlc_fast,bench_workload_start_ns,1648
+nlc_fast,cell_area_um2,5710.65
+nlc_fast,core_area_um2,17031.8
+nlc_fast,die_area_um2,18202.8
+nlc_fast,excepted_endpoints,10492
+nlc_fast,exceptions,13
+nlc_fast,hold_slack_ns,0.013376
+nlc_fast,max_delays_ns,13.409
+nlc_fast,period_ns,0.909
+nlc_fast,power_mw,51.063
+nlc_fast,setup_slack_ns,0.028886
+nlc_fast,synth_cells,37290
+nlc_fast,timed_endpoints,26304
+nlc_fast,wire_length_um,190640
 nlc_lp,bench_cycles,44895
 nlc_lp,bench_latency_cycles,5
 nlc_lp,bench_samples_per_cycle,4
