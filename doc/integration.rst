@@ -320,3 +320,65 @@ chain  clock  1.1 flops  1.2 flops
 
 The scan-chain order file of 1.2 (nlc.chains) replaces 1.1's, and the
 chip's test patterns must be generated again from it.
+
+Release 1.3, the 1.1 GHz grade
+------------------------------
+
+Release 1.3 is the block for the family's 4.4 GS/s converter, with ``clk``
+at 1.1 GHz (0.909 ns). It is a new layout of the 1.2 RTL, and ``make views
+RELEASE=1.3`` writes its views into build/nlc_fast/views/. The ports, the
+pin order and edges, the memory map, the registers and their reset values,
+the clock gates, the latency of 5 ``clk`` cycles and the throughput of one
+sample a lane every cycle are those of 1.2 (interface description). The
+latency is 4.545 ns at 1.1 GHz, against 5 ns in 1.2, and the chip's latency
+tables hold in cycles. Figures below are from the whole sign-off of 1.3 and
+the own measurements on the same database (doc/release.rst names the run).
+
+The block drops into the slot of 1.0, 1.1 and 1.2. Its die is 1.2's, 165.24
+by 110.16 µm (18,203 µm², 1.500:1), with the core 2.16 µm inside each
+edge, and every pin stands where 1.2's does, on the same edge, layer and
+place. ``make views_check RELEASE=1.3`` holds the 1.3 views to 1.2's pin
+order on this die. The M7 straps are 1.2's, so the same 70 VDD and 75 VSS
+feed points serve (``make fast_feed_points``).
+
+The drop on each rail, with the SRAM powers scaled to the clock (3.3 mW for
+each 256x64 and 1.1 mW for the 32x46, an estimate):
+
+======  ===============================  ====================================
+rail    SS, 0.63 V (sign-off)            FF, 0.77 V (scripts/ir_ff.tcl)
+======  ===============================  ====================================
+VDD     2.44% (15.4 mV)                  1.16% (9.0 mV)
+VSS     1.80% (11.3 mV)                  1.23% (9.5 mV)
+======  ===============================  ====================================
+
+The worst point at SS is again the 32x46 SRAM of the estimator. The block
+draws 51.06 mW at SS on the workload of the testbench, of which 35.90 mW
+are the SRAMs (their Liberty power at 1.1 GHz and the scaled figures above,
+an estimate) and 15.17 mW the standard cells, against 45.97 mW and
+13.23 mW in 1.2. A sample costs 3.45 pJ in the standard cells, against
+3.31 pJ in 1.2.
+
+The clock reaches the registers earlier than in 1.2:
+
+=====  ======  ====================  =======  ====================
+clock  corner  1.3 insertion, mean   skew     1.2 insertion, mean
+=====  ======  ====================  =======  ====================
+clk    SS      269.9 ps              18.7 ps  290.5 ps
+clk    FF      166.2 ps              18.9 ps  178.4 ps
+hclk   SS      129.6 ps              1.6 ps   127.3 ps
+hclk   FF      81.6 ps               1.6 ps   80.1 ps
+=====  ======  ====================  =======  ====================
+
+The SDC views of 1.3 carry the new arrival bounds (``clk`` at SS 235.5 to
+303.7 ps, at FF 147.1 to 185.3 ps), widened by 3% of the mean arrival
+instead of 2%, because at 2% one hold path to ``ahb_hreadyout`` read
+0.07 ps better in the views than in the sign-off. ``make port_timing
+RELEASE=1.3`` meets every port budget at 1.1 GHz. The least margins are
+23.0 ps of hold on the AHB-Lite inputs and 24.9 ps on the lane inputs, both
+at FF. A lane input has 509 ps of the period inside the block, against
+600 ps in 1.2, because the 400 ps outside it stay absolute.
+
+The eight chains are stitched afresh and keep their clocks and 1.2's
+lengths (701, 702, 702, 701, 702, 702 and 702 flops on ``clk``, 141 on
+``hclk``). The scan-chain order file of 1.3 (nlc.chains) is its own, and
+the chip's test patterns for 1.3 must be generated from it.

@@ -1,6 +1,102 @@
 Wakefield-NLC releases
 ======================
 
+Release 1.3 of Wakefield-NLC is the 1.1 GHz grade of the hard macro
+``nlc``: release 1.2's RTL, function, ports, registers and clock gates,
+laid out anew and closed with ``clk`` at 0.909 ns in 1.2's die. Releases
+1.0, 1.1 and 1.2 stay buildable from the same checkout and signed off.
+``make signoff`` in a clean checkout of 7cab907 beside the project, with an
+empty build folder, rebuilt the four releases and gave SIGNOFF PASS for
+``nlc``, ``nlc_eco1`` and ``nlc_lp`` with their records unchanged. 1.3
+meets every target, but ``nlc_fast`` is SIGNOFF OPEN, not signed off: the
+locked testbench aborts its run ``bypass`` at 0.909 ns before it judges the
+design, and that run, its gate simulation and the coverage and mutant
+checks that need it stand open in signoff/pending.
+
+Release 1.3
+-----------
+
+The change is the patch eco/nlc_fast.patch to 1.2's design description,
+which sets the ``clk`` period to 0.909 ns and names the 1.3 copy's files
+(specification, section Release 1.3: the 1.1 GHz grade). The RTL and the
+testbench are 1.2's. 1.3 is synthesized with constraints/nlc_fast_func.sdc
+and laid out by 1.0's stage scripts with 1.2's settings and its own,
+flow/fast_settings.tcl, which take the functional constraints of 1.3, name
+the release in the floorplan, size the core by 1.0's outline values and
+widen the views' reference arrivals. Its views come from ``make views
+RELEASE=1.3`` and are written to build/nlc_fast/views/, with the same files
+as 1.0's below.
+
+To build the four releases from a clean checkout::
+
+    mkdir -p /var/cache/nlc/build && ln -s /var/cache/nlc/build build
+    make signoff
+    signoff run signoff/nlc_fast.toml --release --out build/signoff/fast_release
+
+``make signoff`` took 85 minutes (5,080 s) on eight threads.
+
+All figures are from the ``make signoff`` run at 7cab907, at SS (0.63 V,
+100 C) or FF (0.77 V, 0 C) with extracted parasitics and 5% on-chip
+variation, and at 1.1 GHz.
+
+========================================  ==========================  ==============================  ====================
+target                                    limit                       1.3 measured                    run
+========================================  ==========================  ==============================  ====================
+setup, func, SS and FF                    slack >= 0 at 1.1 GHz       +28.9 ps, +310.9 ps             sign-off slack
+setup, shift, SS and FF                   slack >= 0 at 100 MHz       +4,815 ps, +5,377 ps            sign-off slack
+hold, func and shift, SS and FF           slack >= 0                  +36.0 ps, +13.4 ps              sign-off slack
+hold into gated registers, shift, FF      slack >= 0                  +13.8 ps                        ``make fast_gated_hold``
+clock gate enables, SS setup, FF hold     slack >= 0                  +162.2 ps, +108.0 ps            ``make fast_clock_skew``
+throughput                                4 samples per cycle         4.000                           bench run workload
+latency, same in bypass                   at most 11 cycles           5; 5 in bypass at 0.900 ns      bench, gate simulation,
+                                                                                                      ``make fast_bypass``
+rank S1 to S4 worst path, routed, SS      545 ps to the period        662 to 749 ps                   ``make fast_checks``
+lane register fanout, placed              at most 16                  10 (saturated 2)                ``make fast_checks``
+die                                       1.5:1 within 0.5%,          165.24 x 110.16 µm, 1.500:1,    sign-off placement,
+                                          at most 18,650 µm²          18,203 µm²                      goals
+utilization, placed and routed            54% within one point        53.29%, 54.95%                  ``make fast_checks``
+static IR drop, SS, VDD and VSS           3% per rail                 2.44%, 1.80%                    sign-off ir
+static IR drop, FF, VDD and VSS           3% per rail                 1.16%, 1.23%                    ``make fast_ir_ff``
+clock skew, clk, SS and FF                at most 50 ps               18.7 ps, 18.9 ps                ``make fast_clock_skew``
+SLVT share                                at most 32% of cells        8.7% routed, 7.6% placed        ``make fast_checks``
+DRC, LVS                                  no error beyond a stock     0 judged markers, clean         sign-off drc, lvs
+                                          block's
+scan                                      8 chains, 7 clk, 1 hclk     701/702 and 141 flops, flushed  ``make fast_checks``,
+                                                                                                      ``make fast_scan_flush``
+control outputs after reset               never unknown               none unknown                    ``make fast_reset_xprop``
+1.2 interface kept                        ports, pin order            unchanged                       sign-off frozen
+views read back                           no port path better than    180 port groups, none better    ``make views_check``
+                                          in the sign-off
+port timing of the timing models          budgets met at 1.1 GHz      least margin 23.0 ps            ``make port_timing``
+bench runs on RTL and netlists            every run passes            11 of 12; bypass aborts at      sign-off bench, gatesim
+                                                                      0.909 ns (open)
+========================================  ==========================  ==============================  ====================
+
+The design draws 51.06 mW at SS on the workload at 1.1 GHz, of which
+35.90 mW are the SRAMs, an estimate, and 15.17 mW the standard cells,
+against 13.23 mW in 1.2 at 1.0 GHz. A sample costs 3.45 pJ in the standard
+cells, against 3.31 pJ in 1.2. The cell area is 5,710.7 µm², 23.7 µm² over
+1.2's. The levers that were tried, and what each gave, are in
+runs/speed_grade.rst.
+
+The locked testbench's run ``bypass`` waits at most 64 ``hclk`` edges for
+an edge at the ``clk`` phase of its first timed bus access. At 0.909 ns,
+0.910 ns on the simulator's 1 ps grid, that phase recurs only every 91
+edges, and the run aborts at 5,058 ns before any check of the design
+(Testbench, section Release 1.3). The same run at 0.900 ns passes on the
+1.3 RTL and routed netlist with a latency of 5 cycles (``make
+fast_bypass``). The run stays open in signoff/pending, with its gate
+simulation and the coverage and mutant checks of nlc_fast, which need every
+run to pass. The 1.3 RTL is 1.2's, whose coverage and mutants pass in
+nlc_lp's sign-off. ``signoff run signoff/nlc_fast.toml --release`` on the
+same build, which takes no item as open, gave SIGNOFF FAIL in 867 s: bench,
+gate simulation, coverage and mutants failed on the same run, and the other
+26 checks passed, the record of 1.3's figures among them
+(runs/excerpts/fast_release.txt).
+
+Release 1.2
+-----------
+
 Release 1.2 of Wakefield-NLC lowers the power of the hard macro ``nlc``
 with clock gates on the lanes' coefficient registers and on the estimator's
 replay registers, and keeps 1.1's function, latency, throughput, ports, pin
@@ -16,9 +112,6 @@ sign-offs. ``signoff run signoff/nlc_lp.toml --release`` on the same build
 gave SIGNOFF PASS with 30 checks passed, record among them (runs/power.rst,
 runs/excerpts/lp_release.txt). The commits after 486fd0c change documents
 and records, and run the three benches side by side in CI.
-
-Release 1.2
------------
 
 The change is the patch eco/nlc_lp.patch to the 1.1 RTL and to the design
 description's paths (specification, section Release 1.2). 1.2 is laid out

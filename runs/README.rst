@@ -240,3 +240,81 @@ exists. Area is the standard-cell area after the stage (macros add
      - 0
      - 5,749, 5,755 and 5,687
      - power.rst
+   * - 1.2's routed design timed at 0.909 ns
+     - 486fd0c
+     - 3
+     - routed, own slack by unit
+     - -54.6
+     - -6,478
+     - 
+     - 
+     - 
+     - 5,687
+     - speed_grade.rst
+   * - 1.3: 1.2's netlist, unchanged flow with the 1.3 constraints
+     - before 3a59f25, 1.2's netlist
+     - 3
+     - global route
+     - +17.4
+     - 0
+     - +15.0
+     - 1 track
+     - 
+     - 5,653
+     - speed_grade.rst
+   * - 1.3: synthesis at 0.909 ns, 1.2's outline values, whole sign-off of
+       the working build
+     - before 3a59f25
+     - 3
+     - sign-off, FAIL on the bench's bypass run and record
+     - +27.6
+     - 0
+     - +12.0
+     - 4 tracks at global route
+     - 0
+     - 5,680
+     - speed_grade.rst
+   * - 1.3: the same with LVT for the lanes' arithmetic
+     - before 3a59f25, trial setting not committed
+     - 3
+     - global route; utilization 55.43%
+     - +22.9
+     - 0
+     - +15.0
+     - 2 tracks
+     - 
+     - 5,841
+     - speed_grade.rst
+   * - 1.3: the same with a fence for each lane
+     - before 3a59f25, trial setting not committed
+     - 3
+     - global route; utilization 55.74%
+     - +16.8
+     - 0
+     - +15.2
+     - 5 tracks
+     - 
+     - 5,896
+     - speed_grade.rst
+   * - 1.3 on 1.0's outline values, whole sign-off of the working build
+     - 3a59f25
+     - 3
+     - sign-off, FAIL on the design check's 13 runs and record
+     - +28.9
+     - 0
+     - +13.4
+     - 6 tracks at global route
+     - 0
+     - 5,711
+     - speed_grade.rst
+   * - 1.3 in ``make signoff`` of a clean checkout, with 1.0, 1.1 and 1.2
+     - 7cab907
+     - 3
+     - sign-off, OPEN on the bench's run bypass; 1.0 to 1.2 PASS
+     - +28.9
+     - 0
+     - +13.4
+     - 6 tracks at global route
+     - 0
+     - 5,711
+     - speed_grade.rst

@@ -1,70 +1,80 @@
 # Wakefield-NLC
 
 Wakefield-NLC is the polyphase memory-polynomial linearizer of a four-way
-time-interleaved 12-bit, 4 GS/s converter. Every cycle of its 1.0 GHz compute
-clock it takes one sample and dither bit from each sub-converter and returns
-four 14-bit corrected samples five cycles later, with no stall. A background
-estimator adapts the coefficients from a captured block of 512 cycles and the
-known dither, and the register EVENTS tells the firmware which lanes limited a
+time-interleaved 12-bit converter. Every cycle of its compute clock it takes
+one sample and dither bit from each sub-converter and returns four 14-bit
+corrected samples five cycles later, with no stall. A background estimator
+adapts the coefficients from a captured block of 512 cycles and the known
+dither, and the register EVENTS tells the firmware which lanes limited a
 result. The block is an ASAP7 hard macro, level `nlc`, at DEPTH 3, with six
-SRAMs and an AHB-Lite slave on a 400 MHz fabric clock.
+SRAMs and an AHB-Lite slave on a 400 MHz fabric clock. It comes in two
+grades: release 1.2 at 1.0 GHz for the 4 GS/s converter, and release 1.3 at
+1.1 GHz for the 4.4 GS/s one, with the same RTL, interface and die.
 
-![routed layout of release 1.2](doc/images/nlc_lp_routed.png)
+![routed layout of release 1.3](doc/images/nlc_fast_routed.png)
 
-**Status: release 1.2 signed off; releases 1.0 and 1.1 signed off and still
-built.** Release 1.2 is a new implementation of 1.1's function with clock
-gates on the lanes' coefficient registers and the estimator's replay
-registers, and draws 14.1% less power in its standard cells
-(doc/release.rst). `make signoff` from a clean checkout of 486fd0c, with an
-empty build folder, rebuilt all three releases and gave SIGNOFF PASS for
-`nlc` and `nlc_eco1` with their records unchanged and for `nlc_lp`,
-recorded (29, 30 and 29 checks passed). `signoff run signoff/nlc_lp.toml
---release` on the same build gave SIGNOFF PASS with 30 checks passed. Every
-own measurement passed on the three databases. No item is open in
-signoff/pending.
+**Status: release 1.3 meets every target at 1.1 GHz but is not signed off;
+releases 1.0, 1.1 and 1.2 are signed off and still built.** `make signoff`
+from a clean checkout of 7cab907, with an empty build folder, rebuilt the
+four releases and gave SIGNOFF PASS for `nlc`, `nlc_eco1` and `nlc_lp` with
+their records unchanged, and SIGNOFF OPEN for `nlc_fast`, recorded. Every
+check of 1.3's layout, timing, power, IR drop and equivalence passed, and
+every own measurement passed on the four databases. What stays open is the
+locked testbench's run `bypass`, which aborts at 0.909 ns before it judges
+the design, because the clock phase that its timed bus accesses wait for
+recurs only every 91 fabric clock edges (tb/README.rst). That run, its gate
+simulation and the coverage and mutant checks that need it are listed in
+signoff/pending. The same run at 0.900 ns passes on the 1.3 RTL and routed
+netlist (`make fast_bypass`). `signoff run signoff/nlc_fast.toml --release`
+on the same build, which takes no item as open, gave SIGNOFF FAIL on those
+four checks and passed the other 26, the record of 1.3's figures among them.
 
-| target | limit | 1.2 measured | run |
-|---|---|---|---|
-| compute clock, setup at SS and FF, func and shift | 1.0 GHz, slack >= 0 | +47.3 ps func SS, +393.1 ps func FF, +4.70 ns shift SS, +5.35 ns shift FF | sign-off slack |
-| hold at SS and FF, func and shift | slack >= 0 | +36.7 ps at SS, +12.8 ps at FF (func and shift) | sign-off slack |
-| hold into gated registers, shift, FF | slack >= 0 | +14.2 ps, 2,865 flops behind 26 gates | `make lp_gated_hold` |
-| throughput | 4 samples per cycle | 4.000 | bench run workload, in sign-off |
-| latency, sample to result | at most 11 cycles, same in bypass | 5, 5 in bypass | bench runs workload and bypass, also on both netlists |
-| standard cells' power, SS, workload | at most 13.855 mW, nine tenths of 1.1's 15.394 mW | 13.230 mW (45.966 mW in all, SRAMs 32.736 mW) | sign-off power and goals |
-| rank worst path S1 to S4, routed, SS | 600 ps to the period | 692 to 801 ps (saturated 650 to 702 ps) | `make lp_checks` |
-| datapath register fanout after placement | at most 16 | 10 (saturated 2); 12 routed | `make lp_checks` |
-| outline | 1.5:1 within 0.5%, at most 18,650 µm² | 165.24 x 110.16 µm, 1.500:1, 18,203 µm² | sign-off goals, `make lp_checks` |
-| utilization | 54% within one point | 53.40% placed, 54.81% routed | `make lp_checks` |
-| static IR drop at SS | 3% per rail | VDD 2.24%, VSS 1.65% | sign-off ir |
-| static IR drop at FF | 3% per rail | VDD 0.93%, VSS 1.13% | `make lp_ir_ff` |
-| SLVT share | at most 32% of cells | 5.0% | `make lp_checks` |
-| pins, layers | south and west edges in spine order, M2 to M7 | 1.1's order and edges on the new outline | sign-off frozen, `make views_check` |
-| port budgets, uncertainty, derates | as specified | met; least margin of the timing models 22.9 ps (AHB-Lite input hold at FF) | sign-off sdc, constrained; `make port_timing` |
-| DRC, LVS | no error beyond a stock block's | clean | sign-off drc, lvs |
-| scan | 8 chains, 7 on clk and 1 on hclk, full scan | 701 and 702 flops on clk, 141 on hclk, flushed | `make lp_checks`, `make lp_scan_flush` |
-| control outputs after reset | never unknown | none unknown | `make lp_reset_xprop` |
-| cells | 40,000 planned at DEPTH 3 | 37,094 logic cells in the 1.2 RTL's synthesis | sign-off size |
+| target | limit | 1.2, 1.0 GHz | 1.3, 1.1 GHz | run |
+|---|---|---|---|---|
+| compute clock, setup at SS and FF, func | slack >= 0 | +47.3 ps SS, +393.1 ps FF | +28.9 ps SS, +310.9 ps FF | sign-off slack |
+| setup in shift at 100 MHz, SS and FF | slack >= 0 | +4.70 ns, +5.35 ns | +4.81 ns, +5.38 ns | sign-off slack |
+| hold at SS and FF, func and shift | slack >= 0 | +36.7 ps SS, +12.8 ps FF | +36.0 ps SS, +13.4 ps FF | sign-off slack |
+| hold into gated registers, shift, FF | slack >= 0 | +14.2 ps | +13.8 ps | `make lp_gated_hold`, `make fast_gated_hold` |
+| throughput | 4 samples per cycle | 4.000 (4.0 GS/s) | 4.000 (4.4 GS/s) | bench run workload, in sign-off |
+| latency, sample to result | at most 11 cycles, same in bypass | 5, 5 in bypass | 5 (4.545 ns); 5 in bypass at 0.900 ns, the run at 0.909 ns open | bench, gate simulation, `make fast_bypass` |
+| standard cells' power, SS, workload | 1.2: at most 13.855 mW; 1.3: reported | 13.230 mW, 3.31 pJ a sample | 15.166 mW, 3.45 pJ a sample | sign-off power |
+| rank worst path S1 to S4, routed, SS | 60% of the period (600 ps, 545 ps) to the period | 692 to 801 ps | 662 to 749 ps | `make lp_checks`, `make fast_checks` |
+| datapath register fanout after placement | at most 16 | 10 | 10 | own fanout check |
+| outline | 1.5:1 within 0.5%, at most 18,650 µm² | 165.24 x 110.16 µm, 18,203 µm² | the same | sign-off goals, own floorplan check |
+| utilization, placed and routed | 54% within one point | 53.40%, 54.81% | 53.29%, 54.95% | own utilization check |
+| static IR drop at SS, VDD and VSS | 3% per rail | 2.24%, 1.65% | 2.44%, 1.80% (SRAMs at 3.3 and 1.1 mW) | sign-off ir |
+| static IR drop at FF, VDD and VSS | 3% per rail | 0.93%, 1.13% | 1.16%, 1.23% | `make lp_ir_ff`, `make fast_ir_ff` |
+| SLVT share | at most 32% of cells | 5.0% | 8.7% | own SLVT check |
+| pins, layers | south and west edges in spine order, M2 to M7 | 1.1's order and edges | 1.2's pins, same places | sign-off frozen, `make views_check` |
+| port budgets, uncertainty, derates | as specified | met; least margin 22.9 ps | met at 1.1 GHz; least margin 23.0 ps | sign-off sdc, constrained; `make port_timing` |
+| DRC, LVS | no error beyond a stock block's | clean | clean | sign-off drc, lvs |
+| scan | 8 chains, 7 on clk and 1 on hclk, full scan | 701 and 702 flops on clk, 141 on hclk, flushed | the same lengths, own order, flushed | own scan checks and flush |
+| control outputs after reset | never unknown | none unknown | none unknown | own four-state reset run |
+| cells | 40,000 planned at DEPTH 3 | 37,094 logic cells | 37,255 logic cells | sign-off size |
 
-All figures are from the `make signoff` run at 486fd0c. They rest on SRAM
-models that have a typical timing view and no power view of their own, so
-paths into the SRAMs, the power and the IR drop are estimates. The figures
-of 1.0 and 1.1 are in doc/release.rst; that run reproduced them exactly.
+All figures are from the `make signoff` run at 7cab907; 1.2's are the
+figures of its earlier sign-off at 486fd0c, which that run reproduced. They
+rest on SRAM models that have a typical timing view and no power view of
+their own, so paths into the SRAMs, the power and the IR drop are
+estimates. The figures of 1.0 and 1.1 are in doc/release.rst, and the levers
+tried for 1.3 in runs/speed_grade.rst.
 
-What is open, though nothing fails:
+What is open:
 
+- 1.3 is not signed off: the locked testbench's run `bypass` aborts at
+  0.909 ns, and coverage and mutants of `nlc_fast` can't run behind it
+  (signoff/pending); 1.3's RTL is 1.2's, whose coverage and mutants pass;
 - the SRAM timing, power and layout are estimates or black boxes, as above;
-- clock gates in front of the SRAMs were built and measured (12.4 mW less
-  in the model) but fail the equivalence proof against 1.1, so 1.2 has none;
-- lane placement, threshold voltage on slack and a clock tree built for
-  power were sized by estimate only (runs/power.rst);
-- 1.2's utilization lies 0.40 points inside the window when placed and 0.19
-  points when routed, so a change that adds hold buffers can move it out;
+- 1.3's routed utilization lies 0.05 points inside the window and its
+  placed one 0.29 points; the next die up placed it 0.04 points inside
+  (runs/speed_grade.rst), so a change that adds hold buffers can move it out;
+- clock gates in front of the SRAMs were built and measured for 1.2 (12.4 mW
+  less in the model) but fail the equivalence proof against 1.1, so neither
+  grade has them;
 - the sign-off's DRC runs on 41 of the die's 204 windows;
 - three mutants of 1.2 survive with no effect at the ports, and five
   branches of the estimator are hold arms that its gates never open
   (tb/README.rst);
-- the bench runs take about 30 s together under the sign-off, near the 40 s
-  at which the sign-off notes that gate simulation and mutants slow down;
 - the four-state reset run does not read EVENTS, so it does not see 1.1's
   event flops;
 - the estimator converges slowly, and a bus write to the capture profile's
@@ -82,7 +92,9 @@ model, testbench and design description only through eco/nlc_eco1.patch,
 which make applies to a copy in build/nlc_eco1/src. Release 1.2 changes the
 RTL and the design description's paths only through eco/nlc_lp.patch, which
 make applies after 1.1's to a copy in build/nlc_lp/src; its model and
-testbench are 1.1's.
+testbench are 1.1's. Release 1.3 changes only the design description, the
+clock period and the paths, through eco/nlc_fast.patch, applied after 1.2's
+to a copy in build/nlc_fast/src.
 
 ## Use
 
@@ -101,18 +113,22 @@ netlist equal to that RTL. For release 1.2 it applies its patch, runs
 `signoff run signoff/nlc_lp.toml --only lock,design,bench,mutants,coverage`,
 proves the 1.2 synthesized netlist equal to the 1.1 RTL with the clock gates
 taken as enables, places 1.2, and runs its own measurements, the proof of
-its placed netlist and `--early`.
+its placed netlist and `--early`. For release 1.3 it runs `signoff run
+signoff/nlc_fast.toml --only lock,design,bench`, whose run `bypass` stands
+open, synthesizes and places 1.3 beside 1.2, and runs its own measurements,
+the proof of its placed netlist and `--early`.
 
 `make gds` builds the routed 1.0 design and its GDS in build/nlc/ in about
 three minutes, `make eco_gds` the ECO of 1.1 on it in build/nlc_eco1/ in
-about two more, and `make lp_gds` release 1.2 in build/nlc_lp/ in about
-four. `make signoff` runs the whole sign-off of the three releases with
-every own measurement in about 57 minutes. `make views` writes the
-hand-off views of 1.2 (GDS, LEF, Liberty and SPEF at SS and FF, netlist, an
-SDC for each mode and corner, pin order and scan-chain order) into
-build/nlc_lp/views/, `make views RELEASE=1.1` and `RELEASE=1.0` those of the
-earlier releases, and `make views_check` reads them back against the
-sign-off. build/ is best a link to a cache folder, since a run rebuilds only
+about two more, `make lp_gds` release 1.2 in build/nlc_lp/ in about four,
+and `make fast_gds` release 1.3 in build/nlc_fast/ in about four. `make
+signoff` runs the whole sign-off of the four releases with every own
+measurement in about 85 minutes. `make views` writes the hand-off views
+of 1.2 (GDS, LEF, Liberty and SPEF at SS and FF, netlist, an SDC for each
+mode and corner, pin order and scan-chain order) into build/nlc_lp/views/,
+`make views RELEASE=1.3` those of the 1.1 GHz grade into
+build/nlc_fast/views/, `RELEASE=1.1` and `RELEASE=1.0` those of the earlier
+releases, and `make views_check` reads them back against the sign-off. build/ is best a link to a cache folder, since a run rebuilds only
 the stages whose inputs changed.
 
 ## Tools
@@ -130,12 +146,12 @@ NumPy.
 |---|---|
 | doc/ | specification, interface description, design review, integration notes, releases |
 | rtl/ | the Verilog of release 1.0, one module per file |
-| eco/ | the patches of release 1.1 (RTL, model, testbench, design description) and of release 1.2 (RTL) |
+| eco/ | the patches of release 1.1 (RTL, model, testbench, design description), release 1.2 (RTL) and release 1.3 (design description) |
 | tb/ | the self-checking top-level testbench, the scan and reset runs, and the clock gating testbench of 1.2 |
 | model/ | the bit-exact reference model and its tests |
 | tests/cases/ | vectors written by model/make_vectors.py |
-| constraints/ | SDC for the modes func and shift |
-| flow/ | one layout script per stage, settings, 1.2's own settings and the pin-order file, and the ECO's stages |
+| constraints/ | SDC for the modes func and shift, and func of the 1.1 GHz grade |
+| flow/ | one layout script per stage, settings, the own settings of 1.2 and 1.3, the pin-order file, and the ECO's stages |
 | scripts/ | own measurements on the placed and routed design |
 | tools/ | tool commands, synthesis script, hooks and tool notes |
 | signoff/ | sign-off configuration, locked limits and open items |
