@@ -94,6 +94,14 @@ gate simulation, coverage and mutants failed on the same run, and the other
 26 checks passed, the record of 1.3's figures among them
 (runs/excerpts/fast_release.txt).
 
+A trial of .ci/run in a clean clone of fb82385 with an empty environment
+(``env -i PATH="$PATH" CI=true bash .ci/run``) passed in 844 s on a machine
+otherwise idle, against the aim of 20 minutes. In it, ``signoff run
+signoff/nlc_fast.toml --only lock,design,bench`` stood open on the run
+``bypass`` as listed, 1.3 placed with 53.29% utilization and 7.6% SLVT, its
+own checks passed, its placed netlist was proved equal to its RTL, and its
+``--early`` run passed the constraints, exceptions and taps.
+
 Release 1.2
 -----------
 
