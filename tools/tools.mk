@@ -95,3 +95,14 @@ verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-li
   grep -E '^(clk period|FIGURE latency_cycles|checks: |BENCH )' $(4)/run.log || tail -20 $(4)/run.log; \
   [ $$status -eq 0 ] && [ "$$(grep '^BENCH ' $(4)/run.log | tail -1)" = "BENCH PASS" ]
 endef
+
+# the same bench built once and not run, for scripts that run it several
+# times: $(1) design files, $(2) testbench folder, $(3) work folder, which
+# then holds obj/bench
+define build_bench
+@mkdir -p $(3)
+@python3 tools/activity_cells.py $(3)/cells.v $(ACTIVITY_LIBS)
+verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module nlc_tb -Mdir $(3)/obj -o bench $(3)/cells.v tools/activity_srams.sv $(1) $(2)/nlc_tb_pkg.sv $(2)/nlc_tb.sv \
+  > $(3)/build.log 2>&1 || { grep -m 20 '%Error' $(3)/build.log; tail -5 $(3)/build.log; exit 1; }
+endef
