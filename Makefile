@@ -731,6 +731,7 @@ FAST := nlc_fast
 FAST_DIR := build/$(FAST)
 FAST_SRC := $(FAST_DIR)/src
 FAST_PATCH := eco/$(FAST).patch
+FAST_TB_PATCH := eco/$(FAST)_tb.patch
 FAST_CONFIG := signoff/$(FAST).toml
 FAST_SDC := constraints/nlc_fast_func.sdc
 FAST_SETTINGS := flow/fast_settings.tcl
@@ -747,8 +748,8 @@ fast_grt: $(FAST_DIR)/9_grt.odb
 fast_final: $(FAST_DIR)/final.odb
 fast_gds: $(FAST_DIR)/final.gds
 
-$(FAST_DIR)/src.stamp: $(ECO_PATCH) $(LP_PATCH) $(FAST_PATCH) $(ECO_BASE) FORCE
-	$(call stamp,$(ECO_PATCH) $(LP_PATCH) $(FAST_PATCH) $(ECO_BASE))
+$(FAST_DIR)/src.stamp: $(ECO_PATCH) $(LP_PATCH) $(FAST_PATCH) $(FAST_TB_PATCH) $(ECO_BASE) FORCE
+	$(call stamp,$(ECO_PATCH) $(LP_PATCH) $(FAST_PATCH) $(FAST_TB_PATCH) $(ECO_BASE))
 
 $(FAST_SRC)/design.json: $(FAST_DIR)/src.stamp
 	rm -rf $(FAST_SRC)
@@ -757,6 +758,7 @@ $(FAST_SRC)/design.json: $(FAST_DIR)/src.stamp
 	patch -p1 -s -d $(FAST_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
 	patch -p1 -s -d $(FAST_SRC) --no-backup-if-mismatch < $(LP_PATCH)
 	patch -p1 -s -d $(FAST_SRC) --no-backup-if-mismatch < $(FAST_PATCH)
+	patch -p1 -s -d $(FAST_SRC) --no-backup-if-mismatch < $(FAST_TB_PATCH)
 
 # synthesis of the 1.3 copy at 0.909 ns
 $(FAST_DIR)/1_synth.stamp $(FAST_DIR)/1_synth.v: RTL_FILES = $(FAST_RTL)
@@ -873,21 +875,59 @@ fast_placed_proof:
 fast_bench: $(FAST_SRC)/design.json
 	signoff run $(FAST_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/fast_bench
 
-# the bench's run bypass with clk at 0.900 ns, on the 1.3 RTL and routed
-# netlist. At 0.909 ns the locked testbench aborts that run before it judges
-# the design, because the clk phase of its timed bus accesses recurs only
-# every 91 hclk edges, beyond its wait of 64. At 0.900 ns it recurs every 9
-FAST_BYPASS_ARGS := +test=bypass +period_ns=0.9
+# release 1.3's testbench patch (eco/nlc_fast_tb.patch), which lets the
+# run bypass find the hclk edge of its timed bus accesses at any clk period
+# on the simulator's grid. Its runs, each with a table in $(FAST_TB_WORK):
+# - fast_tb_sameness: the twelve runs of 1.2's list at 1.0 ns on the 1.2
+#   RTL, 1.2's testbench against the patched one, the same verdict and count
+#   of checks in each run
+# - fast_bypass_periods: the run bypass on the 1.3 RTL at 0.909 ns, at
+#   0.900 ns, where the phase recurs every 9 hclk edges, and at 0.998 ns,
+#   where it recurs every 499, the most of any period on the grid from 0.900
+#   to 1.000 ns, since the clock's two equal halves make its period an even
+#   count of ps; 0.999 ns runs as 1.000 ns. fast_bypass_periods_final runs
+#   the same on the routed netlist
+# - fast_tb_probes: the patched run at 0.909 ns fails on two faults planted
+#   in the RTL (scripts/plant.py), and aborts with its message where the
+#   search's bound is cut to half the phase recurrence
+FAST_TB_WORK := $(FAST_DIR)/tb_patch
+FAST_PERIODS := --run +test=bypass --period 0.909 --period 0.9 --period 0.998 --period 0.999
 
-.PHONY: fast_bypass fast_bypass_rtl fast_bypass_final
+.PHONY: fast_tb_sameness fast_bypass_periods fast_bypass_periods_final fast_tb_probes
 
-fast_bypass: fast_bypass_rtl fast_bypass_final
+fast_tb_sameness: $(LP_SRC)/design.json $(FAST_SRC)/design.json
+	$(call build_bench,$(LP_RTL),$(LP_SRC)/tb,$(FAST_TB_WORK)/locked)
+	$(call build_bench,$(LP_RTL),$(FAST_SRC)/tb,$(FAST_TB_WORK)/patched)
+	python3 scripts/bench_runs.py --compare --runs-from $(LP_SRC)/design.json --jobs $(THREADS) \
+	  --bench 1.2=$(FAST_TB_WORK)/locked/obj/bench --bench patched=$(FAST_TB_WORK)/patched/obj/bench \
+	  --work $(FAST_TB_WORK)/sameness --table $(FAST_TB_WORK)/sameness.txt \
+	  --title "1.2's twelve runs at 1.0 ns on the 1.2 RTL: 1.2's testbench and 1.3's patched one (make fast_tb_sameness)"
 
-fast_bypass_rtl: $(FAST_SRC)/design.json
-	$(call run_bench,$(FAST_RTL),$(FAST_SRC)/tb,$(FAST_BYPASS_ARGS),$(FAST_DIR)/bypass_rtl)
+fast_bypass_periods: $(FAST_SRC)/design.json
+	$(call build_bench,$(FAST_RTL),$(FAST_SRC)/tb,$(FAST_TB_WORK)/rtl)
+	python3 scripts/bench_runs.py $(FAST_PERIODS) --jobs 3 --bench rtl=$(FAST_TB_WORK)/rtl/obj/bench \
+	  --work $(FAST_TB_WORK)/periods_rtl --table $(FAST_TB_WORK)/periods_rtl.txt \
+	  --title "run bypass of 1.3's patched testbench on the 1.3 RTL (make fast_bypass_periods)"
 
-fast_bypass_final: $(FAST_DIR)/final.v $(FAST_SRC)/design.json
-	$(call run_bench,$(FAST_DIR)/final.v,$(FAST_SRC)/tb,$(FAST_BYPASS_ARGS),$(FAST_DIR)/bypass_final)
+fast_bypass_periods_final: $(FAST_DIR)/final.v $(FAST_SRC)/design.json
+	$(call build_bench,$(FAST_DIR)/final.v,$(FAST_SRC)/tb,$(FAST_TB_WORK)/final)
+	python3 scripts/bench_runs.py $(FAST_PERIODS) --jobs 3 --bench routed=$(FAST_TB_WORK)/final/obj/bench \
+	  --work $(FAST_TB_WORK)/periods_final --table $(FAST_TB_WORK)/periods_final.txt \
+	  --title "run bypass of 1.3's patched testbench on 1.3's routed netlist (make fast_bypass_periods_final)"
+
+# $(1) fault of scripts/plant.py, $(2) text that the failing run must print
+define fast_probe
+python3 scripts/plant.py $(1) $(FAST_SRC) $(FAST_TB_WORK)/probes/$(1)
+$(call build_bench,$(FAST_TB_WORK)/probes/$(1)/rtl/*.v,$(FAST_TB_WORK)/probes/$(1)/tb,$(FAST_TB_WORK)/probes/$(1)/build)
+python3 scripts/bench_runs.py --run +test=bypass --period 0.909 --expect 'fail:$(2)' \
+  --bench $(1)=$(FAST_TB_WORK)/probes/$(1)/build/obj/bench --work $(FAST_TB_WORK)/probes/$(1)/runs \
+  --table $(FAST_TB_WORK)/probes/$(1).txt --title "run bypass at 0.909 ns with the fault $(1) (make fast_tb_probes)"
+endef
+
+fast_tb_probes: $(FAST_SRC)/design.json
+	$(call fast_probe,lane_never_sets,lane 2 limited for one cycle with the bus idle)
+	$(call fast_probe,clear_wins,raised 0 cycles from the cycle of a clear)
+	$(call fast_probe,bound_cut,no hclk edge at the phase of the timed transfers in 45 hclk edges)
 
 # own power breakdown of the routed 1.3 design, on the activity of its own
 # sign-off
@@ -930,6 +970,6 @@ FAST_SIGNOFF_ARGS ?= --record
 signoff_1.3: fast_src fast_gds $(FAST_DIR)/final.v doc/images/nlc_fast_routed.png doc/images/nlc_fast_placed_units.png
 	$(MAKE) views RELEASE=1.3
 	$(MAKE) fast_checks fast_slack_units CHECK_DB=$(FAST_DIR)/final.odb
-	$(MAKE) fast_clock_skew fast_gated_hold fast_scan_flush fast_reset_xprop fast_bypass
+	$(MAKE) fast_clock_skew fast_gated_hold fast_scan_flush fast_reset_xprop fast_bypass_periods_final
 	signoff run $(FAST_CONFIG) $(FAST_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/fast_full; \
 	status=$$?; $(MAKE) fast_ir_ff fast_power && $(MAKE) views_check port_timing RELEASE=1.3 && exit $$status

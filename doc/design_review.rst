@@ -344,3 +344,37 @@ at 1.1 GHz.
      - ``make fast_rank_delay`` against the 545 ps floor and ``make
        fast_clock_skew`` on the routed 1.3 design in ``make signoff``;
        sign-off slack, clocks and sdc of nlc_fast
+
+Finding S3 came later, from 1.3's first whole sign-off (``make signoff`` at
+7cab907), in which the testbench locked for the grade could not judge the
+design. The plan now carries its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S3
+     - The plan locked 1.2's testbench for 1.3 without running it at
+       0.909 ns. Its run ``bypass`` waits at most 64 hclk edges for an edge
+       at the clk phase of its first timed EVENTS access. On the simulator's
+       1 ps grid 0.909 ns runs as 0.910 ns, and with hclk at 2.5 ns that
+       phase recurs every 91 edges, so the run aborts at 5,058 ns, and 1.3's
+       bench, gate simulation, coverage and mutants can't judge the design.
+     - high
+     - The grade's period stays 0.909 ns. 1.3's own testbench patch,
+       eco/nlc_fast_tb.patch, changes only that search: the phase is taken
+       in grid steps from the last rising clk edge, and the bound is the
+       recurrence clk / gcd(clk, hclk) of the two periods as they run, so
+       the run judges any period on the grid from 0.900 to 1.000 ns and
+       aborts with its message where no such edge exists.
+     - ``make fast_tb_sameness`` (1.2's twelve runs at 1.0 ns, same verdict
+       and checks); ``make fast_bypass_periods`` and
+       ``fast_bypass_periods_final`` (0.909, 0.900, 0.998 and 0.999 ns on
+       the RTL and routed netlist); ``make fast_tb_probes`` (two planted
+       faults, a cut bound); sign-off bench, gatesim, coverage and mutants
+       of nlc_fast with no pending row
