@@ -5,21 +5,24 @@ Release 1.3 of Wakefield-NLC is the 1.1 GHz grade of the hard macro
 ``nlc``: release 1.2's RTL, function, ports, registers and clock gates,
 laid out anew and closed with ``clk`` at 0.909 ns in 1.2's die. Releases
 1.0, 1.1 and 1.2 stay buildable from the same checkout and signed off.
-``make signoff`` in a clean checkout of 7cab907 beside the project, with an
-empty build folder, rebuilt the four releases and gave SIGNOFF PASS for
-``nlc``, ``nlc_eco1`` and ``nlc_lp`` with their records unchanged. 1.3
-meets every target, but ``nlc_fast`` is SIGNOFF OPEN, not signed off: the
-locked testbench aborts its run ``bypass`` at 0.909 ns before it judges the
-design, and that run, its gate simulation and the coverage and mutant
-checks that need it stand open in signoff/pending.
+Release 1.3 is signed off: ``make signoff`` in a clean checkout of b185101
+beside the project, with an empty build folder, rebuilt the four releases
+and gave SIGNOFF PASS for ``nlc``, ``nlc_eco1``, ``nlc_lp`` and
+``nlc_fast`` with no pending row, and ``signoff run signoff/nlc_fast.toml
+--release`` on the same build gave SIGNOFF PASS. The release commit of 1.3
+is b185101, the commit of that sign-off run; the commits after it change
+records and documents only.
 
 Release 1.3
 -----------
 
 The change is the patch eco/nlc_fast.patch to 1.2's design description,
 which sets the ``clk`` period to 0.909 ns and names the 1.3 copy's files
-(specification, section Release 1.3: the 1.1 GHz grade). The RTL and the
-testbench are 1.2's. 1.3 is synthesized with constraints/nlc_fast_func.sdc
+(specification, section Release 1.3: the 1.1 GHz grade). The RTL is 1.2's.
+The testbench is 1.2's with the patch eco/nlc_fast_tb.patch, which changes
+only how the run ``bypass`` finds the ``hclk`` edge of its timed EVENTS
+accesses, so that it judges the design at 0.909 ns (Testbench, section
+Release 1.3). 1.3 is synthesized with constraints/nlc_fast_func.sdc
 and laid out by 1.0's stage scripts with 1.2's settings and its own,
 flow/fast_settings.tcl, which take the functional constraints of 1.3, name
 the release in the floorplan, size the core by 1.0's outline values and
@@ -33,9 +36,10 @@ To build the four releases from a clean checkout::
     make signoff
     signoff run signoff/nlc_fast.toml --release --out build/signoff/fast_release
 
-``make signoff`` took 85 minutes (5,080 s) on eight threads.
+``make signoff`` took 75 minutes (4,493 s) on eight threads.
 
-All figures are from the ``make signoff`` run at 7cab907, at SS (0.63 V,
+All figures are from the ``make signoff`` run at b185101, which reproduced
+the final DEFs and figures of the run at 7cab907, at SS (0.63 V,
 100 C) or FF (0.77 V, 0 C) with extracted parasitics and 5% on-chip
 variation, and at 1.1 GHz.
 
@@ -48,8 +52,8 @@ hold, func and shift, SS and FF           slack >= 0                  +36.0 ps, 
 hold into gated registers, shift, FF      slack >= 0                  +13.8 ps                        ``make fast_gated_hold``
 clock gate enables, SS setup, FF hold     slack >= 0                  +162.2 ps, +108.0 ps            ``make fast_clock_skew``
 throughput                                4 samples per cycle         4.000                           bench run workload
-latency, same in bypass                   at most 11 cycles           5; 5 in bypass at 0.900 ns      bench, gate simulation,
-                                                                                                      ``make fast_bypass``
+latency, same in bypass                   at most 11 cycles           5; 5 in bypass                  bench, gate simulation,
+                                                                                                      ``make fast_bypass_periods_final``
 rank S1 to S4 worst path, routed, SS      545 ps to the period        662 to 749 ps                   ``make fast_checks``
 lane register fanout, placed              at most 16                  10 (saturated 2)                ``make fast_checks``
 die                                       1.5:1 within 0.5%,          165.24 x 110.16 µm, 1.500:1,    sign-off placement,
@@ -68,8 +72,9 @@ control outputs after reset               never unknown               none unkno
 views read back                           no port path better than    180 port groups, none better    ``make views_check``
                                           in the sign-off
 port timing of the timing models          budgets met at 1.1 GHz      least margin 23.0 ps            ``make port_timing``
-bench runs on RTL and netlists            every run passes            11 of 12; bypass aborts at      sign-off bench, gatesim
-                                                                      0.909 ns (open)
+bench runs on RTL and netlists            every run passes            12 of 12 on the RTL, and on     sign-off bench, gatesim
+                                                                      the synthesized and routed
+                                                                      netlists
 ========================================  ==========================  ==============================  ====================
 
 The design draws 51.06 mW at SS on the workload at 1.1 GHz, of which
@@ -79,28 +84,22 @@ cells, against 3.31 pJ in 1.2. The cell area is 5,710.7 µm², 23.7 µm² over
 1.2's. The levers that were tried, and what each gave, are in
 runs/speed_grade.rst.
 
-The locked testbench's run ``bypass`` waits at most 64 ``hclk`` edges for
-an edge at the ``clk`` phase of its first timed bus access. At 0.909 ns,
-0.910 ns on the simulator's 1 ps grid, that phase recurs only every 91
-edges, and the run aborts at 5,058 ns before any check of the design
-(Testbench, section Release 1.3). The same run at 0.900 ns passes on the
-1.3 RTL and routed netlist with a latency of 5 cycles (``make
-fast_bypass``). The run stays open in signoff/pending, with its gate
-simulation and the coverage and mutant checks of nlc_fast, which need every
-run to pass. The 1.3 RTL is 1.2's, whose coverage and mutants pass in
-nlc_lp's sign-off. ``signoff run signoff/nlc_fast.toml --release`` on the
-same build, which takes no item as open, gave SIGNOFF FAIL in 867 s: bench,
-gate simulation, coverage and mutants failed on the same run, and the other
-26 checks passed, the record of 1.3's figures among them
-(runs/excerpts/fast_release.txt).
-
-A trial of .ci/run in a clean clone of fb82385 with an empty environment
-(``env -i PATH="$PATH" CI=true bash .ci/run``) passed in 844 s on a machine
-otherwise idle, against the aim of 20 minutes. In it, ``signoff run
-signoff/nlc_fast.toml --only lock,design,bench`` stood open on the run
-``bypass`` as listed, 1.3 placed with 53.29% utilization and 7.6% SLVT, its
-own checks passed, its placed netlist was proved equal to its RTL, and its
-``--early`` run passed the constraints, exceptions and taps.
+1.2's testbench searched at most 64 ``hclk`` edges for the edge at which
+the run ``bypass`` times its EVENTS accesses. At 0.909 ns, 0.910 ns on the
+simulator's 1 ps grid, the phase that it looks for recurs only every 91
+edges, so in the run at 7cab907 the run aborted at 5,058 ns before any
+check of the design and ``nlc_fast`` was SIGNOFF OPEN. 1.3's testbench
+patch bounds the search by the recurrence of the two periods instead. With
+it, 1.2's twelve runs at 1.0 ns give the same verdict and count of checks as
+with 1.2's testbench; ``bypass`` passes on the 1.3 RTL and routed netlist at
+0.909, 0.900, 0.998 and 0.999 ns with a latency of 5 cycles; and the run
+fails on two planted faults and aborts with its message where its bound is
+cut (runs/speed_grade.rst, section The testbench at 0.909 ns). In
+nlc_fast's sign-off the bench passed 16 of 16 items, gatesim 24 of 24,
+coverage 3 of 3 and mutants 2 of 2, whose draw and verdicts are nlc_lp's.
+``signoff run signoff/nlc_fast.toml --release`` on the same build gave
+SIGNOFF PASS with 30 checks passed, the record of 1.3's figures among
+them (20 of 20), in 790 s (runs/excerpts/fast_release.txt).
 
 Release 1.2
 -----------

@@ -818,7 +818,11 @@ the release name into it, and the own checks read the period and the rank
 floor from the release that they measure. The RTL is changed only if a path
 report shows a path that no implementation lever closes. It may then be
 restructured inside one rank, as a patch of its own proved equal to 1.2's
-RTL.
+RTL. The testbench is 1.2's with one patch of its own,
+eco/nlc_fast_tb.patch, applied after the others, which changes only how the
+run ``bypass`` finds the ``hclk`` edge of its timed bus accesses, so that
+the run judges the design at any ``clk`` period on the simulator's grid
+from 0.900 to 1.000 ns (Testbench, section Release 1.3).
 
 The outline is sized by 1.0's rule from the 1.3 synthesized netlist, with
 1.2's pin order and edges and feed points of its own. A 1.5:1 die of

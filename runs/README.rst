@@ -318,3 +318,16 @@ exists. Area is the standard-cell area after the stage (macros add
      - 0
      - 5,711
      - speed_grade.rst
+   * - 1.3 with its testbench patch in ``make signoff`` of a clean
+       checkout, with 1.0, 1.1 and 1.2
+     - b185101
+     - 3
+     - sign-off, PASS for all four releases, no pending row; 1.3's
+       ``--release`` PASS
+     - +28.9
+     - 0
+     - +13.4
+     - 6 tracks at global route
+     - 0
+     - 5,711
+     - speed_grade.rst

@@ -245,20 +245,107 @@ setup slack, but its bench failed the run ``bypass``:
    ERROR mutants      0 of 1 items passed, 930 s
    FAIL  gatesim      22 of 24 items passed, 982 s
 
-The testbench, locked for this release, times its EVENTS accesses in the
-run ``bypass`` from an ``hclk`` edge at the ``clk`` phase of the first one,
-and waits at most 64 ``hclk`` edges for it. The simulator's 1 ps grid makes
-0.909 ns a period of 0.910 ns, and with ``hclk`` at 2.5 ns that phase
-recurs only every 91 ``hclk`` edges, so the second access aborts the run
-before any check of the design. At 1.0 ns it recurs every 2 edges. The run
-with ``+period_ns=0.9``, where it recurs every 9 edges, passes on the RTL
-and on the routed netlist with 40,044 checks and a latency of 5 cycles
-(``make fast_bypass``). The sign-off's bench takes at most 12 runs, which
-1.2's list fills, so the stand-in is an own make target. The run at
-0.909 ns stays in the bench and is listed open in signoff/pending, with the
-gate simulation of it and the coverage and mutant checks that need every
-run to pass. The 1.3 RTL is 1.2's, whose coverage and mutants pass in
-nlc_lp's sign-off.
+The fault was in the testbench, not the design (design review, finding
+S3). 1.2's testbench times its EVENTS accesses in the run ``bypass`` from
+an ``hclk`` edge at the ``clk`` phase of the first one, and searched at most
+64 ``hclk`` edges for it, within a thousandth of the set period. The
+simulator's 1 ps grid makes 0.909 ns a period of 0.910 ns, and with
+``hclk`` at 2.5 ns that phase recurs only every 91 ``hclk`` edges, so the
+second access aborted the run before any check of the design. At 1.0 ns it
+recurs every 2 edges. ``make signoff`` at 7cab907 left the run and the
+checks behind it open in signoff/pending, with a stand-in at 0.900 ns.
+
+1.3's own testbench patch, eco/nlc_fast_tb.patch, applied after 1.1's and
+1.2's in 1.3's copy, changes only that search (Testbench, section Release
+1.3). It takes the phase of an ``hclk`` edge in grid steps from the last
+rising ``clk`` edge, and bounds the search by the recurrence of the two
+periods as they run, clk / gcd(clk, hclk) edges, aborting with its message
+where no edge at the phase lies within it. No check, expected value,
+tolerance of a check, run list or watchdog changes. The runs that show it,
+each on the files of b185101 (runs/excerpts/fast_tb_sameness.txt,
+fast_bypass_periods.txt and fast_tb_probes.txt):
+
+- Sameness, ``make fast_tb_sameness``: 1.2's twelve runs at 1.0 ns on the
+  1.2 RTL give the same verdict and the same count of checks with 1.2's
+  testbench and the patched one:
+
+  =======================  ========  ==============
+  run                      verdict   checks, both
+  =======================  ========  ==============
+  workload                 PASS      200,814
+  bypass                   PASS      38,182
+  compute_reset            PASS      132,762
+  bus_reset                PASS      227,044
+  bus                      PASS      101,191
+  profile_race             PASS      364,828
+  calibration              PASS      363,145
+  estimator                PASS      211,818
+  vectors                  PASS      26,681
+  bus_reset, seed 2        PASS      227,044
+  compute_reset, seed 3    PASS      132,763
+  reset_values             PASS      202,849
+  =======================  ========  ==============
+
+- Reach, ``make fast_bypass_periods`` on the 1.3 RTL and ``make
+  fast_bypass_periods_final`` on 1.3's routed netlist: ``bypass`` passes at
+  each period with a latency of 5 cycles with correction and in bypass, on
+  both with the same checks. The run time is the simulated time at the end
+  of the run, which the watchdog bounds at 1 ms, and the wall time of the
+  RTL and the routed netlist:
+
+  =========  ============  ==============  ========  ==========  =============
+  clk set    clk on grid   phase recurs    checks    simulated   wall, RTL /
+                                                                 netlist
+  =========  ============  ==============  ========  ==========  =============
+  0.909 ns   910 ps        every 91 edges  56,014    12 µs       0.2 / 4.2 s
+  0.900 ns   900 ps        every 9         40,044    8 µs        0.3 / 3.0 s
+  0.998 ns   998 ps        every 499       165,562   37 µs       1.0 / 13.3 s
+  0.999 ns   1,000 ps      every 2         38,182    8 µs        0.2 / 2.9 s
+  =========  ============  ==============  ========  ==========  =============
+
+  The clock toggles every half period rounded to the grid, so its period
+  runs as an even number of ps, and 0.999 ns runs as 1.000 ns. Of the
+  periods on the grid from 0.900 to 1.000 ns, 0.998 ns has the longest
+  recurrence, 499 edges, and so stands for the phase that recurs least
+  often.
+
+- Seen to fail, ``make fast_tb_probes``: the patched run at 0.909 ns fails
+  on two faults planted in copies of the RTL by scripts/plant.py, lane 2's
+  saturated bit never setting (five checks fail, among them "lane 2 limited
+  for one cycle with the bus idle: read 00000000 from 001c, expected
+  00000080") and a clear winning against a raise in the same cycle ("lane 3
+  raised 0 cycles from the cycle of a clear: bit reads 0, expected 1"), and
+  with the search's bound cut to half the recurrence it aborts at
+  5,010 ns with "no hclk edge at the phase of the timed transfers in 45 hclk
+  edges (clk 910 ps, hclk 2500 ps)" instead of running on. The table
+  writer, scripts/bench_runs.py, failed as it must on two manual bad inputs,
+  the patched bench compared with a faulty one and a probe judged against
+  another fault's message.
+- Mutants: the mutants drawn in nlc_fast's sign-off of the run below are
+  nlc_lp's of the same run, with the same verdicts (of 32 in the draw
+  ``all``, 27 caught, 3 surviving and 2 equivalent; of 22 controls, 20
+  caught, one equivalent and one set aside by rule), so none survives in
+  1.3 that 1.2's bench kills, and the patch adds no test.
+
+Sign-off of 1.3
+---------------
+
+``make signoff`` in a clean checkout of b185101 beside the project, with an
+empty build folder, built the four releases in 4,493 s and gave SIGNOFF
+PASS for ``nlc`` (29 checks, record 20 of 20), ``nlc_eco1`` (30, record
+20 of 20), ``nlc_lp`` (30, record 21 of 21) and ``nlc_fast`` (29 checks;
+its 18 figures written again to runs/signoff.csv with the same values), with
+no pending row (runs/excerpts/release_four_signoff.txt and
+fast_signoff_full.txt). In nlc_fast's sign-off the bench passed 16 of 16,
+gatesim 24 of 24, coverage 3 of 3 (lines 100.0%, branches 98.4%) and
+mutants 2 of 2 (90.0% of the draw ``all``, 100% of the controls). The
+final DEFs of the four releases are those of the run at 7cab907 (MD5 1.0
+797de5c9, 1.1 d9fbf86e, 1.2 27b0bf9e, 1.3 77a4302a), and every figure of
+1.3's database in this record stands as before: the patch changes the
+testbench only, which no stage of the layout reads.
+``signoff run signoff/nlc_fast.toml --release`` on the same build, which
+takes no item as open, gave SIGNOFF PASS with 30 checks passed, record 20
+of 20 among them, in 790 s (runs/excerpts/fast_release.txt).
 
 Views
 -----
@@ -271,13 +358,18 @@ widen them by 3%, and the check passed.
 Failed, open or not run
 -----------------------
 
-- ``nlc_fast`` is not signed off. The locked testbench's run ``bypass``
-  aborts at 0.909 ns before it judges the design (above), and its gate
-  simulation on the synthesized and routed netlists with it. Coverage and
-  mutants of ``nlc_fast`` did not run, since both need every run to pass.
-  They are listed in signoff/pending. The stand-in, ``make fast_bypass``,
-  runs at 0.900 ns, a clock 1% faster than the grade's, and not at
-  0.909 ns.
+- The patched search measures ``hclk``'s period from the first two edges
+  of each search and ``clk``'s from its last two rising edges, so it
+  assumes steady clocks, as every run of the bench drives them. Periods
+  with an odd number of ps, such as 0.999 ns as set, can't be reached with
+  the clock generator's two equal halves and were not run.
+- The sameness run compares the verdict and the count of checks of each
+  run, not each checked value. The probes plant faults in the EVENTS
+  register only; a bypass latency off by one cycle was not planted, since
+  no single line of the RTL makes it.
+- ``make fast_tb_sameness`` and ``make fast_tb_probes`` ran once, on the
+  files of b185101, and are in neither ``make signoff`` nor CI;
+  ``make fast_bypass_periods_final`` runs in ``make signoff``.
 - The routed utilization, 54.95%, lies 0.05 points inside the window of
   54% within one point, and the placed one, 53.29%, 0.29 points. A change
   that adds hold buffers can move 1.3 out of the window.
