@@ -101,6 +101,13 @@ coverage 3 of 3 and mutants 2 of 2, whose draw and verdicts are nlc_lp's.
 SIGNOFF PASS with 30 checks passed, the record of 1.3's figures among
 them (20 of 20), in 790 s (runs/excerpts/fast_release.txt).
 
+A trial of .ci/run in a clean clone of fbab464 with an empty environment
+(``env -i PATH="$PATH" CI=true bash .ci/run``) passed in 709 s on a machine
+otherwise idle, against the limit of 25 minutes. In it, ``signoff run
+signoff/nlc_fast.toml --only lock,design,bench`` passed with the bench at 16
+of 16 items and no pending row, and 1.3's placement, own checks, proof of
+its placed netlist and ``--early`` run passed as before.
+
 Release 1.2
 -----------
 
