@@ -123,7 +123,7 @@ three minutes, `make eco_gds` the ECO of 1.1 on it in build/nlc_eco1/ in
 about two more, `make lp_gds` release 1.2 in build/nlc_lp/ in about four,
 and `make fast_gds` release 1.3 in build/nlc_fast/ in about four. `make
 signoff` runs the whole sign-off of the four releases with every own
-measurement in about 85 minutes. `make views` writes the hand-off views
+measurement in 75 to 85 minutes (4,493 s at b185101). `make views` writes the hand-off views
 of 1.2 (GDS, LEF, Liberty and SPEF at SS and FF, netlist, an SDC for each
 mode and corner, pin order and scan-chain order) into build/nlc_lp/views/,
 `make views RELEASE=1.3` those of the 1.1 GHz grade into
