@@ -24,6 +24,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# spare flops
+# a spare flop left to the tree builder gets a leaf buffer of its own wherever
+# its cluster stands apart from other registers, which cost 1.4 36 buffers and
+# 0.42 mW of clock power. They are taken off like the SRAMs and hung on the
+# nearest leaf of their clock's ungated tree
+set spare_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]] && [regexp {^SDF} [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm CLK]
+    dict set spare_clocks $inst [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[clock_tree_options]
 
 # each SRAM gets a buffer of its own beside its clock pin, fed by the net
@@ -83,6 +97,25 @@ dict for {inst net} $sram_clocks {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "cts: [$inst getName] clocked beside [$nearest getName]"
+}
+
+dict for {inst net} $spare_clocks {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  foreach leaf [leaf_buffers $net] {
+    if {$nearest eq "" || [distance $leaf $x $y] < [distance $nearest $x $y]} {
+      set nearest $leaf
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no leaf buffer of [$net getName] for [$inst getName]"
+  }
+  [$inst findITerm CLK] connect [[$nearest findITerm Y] getNet]
+}
+if {[dict size $spare_clocks]} {
+  puts "cts: [dict size $spare_clocks] spare flops hung on the nearest leaves of their clocks"
 }
 global_connect
 detailed_placement

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_db $build/5_gpl.odb
+read_db $build/$detail_start.odb
 read_libraries
 read_sdc $func_sdc
 source $platform/setRC.tcl
@@ -8,6 +8,14 @@ set_dont_use $dont_use_cells
 
 detailed_placement
 check_placement
+
+# spare cells stay where detailed placement put them, so that later
+# legalization and repair move no cluster apart
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match $spare_prefix* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # timing at SS, with the constraints' derates
 estimate_parasitics -placement

@@ -31,6 +31,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+
+# planned spare cells count as cells
+set spare_area 0.0
+foreach {kind master count ties} $spare_cells {
+  set master [[ord::get_db] findMaster $master]
+  set spare_area [expr {$spare_area + $spare_planned * $count * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+if {$spare_area > 0} {
+  puts [format "floorplan: %d spare clusters planned, %.1f um2" $spare_planned $spare_area]
+  set cell_area [expr {$cell_area + $spare_area}]
+}
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization_aim}]
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $site_name] ne "NULL"} {

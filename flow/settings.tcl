@@ -81,6 +81,13 @@ set place_density 0.62
 set spine_density 0.5
 set setup_margin 30
 
+# spare cells, which only a release that plans a field of them adds between
+# global and detailed placement
+set spare_cells {}
+set spare_prefix spare_
+set spare_planned 0
+set detail_start 5_gpl
+
 # scan chains
 # chains are numbered in this order: 0 to 6 on clk, 7 on hclk
 set scan_chains {clk 7 hclk 1}

@@ -248,8 +248,10 @@ foreach chain $chains clock $chain_clocks {
 close $order_file
 
 # ties left with nothing to hold
+# spare ties stay, whatever they hold, since the database's instance removal
+# ignores dont_touch
 foreach inst [$block getInsts] {
-  if {![regexp {^TIE} [master_of $inst]]} {
+  if {![regexp {^TIE} [master_of $inst]] || [string match $spare_prefix* [$inst getName]]} {
     continue
   }
   set net NULL
