@@ -492,6 +492,28 @@ flops on ``clk`` and 141 on ``hclk``, so the 1.3 chains have the lengths of
    7      hclk   141
    =====  =====  =====
 
+Release 1.4 is a new layout of the 1.2 RTL with a field of spare cells
+(section Release 1.4). Each spare cluster holds two spare scan flops on the
+clock of the registers nearest it, and they join the chains of that clock by
+the split rule and walk of 1.2, so the chains of a clock still differ by at
+most one flop. With 49 clusters on ``clk`` and one on ``hclk`` the design
+holds 5,010 flops on ``clk`` and 143 on ``hclk``, and the 1.4 chains hold:
+
+.. table:: Release 1.4
+
+   =====  =====  =====
+   chain  clock  flops
+   =====  =====  =====
+   0      clk    715
+   1      clk    716
+   2      clk    716
+   3      clk    715
+   4      clk    716
+   5      clk    716
+   6      clk    716
+   7      hclk   143
+   =====  =====  =====
+
 Floorplan
 ---------
 

@@ -265,6 +265,8 @@ set centers [lsort -integer -index 0 $centers]
 set centers [lsort -integer -index 1 $centers]
 set index 0
 set clock_counts {}
+set plan [open $build/5_spare.clusters w]
+puts $plan "cluster\tx\ty\tclock"
 foreach center $centers {
   lassign $center x y
   set cluster [format "%sc%02d" $spare_prefix $index]
@@ -312,8 +314,10 @@ foreach center $centers {
   $high setDoNotTouch 1
   $low setDoNotTouch 1
   puts [format "spare: %s at (%.2f, %.2f) on %s, %d cells" $cluster [um $x] [um $y] $clock [llength $cells]]
+  puts $plan [format "%s\t%.3f\t%.3f\t%s" $cluster [um $x] [um $y] $clock]
   incr index
 }
+close $plan
 global_connect
 puts "spare: [llength $centers] clusters, [dict get $clock_counts clk] on clk and [expr {[dict exists $clock_counts hclk] ? [dict get $clock_counts hclk] : 0}] on hclk"
 

@@ -22,6 +22,9 @@ set release [database_release $block]
 if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
   fail "$database is of release $release, not $::env(CHECK_RELEASE)"
 }
+if {[release_netlist $release] eq ""} {
+  fail "$database is of release $release, which has no rule in the checks"
+}
 if {$func_sdc ne [release_func_sdc $release]} {
   fail "$database is of release $release, timed with $func_sdc instead of [release_func_sdc $release]"
 }
@@ -67,6 +70,7 @@ foreach clock {clk hclk} {
   foreach corner {func_ss func_ff} {
     set registers {}
     set macros {}
+    set spares 0
     foreach pin $pins {
       set cell [get_cells -of_objects $pin]
       if {[string match ICG* [get_property $cell ref_name]]} {
@@ -80,6 +84,9 @@ foreach clock {clk hclk} {
         dict set macros [get_full_name $cell] $time
       } else {
         dict set registers [get_full_name $cell] $time
+        if {[string match $spare_prefix* [get_full_name $cell]]} {
+          incr spares
+        }
       }
       set latencies($corner,[get_full_name $cell]) $time
     }
@@ -99,8 +106,8 @@ foreach clock {clk hclk} {
         incr port_count
       }
     }
-    puts [format "%s %s: %d registers, insertion %.1f to %.1f ps, mean %.1f, skew %.1f, %d port registers within %.1f of the mean" \
-      $clock $corner [dict size $registers] $low $high $mean $skew $port_count $port_offset]
+    puts [format "%s %s: %d registers with %d spare flops, insertion %.1f to %.1f ps, mean %.1f, skew %.1f, %d port registers within %.1f of the mean" \
+      $clock $corner [dict size $registers] $spares $low $high $mean $skew $port_count $port_offset]
     dict for {name time} $macros {
       puts [format "%s %s: SRAM %s at %.1f ps, %+.1f from the mean" $clock $corner $name $time [expr {$time - $mean}]]
       if {$time < $low - $clock_skew_limit / 2.0 || $time > $high + $clock_skew_limit / 2.0} {
@@ -173,10 +180,10 @@ proc sinks_of {gate} {
   return $found
 }
 
-# in 1.2 and 1.3 the coefficient registers of each lane sit behind its lane's
+# in 1.2's netlist the coefficient registers of each lane sit behind its lane's
 # gates. The SRAMs stay on the clock of 1.1, so none may sit alone behind a gate
 set coefficient_pattern {^lane\[(\d)\]\.u_lane\.u_weight\.coefficient\[\d\]\.(shadow|active_low|active_high)\[}
-if {$release in {1.2 1.3}} {
+if {[release_netlist $release] eq "1.2"} {
   set gated {}
   foreach gate $gates {
     set name [string map {\\ {}} [$gate getName]]

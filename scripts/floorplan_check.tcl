@@ -24,6 +24,9 @@ set release [database_release [ord::get_db_block]]
 if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
   fail "$database is of release $release, not $::env(CHECK_RELEASE)"
 }
+if {[release_netlist $release] eq ""} {
+  fail "$database is of release $release, which has no rule in the checks"
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]

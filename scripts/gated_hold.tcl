@@ -22,6 +22,9 @@ set release [database_release $block]
 if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
   fail "$database is of release $release, not $::env(CHECK_RELEASE)"
 }
+if {[release_netlist $release] eq ""} {
+  fail "$database is of release $release, which has no rule in the checks"
+}
 if {$func_sdc ne [release_func_sdc $release]} {
   fail "$database is of release $release, timed with $func_sdc instead of [release_func_sdc $release]"
 }

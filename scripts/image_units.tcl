@@ -28,6 +28,18 @@ set units {
   "scan buffers"       15 #5fc8c0
 }
 
+# spare cells, where the release has them, in a colour of their own and with
+# each cluster ringed
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_c\d+)_} [$inst getName] -> cluster]} {
+    dict lappend clusters $cluster $inst
+  }
+}
+if {[dict size $clusters]} {
+  lappend units "spare cells" 13 #f08040
+}
+
 lassign [assign_units $block] named traced grey
 
 set tally {}
@@ -86,6 +98,17 @@ proc draw {} {
     }
   }
 
+  dict for {cluster cells} $::clusters {
+    set x 0.0
+    set y 0.0
+    foreach inst $cells {
+      set box [$inst getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $::dbu / [llength $cells]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $::dbu / [llength $cells]}]
+    }
+    gui::add_label $x $y "\u25a1" center #ffffff 18
+  }
+
   foreach inst $::ringed_gates {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
@@ -95,11 +118,12 @@ proc draw {} {
 
   # legend in two rows under the die
   lassign $::die left bottom right top
-  set column [expr {($right - $left) / 5.0}]
+  set per_row [expr {max(5, ([llength $::units] / 3 + 1) / 2)}]
+  set column [expr {($right - $left) / double($per_row)}]
   set index 0
   foreach {unit group colour} $::units {
-    set x [expr {$left + ($index % 5) * $column}]
-    set y [expr {$bottom - 5.0 - 6.0 * ($index / 5)}]
+    set x [expr {$left + ($index % $per_row) * $column}]
+    set y [expr {$bottom - 5.0 - 6.0 * ($index / $per_row)}]
     set text "\u25a0 $unit"
     if {![dict exists $::tally $unit]} {
       append text " (none)"
@@ -108,7 +132,11 @@ proc draw {} {
     incr index
   }
   if {[llength $::ringed_gates]} {
-    gui::add_label $left [expr {$bottom - 17.0}] "\u25cb [llength $::ringed_gates] coefficient clock gates" "left center" #ffffff 11
+    set ring "\u25cb [llength $::ringed_gates] coefficient clock gates"
+    if {[dict size $::clusters]} {
+      append ring ",  \u25a1 [dict size $::clusters] spare clusters"
+    }
+    gui::add_label $left [expr {$bottom - 17.0}] $ring "left center" #ffffff 11
   }
   gui::add_label $right [expr {$bottom - 17.0}] "[file tail $::def], grey: taps, end caps and unassigned gates" "right center" #a0a0a4 9
   save_image -width $::width -area [list [expr {$left - 3.0}] [expr {$bottom - 21.0}] [expr {$right + 3.0}] [expr {$top + 3.0}]] $::png

@@ -88,6 +88,9 @@ if {[catch {read_db $database} message]} {
 
 # the clock of the release that the database holds
 set release [database_release [ord::get_db_block]]
+if {[release_netlist $release] eq ""} {
+  fail "$database is of release $release, which has no rule in the checks"
+}
 if {$func_sdc ne [release_func_sdc $release]} {
   fail "$database is of release $release, timed with $func_sdc instead of [release_func_sdc $release]"
 }

@@ -39,6 +39,9 @@ set block [ord::get_db_block]
 
 # the clock of the release that the database holds
 set release [database_release [ord::get_db_block]]
+if {[release_netlist $release] eq ""} {
+  fail "$database is of release $release, which has no rule in the checks"
+}
 if {$func_sdc ne [release_func_sdc $release]} {
   fail "$database is of release $release, timed with $func_sdc instead of [release_func_sdc $release]"
 }
@@ -262,7 +265,11 @@ if {abs($cell_sum - $design_total) > 1e-4 * $design_total} {
   fail [format "the cells add up to %.4f mW, the design to %.4f mW" $cell_sum $design_total]
 }
 
-# the clock tree and the scan buffers come only with their stages
+# the clock tree and the scan buffers come only with their stages, and spare
+# cells only with a release that has them
+if {![llength $spare_cells]} {
+  dict unset unit_patterns "spare cells"
+}
 foreach {unit patterns} $unit_patterns {
   if {$unit ni {"clock tree" "scan buffers"} || ($unit eq "clock tree" && $tree)} {
     if {![dict exists $units [list $unit all]]} {

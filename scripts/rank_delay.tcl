@@ -8,8 +8,8 @@ set floor_share 0.6
 
 source scripts/ranks.tcl
 
-# saturated came with release 1.1 and stays in 1.2 and 1.3. A database of
-# any of them must hold it in every lane, and one of 1.2 or 1.3 the same
+# saturated came with release 1.1 and stays in 1.2's netlist. A database of
+# any of them must hold it in every lane, and one of 1.2's netlist the same
 # coefficient gates in every lane
 set release_register saturated
 
@@ -60,10 +60,15 @@ set release [database_release [ord::get_db_block]]
 set endpoints {}
 set lanes {}
 set release_pins {}
+set spares 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   set plain [string map {\\ {}} $name]
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match $spare_prefix* $plain]} {
+    incr spares
     continue
   }
   if {[catch {lane_rank $plain} found]} {
@@ -89,17 +94,21 @@ puts "rank_delay: release $release database"
 if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
   fail "$database is of release $release, not $::env(CHECK_RELEASE)"
 }
+set netlist [release_netlist $release]
+if {$netlist eq ""} {
+  fail "$database is of release $release, which has no rule in the checks"
+}
 if {$func_sdc ne [release_func_sdc $release]} {
   fail "$database is of release $release, timed with $func_sdc instead of [release_func_sdc $release]"
 }
-if {$release ne "1.0"} {
+if {$netlist ne "1.0"} {
   foreach lane [dict keys $lanes] {
     if {![dict exists $release_pins $lane]} {
       fail "lane $lane has no $release_register register, which a release $release database must hold"
     }
   }
 }
-if {$release in {1.2 1.3}} {
+if {$netlist eq "1.2"} {
   set gates [coefficient_gates [ord::get_db_block]]
   set expected [lsort [dict get $gates [lindex [dict keys $gates] 0]]]
   foreach lane [lsort [dict keys $lanes]] {
@@ -146,7 +155,7 @@ foreach lane [lsort [dict keys $lanes]] {
   }
 
   # the release 1.1 register on its own, which must be timed
-  if {$release ne "1.0"} {
+  if {$netlist ne "1.0"} {
     set pins [dict get $release_pins $lane]
     set path_ends [find_timing_paths -to $pins -path_delay max -group_path_count [llength $pins] -endpoint_path_count 1]
     if {![llength $path_ends]} {
@@ -163,5 +172,6 @@ foreach lane [lsort [dict keys $lanes]] {
 if {[llength $failed]} {
   fail "[join $failed {, }] outside [format %.0f $floor] ps to the period"
 }
-set held [expr {$release ne "1.0" ? ", $release_register at S4 in every lane" : ""}]
-puts "PASS rank_delay: every rank from S1 on of every lane between [format %.0f $floor] ps and the period, S0 within the period (release $release$held)"
+set held [expr {$netlist ne "1.0" ? ", $release_register at S4 in every lane" : ""}]
+set passed [expr {$spares ? ", $spares spare flops in no rank" : ""}]
+puts "PASS rank_delay: every rank from S1 on of every lane between [format %.0f $floor] ps and the period, S0 within the period (release $release$held$passed)"

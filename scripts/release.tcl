@@ -2,7 +2,8 @@
 # 1.1 added saturated to the sum unit of each lane and the lane bits of
 # EVENTS. 1.2 keeps them and adds clock gates for the coefficient registers
 # in the weighting unit of each lane, which 1.0 and 1.1 lack. 1.3 holds 1.2's
-# netlist laid out for 1.1 GHz, so its floorplan names the release
+# netlist laid out for 1.1 GHz and 1.4 the same netlist at 1.0 GHz with a
+# field of spare cells, so their floorplans name the release
 proc database_release {block} {
   set named [odb::dbStringProperty_find $block release]
   if {$named ne "NULL"} {
@@ -21,8 +22,34 @@ proc database_release {block} {
   return $release
 }
 
-# lanes of a 1.2 database and their coefficient gates, as a dictionary of
-# lane and gate names
+# rules of each release
+# the release whose netlist it holds, which sets the rules on registers and
+# clock gates, and its functional constraints. A release missing here has
+# neither, so every check fails it
+set release_table {
+  1.0 {1.0 constraints/nlc_func.sdc}
+  1.1 {1.1 constraints/nlc_func.sdc}
+  1.2 {1.2 constraints/nlc_func.sdc}
+  1.3 {1.2 constraints/nlc_fast_func.sdc}
+  1.4 {1.2 constraints/nlc_func.sdc}
+}
+
+proc release_netlist {release} {
+  if {![dict exists $::release_table $release]} {
+    return ""
+  }
+  lindex [dict get $::release_table $release] 0
+}
+
+proc release_func_sdc {release} {
+  if {![dict exists $::release_table $release]} {
+    return ""
+  }
+  lindex [dict get $::release_table $release] 1
+}
+
+# lanes of a database with 1.2's netlist and their coefficient gates, as a
+# dictionary of lane and gate names
 proc coefficient_gates {block} {
   set gates {}
   foreach inst [$block getInsts] {
@@ -32,10 +59,4 @@ proc coefficient_gates {block} {
     }
   }
   return $gates
-}
-
-# functional constraints of each release: 1.3 runs the compute clock at
-# 0.909 ns, the others at 1.0 ns
-proc release_func_sdc {release} {
-  expr {$release eq "1.3" ? "constraints/nlc_fast_func.sdc" : "constraints/nlc_func.sdc"}
 }

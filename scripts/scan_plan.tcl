@@ -87,11 +87,15 @@ if {[catch {read_db $database} message]} {
 set block [ord::get_db_block]
 
 # release of the database
-# 1.1 keeps the 1.0 chains and adds its flops to them, while 1.2 is a new
-# layout whose chains are stitched afresh by the rule of 1.0
+# 1.1 keeps the 1.0 chains and adds its flops to them, while 1.2, 1.3 and 1.4
+# are new layouts whose chains are stitched afresh by the rule of 1.0. The
+# spare flops of 1.4 are scan flops of their clock like any other
 set release [database_release $block]
 if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
   fail "$database is of release $release, not $::env(CHECK_RELEASE)"
+}
+if {[release_netlist $release] eq ""} {
+  fail "$database is of release $release, which has no rule in the checks"
 }
 if {![dict exists $tables "Release $release"]} {
   fail "$database is of release $release, which has no chain table in section Test of $specification"
@@ -185,8 +189,14 @@ foreach inst [$block getInsts] {
   dict lappend registers $clock $inst
 }
 set flop_count 0
+set spare_count 0
 dict for {clock list} $registers {
   incr flop_count [llength $list]
+  foreach inst $list {
+    if {[string match $spare_prefix* [$inst getName]]} {
+      incr spare_count
+    }
+  }
   if {$clock ni $clock_ports} {
     miss "[llength $list] scan flops are clocked from '$clock', such as [[lindex $list 0] getName]"
   }
@@ -509,5 +519,6 @@ if {[llength $failures]} {
   fail "[llength $failures] misses, first: [lindex $failures 0]"
 }
 set counts [lmap {clock list} $registers { string cat [llength $list] " on " $clock }]
-puts [format "PASS scan_plan: release %s, chains {%s}, scan flops %s split as the specification gives (%s), %d synchronizer first stages matched by %s, %s" \
-  $release [list {*}$scan_chains] [join $counts " and "] [describe $planned] [llength $first_stages] $synchronizer_first_stage $chains_note]
+set spares [expr {$spare_count ? " with $spare_count spare flops" : ""}]
+puts [format "PASS scan_plan: release %s, chains {%s}, scan flops %s%s split as the specification gives (%s), %d synchronizer first stages matched by %s, %s" \
+  $release [list {*}$scan_chains] [join $counts " and "] $spares [describe $planned] [llength $first_stages] $synchronizer_first_stage $chains_note]

@@ -16,9 +16,14 @@ set release [database_release [ord::get_db_block]]
 if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
   fail "$database is of release $release, not $::env(CHECK_RELEASE)"
 }
+if {[release_netlist $release] eq ""} {
+  fail "$database is of release $release, which has no rule in the checks"
+}
 
 # standard cells by threshold voltage, taps and fill aside
 set cells 0
+set spares 0
+set spare_rvt 0
 dict set flavours L 0
 dict set flavours R 0
 dict set flavours SL 0
@@ -33,6 +38,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   dict incr flavours $flavour
   incr cells
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spares
+    incr spare_rvt [expr {$flavour eq "R"}]
+  }
 }
 if {$cells == 0} {
   fail "no standard cells"
@@ -40,7 +49,9 @@ if {$cells == 0} {
 
 set share [expr {100.0 * [dict get $flavours SL] / $cells}]
 puts [format "%d cells: LVT %d, RVT %d, SLVT %d (%.1f%%)" $cells [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL] $share]
+puts "$spares spare cells among them, $spare_rvt RVT"
 if {$share > $limit} {
   fail [format "SLVT is %.1f%% of the cells, over %.0f%%" $share $limit]
 }
-puts [format "PASS slvt_share: SLVT is %.1f%% of the cells, within %.0f%%, release %s" $share $limit $release]
+set counted [expr {$spares ? ", $spares spare cells counted, $spare_rvt of them RVT" : ""}]
+puts [format "PASS slvt_share: SLVT is %.1f%% of the cells, within %.0f%%, release %s%s" $share $limit $release $counted]

@@ -11,6 +11,7 @@ set unit_patterns {
   "bus and registers"  {u_ahb.* u_regs.*}
   "clock tree"         {clkbuf_* *_clock_buffer *_port_buffer}
   "scan buffers"       {scan_in_buffer_* scan_out_buffer_* scan_en_buffer}
+  "spare cells"        {spare_c*}
 }
 
 proc plain {inst} {
@@ -60,10 +61,11 @@ proc trace_buffers {port unit} {
   }
 }
 
+# spare cells are found by name alone, so no gate joins them by its vote
 proc vote {neighbours} {
   set count {}
   foreach other $neighbours {
-    if {[dict exists $::owner $other]} {
+    if {[dict exists $::owner $other] && [dict get $::owner $other] ne "spare cells"} {
       dict incr count [dict get $::owner $other]
     }
   }

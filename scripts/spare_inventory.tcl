@@ -1,0 +1,468 @@
+source flow/settings.tcl
+source scripts/release.tcl
+
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/7_stitch.odb"}]
+set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$build/$scan_chain_file"}]
+set plan_file [expr {[info exists ::env(CHECK_CLUSTERS)] ? $::env(CHECK_CLUSTERS) : "$build/5_spare.clusters"}]
+set failures {}
+
+# legalization and repair shift the cells of a 4 x 2 um spare box a little,
+# so a cluster may take a box of 6 x 4 um around its center
+set spread_limit {6.0 4.0}
+set plan_offset_limit 3.0
+
+proc fail {message} {
+  puts "FAIL spare_inventory: $message"
+  exit 1
+}
+
+proc miss {message} {
+  lappend ::failures $message
+  puts "miss: $message"
+}
+
+# table of the settings
+if {![llength $spare_cells]} {
+  fail "the settings hold no spare cells, so RELEASE_SETTINGS names no release with a spare field"
+}
+set table {}
+foreach {kind master count ties} $spare_cells {
+  dict for {pin value} $ties {
+    if {$value ni {0 1}} {
+      fail "spare_cells ties pin $pin of $kind to '$value', not 0 or 1"
+    }
+  }
+  dict set table $kind [list $master $count $ties]
+}
+foreach kind {flop tiehi tielo} {
+  if {![dict exists $table $kind]} {
+    fail "spare_cells has no kind $kind"
+  }
+}
+set cluster_size [tcl::mathop::+ {*}[lmap {kind row} $table { lindex $row 1 }]]
+
+if {[catch {read_db $database} message]} {
+  fail "can't read the design: $message"
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set release [database_release $block]
+if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
+  fail "$database is of release $release, not $::env(CHECK_RELEASE)"
+}
+if {[release_netlist $release] eq ""} {
+  fail "$database is of release $release, which has no rule in the checks"
+}
+
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+
+proc plain {object} {
+  string map {\\ {}} [$object getName]
+}
+
+proc pin_name {iterm} {
+  return "[plain [$iterm getInst]]/[[$iterm getMTerm] getName]"
+}
+
+# spare cells and tie nets by cluster
+set pattern "^[string map {. \\.} $spare_prefix]c(\\d\\d)_(\[a-z0-9\]+)_(0|\[1-9\]\\d*)\$"
+set clusters {}
+foreach inst [$block getInsts] {
+  set name [plain $inst]
+  if {![string match $spare_prefix* $name]} {
+    continue
+  }
+  if {![regexp $pattern $name -> number kind copy]} {
+    miss "$name is named like a spare cell but fits no cluster"
+    continue
+  }
+  if {![dict exists $table $kind] || $copy >= [lindex [dict get $table $kind] 1]} {
+    miss "$name is no cell of the spare table"
+    continue
+  }
+  dict set clusters $number $kind $copy $inst
+}
+if {![dict size $clusters]} {
+  fail "no spare cells in $database"
+}
+set tie_nets {}
+foreach net [$block getNets] {
+  if {[regexp "^[string map {. \\.} $spare_prefix]c(\\d\\d)_(high|low)\$" [plain $net] -> number side]} {
+    dict set tie_nets $number $side $net
+  }
+}
+
+# clusters as the spare stage placed them: name, center and clock
+if {[catch {open $plan_file} channel]} {
+  fail "can't read the spare stage's clusters $plan_file"
+}
+set plan {}
+set line_number 0
+while {[gets $channel line] >= 0} {
+  incr line_number
+  if {$line_number == 1} {
+    if {$line ne "cluster\tx\ty\tclock"} {
+      fail "$plan_file does not start with the header cluster, x, y, clock"
+    }
+    continue
+  }
+  if {![regexp "^[string map {. \\.} $spare_prefix]c(\\d\\d)\t(\[0-9.\]+)\t(\[0-9.\]+)\t(clk|hclk)\$" $line -> number x y clock]} {
+    fail "unreadable line $line_number of $plan_file: $line"
+  }
+  dict set plan $number [list $x $y $clock]
+}
+close $channel
+if {![dict size $plan]} {
+  fail "$plan_file lists no cluster"
+}
+
+# every planned cluster is there and no other, at least as many as the
+# floorplan plans room for
+set numbers [lsort [dict keys $clusters]]
+set planned_numbers [lsort [dict keys $plan]]
+if {$numbers ne $planned_numbers} {
+  miss "clusters [join $numbers { }] in the design, [join $planned_numbers { }] in $plan_file"
+}
+foreach number [dict keys $tie_nets] {
+  if {![dict exists $clusters $number]} {
+    miss "tie nets of cluster $number are left without its cells"
+  }
+}
+if {[llength $numbers] < $spare_planned} {
+  miss "[llength $numbers] clusters, fewer than the $spare_planned of the floorplan"
+}
+
+# source of a net, traced back through buffers and inverters: a port or the
+# output of another cell, and the inversions on the way
+proc source_of {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName] $inversions]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return [list pin $driver $inversions]
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list none "" $inversions]
+}
+
+# loads of a net, traced on through buffers and inverters: input pins of
+# other cells and output ports
+proc loads_of {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend loads [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } else {
+        lappend loads [list pin $iterm]
+      }
+    }
+  }
+  return $loads
+}
+
+proc describe_end {end} {
+  lassign $end kind object
+  expr {$kind eq "pin" ? "pin [pin_name $object]" : ($kind eq "port" ? "port $object" : "nothing")}
+}
+
+# scan chains
+# each flop's chain, clock, place and neighbours, from the stitch's order
+if {[catch {open $chain_file} file]} {
+  fail "can't read the chains file $chain_file"
+}
+if {[gets $file] ne "chain\tclock\tposition\tinstance"} {
+  close $file
+  fail "unreadable header in $chain_file"
+}
+set chain_names {}
+while {[gets $file line] >= 0} {
+  set fields [split $line \t]
+  if {[llength $fields] != 4 || ![string is integer -strict [lindex $fields 0]] || ![string is integer -strict [lindex $fields 2]]} {
+    close $file
+    fail "unreadable line in $chain_file: $line"
+  }
+  lassign $fields chain clock position name
+  if {$position == 0 && $chain == [dict size $chain_names]} {
+    dict set chain_names $chain {}
+    dict set chain_clock $chain $clock
+  } elseif {$position == 0 || $chain != [dict size $chain_names] - 1 || $position != [llength [dict get $chain_names $chain]]} {
+    close $file
+    fail "chain $chain is out of order at position $position in $chain_file"
+  } elseif {$clock ne [dict get $chain_clock $chain]} {
+    close $file
+    fail "chain $chain changes clock at position $position in $chain_file"
+  }
+  dict lappend chain_names $chain $name
+  dict set chain_place $name [list $chain $position]
+}
+close $file
+if {![dict size $chain_names]} {
+  fail "no chain in $chain_file"
+}
+
+# cells of each cluster
+set master_counts {}
+set clock_counts {}
+set rows {}
+set widest {0 "" 0 ""}
+set flop_count 0
+lassign $spread_limit spread_width spread_height
+foreach number $numbers {
+  set cluster ${spare_prefix}c$number
+  foreach side {high low} {
+    if {![dict exists $tie_nets $number $side]} {
+      miss "cluster $cluster has no tie net ${cluster}_$side"
+      dict set tie_nets $number $side NULL
+    }
+  }
+  set high [dict get $tie_nets $number high]
+  set low [dict get $tie_nets $number low]
+  set cells {}
+  set clocks {}
+  set handled {}
+  dict for {kind row} $table {
+    lassign $row master count ties
+    for {set copy 0} {$copy < $count} {incr copy} {
+      if {![dict exists $clusters $number $kind $copy]} {
+        miss "${cluster}_${kind}_$copy is missing"
+        continue
+      }
+      set inst [dict get $clusters $number $kind $copy]
+      set name [plain $inst]
+      lappend cells $inst
+      dict incr master_counts [[$inst getMaster] getName]
+      if {[[$inst getMaster] getName] ne $master} {
+        miss "$name is [[$inst getMaster] getName], the table gives $master"
+        continue
+      }
+      if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+        miss "$name is not placed"
+      }
+
+      # inputs tied as the table gives
+      dict for {pin value} $ties {
+        set iterm [$inst findITerm $pin]
+        set tie [expr {$value ? $high : $low}]
+        if {$iterm eq "NULL"} {
+          miss "$name has no pin $pin"
+        } elseif {$tie ne "NULL" && [$iterm getNet] ne $tie} {
+          set net [$iterm getNet]
+          miss "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [plain $net]}], not ${cluster}_[expr {$value ? "high" : "low"}]"
+        }
+        dict set handled $name/$pin 1
+      }
+
+      if {$kind in {tiehi tielo}} {
+        set tie [expr {$kind eq "tiehi" ? $high : $low}]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            dict set handled [pin_name $iterm] 1
+            if {$tie ne "NULL" && [$iterm getNet] ne $tie} {
+              miss "[pin_name $iterm] does not drive [plain $tie]"
+            }
+          }
+        }
+      } elseif {$kind eq "flop"} {
+        incr flop_count
+
+        # clock from a port through the tree, scan enable from its port
+        set source [source_of [[$inst findITerm CLK] getNet]]
+        lassign $source kind_of_end port inversions
+        if {$kind_of_end ne "port" || $port ni $clock_ports || $inversions % 2} {
+          miss "$name/CLK is clocked from [describe_end $source], not from a clock port through buffers"
+        } else {
+          dict set clocks $port 1
+        }
+        set source [source_of [[$inst findITerm SE] getNet]]
+        if {[lrange $source 0 1] ne {port scan_en} || [lindex $source 2] % 2} {
+          miss "$name/SE comes from [describe_end $source], not from port scan_en through buffers"
+        }
+
+        # place in its chain
+        if {![dict exists $chain_place $name]} {
+          miss "$name is in no chain of $chain_file"
+        } else {
+          lassign [dict get $chain_place $name] chain position
+          set names [dict get $chain_names $chain]
+          if {[dict get $chain_clock $chain] ni [dict keys $clocks]} {
+            miss "$name is in chain $chain of [dict get $chain_clock $chain], clocked from [join [dict keys $clocks] { and }]"
+          }
+          set before [expr {$position ? "pin [lindex $names $position-1]/QN" : "port scan_in\[$chain\]"}]
+          set after [expr {$position < [llength $names] - 1 ? "pin [lindex $names $position+1]/SI" : "port scan_out\[$chain\]"}]
+          set source [describe_end [source_of [[$inst findITerm SI] getNet]]]
+          if {$source ne $before} {
+            miss "$name/SI comes from $source, not from $before before it in chain $chain"
+          }
+          set output [[$inst findITerm QN] getNet]
+          set loads [expr {$output eq "NULL" ? {} : [lmap load [loads_of $output] { describe_end $load }]}]
+          if {$loads ne [list $after]} {
+            miss "$name/QN reaches [expr {[llength $loads] ? [join $loads {, }] : {nothing}}], not $after alone"
+          }
+        }
+        foreach pin {CLK SE SI QN} {
+          dict set handled $name/$pin 1
+        }
+      } else {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            dict set handled [pin_name $iterm] 1
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+              miss "[pin_name $iterm] drives [plain $net], a spare output must be free"
+            }
+          }
+        }
+      }
+      if {$kind ne "flop" && ![$inst isDoNotTouch]} {
+        miss "$name is not dont_touch"
+      }
+
+      # nothing else of the cell on a signal net
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [dict exists $handled [pin_name $iterm]]} {
+          continue
+        }
+        if {[$iterm getNet] ne "NULL"} {
+          miss "[pin_name $iterm] is on [plain [$iterm getNet]], outside the spare field"
+        } elseif {[$iterm isInputSignal]} {
+          miss "[pin_name $iterm] is left open, the table ties no such input"
+        }
+      }
+    }
+  }
+
+  # tie nets hold inputs of their own cluster alone
+  foreach side {high low} {
+    set net [dict get $tie_nets $number $side]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {![$net isDoNotTouch]} {
+      miss "[plain $net] is not dont_touch"
+    }
+    if {[llength [$net getBTerms]]} {
+      miss "[plain $net] reaches a port"
+    }
+    set inputs 0
+    foreach iterm [$net getITerms] {
+      if {![string match ${cluster}_* [plain [$iterm getInst]]]} {
+        miss "[plain $net] holds [pin_name $iterm], outside cluster $cluster"
+      } elseif {[$iterm isInputSignal]} {
+        incr inputs
+      }
+    }
+    if {!$inputs} {
+      miss "[plain $net] holds no input, its tie cell is idle"
+    }
+  }
+
+  # center and spread
+  if {![llength $cells]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set center_x [expr {$sum_x / [llength $cells]}]
+  set center_y [expr {$sum_y / [llength $cells]}]
+  set reach_x 0
+  set reach_y 0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set reach_x [expr {max($reach_x, abs([$box xMin] - $center_x), abs([$box xMax] - $center_x))}]
+    set reach_y [expr {max($reach_y, abs([$box yMin] - $center_y), abs([$box yMax] - $center_y))}]
+  }
+  set spread_x [expr {2 * [um $reach_x]}]
+  set spread_y [expr {2 * [um $reach_y]}]
+  if {$spread_x > $spread_width || $spread_y > $spread_height} {
+    set far ""
+    foreach inst $cells {
+      set box [$inst getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $center_x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $center_y)}]
+      if {$far eq "" || $distance > [lindex $far 0]} {
+        set far [list $distance [plain $inst]]
+      }
+    }
+    miss [format "%s spreads over %.2f x %.2f um around its center, more than %.0f x %.0f um, farthest %s at %.2f um" \
+      $cluster $spread_x $spread_y $spread_width $spread_height [lindex $far 1] [um [lindex $far 0]]]
+  }
+  if {$spread_x > [lindex $widest 0]} {
+    lset widest 0 $spread_x
+    lset widest 1 $cluster
+  }
+  if {$spread_y > [lindex $widest 2]} {
+    lset widest 2 $spread_y
+    lset widest 3 $cluster
+  }
+  if {[dict size $clocks] > 1} {
+    miss "$cluster has flops on [join [dict keys $clocks] { and }]"
+  }
+  if {[dict exists $plan $number]} {
+    lassign [dict get $plan $number] plan_x plan_y plan_clock
+    set offset [expr {abs([um $center_x] - $plan_x) + abs([um $center_y] - $plan_y)}]
+    if {$offset > $plan_offset_limit} {
+      miss [format "%s stands %.2f um from its place in %s, more than %.1f um" $cluster $offset [file tail $plan_file] $plan_offset_limit]
+    }
+    if {[dict size $clocks] == 1 && [lindex [dict keys $clocks] 0] ne $plan_clock} {
+      miss "$cluster has flops on [lindex [dict keys $clocks] 0], planned on $plan_clock"
+    }
+  }
+  set clock [expr {[dict size $clocks] ? [join [dict keys $clocks] /] : "-"}]
+  dict incr clock_counts $clock
+  lappend rows [format "%-10s %9.2f %9.2f  %-5s %5d %8.2f %8.2f" $cluster [um $center_x] [um $center_y] $clock [llength $cells] $spread_x $spread_y]
+}
+
+# inventory
+puts [format "%-10s %9s %9s  %-5s %5s %8s %8s" cluster x_um y_um clock cells spread_x spread_y]
+puts [join $rows \n]
+set by_master [join [lmap {master count} $master_counts { string cat $count " " $master }] ", "]
+set by_clock [join [lmap {clock count} $clock_counts { string cat $count " on " $clock }] ", "]
+puts "spare cells by master: $by_master"
+puts "clusters by clock: $by_clock"
+puts [format "widest cluster %s at %.2f um, tallest %s at %.2f um" [lindex $widest 1] [lindex $widest 0] [lindex $widest 3] [lindex $widest 2]]
+
+if {[llength $failures]} {
+  fail "[llength $failures] misses, first: [lindex $failures 0]"
+}
+puts [format "PASS spare_inventory: release %s, %d clusters of %d cells (%s), %d flops in the chains of %s, ties as spare_cells gives, outputs free, spread within %.2f x %.2f um" \
+  $release [llength $numbers] $cluster_size $by_clock $flop_count [file tail $chain_file] [lindex $widest 0] [lindex $widest 2]]
