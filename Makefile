@@ -213,7 +213,8 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench
 
 # the four releases' benches share no stamp, so they run side by side, as do
-# the layouts of 1.2 and 1.3 and the steps on them
+# the layouts of 1.2, 1.3 and 1.4 and the steps on them. 1.4 runs its flow
+# through the stitch, so that its spare inventory reads the chains
 ci:
 	$(MAKE) model
 	$(MAKE) eco_model
@@ -225,16 +226,22 @@ ci:
 	$(MAKE) eco_equiv
 	$(MAKE) lp_equiv_rtl
 	$(MAKE) -j 2 --output-sync=target lp_detail fast_detail
+	$(MAKE) spare_stitch
 	$(MAKE) lp_checks
 	$(MAKE) fast_checks
+	$(MAKE) spare_checks
+	$(MAKE) spare_inventory
+	$(MAKE) spare_reach CHECK_DB=$(SPARE_DIR)/6_dpl.odb
 	$(MAKE) -j 2 --output-sync=target lp_equiv fast_equiv
-	$(MAKE) -j 2 --output-sync=target lp_early fast_early
+	$(MAKE) spare_equiv
+	$(MAKE) -j 3 --output-sync=target lp_early fast_early spare_early
 
 # hand-off views of a release's routed block: GDS, LEF, netlist, pin order and
 # scan chains, and Liberty, SPEF and the constraints of each mode at SS and FF.
 # Release 1.2 is the default, RELEASE=1.3 writes those of the 1.1 GHz grade,
-# RELEASE=1.1 those of the ECO on the 1.0 database, and RELEASE=1.0 those of
-# the signed-off 1.0 layout again.
+# RELEASE=1.4 those of 1.2 with its spare field, RELEASE=1.1 those of the ECO
+# on the 1.0 database, and RELEASE=1.0 those of the signed-off 1.0 layout
+# again.
 # Each corner is written in a session of its own, because with both loaded the
 # fast timing model takes the slow clock-to-output
 RELEASE ?= 1.2
@@ -252,19 +259,23 @@ RELEASE_BUILD_1.3 := build/nlc_fast
 RELEASE_CHAINS_1.3 := build/nlc_fast/7_stitch.chains
 RELEASE_SIGNOFF_1.3 := $(SIGNOFF_OUT)/fast_full
 RELEASE_SETTINGS_1.3 := flow/fast_settings.tcl
+RELEASE_BUILD_1.4 := build/nlc_spare
+RELEASE_CHAINS_1.4 := build/nlc_spare/7_stitch.chains
+RELEASE_SIGNOFF_1.4 := $(SIGNOFF_OUT)/spare_full
+RELEASE_SETTINGS_1.4 := flow/spare_settings.tcl
 
 VIEWS_BUILD := $(RELEASE_BUILD_$(RELEASE))
 VIEWS_CHAINS := $(RELEASE_CHAINS_$(RELEASE))
 VIEWS_LOG_DIR := $(VIEWS_BUILD)/logs
 VIEWS_SETTINGS := $(RELEASE_SETTINGS_$(RELEASE))
-$(if $(VIEWS_BUILD),,$(error RELEASE=$(RELEASE) names no release; views are built for 1.0, 1.1, 1.2 and 1.3))
+$(if $(VIEWS_BUILD),,$(error RELEASE=$(RELEASE) names no release; views are built for 1.0, 1.1, 1.2, 1.3 and 1.4))
 
-# the views of 1.2 and 1.3 take their routed designs as they stand, since
+# the views of 1.2, 1.3 and 1.4 take their routed designs as they stand, since
 # their layouts are rebuilt by runs of their own and a changed stamp would
 # start their stages here. The stream must then be no older than the database
 VIEWS_INPUTS := $(VIEWS_BUILD)/final.odb $(VIEWS_BUILD)/final.gds $(VIEWS_CHAINS)
 
-views: $(if $(filter 1.2 1.3,$(RELEASE)),,$(VIEWS_INPUTS)) flow/views.tcl
+views: $(if $(filter 1.2 1.3 1.4,$(RELEASE)),,$(VIEWS_INPUTS)) flow/views.tcl
 	@for file in $(VIEWS_INPUTS); do [ -s $$file ] || { echo "views: $$file is missing" >&2; exit 1; }; done
 	@[ ! $(VIEWS_BUILD)/final.odb -nt $(VIEWS_BUILD)/final.gds ] || { echo "views: $(VIEWS_BUILD)/final.gds is older than final.odb" >&2; exit 1; }
 	rm -rf $(VIEWS_BUILD)/views
@@ -273,8 +284,9 @@ views: $(if $(filter 1.2 1.3,$(RELEASE)),,$(VIEWS_INPUTS)) flow/views.tcl
 	BUILD_DIR=$(VIEWS_BUILD) RELEASE_SETTINGS=$(VIEWS_SETTINGS) VIEW_CHAINS=$(VIEWS_CHAINS) VIEW_CORNER=ff $(call run_pnr,flow/views.tcl,$(VIEWS_LOG_DIR)/views_ff.log)
 
 # own read-back of a release's views, against the sign-off of the same layout.
-# Those of 1.1 are also held to the outline and pins of 1.0, and those of 1.2,
-# on an outline of its own, to the ports and pin order of 1.1
+# Those of 1.1 are also held to the outline and pins of 1.0, those of 1.2, on
+# an outline of its own, to the ports and pin order of 1.1, and those of 1.3
+# and 1.4 to the ports and pin order of 1.2
 SIGNOFF_REPORT ?= $(RELEASE_SIGNOFF_$(RELEASE))/report.json
 RELEASE_BASE_1.1 := $(RELEASE_BUILD_1.0)/final.def
 RELEASE_KEEP_1.1 := outline
@@ -282,6 +294,8 @@ RELEASE_BASE_1.2 := $(RELEASE_BUILD_1.1)/final.def
 RELEASE_KEEP_1.2 := pin_order
 RELEASE_BASE_1.3 := $(RELEASE_BUILD_1.2)/final.def
 RELEASE_KEEP_1.3 := pin_order
+RELEASE_BASE_1.4 := $(RELEASE_BUILD_1.2)/final.def
+RELEASE_KEEP_1.4 := pin_order
 VIEWS_BASE_DEF := $(RELEASE_BASE_$(RELEASE))
 VIEWS_BASE_KEEP := $(RELEASE_KEEP_$(RELEASE))
 
@@ -299,20 +313,22 @@ port_timing:
 	done
 
 # the whole sign-off, outside CI: 1.0's routed design and then the ECO's on
-# it, 1.2 and 1.3, the own measurements on each, and the sign-off command at
-# each configuration. ir_ff takes the workload's activity from each
-# sign-off's power check, and the views are read back against its report.
-# SIGNOFF_ARGS=--record renews 1.0's figures in runs/signoff.csv,
-# ECO_SIGNOFF_ARGS those of the ECO, LP_SIGNOFF_ARGS those of 1.2 and
-# FAST_SIGNOFF_ARGS those of 1.3, the release in work
+# it, 1.2, 1.3 and 1.4 with the metal-only rehearsal on it, the own
+# measurements on each, and the sign-off command at each configuration. ir_ff
+# takes the workload's activity from each sign-off's power check, and the
+# views are read back against its report. SIGNOFF_ARGS=--record renews 1.0's
+# figures in runs/signoff.csv, ECO_SIGNOFF_ARGS those of the ECO,
+# LP_SIGNOFF_ARGS those of 1.2, FAST_SIGNOFF_ARGS those of 1.3 and
+# SPARE_SIGNOFF_ARGS those of 1.4, the release in work
 ECO_SIGNOFF_ARGS ?=
 LP_SIGNOFF_ARGS ?=
 
-.PHONY: signoff_1.0 signoff_1.1 signoff_1.2 signoff_1.3
+.PHONY: signoff_1.0 signoff_1.1 signoff_1.2 signoff_1.3 signoff_1.4
 
 signoff:
 	$(MAKE) signoff_1.0; base=$$?; $(MAKE) signoff_1.1; eco=$$?; $(MAKE) signoff_1.2; lp=$$?; $(MAKE) signoff_1.3; fast=$$?; \
-	  [ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$lp -eq 0 ] && [ $$fast -eq 0 ]
+	  $(MAKE) signoff_1.4; spare=$$?; \
+	  [ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$lp -eq 0 ] && [ $$fast -eq 0 ] && [ $$spare -eq 0 ]
 
 signoff_1.0: gds doc/images/nlc_routed.png doc/images/nlc_placed_units.png
 	$(MAKE) views RELEASE=1.0
@@ -973,3 +989,201 @@ signoff_1.3: fast_src fast_gds $(FAST_DIR)/final.v doc/images/nlc_fast_routed.pn
 	$(MAKE) fast_clock_skew fast_gated_hold fast_scan_flush fast_reset_xprop fast_bypass_periods_final
 	signoff run $(FAST_CONFIG) $(FAST_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/fast_full; \
 	status=$$?; $(MAKE) fast_ir_ff fast_power && $(MAKE) views_check port_timing RELEASE=1.3 && exit $$status
+
+# release 1.4: 1.2 with a field of spare cells for metal-only changes, a new
+# implementation of 1.2's synthesized netlist with 1.2's settings under its
+# own, and a spare stage between global and detailed placement
+SPARE := nlc_spare
+SPARE_DIR := build/$(SPARE)
+SPARE_CONFIG := signoff/$(SPARE).toml
+SPARE_SETTINGS := flow/spare_settings.tcl
+SPARE_STAGE_SETTINGS := $(SETTINGS) $(LP_SETTINGS) $(SPARE_SETTINGS)
+
+export SPARE_DIR
+
+.PHONY: spare_floorplan spare_place spare_detail spare_stitch spare_grt spare_final spare_gds
+
+spare_floorplan: $(SPARE_DIR)/2_floorplan.odb
+spare_place: $(SPARE_DIR)/5_spare.odb
+spare_detail: $(SPARE_DIR)/6_dpl.odb
+spare_stitch: $(SPARE_DIR)/7_stitch.odb
+spare_grt: $(SPARE_DIR)/9_grt.odb
+spare_final: $(SPARE_DIR)/final.odb
+spare_gds: $(SPARE_DIR)/final.gds
+
+# 1.4 starts from 1.2's synthesized netlist, so that the two differ only in
+# layout
+$(SPARE_DIR)/1_synth.v: $(LP_DIR)/1_synth.v
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+define spare_stage
+$(SPARE_DIR)/$(1).stamp: $(2) flow/$(3).tcl $(SPARE_STAGE_SETTINGS) $(4) FORCE
+	$$(call stamp,$(2) flow/$(3).tcl $(SPARE_STAGE_SETTINGS) $(4))
+
+$(SPARE_DIR)/$(1).odb: $(SPARE_DIR)/$(1).stamp
+	@mkdir -p $(SPARE_DIR)/logs $(SPARE_DIR)/reports
+	$$(call run_pnr,flow/$(3).tcl,$(SPARE_DIR)/logs/$(1).log)
+
+$(SPARE_DIR)/$(1).stamp $(SPARE_DIR)/$(1).odb: BUILD_DIR = $(SPARE_DIR)
+$(SPARE_DIR)/$(1).odb: RELEASE_SETTINGS = $(SPARE_SETTINGS)
+endef
+
+$(eval $(call spare_stage,2_floorplan,$(SPARE_DIR)/1_synth.v,floorplan,flow/nlc.pins))
+$(eval $(call spare_stage,3_pdn,$(SPARE_DIR)/2_floorplan.odb,pdn,))
+$(eval $(call spare_stage,4_scan,$(SPARE_DIR)/3_pdn.odb,scan,))
+$(eval $(call spare_stage,5_gpl,$(SPARE_DIR)/4_scan.odb,place,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call spare_stage,5_spare,$(SPARE_DIR)/5_gpl.odb,spare,))
+$(eval $(call spare_stage,6_dpl,$(SPARE_DIR)/5_spare.odb,detail,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call spare_stage,7_stitch,$(SPARE_DIR)/6_dpl.odb,stitch,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call spare_stage,8_cts,$(SPARE_DIR)/7_stitch.odb,cts,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call spare_stage,9_grt,$(SPARE_DIR)/8_cts.odb,route_global,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call spare_stage,10_route,$(SPARE_DIR)/9_grt.odb,route,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call spare_stage,final,$(SPARE_DIR)/10_route.odb,fill,$(SDC_FILE) $(SDC_ARRIVAL)))
+
+$(SPARE_DIR)/final_gds.stamp $(SPARE_DIR)/final.gds $(SPARE_DIR)/final.v $(SPARE_DIR)/6_dpl.v: BUILD_DIR = $(SPARE_DIR)
+$(SPARE_DIR)/final.v $(SPARE_DIR)/6_dpl.v: RELEASE_SETTINGS = $(SPARE_SETTINGS)
+
+$(SPARE_DIR)/final_gds.stamp: $(SPARE_DIR)/final.odb flow/gds.py FORCE
+	$(call stamp,$(SPARE_DIR)/final.def $(SPARE_DIR)/final.views flow/gds.py $(TECHNOLOGY_FILE),$(shell klayout -v))
+
+$(SPARE_DIR)/final.gds: $(SPARE_DIR)/final_gds.stamp
+	klayout -zz -r flow/gds.py -rd def_file=$(SPARE_DIR)/final.def -rd views=$(SPARE_DIR)/final.views \
+	  -rd technology_file=$(TECHNOLOGY_FILE) -rd gds_file=$@ > $(SPARE_DIR)/logs/final_gds.log 2>&1 || { tail -20 $(SPARE_DIR)/logs/final_gds.log; exit 1; }
+
+$(SPARE_DIR)/final.v: $(SPARE_DIR)/final.odb flow/final_netlist.tcl $(SETTINGS)
+	$(call run_pnr,flow/final_netlist.tcl,$(SPARE_DIR)/logs/final_netlist.log)
+
+$(SPARE_DIR)/6_dpl.v: $(SPARE_DIR)/6_dpl.odb flow/netlist.tcl $(SETTINGS)
+	$(call run_pnr,flow/netlist.tcl,$(SPARE_DIR)/logs/6_dpl_netlist.log)
+
+$(SPARE_DIR)/7_stitch.chains: $(SPARE_DIR)/7_stitch.odb
+
+# own measurements of 1.4, on the placed design or, given
+# CHECK_DB=$(SPARE_DIR)/final.odb, on the routed one, with its settings so
+# that they find the spare field. The spare inventory reads the stitched
+# design unless CHECK_DB names another, and the reach the routed one
+SPARE_CHECKS := $(addprefix spare_,$(CHECKS))
+SPARE_CHECK_ENV := BUILD_DIR=$(SPARE_DIR) CHECK_RELEASE=1.4 RELEASE_SETTINGS=$(SPARE_SETTINGS)
+
+.PHONY: spare_checks $(SPARE_CHECKS) spare_clock_skew spare_gated_hold spare_inventory spare_inventory_routed spare_reach
+
+spare_checks: $(SPARE_CHECKS)
+
+$(SPARE_CHECKS): spare_%: $(SPARE_DIR)/6_dpl.odb
+	@$(SPARE_CHECK_ENV) $(call run_check,scripts/$*.tcl,$(SPARE_DIR)/logs/$*.log)
+
+spare_inventory: $(SPARE_DIR)/7_stitch.odb
+	@$(SPARE_CHECK_ENV) $(call run_check,scripts/spare_inventory.tcl,$(SPARE_DIR)/logs/spare_inventory.log)
+
+spare_inventory_routed: $(SPARE_DIR)/final.odb
+	@$(SPARE_CHECK_ENV) CHECK_DB=$(SPARE_DIR)/final.odb $(call run_check,scripts/spare_inventory.tcl,$(SPARE_DIR)/logs/spare_inventory_routed.log)
+
+spare_reach: $(if $(CHECK_DB),$(CHECK_DB),$(SPARE_DIR)/final.odb)
+	@$(SPARE_CHECK_ENV) $(call run_check,scripts/spare_reach.tcl,$(SPARE_DIR)/logs/spare_reach.log)
+
+spare_clock_skew: $(SPARE_DIR)/final.odb
+	@$(SPARE_CHECK_ENV) $(call run_check,scripts/clock_skew.tcl,$(SPARE_DIR)/logs/clock_skew.log)
+
+spare_gated_hold: $(SPARE_DIR)/final.odb
+	@$(SPARE_CHECK_ENV) $(call run_check,scripts/gated_hold.tcl,$(SPARE_DIR)/logs/gated_hold.log)
+
+# scan and reset testbenches of 1.2's copy on 1.4's routed netlist
+SPARE_SIM_DIR := $(SPARE_DIR)/sim
+
+.PHONY: spare_scan_flush spare_reset_xprop
+
+$(SPARE_SIM_DIR)/scan_chains.svh: $(SPARE_DIR)/7_stitch.chains
+	$(call scan_chain_header,$<)
+
+spare_scan_flush: $(SPARE_DIR)/final.v $(LP_SRC)/design.json $(CELL_MODELS) $(SPARE_SIM_DIR)/scan_chains.svh
+	$(call run_gate_sim,nlc_scan_tb,$(CELL_MODELS) $(SRAM_MODELS) $(SPARE_DIR)/final.v $(LP_SRC)/tb/nlc_scan_tb.sv,+incdir+$(SPARE_SIM_DIR) $(SIM_PLUSARGS),flush,$(SPARE_DIR)/logs/scan_flush.log)
+
+spare_reset_xprop: $(SPARE_DIR)/final.v $(LP_SRC)/design.json $(CELL_MODELS)
+	$(call run_gate_sim,nlc_reset_tb,$(CELL_MODELS) $(SRAM_MODELS) $(SPARE_DIR)/final.v $(LP_SRC)/tb/nlc_reset_tb.sv,$(SIM_PLUSARGS),xprop,$(SPARE_DIR)/logs/reset_xprop.log)
+
+# constraints and taps on the placed design, before routing
+.PHONY: spare_early
+
+spare_early: $(SPARE_DIR)/6_dpl.odb
+	$(call run_early,$(SPARE_CONFIG),$(SPARE_DIR)/6_dpl.def,$(SPARE_DIR)/signoff_early,$(SPARE_DIR)/logs/early.log)
+
+# equivalence of the placed netlist, spares and all, with the 1.2 RTL
+.PHONY: spare_equiv spare_placed_proof
+
+spare_equiv: $(SPARE_DIR)/6_dpl.v
+	@mkdir -p $(SPARE_DIR)/placed_proof
+	$(MAKE) spare_placed_proof PROOF_NETLIST=$(SPARE_DIR)/6_dpl.v PROOF_DIR=$(SPARE_DIR)/placed_proof
+
+spare_placed_proof: RTL_FILES = $(LP_RTL)
+
+spare_placed_proof:
+	$(call run_equiv,$(PROOF_NETLIST),$(PROOF_DIR),$(PROOF_DIR)/equiv.log)
+
+# own power breakdown, feed points and static drop at FF of 1.4, as for 1.2
+SPARE_ACTIVITY ?= $(SIGNOFF_OUT)/spare_full/activity/activity.tcl
+
+.PHONY: spare_power spare_feed_points spare_ir_ff
+
+spare_power:
+	@mkdir -p $(SPARE_DIR)/logs
+	@$(SPARE_CHECK_ENV) CHECK_DB=$(SPARE_DIR)/final.odb POWER_CONFIG=$(SPARE_CONFIG) POWER_ACTIVITY=$(SPARE_ACTIVITY) $(call run_check,scripts/power.tcl,$(SPARE_DIR)/logs/power.log)
+
+spare_feed_points:
+	@mkdir -p $(SPARE_DIR)/logs
+	@($(SPARE_CHECK_ENV) FEED_CONFIG=$(FEED_CONFIG) $(call run_check,scripts/feed_points.tcl,$(SPARE_DIR)/logs/feed_points.log)) && \
+	  grep '^sources\.' $(SPARE_DIR)/logs/feed_points.log
+
+spare_ir_ff:
+	@mkdir -p $(SPARE_DIR)/logs
+	@$(SPARE_CHECK_ENV) IR_CONFIG=$(SPARE_CONFIG) IR_ACTIVITY=$(SPARE_ACTIVITY) $(call run_check,scripts/ir_ff.tcl,$(SPARE_DIR)/logs/ir_ff.log)
+
+# pictures of 1.4's placement with its units and spare clusters told apart
+# and of its routed design, drawn from its DEF as it stands
+doc/images/nlc_spare_routed.png: $(SPARE_DIR)/final.def scripts/image.tcl
+	@mkdir -p $(SPARE_DIR)/logs
+	IMAGE_DEF=$(SPARE_DIR)/final.def IMAGE_PNG=$@ IMAGE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/image.tcl > $(SPARE_DIR)/logs/image_routed.log 2>&1 || { tail -20 $(SPARE_DIR)/logs/image_routed.log; exit 1; }
+
+doc/images/nlc_spare_placed_units.png: $(SPARE_DIR)/final.def scripts/image_units.tcl scripts/units.tcl
+	@mkdir -p $(SPARE_DIR)/logs
+	IMAGE_DEF=$(SPARE_DIR)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/image_units.tcl > $(SPARE_DIR)/logs/image_units.log 2>&1 || { tail -20 $(SPARE_DIR)/logs/image_units.log; exit 1; }
+
+# bench, mutants and coverage of 1.4 are those of 1.2's RTL, which lp_bench
+# runs; the sign-off of 1.4 runs its bench and gate simulation again
+SPARE_SIGNOFF_ARGS ?= --record
+
+# the 1.4 part of make signoff: the views, the own measurements on the placed
+# and routed design and the sign-off, whose activity the static drop at FF and
+# the power breakdown then take
+signoff_1.4: lp_src spare_gds $(SPARE_DIR)/final.v doc/images/nlc_spare_routed.png doc/images/nlc_spare_placed_units.png
+	$(MAKE) views RELEASE=1.4
+	$(MAKE) spare_checks CHECK_DB=$(SPARE_DIR)/final.odb
+	$(MAKE) spare_inventory spare_inventory_routed spare_reach
+	$(MAKE) spare_clock_skew spare_gated_hold spare_scan_flush spare_reset_xprop
+	signoff run $(SPARE_CONFIG) $(SPARE_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/spare_full; \
+	status=$$?; $(MAKE) spare_ir_ff spare_power && $(MAKE) views_check port_timing RELEASE=1.4 && exit $$status
+
+# the spare checks on bad copies of 1.4's databases, written by
+# scripts/spare_faults.tcl, each of which must fail its check
+SPARE_FAULT_DIR := $(SPARE_DIR)/faults
+
+define spare_probe
+$(SPARE_CHECK_ENV) FAULT=$(1) FAULT_DB=$(2) FAULT_OUT=$(SPARE_FAULT_DIR)/$(1).odb $(call run_pnr,scripts/spare_faults.tcl,$(SPARE_FAULT_DIR)/$(1).log)
+$(SPARE_CHECK_ENV) $(4) CHECK_DB=$(SPARE_FAULT_DIR)/$(1).odb $(PNR) -threads $(THREADS) -no_splash -exit scripts/$(3).tcl > $(SPARE_FAULT_DIR)/$(1)_$(3).log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL) ' $(SPARE_FAULT_DIR)/$(1)_$(3).log || tail -5 $(SPARE_FAULT_DIR)/$(1)_$(3).log; \
+  [ $$status -eq 1 ] && grep -q '^FAIL $(3): ' $(SPARE_FAULT_DIR)/$(1)_$(3).log
+endef
+
+.PHONY: spare_fault_probes
+
+spare_fault_probes: $(SPARE_DIR)/7_stitch.odb $(SPARE_DIR)/final.odb
+	@mkdir -p $(SPARE_FAULT_DIR)
+	$(call spare_probe,tied_low,$(SPARE_DIR)/7_stitch.odb,spare_inventory,)
+	$(call spare_probe,resized,$(SPARE_DIR)/7_stitch.odb,spare_inventory,)
+	$(call spare_probe,removed,$(SPARE_DIR)/7_stitch.odb,spare_inventory,)
+	$(call spare_probe,used,$(SPARE_DIR)/7_stitch.odb,spare_inventory,)
+	$(call spare_probe,strayed,$(SPARE_DIR)/7_stitch.odb,spare_inventory,)
+	$(call spare_probe,moved_far,$(SPARE_DIR)/final.odb,spare_reach,)
+	$(call spare_probe,unknown_release,$(SPARE_DIR)/final.odb,clock_skew,CHECK_RELEASE=1.5)
