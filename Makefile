@@ -323,11 +323,11 @@ port_timing:
 ECO_SIGNOFF_ARGS ?=
 LP_SIGNOFF_ARGS ?=
 
-.PHONY: signoff_1.0 signoff_1.1 signoff_1.2 signoff_1.3 signoff_1.4
+.PHONY: signoff_1.0 signoff_1.1 signoff_1.2 signoff_1.3 signoff_1.4 signoff_rehearsal
 
 signoff:
 	$(MAKE) signoff_1.0; base=$$?; $(MAKE) signoff_1.1; eco=$$?; $(MAKE) signoff_1.2; lp=$$?; $(MAKE) signoff_1.3; fast=$$?; \
-	  $(MAKE) signoff_1.4; spare=$$?; \
+	  $(MAKE) signoff_rehearsal; spare=$$?; \
 	  [ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$lp -eq 0 ] && [ $$fast -eq 0 ] && [ $$spare -eq 0 ]
 
 signoff_1.0: gds doc/images/nlc_routed.png doc/images/nlc_placed_units.png
@@ -1187,3 +1187,87 @@ spare_fault_probes: $(SPARE_DIR)/7_stitch.odb $(SPARE_DIR)/final.odb
 	$(call spare_probe,strayed,$(SPARE_DIR)/7_stitch.odb,spare_inventory,)
 	$(call spare_probe,moved_far,$(SPARE_DIR)/final.odb,spare_reach,)
 	$(call spare_probe,unknown_release,$(SPARE_DIR)/final.odb,clock_skew,CHECK_RELEASE=1.5)
+
+# base layers of 1.4 and the metal-only stage
+# the digest of 1.4's base layers (every cell's master, place and
+# orientation, taps, end caps and fill) is committed at its release in
+# eco/nlc_spare.base, written by spare_base from the release build. The
+# metal-only stage fails unless the database that it starts from matches it
+SPARE_BASE := eco/$(SPARE).base
+
+.PHONY: spare_base spare_base_check
+
+spare_base: $(SPARE_DIR)/final.odb scripts/base_digest.py
+	python3 scripts/base_digest.py --write $(SPARE_BASE) $(SPARE_DIR)/final.def
+
+spare_base_check: scripts/base_digest.py
+	python3 scripts/base_digest.py --check $(SPARE_BASE) $(SPARE_DIR)/final.def
+
+# the rehearsal of a metal-only change on a copy of 1.4's routed design: the
+# stage flow/metal_eco.tcl, which later metal-only changes use unchanged, with
+# the change file eco/nlc_spare_rehearsal.change. It is no release
+REHEARSAL := nlc_spare_rehearsal
+REHEARSAL_DIR := build/$(REHEARSAL)
+REHEARSAL_CHANGE := eco/$(REHEARSAL).change
+REHEARSAL_CONFIG := signoff/$(REHEARSAL).toml
+METAL_INPUTS := $(SPARE_DIR)/final.odb $(REHEARSAL_CHANGE) $(SPARE_BASE) flow/metal_eco.tcl scripts/base_digest.py \
+  $(SPARE_STAGE_SETTINGS) $(SDC_FILE) constraints/nlc_shift.sdc $(SDC_ARRIVAL)
+
+.PHONY: rehearsal_final rehearsal_gds rehearsal_signoff rehearsal_bad_base
+
+rehearsal_final: $(REHEARSAL_DIR)/final.odb
+rehearsal_gds: $(REHEARSAL_DIR)/final.gds
+
+$(REHEARSAL_DIR)/final.stamp: $(METAL_INPUTS) FORCE
+	$(call stamp,$(METAL_INPUTS))
+
+$(REHEARSAL_DIR)/final.odb: $(REHEARSAL_DIR)/final.stamp
+	@mkdir -p $(REHEARSAL_DIR)/logs $(REHEARSAL_DIR)/reports
+	METAL_START=$(SPARE_DIR)/final.odb METAL_CHANGE=$(REHEARSAL_CHANGE) METAL_OUT=$(REHEARSAL_DIR) METAL_BASE=$(SPARE_BASE) \
+	  $(call run_pnr,flow/metal_eco.tcl,$(REHEARSAL_DIR)/logs/final.log)
+
+$(REHEARSAL_DIR)/final.stamp $(REHEARSAL_DIR)/final.odb $(REHEARSAL_DIR)/final_gds.stamp $(REHEARSAL_DIR)/final.gds \
+  $(REHEARSAL_DIR)/final.v: BUILD_DIR = $(REHEARSAL_DIR)
+$(REHEARSAL_DIR)/final.odb $(REHEARSAL_DIR)/final.v: RELEASE_SETTINGS = $(SPARE_SETTINGS)
+
+$(REHEARSAL_DIR)/final_gds.stamp: $(REHEARSAL_DIR)/final.odb flow/gds.py FORCE
+	$(call stamp,$(REHEARSAL_DIR)/final.def $(REHEARSAL_DIR)/final.views flow/gds.py $(TECHNOLOGY_FILE),$(shell klayout -v))
+
+$(REHEARSAL_DIR)/final.gds: $(REHEARSAL_DIR)/final_gds.stamp
+	klayout -zz -r flow/gds.py -rd def_file=$(REHEARSAL_DIR)/final.def -rd views=$(REHEARSAL_DIR)/final.views \
+	  -rd technology_file=$(TECHNOLOGY_FILE) -rd gds_file=$@ > $(REHEARSAL_DIR)/logs/final_gds.log 2>&1 || { tail -20 $(REHEARSAL_DIR)/logs/final_gds.log; exit 1; }
+
+$(REHEARSAL_DIR)/final.v: $(REHEARSAL_DIR)/final.odb flow/final_netlist.tcl $(SETTINGS)
+	$(call run_pnr,flow/final_netlist.tcl,$(REHEARSAL_DIR)/logs/final_netlist.log)
+
+# the stage on a copy of 1.4's DEF with its first spare moved by three sites
+# must stop at the base check and write nothing
+REHEARSAL_PROBE_DIR := $(REHEARSAL_DIR)/bad_base
+
+rehearsal_bad_base: $(SPARE_DIR)/final.odb $(SPARE_BASE) flow/metal_eco.tcl scripts/base_digest.py
+	@mkdir -p $(REHEARSAL_PROBE_DIR)/start $(REHEARSAL_PROBE_DIR)/out
+	rm -f $(REHEARSAL_PROBE_DIR)/out/final.odb
+	awk '!moved && /^ *- spare_c[0-9]+_/ && match($$0, /PLACED \( -?[0-9]+ /) { \
+	  x = substr($$0, RSTART + 9, RLENGTH - 10); $$0 = substr($$0, 1, RSTART + 8) (x + 162) substr($$0, RSTART + RLENGTH - 1); moved = 1 } \
+	  { print } END { exit !moved }' $(SPARE_DIR)/final.def > $(REHEARSAL_PROBE_DIR)/start/final.def
+	ln -sf $(abspath $(SPARE_DIR)/final.odb) $(REHEARSAL_PROBE_DIR)/start/final.odb
+	@BUILD_DIR=$(REHEARSAL_PROBE_DIR)/out METAL_START=$(REHEARSAL_PROBE_DIR)/start/final.odb METAL_CHANGE=$(REHEARSAL_CHANGE) \
+	  METAL_OUT=$(REHEARSAL_PROBE_DIR)/out METAL_BASE=$(SPARE_BASE) $(PNR) -threads $(THREADS) -no_splash -exit flow/metal_eco.tcl \
+	  > $(REHEARSAL_PROBE_DIR)/metal_eco.log 2>&1; status=$$?; grep -E '^(FAIL base_digest|Error)' $(REHEARSAL_PROBE_DIR)/metal_eco.log; \
+	  [ $$status -ne 0 ] && grep -q '^FAIL base_digest: spares differ' $(REHEARSAL_PROBE_DIR)/metal_eco.log && \
+	  [ ! -e $(REHEARSAL_PROBE_DIR)/out/final.odb ]
+
+# the rehearsal's sign-off: its frozen base layers, pins and outline against
+# 1.4's routed design, equivalence, timing, layout, DRC and LVS
+REHEARSAL_CHECKS := frozen,equiv,rtl,structure,crossings,placement,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,drc,lvs
+
+rehearsal_signoff: rehearsal_gds $(REHEARSAL_DIR)/final.v
+	signoff run $(REHEARSAL_CONFIG) --only $(REHEARSAL_CHECKS) --out $(SIGNOFF_OUT)/spare_rehearsal
+
+# the part of make signoff after 1.4: the stage on the rebuilt 1.4 checked
+# against the committed digest, the probe on a moved spare and the sign-off
+signoff_rehearsal: signoff_1.4
+	$(MAKE) spare_base_check
+	$(MAKE) rehearsal_gds $(REHEARSAL_DIR)/final.v
+	$(MAKE) rehearsal_bad_base
+	$(MAKE) rehearsal_signoff
