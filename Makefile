@@ -981,7 +981,7 @@ doc/images/nlc_fast_placed_units.png: $(FAST_DIR)/final.def scripts/image_units.
 # the 1.3 part of make signoff: the views, the own measurements on the routed
 # design and the sign-off, whose activity the static drop at FF and the power
 # breakdown then take
-FAST_SIGNOFF_ARGS ?= --record
+FAST_SIGNOFF_ARGS ?=
 
 signoff_1.3: fast_src fast_gds $(FAST_DIR)/final.v doc/images/nlc_fast_routed.png doc/images/nlc_fast_placed_units.png
 	$(MAKE) views RELEASE=1.3
@@ -1247,8 +1247,8 @@ REHEARSAL_PROBE_DIR := $(REHEARSAL_DIR)/bad_base
 rehearsal_bad_base: $(SPARE_DIR)/final.odb $(SPARE_BASE) flow/metal_eco.tcl scripts/base_digest.py
 	@mkdir -p $(REHEARSAL_PROBE_DIR)/start $(REHEARSAL_PROBE_DIR)/out
 	rm -f $(REHEARSAL_PROBE_DIR)/out/final.odb
-	awk '!moved && /^ *- spare_c[0-9]+_/ && match($$0, /PLACED \( -?[0-9]+ /) { \
-	  x = substr($$0, RSTART + 9, RLENGTH - 10); $$0 = substr($$0, 1, RSTART + 8) (x + 162) substr($$0, RSTART + RLENGTH - 1); moved = 1 } \
+	awk '!moved && /^ *- spare_c[0-9]+_/ && /(PLACED|FIXED) \(/ && match($$0, /\( -?[0-9]+ /) { \
+	  x = substr($$0, RSTART + 2, RLENGTH - 3); $$0 = substr($$0, 1, RSTART + 1) (x + 162) substr($$0, RSTART + RLENGTH - 1); moved = 1 } \
 	  { print } END { exit !moved }' $(SPARE_DIR)/final.def > $(REHEARSAL_PROBE_DIR)/start/final.def
 	ln -sf $(abspath $(SPARE_DIR)/final.odb) $(REHEARSAL_PROBE_DIR)/start/final.odb
 	@BUILD_DIR=$(REHEARSAL_PROBE_DIR)/out METAL_START=$(REHEARSAL_PROBE_DIR)/start/final.odb METAL_CHANGE=$(REHEARSAL_CHANGE) \
