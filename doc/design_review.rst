@@ -378,3 +378,89 @@ design. The plan now carries its fix.
        the RTL and routed netlist); ``make fast_tb_probes`` (two planted
        faults, a cut bound); sign-off bench, gatesim, coverage and mutants
        of nlc_fast with no pending row
+
+Release 1.4
+-----------
+
+The plan of the spare field was reviewed once and independently of its
+preparation, against the requirements, the plan, the stage scripts, the own
+checks and the sign-off's notes on spares and metal-only changes. The budgets
+held: 1.0's outline rule with the spares counted gives 1.0's die of
+18,382 µm², about 54.8% routed, and the spare flops take about 0.12 mW of the
+0.62 mW left under 1.2's power bound. Each of the five findings was checked
+against the scripts named, and the plan now carries its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - M1
+     - The metal-only change is checked against 1.4's final database as
+       make rebuilds it, not as it was released. Results depend on the
+       tools and the thread count (a four-thread rebuild of 1.0 routed to
+       +30.0 ps against +38.7 ps), so after a change of tool or setting the
+       rebuilt base can differ from the wafers held while the frozen check
+       still passes against the rebuild.
+     - high
+     - A digest of 1.4's base layers (every cell's master, place,
+       orientation and status, taps, end caps and fill, by class, with the
+       rows, die, core and the tool versions) is committed at the release
+       as eco/nlc_spare.base with its generator, scripts/base_digest.py.
+       The metal-only stage checks its start's DEF and the database that it
+       reads against it and stops on any difference.
+     - ``make spare_base_check`` and the metal-only stage of the rehearsal
+       on the clean-checkout rebuild in ``make signoff``; ``make
+       rehearsal_bad_base`` (one spare moved three sites, the stage stops at
+       the base check)
+   * - M2
+     - The own checks tell releases apart by what a database holds, and a
+       1.4 database holds 1.2's clock gates, so it is taken for 1.2. The
+       scan plan check then holds it to 1.2's chain table (701/702 on clk,
+       141 on hclk) while the spare flops lengthen the chains, and CI fails
+       at the first 1.4 placement. Named 1.4 instead, it would be skipped by
+       the rank and skew rules written for 1.2 and 1.3.
+     - medium
+     - 1.4's floorplan names its release. Each release maps to the netlist
+       whose rules it follows and to its functional constraints
+       (scripts/release.tcl), so 1.4 takes 1.2's clock gate, rank and skew
+       rules, and a release without a rule fails every check. The
+       specification gains the 1.4 chain table.
+     - scan plan check on 1.4's placed and routed database (and failing
+       when held to 1.2's table); rank and skew checks of 1.4 list the
+       coefficient gates; every check fails on a database named 1.5
+       (``make spare_fault_probes``)
+   * - M3
+     - Stitching runs after the spare stage and ends by destroying every
+       tie cell whose output holds nothing. A cluster with every input tied
+       low loses its TIEHIx1, 48 cells in all, and the field falls short of
+       its table.
+     - medium
+     - Each spare tie holds at least one input (inputs of NAND and AND
+       terms are tied high, the others low), and the sweep passes spare ties
+       over by name.
+     - spare inventory on the stitched and the routed database; a cluster
+       tied all low fails it (``make spare_fault_probes``, fault tied_low)
+   * - M4
+     - The sign-off's DRC reads 41 of the die's 204 windows, and the
+       rehearsal's rerouted net, its buffer and the neighbours that the
+       router moves cover one to three windows, often unchecked, while the
+       record would say DRC clean.
+     - low
+     - The rehearsal's net is chosen beside a cluster in a window that the
+       sign-off's DRC reads, and the record names that window, or says
+       plainly that the changed shapes were not checked.
+     - the rehearsal record lists the box of the changed shapes against the
+       windows that the rehearsal's sign-off drew
+   * - M5
+     - The planned mix had eight ``xp`` cells a cluster (384 in all), a size
+       that the flow and synthesis bar everywhere because it crowds pin
+       access, with tie nets that the router must reach without violations.
+     - low
+     - The mix uses NAND2x1, NOR2x1, NAND3x1, AOI22x1, OAI22x1 and XOR2x2:
+       2.14 µm² a cluster and the same die.
+     - router violations and sign-off routing of 1.4 at zero

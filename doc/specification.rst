@@ -859,6 +859,156 @@ routed design, so no rank has time to lend to a neighbour, and the port
 registers are held to the mean clock arrival from which the port budgets
 count. Clock skew is therefore not used to close the ranks.
 
+Release 1.4: spare cells
+------------------------
+
+Release 1.4 is release 1.2 at 1.0 GHz with a field of spare cells, so that
+its function can later be changed in the metal layers only, on wafers held
+before metal. Its RTL, testbench, model, design description, function,
+ports, pins, registers and memory map are 1.2's, with no patch. It is a new
+layout of 1.2's synthesized netlist, laid out by 1.0's stage scripts with
+1.2's settings and its own (flow/spare_settings.tcl), which name the release
+in the floorplan and add the spare stage (flow/spare.tcl) between global and
+detailed placement. 1.4 itself connects no spare cell. The 1.1 GHz grade
+stays release 1.3.
+
+.. figure:: images/nlc_spare_placed_units.png
+
+   Cells of the routed 1.4 design, coloured by unit as in the figure of
+   section Floorplan, with each spare cluster in a white square and the 16
+   coefficient clock gates ringed in white.
+
+.. figure:: images/nlc_spare_routed.png
+
+   The routed 1.4 design, with its wiring on M2 to M7.
+
+Spare cluster
+~~~~~~~~~~~~~
+
+Every cluster holds the same 16 cells, all RVT, since a change in metal can't
+swap thresholds and RVT leaks least. No ``xp`` size is used, because the flow
+bars it everywhere to keep pin access free. A cluster takes 2.14 µm².
+
+=========  =======================  =====  ===========================
+kind       cell                     count  inputs tied to
+=========  =======================  =====  ===========================
+flop       ``SDFHx1_ASAP7_75t_R``   2      D low
+inv        ``INVx2_ASAP7_75t_R``    2      low
+nand2      ``NAND2x1_ASAP7_75t_R``  2      high
+nor2       ``NOR2x1_ASAP7_75t_R``   2      low
+nand3      ``NAND3x1_ASAP7_75t_R``  1      high
+aoi22      ``AOI22x1_ASAP7_75t_R``  1      high
+oai22      ``OAI22x1_ASAP7_75t_R``  1      low
+ao22       ``AO22x1_ASAP7_75t_R``   1      high
+xor2       ``XOR2x2_ASAP7_75t_R``   1      low
+buf        ``BUFx4f_ASAP7_75t_R``   1      low
+tiehi      ``TIEHIx1_ASAP7_75t_R``  1      (drives the high net)
+tielo      ``TIELOx1_ASAP7_75t_R``  1      (drives the low net)
+=========  =======================  =====  ===========================
+
+Cells are named ``spare_c<NN>_<kind>_<copy>``, with the cluster number NN in
+two digits and the copy from 0, such as ``spare_c07_buf_0``. The tie nets
+are ``spare_c<NN>_high`` and ``spare_c<NN>_low``.
+
+- Every combinational input is on one of its cluster's tie nets, never open.
+  Inputs of NAND gates and of the AND terms of AOI22 and AO22 are tied high,
+  the others low, so each input is held at the value that does not control
+  its gate, and each tie holds at least one input.
+- A combinational spare drives nothing.
+- Each spare flop has D on the low tie, SE on ``scan_en`` and CLK on the
+  clock of the registers nearest its cluster, ``hclk`` by the bus slave and
+  ``clk`` elsewhere, and it is a link of a scan chain of that clock. A change
+  that uses it keeps the chain.
+- Combinational spares, ties and both tie nets are ``dont_touch``, so no
+  repair resizes, removes or uses them. Spare flops are not, because the tree
+  builder stops on a ``dont_touch`` flop. Detailed placement fixes every
+  spare in place, so no later legalization moves a cluster apart.
+
+Spare field
+~~~~~~~~~~~
+
+The spare stage runs after global placement, so that detailed placement
+legalizes the clusters with the rest of the cells and the tree is built with
+the spare flops on the design. Clusters stand on a regular grid over the
+core, of about 17 µm pitch: 10 columns of 16.17 µm and 6 rows of 17.73 µm.
+Each cluster's cells are placed in a box of 4 by 2 µm around its grid point.
+A grid point whose box falls on an SRAM with its 1 µm halo or on a pin
+channel goes to the nearest free place within 8 µm that keeps 12 µm from the
+other clusters, or is dropped, as over the SRAMs. The channels between the
+capture pairs, where the estimator stands round the accumulator SRAM, keep
+their clusters. A cell of the design farther than 19 µm (x plus y) from every
+cluster at this stage would get a cluster of its own at the nearest free
+place. The stage writes each cluster's place and clock to
+build/nlc_spare/5_spare.clusters.
+
+Every register and gate of the design must lie within 20 µm (x plus y) of the
+center of a cluster on the routed database, where the center is the mean of
+its cells' centers.
+
+The spare flops are taken off the clock before the tree is built and each is
+hung on the nearest leaf buffer of its clock's ungated tree after it, as the
+SRAMs are. Left to the tree builder, a cluster away from other registers got
+a leaf buffer of its own, 36 buffers and 0.42 mW more than 1.2's tree in all
+(runs/spare.rst).
+
+The outline is 1.0's rule on the synthesized netlist with the planned 48
+clusters counted as cells: a 1.5:1 die at 54% routed utilization, which is
+1.0's die of 166.05 by 110.70 µm. The pins keep 1.2's order and edges, and
+the feed points are 1.4's own. The 1.4 chain table is in section Test.
+
+Every target of 1.2 at 1.0 GHz holds on the 1.4 database: setup and hold at
+SS and FF in func and shift, the port budgets, the rank floor of 600 ps from
+S1, a fanout of at most 16, latency 5 in both modes, throughput 4, the
+outline and utilization, static IR drop within 3% on each rail at SS and FF,
+SLVT in at most 32% of the cells, eight scan chains balanced within their
+clock and flushed, hold into every gated register in shift at FF, no unknown
+control output after reset, clean DRC and LVS, and the standard cells' power
+at SS on the workload at most 13.855 mW, 1.2's goal.
+
+Base layers and metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change is made on the wafers of the released base, not on a
+rebuild. At the release, scripts/base_digest.py writes a digest of the base
+layers of 1.4's final DEF into eco/nlc_spare.base: a SHA-256 over every
+component's name, master, place, orientation and status, for all and for
+each class (macros, logic cells, spares, taps and end caps, fillers), with
+the rows, die and core and the versions of synthesis and place and route.
+
+The metal-only stage, flow/metal_eco.tcl, is the same for every later
+metal-only change. It takes a routed and filled 1.4 database, a change file
+and the digest, and
+
+1. stops unless the start's DEF and the database that it reads both match
+   the digest;
+2. applies the change file inside an incremental global route, and removes
+   the wires of every net whose pins changed;
+3. routes those nets on M2 to M7, and stops on any router violation or
+   antenna violation, since a diode would change the base;
+4. stops if any cell was added, removed or moved, or if a supply wire
+   changed;
+5. records the nets whose wires changed and the metal and via layers of
+   those shapes, times both modes at SS and FF, and writes the database, DEF
+   and netlist, from which make streams the GDS.
+
+The change file holds one change a line, and a line that can't be read stops
+the stage:
+
+======================================  ==========================================
+line                                    change
+======================================  ==========================================
+``connect INST/PIN NET``                the spare input PIN leaves its tie net and
+                                        joins NET
+``move_loads NET INST/PIN NEW_NET``     every load of NET moves to NEW_NET, which
+                                        the spare output PIN drives
+======================================  ==========================================
+
+The stage was rehearsed on a copy of 1.4's routed design with a functionally
+neutral change, eco/nlc_spare_rehearsal.change, which puts
+``spare_c07_buf_0`` in series on net ``_27016_``. The rehearsal is no
+release. Its sign-off, signoff/nlc_spare_rehearsal.toml, keeps base layers,
+pins and outline against 1.4's routed design.
+
 RTL freeze
 ----------
 
