@@ -92,7 +92,10 @@ switch $fault {
     foreach inst [$block getInsts] {
       if {[string match ${cluster}_* [$inst getName]]} {
         lassign [$inst getLocation] x y
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
         $inst setLocation $x [expr {$y + $step}]
+        $inst setPlacementStatus $status
         incr count
       }
     }
@@ -150,7 +153,10 @@ switch $fault {
   strayed {
     set inst [spare ${cluster}_nand3_0]
     lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
     $inst setLocation [expr {$x + int(5.0 * $dbu)}] $y
+    $inst setPlacementStatus $status
     set note "${cluster}_nand3_0 moved 5 um east"
   }
   unknown_release {
