@@ -382,3 +382,106 @@ The eight chains are stitched afresh and keep their clocks and 1.2's
 lengths (701, 702, 702, 701, 702, 702 and 702 flops on ``clk``, 141 on
 ``hclk``). The scan-chain order file of 1.3 (nlc.chains) is its own, and
 the chip's test patterns for 1.3 must be generated from it.
+
+Release 1.4, spare cells
+------------------------
+
+Release 1.4 is release 1.2 laid out again with a field of 50 spare clusters,
+so that a fault found after tape-out can be fixed in the metal masks alone.
+``make views RELEASE=1.4`` writes its views into build/nlc_spare/views/. The
+ports, the pin order and edges, the memory map, the registers and their
+reset values, the clock gates, the latency of 5 ``clk`` cycles and the
+throughput of one sample a lane every cycle are those of 1.2 (interface
+description). Figures below are from the whole sign-off of 1.4 and the own
+measurements on the same database (doc/release.rst names the run).
+
+The block is 166.05 by 110.70 µm (18,382 µm², 1.500:1), the die of 1.0 and
+1.1, with its core 2.16 µm inside each edge. It is 0.81 µm wider and 0.54 µm
+taller than 1.2, and its pins keep 1.2's edges, layers and order. The LEF of
+1.4 gives every pin's place, and ``make views_check RELEASE=1.4`` holds the
+1.4 views to 1.2's pin order on this die. The M7 straps keep their pitch and
+offsets from the block's corner, so the same 70 VDD and 75 VSS feed points
+serve (``make spare_feed_points``). The drop on each rail:
+
+======  ===============================  ====================================
+rail    SS, 0.63 V (sign-off)            FF, 0.77 V (scripts/ir_ff.tcl)
+======  ===============================  ====================================
+VDD     2.27% (14.3 mV)                  0.99% (7.6 mV)
+VSS     2.15% (13.6 mV)                  1.17% (9.0 mV)
+======  ===============================  ====================================
+
+The worst point at SS is the 32x46 SRAM of the estimator. The block draws
+46.24 mW at SS on the workload of the testbench, of which 32.73 mW are the
+SRAMs (an estimate, as for 1.2) and 13.51 mW the standard cells, against
+45.97 mW and 13.23 mW in 1.2. The 100 spare flops take every clock edge
+and draw about 0.1 mW of it.
+
+=====  ======  ====================  =======  ====================
+clock  corner  1.4 insertion, mean   skew     1.2 insertion, mean
+=====  ======  ====================  =======  ====================
+clk    SS      285.3 ps              26.1 ps  290.5 ps
+clk    FF      173.9 ps              25.0 ps  178.4 ps
+hclk   SS      126.7 ps              2.0 ps   127.3 ps
+hclk   FF      79.4 ps               1.9 ps   80.1 ps
+=====  ======  ====================  =======  ====================
+
+The SDC views of 1.4 carry their own arrival bounds (``clk`` at SS 252.1 to
+318.4 ps, at FF 155.8 to 191.9 ps), and ``make port_timing RELEASE=1.4``
+meets every port budget. The least margin is 20.1 ps of hold on the
+AHB-Lite inputs at FF.
+
+The eight chains are stitched afresh and hold the spare flops of their
+clock: 715 or 716 flops on each ``clk`` chain and 143 on ``hclk``
+(specification, section Test). The scan-chain order file of 1.4 (nlc.chains)
+is its own, and the chip's test patterns for 1.4 must be generated from it.
+
+Spare field
+~~~~~~~~~~~
+
+A metal-only change starts from this table and from the cluster's cells,
+which the specification lists (section Release 1.4: spare cells). Each
+cluster holds two scan flops, two INVx2, two NAND2x1, two NOR2x1, a NAND3x1,
+an AOI22x1, an OAI22x1, an AO22x1, an XOR2x2, a BUFx4f and a tie cell of
+each value, all RVT, named ``spare_c<NN>_<kind>_<copy>`` (such as
+``spare_c07_nand2_1``), with tie nets ``spare_c<NN>_high`` and
+``spare_c<NN>_low``. Every register and gate of the block lies within
+17.6 µm (x plus y) of a cluster's center. The places below are the mean of
+each cluster's cell centers on the routed design, from the block's
+lower-left corner; the clock is that of the cluster's two flops.
+
+=========  =======  =======  =====      =========  =======  =======  =====
+cluster    x µm     y µm     clock      cluster    x µm     y µm     clock
+=========  =======  =======  =====      =========  =======  =======  =====
+spare_c00  10.05    10.87    clk        spare_c25  90.91    46.34    clk
+spare_c01  26.21    10.85    clk        spare_c26  107.11   46.47    clk
+spare_c02  42.43    10.82    clk        spare_c27  123.30   46.44    clk
+spare_c03  58.55    10.85    clk        spare_c28  139.42   46.42    clk
+spare_c04  74.63    10.85    clk        spare_c29  155.61   46.44    clk
+spare_c05  90.91    10.85    clk        spare_c30  10.02    64.04    clk
+spare_c06  107.08   10.88    clk        spare_c31  26.23    64.04    clk
+spare_c07  123.20   10.88    clk        spare_c32  42.38    63.97    clk
+spare_c08  139.46   10.80    clk        spare_c33  58.57    64.02    clk
+spare_c09  155.61   10.85    clk        spare_c34  74.77    64.07    clk
+spare_c10  9.98     28.67    clk        spare_c35  90.90    64.02    clk
+spare_c11  26.22    28.59    clk        spare_c36  107.07   64.04    clk
+spare_c12  42.33    28.52    clk        spare_c37  123.28   64.02    clk
+spare_c13  58.56    28.65    clk        spare_c38  139.34   63.96    clk
+spare_c14  74.73    28.62    clk        spare_c39  155.61   64.04    clk
+spare_c15  90.99    28.60    clk        spare_c40  9.54     81.78    clk
+spare_c16  107.12   28.59    clk        spare_c41  59.55    81.81    clk
+spare_c17  123.25   28.60    clk        spare_c42  74.21    81.81    clk
+spare_c18  139.46   28.62    clk        spare_c43  124.17   81.81    clk
+spare_c19  155.61   28.62    hclk       spare_c44  139.50   81.84    clk
+spare_c20  10.02    46.44    clk        spare_c45  59.53    96.10    clk
+spare_c21  26.24    46.39    clk        spare_c46  9.54     99.63    clk
+spare_c22  42.32    46.42    clk        spare_c47  74.18    99.58    clk
+spare_c23  58.47    46.44    clk        spare_c48  124.26   99.63    clk
+spare_c24  74.71    46.44    clk        spare_c49  139.41   99.63    clk
+=========  =======  =======  =====      =========  =======  =======  =====
+
+A change is written as a change file for flow/metal_eco.tcl, which checks the
+rebuilt base against eco/nlc_spare.base before it draws any wire
+(specification, section Base layers and metal-only changes). The spare
+flops are links of the scan chains, so a change that uses one as a register
+keeps its SI and SE and takes its D and QN, and the chip's test patterns must
+then be generated again.
