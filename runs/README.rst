@@ -331,3 +331,41 @@ exists. Area is the standard-cell area after the stage (macros add
      - 0
      - 5,711
      - speed_grade.rst
+   * - 1.4: spare stage, spare flops left to the tree builder, spares
+       free after detailed placement, whole sign-off of the working build
+     - before 0aaeaeb
+     - 3
+     - sign-off, FAIL on the record only (no row yet); spare inventory
+       FAIL on the routed design (clusters spread)
+     - +24.7
+     - 0
+     - +11.8
+     - not kept
+     - 0
+     - 5,775
+     - spare.rst
+   * - 1.4: spare flops on the leaves of their clock, spares fixed after
+       detailed placement, whole sign-off of the working build
+     - 5ff0d09
+     - 3
+     - sign-off PASS; every own measurement PASS
+     - +33.4
+     - 0
+     - +12.0
+     - 14 tracks at global route, 2 after repair
+     - 0
+     - 5,783
+     - spare.rst
+   * - 1.4 in ``make signoff`` of a clean checkout, with 1.0 to 1.3 and the
+       metal-only rehearsal
+     - ac7d1c7
+     - 3
+     - sign-off PASS for all five releases, no pending row; rehearsal
+       PARTIAL with its 18 checks passed; 1.4's ``--release`` PASS
+     - +33.4
+     - 0
+     - +12.0
+     - 14 tracks at global route, 2 after repair
+     - 0
+     - 5,783
+     - spare.rst

@@ -72,3 +72,22 @@ nlc_lp,standard_cell_power_mw,13.2305
 nlc_lp,synth_cells,37120
 nlc_lp,timed_endpoints,26304
 nlc_lp,wire_length_um,188273
+nlc_spare,bench_cycles,44895
+nlc_spare,bench_latency_cycles,5
+nlc_spare,bench_samples_per_cycle,4
+nlc_spare,bench_workload_end_ns,44876
+nlc_spare,bench_workload_start_ns,1676
+nlc_spare,cell_area_um2,5783.22
+nlc_spare,core_area_um2,17204.8
+nlc_spare,die_area_um2,18381.7
+nlc_spare,excepted_endpoints,10692
+nlc_spare,exceptions,13
+nlc_spare,hold_slack_ns,0.012032
+nlc_spare,max_delays_ns,13.5
+nlc_spare,period_ns,1
+nlc_spare,power_mw,46.2395
+nlc_spare,setup_slack_ns,0.03338
+nlc_spare,standard_cell_power_mw,13.5051
+nlc_spare,synth_cells,37120
+nlc_spare,timed_endpoints,26604
+nlc_spare,wire_length_um,193372
