@@ -1,20 +1,108 @@
 Wakefield-NLC releases
 ======================
 
-Release 1.3 of Wakefield-NLC is the 1.1 GHz grade of the hard macro
-``nlc``: release 1.2's RTL, function, ports, registers and clock gates,
-laid out anew and closed with ``clk`` at 0.909 ns in 1.2's die. Releases
-1.0, 1.1 and 1.2 stay buildable from the same checkout and signed off.
-Release 1.3 is signed off: ``make signoff`` in a clean checkout of b185101
-beside the project, with an empty build folder, rebuilt the four releases
-and gave SIGNOFF PASS for ``nlc``, ``nlc_eco1``, ``nlc_lp`` and
-``nlc_fast`` with no pending row, and ``signoff run signoff/nlc_fast.toml
---release`` on the same build gave SIGNOFF PASS. The release commit of 1.3
-is b185101, the commit of that sign-off run; the commits after it change
-records and documents only.
+Release 1.4 of Wakefield-NLC is release 1.2 of the hard macro ``nlc`` at
+1.0 GHz with a field of spare cells for metal-only changes: 1.2's RTL,
+function, ports, registers and clock gates, laid out anew with 50 spare
+clusters. Release 1.3 stays the 1.1 GHz grade, and releases 1.0 to 1.3 stay
+buildable from the same checkout and signed off. Release 1.4 is signed off:
+``make signoff`` in a clean checkout of ac7d1c7 beside the project, with an
+empty build folder, rebuilt the five releases and gave SIGNOFF PASS for
+``nlc``, ``nlc_eco1``, ``nlc_lp``, ``nlc_fast`` and ``nlc_spare`` with no
+pending row, and ``signoff run signoff/nlc_spare.toml --release`` on the
+same build gave SIGNOFF PASS. The release commit of 1.4 is ac7d1c7, the
+commit of that sign-off run; the commits after it change records and
+documents only.
+
+Release 1.4
+-----------
+
+1.4 has no patch. It is laid out from 1.2's synthesized netlist by 1.0's
+stage scripts with 1.2's settings and its own, flow/spare_settings.tcl,
+which name the release in the floorplan, count the planned spares in the
+outline and run the spare stage, flow/spare.tcl, between global and detailed
+placement (specification, section Release 1.4: spare cells). Its views come
+from ``make views RELEASE=1.4`` and are written to build/nlc_spare/views/,
+with the same files as 1.0's below. 1.4 connects no spare cell.
+
+The base layers of 1.4 are those of eco/nlc_spare.base, written by ``make
+spare_base`` (scripts/base_digest.py) from the routed 1.4 design and
+committed at 91a8d55. The clean-checkout rebuild matched it (``make
+spare_base_check``):
+
+.. code-block:: text
+
+   all 298228 c496c2e2967ffbfde04d81a3c0605a32a9436c877885d3f1dd4a006af78294f0
+   class macros 6, logic 40541, spares 800, taps 2367, fillers 254514
+   synthesis 0.19.0 source=058d8684d804 build=rules
+   place and route 0.25.0 source=a6fef608b6be build=plain
+
+A metal-only change on the wafers of this base is a change file for
+flow/metal_eco.tcl, which stops unless the database that it starts from
+matches the digest. The stage was rehearsed on a copy of 1.4 with one spare
+buffer put in series on a net (runs/spare.rst). The rehearsal is no
+release.
+
+To build the five releases and the rehearsal from a clean checkout::
+
+    mkdir -p /var/cache/nlc/build && ln -s /var/cache/nlc/build build
+    make signoff
+    signoff run signoff/nlc_spare.toml --release --out build/signoff/spare_release
+
+``make signoff`` took 125 minutes (7,488 s) on eight threads.
+
+All figures are from the ``make signoff`` run at ac7d1c7, at SS (0.63 V,
+100 C) or FF (0.77 V, 0 C) with extracted parasitics and 5% on-chip
+variation, at 1.0 GHz.
+
+========================================  ==========================  ==============================  ====================
+target                                    limit                       1.4 measured                    run
+========================================  ==========================  ==============================  ====================
+standard cells' power, SS, workload       at most 13.855 mW           13.505 mW (1.2: 13.230 mW)      sign-off power, goals
+setup, func, SS and FF                    slack >= 0 at 1.0 GHz       +33.4 ps, +392.5 ps             sign-off slack
+setup, shift, SS and FF                   slack >= 0 at 100 MHz       +4,851 ps, +5,394 ps            sign-off slack
+hold, func and shift, SS and FF           slack >= 0                  +30.0 ps, +12.0 ps              sign-off slack
+hold into gated registers, shift, FF      slack >= 0                  +13.7 ps                        ``make spare_gated_hold``
+clock gate enables, SS setup, FF hold     slack >= 0                  +227.1 ps, +128.3 ps            ``make spare_clock_skew``
+throughput                                4 samples per cycle         4.000                           bench run workload
+latency, same in bypass                   at most 11 cycles           5, 5                            bench, gate simulation
+rank S1 to S4 worst path, routed, SS      600 ps to the period        703 to 817 ps                   ``make spare_checks``
+lane register fanout, placed              at most 16                  10                              ``make spare_checks``
+die                                       1.5:1 within 0.5%,          166.05 x 110.70 µm, 1.500:1,    sign-off placement,
+                                          at most 18,650 µm²          18,382 µm²                      goals
+utilization, placed and routed            54% within one point        53.20%, 54.82%                  ``make spare_checks``
+static IR drop, SS, VDD and VSS           3% per rail                 2.27%, 2.15%                    sign-off ir
+static IR drop, FF, VDD and VSS           3% per rail                 0.99%, 1.17%                    ``make spare_ir_ff``
+clock skew, clk, SS and FF                at most 50 ps               26.1 ps, 25.0 ps                ``make spare_clock_skew``
+SLVT share                                at most 32% of cells        5.3%                            ``make spare_checks``
+DRC, LVS                                  no error beyond a stock     0 judged markers, clean         sign-off drc, lvs
+                                          block's
+scan                                      8 chains, 7 clk, 1 hclk     715/716 and 143 flops,          ``make spare_checks``,
+                                                                      flushed                         ``spare_scan_flush``
+control outputs after reset               never unknown               none unknown                    ``make spare_reset_xprop``
+spare field                               the cluster table           50 clusters, 800 cells, 100     ``make spare_inventory``,
+                                                                      flops in the chains             ``spare_inventory_routed``
+reach of a cluster                        20 µm, x plus y             17.56 µm                        ``make spare_reach``
+1.2 interface kept                        ports, pin order            unchanged                       sign-off frozen
+views read back                           no port path better than    182 port groups, none better    ``make views_check``
+                                          in the sign-off
+port timing of the timing models          budgets met                 least margin 20.1 ps            ``make port_timing``
+========================================  ==========================  ==============================  ====================
+
+The design draws 46.24 mW at SS on the workload of the testbench, of which
+32.73 mW are the SRAMs, an estimate. The spares take 107.2 µm² of the
+5,783.2 µm² of cells. The placed 1.4 netlist is proved equal to the 1.2 RTL by
+``make spare_equiv`` in CI, spare cells and all.
 
 Release 1.3
 -----------
+
+Release 1.3 is the 1.1 GHz grade of ``nlc``: release 1.2's RTL, function,
+ports, registers and clock gates, laid out anew and closed with ``clk`` at
+0.909 ns in 1.2's die. ``make signoff`` in a clean checkout of b185101 gave
+SIGNOFF PASS for the four releases of the time with no pending row, and
+``signoff run signoff/nlc_fast.toml --release`` on the same build gave
+SIGNOFF PASS. The release commit of 1.3 is b185101.
 
 The change is the patch eco/nlc_fast.patch to 1.2's design description,
 which sets the ``clk`` period to 0.909 ns and names the 1.3 copy's files

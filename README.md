@@ -8,68 +8,80 @@ adapts the coefficients from a captured block of 512 cycles and the known
 dither, and the register EVENTS tells the firmware which lanes limited a
 result. The block is an ASAP7 hard macro, level `nlc`, at DEPTH 3, with six
 SRAMs and an AHB-Lite slave on a 400 MHz fabric clock. It comes in two
-grades: release 1.2 at 1.0 GHz for the 4 GS/s converter, and release 1.3 at
-1.1 GHz for the 4.4 GS/s one, with the same RTL, interface and die.
+grades with the same RTL and interface: at 1.0 GHz for the 4 GS/s
+converter, release 1.4, which is release 1.2 with a field of spare cells for
+metal-only changes, and at 1.1 GHz for the 4.4 GS/s one, release 1.3.
 
-![routed layout of release 1.3](doc/images/nlc_fast_routed.png)
+![routed layout of release 1.4](doc/images/nlc_spare_routed.png)
 
-**Status: releases 1.0, 1.1, 1.2 and 1.3 are signed off and built.** `make
-signoff` from a clean checkout of b185101, with an empty build folder,
-rebuilt the four releases in 4,493 s and gave SIGNOFF PASS for `nlc`,
-`nlc_eco1`, `nlc_lp` and `nlc_fast`, the first three with their records
-unchanged and 1.3's figures written again with the same values, with no
-pending row. Every own measurement passed on the four databases. `signoff
-run signoff/nlc_fast.toml --release` on the same build gave SIGNOFF PASS.
-1.3's testbench is 1.2's with one patch of its own, eco/nlc_fast_tb.patch,
-which lets the run `bypass` find the fabric clock edge of its timed bus
-accesses at 0.909 ns, where 1.2's search gave up before it judged the
-design; it changes no check (tb/README.rst). The layout of 1.3 is that of
-7cab907, unchanged.
+**Status: releases 1.0 to 1.4 are signed off and built.** `make signoff`
+from a clean checkout of ac7d1c7, with an empty build folder, rebuilt the
+five releases and the metal-only rehearsal in 7,488 s and gave SIGNOFF PASS
+for `nlc`, `nlc_eco1`, `nlc_lp`, `nlc_fast` and `nlc_spare`, the first four
+with their records unchanged, with no pending row. Every own measurement
+passed on the five databases. `signoff run signoff/nlc_spare.toml
+--release` on the same build gave SIGNOFF PASS. 1.4 places 50 clusters of
+16 spare cells, and its base layers are kept in eco/nlc_spare.base, against
+which the metal-only stage checks the database that it starts from. The
+rehearsal of that stage, one spare buffer put in series on a net, rerouted
+three nets on M1 to M4 with every cell in place and passed its sign-off
+checks (runs/spare.rst).
 
-| target | limit | 1.2, 1.0 GHz | 1.3, 1.1 GHz | run |
-|---|---|---|---|---|
-| compute clock, setup at SS and FF, func | slack >= 0 | +47.3 ps SS, +393.1 ps FF | +28.9 ps SS, +310.9 ps FF | sign-off slack |
-| setup in shift at 100 MHz, SS and FF | slack >= 0 | +4.70 ns, +5.35 ns | +4.81 ns, +5.38 ns | sign-off slack |
-| hold at SS and FF, func and shift | slack >= 0 | +36.7 ps SS, +12.8 ps FF | +36.0 ps SS, +13.4 ps FF | sign-off slack |
-| hold into gated registers, shift, FF | slack >= 0 | +14.2 ps | +13.8 ps | `make lp_gated_hold`, `make fast_gated_hold` |
-| throughput | 4 samples per cycle | 4.000 (4.0 GS/s) | 4.000 (4.4 GS/s) | bench run workload, in sign-off |
-| latency, sample to result | at most 11 cycles, same in bypass | 5, 5 in bypass | 5 (4.545 ns), 5 in bypass | bench, gate simulation, `make fast_bypass_periods_final` |
-| standard cells' power, SS, workload | 1.2: at most 13.855 mW; 1.3: reported | 13.230 mW, 3.31 pJ a sample | 15.166 mW, 3.45 pJ a sample | sign-off power |
-| rank worst path S1 to S4, routed, SS | 60% of the period (600 ps, 545 ps) to the period | 692 to 801 ps | 662 to 749 ps | `make lp_checks`, `make fast_checks` |
-| datapath register fanout after placement | at most 16 | 10 | 10 | own fanout check |
-| outline | 1.5:1 within 0.5%, at most 18,650 µm² | 165.24 x 110.16 µm, 18,203 µm² | the same | sign-off goals, own floorplan check |
-| utilization, placed and routed | 54% within one point | 53.40%, 54.81% | 53.29%, 54.95% | own utilization check |
-| static IR drop at SS, VDD and VSS | 3% per rail | 2.24%, 1.65% | 2.44%, 1.80% (SRAMs at 3.3 and 1.1 mW) | sign-off ir |
-| static IR drop at FF, VDD and VSS | 3% per rail | 0.93%, 1.13% | 1.16%, 1.23% | `make lp_ir_ff`, `make fast_ir_ff` |
-| SLVT share | at most 32% of cells | 5.0% | 8.7% | own SLVT check |
-| pins, layers | south and west edges in spine order, M2 to M7 | 1.1's order and edges | 1.2's pins, same places | sign-off frozen, `make views_check` |
-| port budgets, uncertainty, derates | as specified | met; least margin 22.9 ps | met at 1.1 GHz; least margin 23.0 ps | sign-off sdc, constrained; `make port_timing` |
-| DRC, LVS | no error beyond a stock block's | clean | clean | sign-off drc, lvs |
-| scan | 8 chains, 7 on clk and 1 on hclk, full scan | 701 and 702 flops on clk, 141 on hclk, flushed | the same lengths, own order, flushed | own scan checks and flush |
-| control outputs after reset | never unknown | none unknown | none unknown | own four-state reset run |
-| cells | 40,000 planned at DEPTH 3 | 37,094 logic cells | 37,255 logic cells | sign-off size |
+| target | limit | 1.2, 1.0 GHz | 1.3, 1.1 GHz | 1.4, 1.0 GHz, spares | run |
+|---|---|---|---|---|---|
+| compute clock, setup at SS and FF, func | slack >= 0 | +47.3 ps SS, +393.1 ps FF | +28.9 ps SS, +310.9 ps FF | +33.4 ps SS, +392.5 ps FF | sign-off slack |
+| setup in shift at 100 MHz, SS and FF | slack >= 0 | +4.70 ns, +5.35 ns | +4.81 ns, +5.38 ns | +4.85 ns, +5.39 ns | sign-off slack |
+| hold at SS and FF, func and shift | slack >= 0 | +36.7 ps SS, +12.8 ps FF | +36.0 ps SS, +13.4 ps FF | +30.0 ps SS, +12.0 ps FF | sign-off slack |
+| hold into gated registers, shift, FF | slack >= 0 | +14.2 ps | +13.8 ps | +13.7 ps | `make lp_gated_hold`, `fast_gated_hold`, `spare_gated_hold` |
+| throughput | 4 samples per cycle | 4.000 (4.0 GS/s) | 4.000 (4.4 GS/s) | 4.000 (4.0 GS/s) | bench run workload, in sign-off |
+| latency, sample to result | at most 11 cycles, same in bypass | 5, 5 in bypass | 5 (4.545 ns), 5 in bypass | 5, 5 in bypass | bench, gate simulation |
+| standard cells' power, SS, workload | 1.2 and 1.4: at most 13.855 mW; 1.3: reported | 13.230 mW | 15.166 mW | 13.505 mW | sign-off power |
+| rank worst path S1 to S4, routed, SS | 60% of the period (600 ps, 545 ps) to the period | 692 to 801 ps | 662 to 749 ps | 703 to 817 ps | `make lp_checks`, `fast_checks`, `spare_checks` |
+| datapath register fanout after placement | at most 16 | 10 | 10 | 10 | own fanout check |
+| outline | 1.5:1 within 0.5%, at most 18,650 µm² | 165.24 x 110.16 µm, 18,203 µm² | the same | 166.05 x 110.70 µm, 18,382 µm² | sign-off goals, own floorplan check |
+| utilization, placed and routed | 54% within one point | 53.40%, 54.81% | 53.29%, 54.95% | 53.20%, 54.82% | own utilization check |
+| static IR drop at SS, VDD and VSS | 3% per rail | 2.24%, 1.65% | 2.44%, 1.80% (SRAMs at 3.3 and 1.1 mW) | 2.27%, 2.15% | sign-off ir |
+| static IR drop at FF, VDD and VSS | 3% per rail | 0.93%, 1.13% | 1.16%, 1.23% | 0.99%, 1.17% | `make lp_ir_ff`, `fast_ir_ff`, `spare_ir_ff` |
+| SLVT share | at most 32% of cells | 5.0% | 8.7% | 5.3% | own SLVT check |
+| pins, layers | south and west edges in spine order, M2 to M7 | 1.1's order and edges | 1.2's pins, same places | 1.2's order and edges | sign-off frozen, `make views_check` |
+| port budgets, uncertainty, derates | as specified | met; least margin 22.9 ps | met at 1.1 GHz; least margin 23.0 ps | met; least margin 20.1 ps | sign-off sdc, constrained; `make port_timing` |
+| DRC, LVS | no error beyond a stock block's | clean | clean | clean | sign-off drc, lvs |
+| scan | 8 chains, 7 on clk and 1 on hclk, full scan | 701 and 702 flops on clk, 141 on hclk, flushed | the same lengths, own order, flushed | 715 and 716 on clk, 143 on hclk, spare flops included, flushed | own scan checks and flush |
+| spare field, reach | cluster table; every cell within 20 µm | none | none | 50 clusters, 800 cells; 17.56 µm | `make spare_inventory`, `spare_reach` |
+| control outputs after reset | never unknown | none unknown | none unknown | none unknown | own four-state reset run |
+| cells | 40,000 planned at DEPTH 3 | 37,094 logic cells | 37,255 logic cells | 37,094 logic cells (1.2's netlist) | sign-off size |
 
-All figures are from the `make signoff` run at b185101, which reproduced
-the figures and final DEFs of the run at 7cab907; 1.2's are the figures of
-its earlier sign-off at 486fd0c, which both runs reproduced. They rest on
+All figures of 1.4 are from the `make signoff` run at ac7d1c7, which
+reproduced the figures and final DEFs of 1.0 to 1.3 (MD5 797de5c9,
+d9fbf86e, 27b0bf9e, 77a4302a) and 1.4's of the working build. They rest on
 SRAM models that have a typical timing view and no power view of their own,
 so paths into the SRAMs, the power and the IR drop are estimates. The
-figures of 1.0 and 1.1 are in doc/release.rst, and the levers tried for 1.3
-and the runs of its testbench patch in runs/speed_grade.rst.
+figures of 1.0 and 1.1 are in doc/release.rst, the levers tried for 1.3 in
+runs/speed_grade.rst, and the spare field and the rehearsal in
+runs/spare.rst.
 
 What is open:
 
-- 1.3's testbench patch was shown on 1.2's twelve runs at 1.0 ns (same
-  verdict and count of checks), at four periods and on three planted
-  faults, each run once; it assumes steady clocks, and a period of an odd
-  number of ps can't be set (runs/speed_grade.rst);
+- 1.4's standard cells draw 13.505 mW against the goal of 13.855 mW, 0.275 mW
+  over 1.2, mostly in the spare flops and the clock leaves that reach them;
+  its setup slack at SS is 13.9 ps less than 1.2's, and it took 245 more hold
+  buffers, whose cause was not traced;
+- the rehearsal's sign-off ran its logic, timing, layout and deck checks,
+  not the bench, power or drop, and no scan or reset run on its netlist; the
+  DRC windows that its changed shapes lie in were found from the sign-off's
+  outputs, not its code;
+- the antenna check has nothing to judge on this kit, so the metal-only
+  stage's antenna count of zero proves little;
+- 1.3's testbench patch was shown on 1.2's twelve runs at 1.0 ns, at four
+  periods and on three planted faults, each run once; it assumes steady
+  clocks, and a period of an odd number of ps can't be set
+  (runs/speed_grade.rst);
 - the SRAM timing, power and layout are estimates or black boxes, as above;
 - 1.3's routed utilization lies 0.05 points inside the window and its
-  placed one 0.29 points; the next die up placed it 0.04 points inside
-  (runs/speed_grade.rst), so a change that adds hold buffers can move it out;
+  placed one 0.29 points;
 - clock gates in front of the SRAMs were built and measured for 1.2 (12.4 mW
-  less in the model) but fail the equivalence proof against 1.1, so neither
-  grade has them;
+  less in the model) but fail the equivalence proof against 1.1, so no
+  release has them;
 - the sign-off's DRC runs on 41 of the die's 204 windows;
 - three mutants of 1.2 survive with no effect at the ports, and five
   branches of the estimator are hold arms that its gates never open
@@ -95,7 +107,8 @@ testbench are 1.1's. Release 1.3 changes only the design description, the
 clock period and the paths, through eco/nlc_fast.patch, and the search of
 the testbench's run `bypass` for its timed bus accesses, through
 eco/nlc_fast_tb.patch, both applied after 1.2's to a copy in
-build/nlc_fast/src.
+build/nlc_fast/src. Release 1.4 has no patch: it lays out 1.2's synthesized
+netlist again with its spare field.
 
 ## Use
 
@@ -116,20 +129,28 @@ proves the 1.2 synthesized netlist equal to the 1.1 RTL with the clock gates
 taken as enables, places 1.2, and runs its own measurements, the proof of
 its placed netlist and `--early`. For release 1.3 it applies both its patches, runs `signoff run
 signoff/nlc_fast.toml --only lock,design,bench`, synthesizes and places 1.3 beside 1.2, and runs its own measurements,
-the proof of its placed netlist and `--early`.
+the proof of its placed netlist and `--early`. For release 1.4 it places
+1.2's netlist with the spare stage and stitches its chains, and runs its own
+measurements, the spare inventory on the stitched design, the reach check on
+the placed one, the proof of its placed netlist and `--early`.
 
 `make gds` builds the routed 1.0 design and its GDS in build/nlc/ in about
 three minutes, `make eco_gds` the ECO of 1.1 on it in build/nlc_eco1/ in
 about two more, `make lp_gds` release 1.2 in build/nlc_lp/ in about four,
-and `make fast_gds` release 1.3 in build/nlc_fast/ in about four. `make
-signoff` runs the whole sign-off of the four releases with every own
-measurement in 75 to 85 minutes (4,493 s at b185101). `make views` writes the hand-off views
-of 1.2 (GDS, LEF, Liberty and SPEF at SS and FF, netlist, an SDC for each
-mode and corner, pin order and scan-chain order) into build/nlc_lp/views/,
-`make views RELEASE=1.3` those of the 1.1 GHz grade into
+`make fast_gds` release 1.3 in build/nlc_fast/ in about four, and `make
+spare_gds` release 1.4 in build/nlc_spare/ in about three. `make
+rehearsal_gds` runs the metal-only stage on a copy of 1.4 with
+eco/nlc_spare_rehearsal.change into build/nlc_spare_rehearsal/. `make
+signoff` runs the whole sign-off of the five releases and of the rehearsal
+with every own measurement in about two hours (7,488 s at ac7d1c7). `make views` writes the
+hand-off views of 1.2 (GDS, LEF, Liberty and SPEF at SS and FF, netlist, an
+SDC for each mode and corner, pin order and scan-chain order) into
+build/nlc_lp/views/, `make views RELEASE=1.4` those of 1.4 into
+build/nlc_spare/views/, `RELEASE=1.3` those of the 1.1 GHz grade into
 build/nlc_fast/views/, `RELEASE=1.1` and `RELEASE=1.0` those of the earlier
-releases, and `make views_check` reads them back against the sign-off. build/ is best a link to a cache folder, since a run rebuilds only
-the stages whose inputs changed.
+releases, and `make views_check` reads them back against the sign-off.
+build/ is best a link to a cache folder, since a run rebuilds only the
+stages whose inputs changed.
 
 ## Tools
 
@@ -146,12 +167,12 @@ NumPy.
 |---|---|
 | doc/ | specification, interface description, design review, integration notes, releases |
 | rtl/ | the Verilog of release 1.0, one module per file |
-| eco/ | the patches of release 1.1 (RTL, model, testbench, design description), release 1.2 (RTL) and release 1.3 (design description) |
+| eco/ | the patches of release 1.1 (RTL, model, testbench, design description), release 1.2 (RTL) and release 1.3 (design description, testbench), the base digest of release 1.4 and the rehearsal's change file |
 | tb/ | the self-checking top-level testbench, the scan and reset runs, and the clock gating testbench of 1.2 |
 | model/ | the bit-exact reference model and its tests |
 | tests/cases/ | vectors written by model/make_vectors.py |
 | constraints/ | SDC for the modes func and shift, and func of the 1.1 GHz grade |
-| flow/ | one layout script per stage, settings, the own settings of 1.2 and 1.3, the pin-order file, and the ECO's stages |
+| flow/ | one layout script per stage, settings, the own settings of 1.2, 1.3 and 1.4, 1.4's spare stage, the pin-order file, the ECO's stages and the metal-only stage |
 | scripts/ | own measurements on the placed and routed design |
 | tools/ | tool commands, synthesis script, hooks and tool notes |
 | signoff/ | sign-off configuration, locked limits and open items |
