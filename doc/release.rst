@@ -94,6 +94,13 @@ The design draws 46.24 mW at SS on the workload of the testbench, of which
 5,783.2 µm² of cells. The placed 1.4 netlist is proved equal to the 1.2 RTL by
 ``make spare_equiv`` in CI, spare cells and all.
 
+A trial of .ci/run in a clean clone of 6213e85 with an empty environment
+(``env -i PATH="$PATH" CI=true bash .ci/run``) passed in 926 s on a machine
+otherwise idle, against the limit of 25 minutes. In it 1.4 was placed with
+its spare stage and stitched, and its own checks, the spare inventory on the
+stitched design, the reach check on the placed one (18.29 µm at most), the
+proof of its placed netlist and its ``--early`` run passed.
+
 Release 1.3
 -----------
 

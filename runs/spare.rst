@@ -260,6 +260,11 @@ them window (12, 1), written as window7.gds, whose clip (116.60 to
 neighbours (12, 0), (13, 1) and (12, 2). No judged marker was found in
 them.
 
+A trial of .ci/run in a clean clone of 6213e85 with an empty environment
+passed in 926 s, with 1.4's flow through the stitch, its own checks, the
+spare inventory, the reach check on the placed design (18.29 µm at most),
+the proof of its placed netlist and ``--early``.
+
 ``signoff run signoff/nlc_spare.toml --release`` on the same build gave
 SIGNOFF PASS with 30 checks passed, record among them (21 of 21 figures
 within 2% of runs/signoff.csv), in 1,035 s (runs/excerpts/spare_release.txt).

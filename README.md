@@ -25,7 +25,8 @@ passed on the five databases. `signoff run signoff/nlc_spare.toml
 which the metal-only stage checks the database that it starts from. The
 rehearsal of that stage, one spare buffer put in series on a net, rerouted
 three nets on M1 to M4 with every cell in place and passed its sign-off
-checks (runs/spare.rst).
+checks (runs/spare.rst). A trial of .ci/run in a clean clone of 6213e85
+with an empty environment passed in 926 s.
 
 | target | limit | 1.2, 1.0 GHz | 1.3, 1.1 GHz | 1.4, 1.0 GHz, spares | run |
 |---|---|---|---|---|---|
