@@ -106,3 +106,8 @@ verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-li
   --top-module nlc_tb -Mdir $(3)/obj -o bench $(3)/cells.v tools/activity_srams.sv $(1) $(2)/nlc_tb_pkg.sv $(2)/nlc_tb.sv \
   > $(3)/build.log 2>&1 || { grep -m 20 '%Error' $(3)/build.log; tail -5 $(3)/build.log; exit 1; }
 endef
+
+# hold buffers that the router's repair reports in the logs of the clock tree
+# and global route stages, as "tree N route M": $(1) log folder
+hold_buffers_logged = tree $$(grep -hE '^\[INFO RSZ-0032\] Inserted [0-9]+ hold buffers\.$$' $(1)/8_cts.log | awk '{ sum += $$4 } END { print sum + 0 }') \
+  route $$(grep -hE '^\[INFO RSZ-0032\] Inserted [0-9]+ hold buffers\.$$' $(1)/9_grt.log | awk '{ sum += $$4 } END { print sum + 0 }')
