@@ -3,7 +3,8 @@
 # EVENTS. 1.2 keeps them and adds clock gates for the coefficient registers
 # in the weighting unit of each lane, which 1.0 and 1.1 lack. 1.3 holds 1.2's
 # netlist laid out for 1.1 GHz and 1.4 the same netlist at 1.0 GHz with a
-# field of spare cells, so their floorplans name the release
+# field of spare cells, so their floorplans name the release. A metal-only
+# change of 1.4 names its own release in the same property
 proc database_release {block} {
   set named [odb::dbStringProperty_find $block release]
   if {$named ne "NULL"} {
@@ -24,14 +25,17 @@ proc database_release {block} {
 
 # rules of each release
 # the release whose netlist it holds, which sets the rules on registers and
-# clock gates, and its functional constraints. A release missing here has
-# neither, so every check fails it
+# clock gates, its functional constraints and the release whose chain table
+# in the specification it keeps. A release missing here has none of them, so
+# every check fails it. 1.4.1 changes 1.4 in metal alone, so it keeps 1.4's
+# cells, chains and rules
 set release_table {
-  1.0 {1.0 constraints/nlc_func.sdc}
-  1.1 {1.1 constraints/nlc_func.sdc}
-  1.2 {1.2 constraints/nlc_func.sdc}
-  1.3 {1.2 constraints/nlc_fast_func.sdc}
-  1.4 {1.2 constraints/nlc_func.sdc}
+  1.0 {1.0 constraints/nlc_func.sdc 1.0}
+  1.1 {1.1 constraints/nlc_func.sdc 1.1}
+  1.2 {1.2 constraints/nlc_func.sdc 1.2}
+  1.3 {1.2 constraints/nlc_fast_func.sdc 1.3}
+  1.4 {1.2 constraints/nlc_func.sdc 1.4}
+  1.4.1 {1.2 constraints/nlc_func.sdc 1.4}
 }
 
 proc release_netlist {release} {
@@ -46,6 +50,13 @@ proc release_func_sdc {release} {
     return ""
   }
   lindex [dict get $::release_table $release] 1
+}
+
+proc release_chains {release} {
+  if {![dict exists $::release_table $release]} {
+    return ""
+  }
+  lindex [dict get $::release_table $release] 2
 }
 
 # lanes of a database with 1.2's netlist and their coefficient gates, as a

@@ -89,7 +89,8 @@ set block [ord::get_db_block]
 # release of the database
 # 1.1 keeps the 1.0 chains and adds its flops to them, while 1.2, 1.3 and 1.4
 # are new layouts whose chains are stitched afresh by the rule of 1.0. The
-# spare flops of 1.4 are scan flops of their clock like any other
+# spare flops of 1.4 are scan flops of their clock like any other. A
+# metal-only change keeps the chains of the release it changes
 set release [database_release $block]
 if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
   fail "$database is of release $release, not $::env(CHECK_RELEASE)"
@@ -97,11 +98,16 @@ if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
 if {[release_netlist $release] eq ""} {
   fail "$database is of release $release, which has no rule in the checks"
 }
-if {![dict exists $tables "Release $release"]} {
+set chain_release [release_chains $release]
+if {![dict exists $tables "Release $chain_release"]} {
   fail "$database is of release $release, which has no chain table in section Test of $specification"
 }
-set planned [dict get $tables "Release $release"]
-puts "release $release database, chains of [describe $planned] in the specification"
+set planned [dict get $tables "Release $chain_release"]
+if {$chain_release eq $release} {
+  puts "release $release database, chains of [describe $planned] in the specification"
+} else {
+  puts "release $release database, chains of [describe $planned] in the specification's table of release $chain_release"
+}
 
 # settings against the specification
 set plan {}

@@ -7,7 +7,7 @@ set cluster ${spare_prefix}c00
 if {[info exists ::env(FAULT_CLUSTER)]} {
   set cluster $spare_prefix$::env(FAULT_CLUSTER)
 }
-set faults {tied_low resized moved_far removed used strayed unknown_release}
+set faults {tied_low resized moved_far removed used strayed unknown_release unnamed_used retied}
 
 proc fail {message} {
   puts "FAIL spare_faults: $message"
@@ -40,6 +40,35 @@ proc tie_net {side} {
     fail "no net ${::cluster}_$side"
   }
   return $net
+}
+
+# a spare of the cluster whose inputs are all on its ties and whose outputs
+# are open, of the first kind in the list that has one
+proc unused_spare {kinds} {
+  set high [tie_net high]
+  set low [tie_net low]
+  foreach kind $kinds {
+    foreach copy {0 1} {
+      set inst [[ord::get_db_block] findInst ${::cluster}_${kind}_$copy]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set unused 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne $high && $net ne $low} {
+          set unused 0
+        }
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+          set unused 0
+        }
+      }
+      if {$unused} {
+        return $inst
+      }
+    }
+  }
+  fail "no unused [join $kinds { or }] in $::cluster"
 }
 
 proc center {inst} {
@@ -158,6 +187,68 @@ switch $fault {
     $inst setLocation [expr {$x + int(5.0 * $dbu)}] $y
     $inst setPlacementStatus $status
     set note "${cluster}_nand3_0 moved 5 um east"
+  }
+  unnamed_used {
+    # an unused spare inverter reads the output net of the nearest gate of
+    # the design, while the change file does not name it
+    set inst [unused_spare inv]
+    lassign [center $inst] x y
+    set nearest ""
+    foreach other [$block getInsts] {
+      if {[string match $spare_prefix* [$other getName]] || ![regexp {^(NAND|NOR|AND|OR|AO|OA|XOR|XNOR|INV)} [[$other getMaster] getName]]} {
+        continue
+      }
+      set driven ""
+      foreach iterm [$other getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          set driven [$iterm getNet]
+        }
+      }
+      if {$driven eq ""} {
+        continue
+      }
+      lassign [center $other] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $driven]
+      }
+    }
+    if {$nearest eq ""} {
+      fail "no gate of the design near [$inst getName]"
+    }
+    set net [lindex $nearest 1]
+    set input [$inst findITerm A]
+    set tie [$input getNet]
+    set touched [list $inst $tie]
+    if {[$net isDoNotTouch]} {
+      lappend touched $net
+    }
+    lift $touched
+    $input disconnect
+    $input connect $net
+    restore $touched
+    set note "[$inst getName]/A moved from [$tie getName] onto [$net getName]"
+  }
+  retied {
+    # one input of an unused spare, tied high, moves to the low tie
+    set high [tie_net high]
+    set low [tie_net low]
+    set inst [unused_spare {nand2 nand3 aoi22 ao22}]
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq $high} {
+        set input $iterm
+        break
+      }
+    }
+    if {$input eq ""} {
+      fail "[$inst getName] has no input on [$high getName]"
+    }
+    lift [list $inst $high $low]
+    $input disconnect
+    $input connect $low
+    restore [list $inst $high $low]
+    set note "[$inst getName]/[[$input getMTerm] getName] moved from [$high getName] to [$low getName]"
   }
   unknown_release {
     set property [odb::dbStringProperty_find $block release]

@@ -4,6 +4,10 @@ source scripts/release.tcl
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/7_stitch.odb"}]
 set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$build/$scan_chain_file"}]
 set plan_file [expr {[info exists ::env(CHECK_CLUSTERS)] ? $::env(CHECK_CLUSTERS) : "$build/5_spare.clusters"}]
+set change_file [expr {[info exists ::env(CHECK_CHANGE)] ? $::env(CHECK_CHANGE) : ""}]
+set base_digest [expr {[info exists ::env(CHECK_BASE)] ? $::env(CHECK_BASE) : ""}]
+set base_def [expr {[info exists ::env(CHECK_BASE_DEF)] ? $::env(CHECK_BASE_DEF) : ""}]
+set metal_only [expr {$change_file ne ""}]
 set failures {}
 
 # legalization and repair shift the cells of a 4 x 2 um spare box a little,
@@ -40,6 +44,212 @@ foreach kind {flop tiehi tielo} {
   }
 }
 set cluster_size [tcl::mathop::+ {*}[lmap {kind row} $table { lindex $row 1 }]]
+
+proc split_pin {text} {
+  if {![regexp {^([^/]+)/([^/]+)$} $text -> inst pin]} {
+    return ""
+  }
+  list [string map {\\ {}} $inst] $pin
+}
+
+# change file of a metal-only change
+# the spares that it names, the net that each pin it names must end on, and
+# the new net that each move_loads hands the loads of its net to
+proc read_change {path} {
+  if {[catch {open $path} channel]} {
+    fail "can't read the change file $path"
+  }
+  set named {}
+  set wanted {}
+  set handed {}
+  set count 0
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    set text [string trim $line]
+    if {$text eq "" || [string index $text 0] eq "#"} {
+      continue
+    }
+    set words [regexp -all -inline {\S+} $text]
+    set pins {}
+    switch -- [lindex $words 0] {
+      connect - net {
+        if {[llength $words] != 3 || [set pin [split_pin [lindex $words 1]]] eq ""} {
+          set pins ""
+        } else {
+          dict set named [lindex $pin 0] $number
+          set pins [list $pin [lindex $words 2]]
+        }
+      }
+      move_pins {
+        if {[llength $words] < 4} {
+          set pins ""
+        } else {
+          foreach word [lrange $words 3 end] {
+            set pin [split_pin $word]
+            if {$pin eq ""} {
+              set pins ""
+              break
+            }
+            lappend pins $pin [lindex $words 2]
+          }
+        }
+      }
+      move_loads {
+        if {[llength $words] != 4 || [set pin [split_pin [lindex $words 2]]] eq ""} {
+          set pins ""
+        } else {
+          dict set named [lindex $pin 0] $number
+          dict lappend handed [lindex $words 1] [lindex $words 3]
+          set pins [list $pin [lindex $words 3]]
+        }
+      }
+      default {
+        set pins ""
+      }
+    }
+    if {$pins eq ""} {
+      close $channel
+      fail "unreadable line $number of $path: $text"
+    }
+    foreach {pin net} $pins {
+      dict set wanted [join $pin /] [list $net $number]
+    }
+    incr count
+  }
+  close $channel
+  if {!$count} {
+    fail "$path holds no change"
+  }
+  list $named $wanted $handed $count
+}
+
+# base DEF
+# master, place, orientation and status of every spare, and the net of each
+# spare pin, supply pins included. Only the connections of a net are read,
+# its wiring is passed over
+proc read_base_def {path} {
+  if {[catch {open $path} channel]} {
+    fail "can't read the base DEF $path"
+  }
+  set prefix $::spare_prefix
+  set cells {}
+  set pins {}
+  set every {}
+  set seen {}
+  set section ""
+  set statement ""
+  set state idle
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    set text [string trim $line]
+    if {$section eq ""} {
+      if {[regexp {^(COMPONENTS|SPECIALNETS|NETS)\s+\d+\s*;$} $text -> section]} {
+        set state idle
+        set statement ""
+      }
+      continue
+    }
+    if {$text eq "END $section"} {
+      if {$statement ne "" || $state ne "idle"} {
+        close $channel
+        fail "$path: the $section section ends inside a statement at line $number"
+      }
+      dict set seen $section 1
+      set section ""
+      continue
+    }
+    if {$section eq "COMPONENTS"} {
+      append statement " " $text
+      if {[string index $text end] ne ";"} {
+        continue
+      }
+      set statement [string trim $statement]
+      if {![regexp {^- (\S+) (\S+)} $statement -> name master]} {
+        close $channel
+        fail "$path: can't read the component ending at line $number"
+      }
+      set name [string map {\\ {}} $name]
+      if {[string match $prefix* $name]} {
+        if {[regexp {\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (N|S|E|W|FN|FS|FE|FW) } "$statement " -> status x y orient]} {
+          dict set cells $name [list $master $x $y $orient $status]
+        } elseif {[regexp {\+ UNPLACED\M} $statement]} {
+          dict set cells $name [list $master - - - UNPLACED]
+        } else {
+          close $channel
+          fail "$path: can't read the place of $name"
+        }
+      }
+      set statement ""
+      continue
+    }
+    if {$state eq "idle"} {
+      if {![regexp {^- (\S+)(.*)$} $text -> net text]} {
+        close $channel
+        fail "$path: can't read line $number of $section: $text"
+      }
+      set net [string map {\\ {}} $net]
+      set state pins
+    }
+    if {$state eq "pins"} {
+      set words [regexp -all -inline {\S+} $text]
+      while {[llength $words]} {
+        set word [lindex $words 0]
+        if {$word in {+ ;}} {
+          set state wiring
+          break
+        }
+        lassign $words open inst pin close
+        if {$open ne "(" || $close ne ")"} {
+          close $channel
+          fail "$path: can't read the connections of $net at line $number: $text"
+        }
+        set words [lrange $words 4 end]
+        set inst [string map {\\ {}} $inst]
+        if {$inst eq "*"} {
+          dict set every $pin $net
+        } elseif {[string match $prefix* $inst]} {
+          dict set pins $inst/$pin $net
+        }
+      }
+    }
+    if {$state eq "wiring" && [string index $text end] eq ";"} {
+      set state idle
+    }
+  }
+  close $channel
+  foreach section {COMPONENTS SPECIALNETS NETS} {
+    if {![dict exists $seen $section]} {
+      fail "$path has no complete $section section"
+    }
+  }
+  if {![dict size $cells]} {
+    fail "$path holds no spare cell"
+  }
+  list $cells $pins $every
+}
+
+if {$metal_only} {
+  foreach {variable value} [list CHECK_BASE $base_digest CHECK_BASE_DEF $base_def] {
+    if {$value eq ""} {
+      fail "CHECK_CHANGE=$change_file asks for the inventory of a metal-only change, and $variable is not given"
+    }
+  }
+  lassign [read_change $change_file] named wanted handed change_file_count
+
+  # the base DEF stands for 1.4 only once it holds the digest's base layers
+  set failed [catch {exec python3 scripts/base_digest.py --check $base_digest $base_def 2>@1} result]
+  set result [regsub {\nchild process exited abnormally$} $result {}]
+  foreach line [split $result \n] {
+    puts "base: $line"
+  }
+  if {$failed || ![regexp -line {^PASS base_digest: } $result]} {
+    fail "$base_def does not hold the base layers of $base_digest, so it can't stand for the base of the change"
+  }
+  lassign [read_base_def $base_def] base_cells base_pins base_every
+  puts "[dict size $base_cells] spares in $base_def, [dict size $named] named in $change_file"
+}
 
 if {[catch {read_db $database} message]} {
   fail "can't read the design: $message"
@@ -132,6 +342,220 @@ foreach number [dict keys $tie_nets] {
 }
 if {[llength $numbers] < $spare_planned} {
   miss "[llength $numbers] clusters, fewer than the $spare_planned of the floorplan"
+}
+
+# spares against the base
+# a spare that the change file names may leave its ties and drive nets. Every
+# other spare keeps each pin on its net of the base, and every spare keeps
+# its master, place, orientation and status
+set tie_pattern "^[string map {. \\.} $spare_prefix]c\\d\\d_(high|low)\$"
+set def_orients {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
+set def_statuses {PLACED PLACED SUGGESTED PLACED FIRM FIXED LOCKED FIXED FIXED FIXED COVER COVER NONE UNPLACED UNPLACED UNPLACED}
+
+# a net and the new nets that move_loads lines hand its loads on to
+proc reachable {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set current [lindex $nets $index]
+    if {[dict exists $::handed $current]} {
+      foreach next [dict get $::handed $current] {
+        if {$next ni $nets} {
+          lappend nets $next
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+proc box_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set used_rows {}
+if {$metal_only} {
+  dict for {name record} $base_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      miss "$name of the base is gone"
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    set now [list [[$inst getMaster] getName] $x $y \
+      [expr {[dict exists $def_orients $orient] ? [dict get $def_orients $orient] : $orient}] \
+      [expr {[dict exists $def_statuses $status] ? [dict get $def_statuses $status] : $status}]]
+    if {$now ne $record} {
+      miss [format "%s is %s at (%s, %s) %s %s, in the base %s at (%s, %s) %s %s" $name {*}$now {*}$record]
+    }
+
+    set used [dict exists $named $name]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set supply [expr {[$iterm getSigType] in {POWER GROUND}}]
+      set net [expr {[$iterm getNet] eq "NULL" ? "" : [plain [$iterm getNet]]}]
+      set before ""
+      if {[dict exists $base_pins $name/$pin]} {
+        set before [dict get $base_pins $name/$pin]
+      } elseif {$supply && [dict exists $base_every $pin]} {
+        set before [dict get $base_every $pin]
+      }
+      if {$used && !$supply} {
+        regexp {^(.*c\d\d)_} $name -> cluster
+        lappend used_rows [list $name [[$inst getMaster] getName] $cluster $pin $before $net]
+      }
+      if {$net eq $before} {
+        continue
+      }
+      set shown [expr {$net eq "" ? "no net" : $net}]
+      set shown_before [expr {$before eq "" ? "no net" : $before}]
+      if {[regexp $tie_pattern $net] && [regexp $tie_pattern $before]} {
+        miss "$name/$pin moved from $before to $net, an unused spare input keeps the tie of the base"
+      } elseif {$supply} {
+        miss "$name/$pin is on $shown, on $shown_before in the base"
+      } elseif {!$used && $net ne ""} {
+        set use [expr {[$iterm isOutputSignal] ? "output $pin drives" : "input $pin reads"}]
+        miss "$name is not named in $change_file, yet its $use $net ($shown_before in the base)"
+      } elseif {!$used} {
+        miss "$name/$pin is on no net, on $before in the base, and $change_file does not name $name"
+      } elseif {$net eq ""} {
+        miss "$name/$pin of a used spare is on no net, on $before in the base"
+      } elseif {[regexp $tie_pattern $net]} {
+        miss "$name/$pin moved from $shown_before to the tie net $net"
+      } elseif {![dict exists $wanted $name/$pin] && $net ni [reachable $before]} {
+        miss "$name/$pin is on $net, on $shown_before in the base, and no line of $change_file moves it"
+      }
+    }
+  }
+  dict for {number kinds} $clusters {
+    dict for {kind copies} $kinds {
+      dict for {copy inst} $copies {
+        if {![dict exists $base_cells [plain $inst]]} {
+          miss "[plain $inst] is no spare of the base"
+        }
+      }
+    }
+  }
+  dict for {name number} $named {
+    if {![dict exists $base_cells $name]} {
+      miss "line $number of $change_file names $name, which is no spare of the base"
+    }
+  }
+
+  # each pin that the change file names is on the net it names, or on a net
+  # that a later move_loads handed that net's loads to
+  dict for {pin entry} $wanted {
+    lassign $entry net number
+    lassign [split_pin $pin] inst_name pin_name
+    set inst [find_inst $inst_name]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+    if {$iterm eq "NULL"} {
+      miss "line $number of $change_file names $pin, which is not in the design"
+      continue
+    }
+    set now [expr {[$iterm getNet] eq "NULL" ? "no net" : [plain [$iterm getNet]]}]
+    if {$now ni [reachable $net]} {
+      miss "line $number of $change_file puts $pin on $net, the design has it on $now"
+    }
+  }
+
+  # clock of each spare flop against its nearest registers of the design,
+  # each traced back to a port through buffers, inverters and clock gates.
+  # The spare stage chose each cluster's clock on the globally placed design,
+  # so an unused flop that keeps the clock net of the base while its
+  # neighbours have moved to the other clock is noted and passed. A used flop
+  # on another clock than its neighbours fails
+  set clock_neighbours 8
+  proc clock_port {net} {
+    set start $net
+    if {[dict exists $::port_of $start]} {
+      return [dict get $::port_of $start]
+    }
+    set port ""
+    while {$net ne "NULL" && $port eq ""} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set port [$bterm getName]
+        }
+      }
+      set next NULL
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          set next [[[$iterm getInst] findITerm A] getNet]
+        } elseif {[regexp {^ICG} $master]} {
+          set next [[[$iterm getInst] findITerm CLK] getNet]
+        }
+      }
+      set net $next
+    }
+    dict set ::port_of $start $port
+    return $port
+  }
+  set port_of {}
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [plain $inst]] || ![regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend registers [list {*}[box_center $inst] [clock_port [$iterm getNet]]]
+    }
+  }
+  if {[llength $registers] < $clock_neighbours} {
+    fail "[llength $registers] clocked registers outside the spare field, fewer than $clock_neighbours"
+  }
+  set spare_flops 0
+  set base_strays {}
+  foreach number $numbers {
+    if {![dict exists $clusters $number flop]} {
+      continue
+    }
+    dict for {copy inst} [dict get $clusters $number flop] {
+      incr spare_flops
+      set name [plain $inst]
+      set iterm [$inst findITerm CLK]
+      set port [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "" : [clock_port [$iterm getNet]]}]
+      lassign [box_center $inst] x y
+      set keyed [lmap register $registers {
+        list [expr {abs([lindex $register 0] - $x) + abs([lindex $register 1] - $y)}] [lindex $register 2]
+      }]
+      set votes {}
+      foreach item [lrange [lsort -integer -index 0 $keyed] 0 $clock_neighbours-1] {
+        dict incr votes [lindex $item 1]
+      }
+      set ranked [lsort -integer -decreasing -stride 2 -index 1 $votes]
+      lassign $ranked best count
+      set clock_net [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "" : [plain [$iterm getNet]]}]
+      set as_base [expr {![dict exists $named $name] && [dict exists $base_pins $name/CLK] && [dict get $base_pins $name/CLK] eq $clock_net}]
+      set even [expr {[llength $ranked] > 2 && [lindex $ranked 3] == $count}]
+      if {($even || $port ne $best) && $as_base} {
+        puts "note: $name keeps $clock_net of the base, clocked from '$port', while $count of its $clock_neighbours nearest registers are on '$best'"
+        lappend base_strays $name
+      } elseif {$even} {
+        miss "the $clock_neighbours registers nearest $name split evenly between [lindex $ranked 0] and [lindex $ranked 2]"
+      } elseif {$port ne $best} {
+        miss "$name is clocked from '$port', $count of its $clock_neighbours nearest registers from '$best'"
+      }
+    }
+  }
+  if {!$spare_flops} {
+    fail "no spare flop in $database"
+  }
 }
 
 # source of a net, traced back through buffers and inverters: a port or the
@@ -265,6 +689,7 @@ foreach number $numbers {
       }
       set inst [dict get $clusters $number $kind $copy]
       set name [plain $inst]
+      set used [expr {$metal_only && [dict exists $named $name]}]
       lappend cells $inst
       dict incr master_counts [[$inst getMaster] getName]
       if {[[$inst getMaster] getName] ne $master} {
@@ -281,7 +706,7 @@ foreach number $numbers {
         set tie [expr {$value ? $high : $low}]
         if {$iterm eq "NULL"} {
           miss "$name has no pin $pin"
-        } elseif {$tie ne "NULL" && [$iterm getNet] ne $tie} {
+        } elseif {$tie ne "NULL" && [$iterm getNet] ne $tie && !($used && [$iterm getNet] ne "NULL" && ![regexp $tie_pattern [plain [$iterm getNet]]])} {
           set net [$iterm getNet]
           miss "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [plain $net]}], not ${cluster}_[expr {$value ? "high" : "low"}]"
         }
@@ -331,7 +756,9 @@ foreach number $numbers {
           }
           set output [[$inst findITerm QN] getNet]
           set loads [expr {$output eq "NULL" ? {} : [lmap load [loads_of $output] { describe_end $load }]}]
-          if {$loads ne [list $after]} {
+          if {$used && $after ni $loads} {
+            miss "$name/QN reaches [expr {[llength $loads] ? [join $loads {, }] : {nothing}}], not $after"
+          } elseif {!$used && $loads ne [list $after]} {
             miss "$name/QN reaches [expr {[llength $loads] ? [join $loads {, }] : {nothing}}], not $after alone"
           }
         }
@@ -343,7 +770,7 @@ foreach number $numbers {
           if {[$iterm isOutputSignal]} {
             dict set handled [pin_name $iterm] 1
             set net [$iterm getNet]
-            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+            if {!$used && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
               miss "[pin_name $iterm] drives [plain $net], a spare output must be free"
             }
           }
@@ -461,8 +888,33 @@ puts "spare cells by master: $by_master"
 puts "clusters by clock: $by_clock"
 puts [format "widest cluster %s at %.2f um, tallest %s at %.2f um" [lindex $widest 1] [lindex $widest 0] [lindex $widest 3] [lindex $widest 2]]
 
+# spares in use
+if {$metal_only} {
+  set format "%-20s %-22s %-10s %-4s %-24s %s"
+  puts [format $format spare master cluster pin base_net net]
+  set previous ""
+  foreach row $used_rows {
+    lassign $row name master cluster pin before net
+    if {$name eq $previous} {
+      lassign {"" "" ""} name master cluster
+    } else {
+      set previous $name
+    }
+    puts [format $format $name $master $cluster $pin [expr {$before eq "" ? "-" : $before}] [expr {$net eq "" ? "-" : $net}]]
+  }
+  puts "spares used: [dict size $named] named in the $change_file_count changes of $change_file ([join [lsort [dict keys $named]] {, }])"
+  puts "spare flop clocks: [expr {$spare_flops - [llength $base_strays]}] of $spare_flops on the clock of most of their $clock_neighbours nearest registers, [llength $base_strays] unused as in the base on another ([join $base_strays {, }])"
+}
+
 if {[llength $failures]} {
   fail "[llength $failures] misses, first: [lindex $failures 0]"
+}
+if {$metal_only} {
+  puts [format "PASS spare_inventory: release %s, metal-only change %s on the base %s, spares used as it names (%s), the other %d as in the base, %d clusters of %d cells (%s), %d flops in the chains of %s, %d on the clock of their nearest registers and %d unused on the base's other clock, spread within %.2f x %.2f um" \
+    $release [file tail $change_file] [file tail $base_def] [join [lsort [dict keys $named]] {, }] \
+    [expr {[dict size $base_cells] - [dict size $named]}] [llength $numbers] $cluster_size $by_clock $flop_count [file tail $chain_file] \
+    [expr {$spare_flops - [llength $base_strays]}] [llength $base_strays] [lindex $widest 0] [lindex $widest 2]]
+  exit 0
 }
 puts [format "PASS spare_inventory: release %s, %d clusters of %d cells (%s), %d flops in the chains of %s, ties as spare_cells gives, outputs free, spread within %.2f x %.2f um" \
   $release [llength $numbers] $cluster_size $by_clock $flop_count [file tail $chain_file] [lindex $widest 0] [lindex $widest 2]]
