@@ -17,7 +17,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $out/reports/spliced.def
 set block [ord::get_db_block]
 
-# attributes that the DEF does not carry
+# attributes and settings that the DEF does not carry
 set file [open $out/reports/dont_touch.txt]
 while {[gets $file line] >= 0} {
   if {![regexp {^(inst|net) (\S+)$} $line -> kind name]} {
@@ -31,6 +31,7 @@ while {[gets $file line] >= 0} {
 }
 close $file
 odb::dbStringProperty_create $block release $release
+set_routing_layers -signal $lowest_signal_layer-$highest_signal_layer -clock $lowest_clock_layer-$highest_signal_layer
 
 # nets rerouted, found by their shapes
 write_shapes $out/reports/shapes_after.txt

@@ -4,6 +4,7 @@ set def $::env(IMAGE_DEF)
 set cells_file $::env(IMAGE_CELLS)
 set png $::env(IMAGE_PNG)
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 480}]
+set label [expr {[info exists ::env(IMAGE_LABEL)] ? $::env(IMAGE_LABEL) : "cells added by the release 1.1 ECO"}]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -54,7 +55,7 @@ proc draw {} {
     gui::add_label $x $y "\u25cb" center #ffff00 18
   }
   lassign $::die left bottom right top
-  gui::add_label $left [expr {$bottom - 4.0}] "\u25cb [llength $::added] cells added by the release 1.1 ECO" "left center" #ffff00 10
+  gui::add_label $left [expr {$bottom - 4.0}] "\u25cb [llength $::added] $::label" "left center" #ffff00 10
   save_image -width $::width -area [list [expr {$left - 2.0}] [expr {$bottom - 8.0}] [expr {$right + 2.0}] [expr {$top + 2.0}]] $::png
   set ::drawn 1
 }
