@@ -16,6 +16,11 @@ registers, fields, reset values and memory map are exactly those of release
 1.2. Only the period of ``clk`` differs, 0.909 ns in place of 1.0 ns, so the
 latency of 5 cycles is 4.545 ns in place of 5 ns.
 
+Release 1.4 is release 1.2 with spare cells and changes nothing that is seen
+here. Release 1.4.1 has the ports, registers, fields, reset values and memory
+map of release 1.4, and skips a valid block that ends at shift 0 instead of
+stepping it (section Registers).
+
 Ports
 -----
 
@@ -152,8 +157,8 @@ offset  name             access  reset       fields
 Field details:
 
 - CONTROL.adapt: when set, every valid capture is followed by an estimator
-  step on the capture's profile. When clear, captures only fill the capture
-  bank.
+  step on the capture's profile, in release 1.4.1 only at a shift of 1 to 45.
+  When clear, captures only fill the capture bank.
 - PROFILE_NEXT: a write starts the loader on that profile, clears pending,
   cancels a reload request (EVENTS.reload_cancelled when one was standing)
   and restarts a load in progress. Reading returns the value written.
@@ -170,7 +175,8 @@ Field details:
 - EST_STATUS: steps taken counts estimator steps since reset and stops at
   0xFFFF. last block stepped and last block skipped tell what the estimator
   did with the last completed capture while adapt was set: a valid block is
-  stepped, an invalid one skipped.
+  stepped, an invalid one skipped. In release 1.4.1 a valid block that ends
+  at shift 0 is skipped as well.
 - EVENTS: sticky bits, each cleared by writing 1. swap_in_capture,
   bypass_in_capture and unclean_capture give the reason a block was invalid.
   A raise and a clear of one bit in the same ``clk`` cycle leave it set, so
@@ -195,6 +201,32 @@ Some reset values read like a state that the block is not in:
 - CAPTURE 13:8 reads 0 until the first capture after the reset starts.
 - ESTIMATOR.shift resets to 0, at which a step applies the whole
   accumulator, so the shift is written before CONTROL.adapt is set.
+
+Release 1.4.1 takes no step at shift 0. A valid block that ends while
+ESTIMATOR.shift reads 0 with CONTROL.adapt set is skipped as an invalid block
+is, and leaves the fields below. The shift is taken in the ``clk`` cycle in
+which the capture ends, so a shift write must reach ``clk`` before that cycle
+to apply to the block. Releases 1.0 to 1.4 keep the step at shift 0, and
+with it the order of writes above.
+
+=============================================  ================================
+field                                          after a valid block at shift 0
+=============================================  ================================
+EST_STATUS steps taken                         unchanged
+EST_STATUS last block stepped                  0
+EST_STATUS last block skipped                  1
+CAPTURE estimator busy                         0
+CAPTURE last block valid                       1
+CAPTURE complete                               1
+CAPTURE last capture's profile                 the capture's profile
+PROFILE_STATUS reload requested                unchanged, no request is raised
+EVENTS                                         no bit raised by the block
+coefficient bank rows of the capture's         unchanged
+profile
+=============================================  ================================
+
+The estimator's accumulators and the profile of its last step are kept, so a
+later step on that profile carries the remainder of the step before.
 
 Requests that meet
 ------------------
