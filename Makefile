@@ -13,7 +13,7 @@ ECO := nlc_eco1
 ECO_DIR := build/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCH := eco/$(ECO).patch
-ECO_BASE := $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) $(wildcard tests/cases/*) design.json
+ECO_BASE := $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) $(wildcard tests/cases/*.*) design.json
 ECO_CONFIG := signoff/$(ECO).toml
 
 export ECO_DIR
@@ -212,13 +212,15 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench
 
-# the four releases' benches share no stamp, so they run side by side, as do
+# the five releases' benches share no stamp, so they run side by side, as do
 # the layouts of 1.2, 1.3 and 1.4 and the steps on them. 1.4 runs its flow
-# through the stitch, so that its spare inventory reads the chains
+# through the stitch, so that its spare inventory reads the chains. 1.4.1's
+# layout needs 1.4's routed database, so CI runs only its model and bench
 ci:
 	$(MAKE) model
 	$(MAKE) eco_model
-	$(MAKE) -j 4 --output-sync=target bench eco_bench lp_bench fast_bench
+	$(MAKE) spare_eco1_model
+	$(MAKE) -j 5 --output-sync=target bench eco_bench lp_bench fast_bench spare_eco1_bench
 	$(MAKE) detail
 	$(MAKE) checks
 	$(MAKE) equiv
@@ -239,7 +241,8 @@ ci:
 # hand-off views of a release's routed block: GDS, LEF, netlist, pin order and
 # scan chains, and Liberty, SPEF and the constraints of each mode at SS and FF.
 # Release 1.2 is the default, RELEASE=1.3 writes those of the 1.1 GHz grade,
-# RELEASE=1.4 those of 1.2 with its spare field, RELEASE=1.1 those of the ECO
+# RELEASE=1.4 those of 1.2 with its spare field, RELEASE=1.4.1 those of the
+# metal-only change on 1.4, RELEASE=1.1 those of the ECO
 # on the 1.0 database, and RELEASE=1.0 those of the signed-off 1.0 layout
 # again.
 # Each corner is written in a session of its own, because with both loaded the
@@ -263,19 +266,23 @@ RELEASE_BUILD_1.4 := build/nlc_spare
 RELEASE_CHAINS_1.4 := build/nlc_spare/7_stitch.chains
 RELEASE_SIGNOFF_1.4 := $(SIGNOFF_OUT)/spare_full
 RELEASE_SETTINGS_1.4 := flow/spare_settings.tcl
+RELEASE_BUILD_1.4.1 := build/nlc_spare_eco1
+RELEASE_CHAINS_1.4.1 := build/nlc_spare/7_stitch.chains
+RELEASE_SIGNOFF_1.4.1 := $(SIGNOFF_OUT)/spare_eco1_full
+RELEASE_SETTINGS_1.4.1 := flow/spare_settings.tcl
 
 VIEWS_BUILD := $(RELEASE_BUILD_$(RELEASE))
 VIEWS_CHAINS := $(RELEASE_CHAINS_$(RELEASE))
 VIEWS_LOG_DIR := $(VIEWS_BUILD)/logs
 VIEWS_SETTINGS := $(RELEASE_SETTINGS_$(RELEASE))
-$(if $(VIEWS_BUILD),,$(error RELEASE=$(RELEASE) names no release; views are built for 1.0, 1.1, 1.2, 1.3 and 1.4))
+$(if $(VIEWS_BUILD),,$(error RELEASE=$(RELEASE) names no release; views are built for 1.0, 1.1, 1.2, 1.3, 1.4 and 1.4.1))
 
-# the views of 1.2, 1.3 and 1.4 take their routed designs as they stand, since
+# the views of 1.2, 1.3, 1.4 and 1.4.1 take their routed designs as they stand, since
 # their layouts are rebuilt by runs of their own and a changed stamp would
 # start their stages here. The stream must then be no older than the database
 VIEWS_INPUTS := $(VIEWS_BUILD)/final.odb $(VIEWS_BUILD)/final.gds $(VIEWS_CHAINS)
 
-views: $(if $(filter 1.2 1.3 1.4,$(RELEASE)),,$(VIEWS_INPUTS)) flow/views.tcl
+views: $(if $(filter 1.2 1.3 1.4 1.4.1,$(RELEASE)),,$(VIEWS_INPUTS)) flow/views.tcl
 	@for file in $(VIEWS_INPUTS); do [ -s $$file ] || { echo "views: $$file is missing" >&2; exit 1; }; done
 	@[ ! $(VIEWS_BUILD)/final.odb -nt $(VIEWS_BUILD)/final.gds ] || { echo "views: $(VIEWS_BUILD)/final.gds is older than final.odb" >&2; exit 1; }
 	rm -rf $(VIEWS_BUILD)/views
@@ -285,8 +292,9 @@ views: $(if $(filter 1.2 1.3 1.4,$(RELEASE)),,$(VIEWS_INPUTS)) flow/views.tcl
 
 # own read-back of a release's views, against the sign-off of the same layout.
 # Those of 1.1 are also held to the outline and pins of 1.0, those of 1.2, on
-# an outline of its own, to the ports and pin order of 1.1, and those of 1.3
-# and 1.4 to the ports and pin order of 1.2
+# an outline of its own, to the ports and pin order of 1.1, those of 1.3
+# and 1.4 to the ports and pin order of 1.2, and those of 1.4.1 to the
+# outline and pins of 1.4
 SIGNOFF_REPORT ?= $(RELEASE_SIGNOFF_$(RELEASE))/report.json
 RELEASE_BASE_1.1 := $(RELEASE_BUILD_1.0)/final.def
 RELEASE_KEEP_1.1 := outline
@@ -296,6 +304,8 @@ RELEASE_BASE_1.3 := $(RELEASE_BUILD_1.2)/final.def
 RELEASE_KEEP_1.3 := pin_order
 RELEASE_BASE_1.4 := $(RELEASE_BUILD_1.2)/final.def
 RELEASE_KEEP_1.4 := pin_order
+RELEASE_BASE_1.4.1 := $(RELEASE_BUILD_1.4)/final.def
+RELEASE_KEEP_1.4.1 := outline
 VIEWS_BASE_DEF := $(RELEASE_BASE_$(RELEASE))
 VIEWS_BASE_KEEP := $(RELEASE_KEEP_$(RELEASE))
 
@@ -313,13 +323,14 @@ port_timing:
 	done
 
 # the whole sign-off, outside CI: 1.0's routed design and then the ECO's on
-# it, 1.2, 1.3 and 1.4 with the metal-only rehearsal on it, the own
-# measurements on each, and the sign-off command at each configuration. ir_ff
-# takes the workload's activity from each sign-off's power check, and the
-# views are read back against its report. SIGNOFF_ARGS=--record renews 1.0's
-# figures in runs/signoff.csv, ECO_SIGNOFF_ARGS those of the ECO,
-# LP_SIGNOFF_ARGS those of 1.2, FAST_SIGNOFF_ARGS those of 1.3 and
-# SPARE_SIGNOFF_ARGS those of 1.4, the release in work
+# it, 1.2, 1.3, 1.4 with the metal-only rehearsal on it, and 1.4.1, the
+# metal-only change on 1.4, the own measurements on each, and the sign-off
+# command at each configuration. ir_ff takes the workload's activity from
+# each sign-off's power check, and the views are read back against its
+# report. SIGNOFF_ARGS=--record renews 1.0's figures in runs/signoff.csv,
+# ECO_SIGNOFF_ARGS those of the ECO, LP_SIGNOFF_ARGS those of 1.2,
+# FAST_SIGNOFF_ARGS those of 1.3, SPARE_SIGNOFF_ARGS those of 1.4 and
+# SPARE_ECO1_SIGNOFF_ARGS those of 1.4.1, the release in work
 ECO_SIGNOFF_ARGS ?=
 LP_SIGNOFF_ARGS ?=
 
@@ -327,8 +338,8 @@ LP_SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) signoff_1.0; base=$$?; $(MAKE) signoff_1.1; eco=$$?; $(MAKE) signoff_1.2; lp=$$?; $(MAKE) signoff_1.3; fast=$$?; \
-	  $(MAKE) signoff_rehearsal; spare=$$?; \
-	  [ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$lp -eq 0 ] && [ $$fast -eq 0 ] && [ $$spare -eq 0 ]
+	  $(MAKE) signoff_rehearsal; spare=$$?; $(MAKE) signoff_1.4.1; metal=$$?; \
+	  [ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$lp -eq 0 ] && [ $$fast -eq 0 ] && [ $$spare -eq 0 ] && [ $$metal -eq 0 ]
 
 signoff_1.0: gds doc/images/nlc_routed.png doc/images/nlc_placed_units.png
 	$(MAKE) views RELEASE=1.0
@@ -1152,7 +1163,7 @@ doc/images/nlc_spare_placed_units.png: $(SPARE_DIR)/final.def scripts/image_unit
 
 # bench, mutants and coverage of 1.4 are those of 1.2's RTL, which lp_bench
 # runs; the sign-off of 1.4 runs its bench and gate simulation again
-SPARE_SIGNOFF_ARGS ?= --record
+SPARE_SIGNOFF_ARGS ?=
 
 # the 1.4 part of make signoff: the views, the own measurements on the placed
 # and routed design and the sign-off, whose activity the static drop at FF and
@@ -1203,48 +1214,69 @@ spare_base: $(SPARE_DIR)/final.odb scripts/base_digest.py
 spare_base_check: scripts/base_digest.py
 	python3 scripts/base_digest.py --check $(SPARE_BASE) $(SPARE_DIR)/final.def
 
-# the rehearsal of a metal-only change on a copy of 1.4's routed design: the
-# stage flow/metal_eco.tcl, which later metal-only changes use unchanged, with
+# the metal-only stage on 1.4's routed design: the edits on the database,
+# the route of the changed nets in a scratch session from the edited DEF with
+# every other net held as special wiring, their wiring spliced into the edited
+# DEF, and the checks and timing of the result: $(1) change file, $(2) output
+# folder, $(3) release that the database names
+METAL_SCRIPTS := flow/metal_eco.tcl flow/metal_route.tcl flow/metal_final.tcl flow/metal_common.tcl \
+  flow/metal_settings.tcl flow/metal_splice.py scripts/base_digest.py
+METAL_INPUTS = $(SPARE_DIR)/final.odb $(SPARE_BASE) $(METAL_SCRIPTS) $(SPARE_STAGE_SETTINGS) $(SDC_FILE) \
+  constraints/nlc_shift.sdc $(SDC_ARRIVAL)
+
+define metal_stage
+@mkdir -p $(2)/logs $(2)/reports
+rm -f $(2)/final.odb $(2)/final.def
+METAL_START=$(SPARE_DIR)/final.odb METAL_CHANGE=$(1) METAL_OUT=$(2) METAL_BASE=$(SPARE_BASE) \
+  $(call run_pnr,flow/metal_eco.tcl,$(2)/logs/metal_eco.log)
+METAL_OUT=$(2) $(call run_pnr,flow/metal_route.tcl,$(2)/logs/metal_route.log)
+python3 flow/metal_splice.py $(2)/edits.def $(2)/reports/scratch.def $(2)/reports/touched.txt $(2)/reports/spliced.def
+METAL_START=$(SPARE_DIR)/final.odb METAL_OUT=$(2) METAL_BASE=$(SPARE_BASE) METAL_RELEASE=$(3) \
+  $(call run_pnr,flow/metal_final.tcl,$(2)/logs/metal_final.log)
+@grep -E '^(metal_eco: |MISS )' $(2)/logs/metal_final.log
+endef
+
+# a metal-only database's stream and netlist: $(1) folder
+define metal_views
+$(1)/final_gds.stamp: $(1)/final.odb flow/gds.py FORCE
+	$$(call stamp,$(1)/final.def $(1)/final.views flow/gds.py $$(TECHNOLOGY_FILE),$$(shell klayout -v))
+
+$(1)/final.gds: $(1)/final_gds.stamp
+	klayout -zz -r flow/gds.py -rd def_file=$(1)/final.def -rd views=$(1)/final.views \
+	  -rd technology_file=$$(TECHNOLOGY_FILE) -rd gds_file=$$@ > $(1)/logs/final_gds.log 2>&1 || { tail -20 $(1)/logs/final_gds.log; exit 1; }
+
+$(1)/final.v: $(1)/final.odb flow/final_netlist.tcl $$(SETTINGS)
+	$$(call run_pnr,flow/final_netlist.tcl,$(1)/logs/final_netlist.log)
+
+$(1)/final.stamp $(1)/final.odb $(1)/final_gds.stamp $(1)/final.gds $(1)/final.v: BUILD_DIR = $(1)
+$(1)/final.odb $(1)/final.v: RELEASE_SETTINGS = $$(SPARE_SETTINGS)
+endef
+
+# the rehearsal of a metal-only change on a copy of 1.4's routed design, with
 # the change file eco/nlc_spare_rehearsal.change. It is no release
 REHEARSAL := nlc_spare_rehearsal
 REHEARSAL_DIR := build/$(REHEARSAL)
 REHEARSAL_CHANGE := eco/$(REHEARSAL).change
 REHEARSAL_CONFIG := signoff/$(REHEARSAL).toml
-METAL_INPUTS := $(SPARE_DIR)/final.odb $(REHEARSAL_CHANGE) $(SPARE_BASE) flow/metal_eco.tcl scripts/base_digest.py \
-  $(SPARE_STAGE_SETTINGS) $(SDC_FILE) constraints/nlc_shift.sdc $(SDC_ARRIVAL)
 
 .PHONY: rehearsal_final rehearsal_gds rehearsal_signoff rehearsal_bad_base
 
 rehearsal_final: $(REHEARSAL_DIR)/final.odb
 rehearsal_gds: $(REHEARSAL_DIR)/final.gds
 
-$(REHEARSAL_DIR)/final.stamp: $(METAL_INPUTS) FORCE
-	$(call stamp,$(METAL_INPUTS))
+$(REHEARSAL_DIR)/final.stamp: $(METAL_INPUTS) $(REHEARSAL_CHANGE) FORCE
+	$(call stamp,$(METAL_INPUTS) $(REHEARSAL_CHANGE))
 
 $(REHEARSAL_DIR)/final.odb: $(REHEARSAL_DIR)/final.stamp
-	@mkdir -p $(REHEARSAL_DIR)/logs $(REHEARSAL_DIR)/reports
-	METAL_START=$(SPARE_DIR)/final.odb METAL_CHANGE=$(REHEARSAL_CHANGE) METAL_OUT=$(REHEARSAL_DIR) METAL_BASE=$(SPARE_BASE) \
-	  $(call run_pnr,flow/metal_eco.tcl,$(REHEARSAL_DIR)/logs/final.log)
+	$(call metal_stage,$(REHEARSAL_CHANGE),$(REHEARSAL_DIR),1.4)
 
-$(REHEARSAL_DIR)/final.stamp $(REHEARSAL_DIR)/final.odb $(REHEARSAL_DIR)/final_gds.stamp $(REHEARSAL_DIR)/final.gds \
-  $(REHEARSAL_DIR)/final.v: BUILD_DIR = $(REHEARSAL_DIR)
-$(REHEARSAL_DIR)/final.odb $(REHEARSAL_DIR)/final.v: RELEASE_SETTINGS = $(SPARE_SETTINGS)
-
-$(REHEARSAL_DIR)/final_gds.stamp: $(REHEARSAL_DIR)/final.odb flow/gds.py FORCE
-	$(call stamp,$(REHEARSAL_DIR)/final.def $(REHEARSAL_DIR)/final.views flow/gds.py $(TECHNOLOGY_FILE),$(shell klayout -v))
-
-$(REHEARSAL_DIR)/final.gds: $(REHEARSAL_DIR)/final_gds.stamp
-	klayout -zz -r flow/gds.py -rd def_file=$(REHEARSAL_DIR)/final.def -rd views=$(REHEARSAL_DIR)/final.views \
-	  -rd technology_file=$(TECHNOLOGY_FILE) -rd gds_file=$@ > $(REHEARSAL_DIR)/logs/final_gds.log 2>&1 || { tail -20 $(REHEARSAL_DIR)/logs/final_gds.log; exit 1; }
-
-$(REHEARSAL_DIR)/final.v: $(REHEARSAL_DIR)/final.odb flow/final_netlist.tcl $(SETTINGS)
-	$(call run_pnr,flow/final_netlist.tcl,$(REHEARSAL_DIR)/logs/final_netlist.log)
+$(eval $(call metal_views,$(REHEARSAL_DIR)))
 
 # the stage on a copy of 1.4's DEF with its first spare moved by three sites
 # must stop at the base check and write nothing
 REHEARSAL_PROBE_DIR := $(REHEARSAL_DIR)/bad_base
 
-rehearsal_bad_base: $(SPARE_DIR)/final.odb $(SPARE_BASE) flow/metal_eco.tcl scripts/base_digest.py
+rehearsal_bad_base: $(SPARE_DIR)/final.odb $(SPARE_BASE) $(METAL_SCRIPTS)
 	@mkdir -p $(REHEARSAL_PROBE_DIR)/start $(REHEARSAL_PROBE_DIR)/out
 	rm -f $(REHEARSAL_PROBE_DIR)/out/final.odb
 	awk '!moved && /^ *- spare_c[0-9]+_/ && /(PLACED|FIXED) \(/ && match($$0, /\( -?[0-9]+ /) { \
@@ -1269,5 +1301,365 @@ rehearsal_signoff: rehearsal_gds $(REHEARSAL_DIR)/final.v
 signoff_rehearsal: signoff_1.4
 	$(MAKE) spare_base_check
 	$(MAKE) rehearsal_gds $(REHEARSAL_DIR)/final.v
-	$(MAKE) rehearsal_bad_base
+	$(MAKE) rehearsal_bad_base rehearsal_inventory
 	$(MAKE) rehearsal_signoff
+
+# the stage's commands that build a chain of spares, rehearsed on a copy of
+# 1.4: two spare inverters in series on a net with slack, one of its two
+# loads moved to the second. It is no release
+CHAIN := nlc_spare_chain
+CHAIN_DIR := build/$(CHAIN)
+CHAIN_CHANGE := eco/$(CHAIN).change
+CHAIN_CONFIG := signoff/$(CHAIN).toml
+
+.PHONY: chain_gds chain_signoff metal_bad_lines
+
+chain_gds: $(CHAIN_DIR)/final.gds
+
+$(CHAIN_DIR)/final.stamp: $(METAL_INPUTS) $(CHAIN_CHANGE) FORCE
+	$(call stamp,$(METAL_INPUTS) $(CHAIN_CHANGE))
+
+$(CHAIN_DIR)/final.odb: $(CHAIN_DIR)/final.stamp
+	$(call metal_stage,$(CHAIN_CHANGE),$(CHAIN_DIR),1.4)
+
+$(eval $(call metal_views,$(CHAIN_DIR)))
+
+chain_signoff: chain_gds $(CHAIN_DIR)/final.v
+	signoff run $(CHAIN_CONFIG) --only frozen,equiv,rtl --out $(SIGNOFF_OUT)/spare_chain
+
+# the stage on change files with one bad line each, which must stop it with
+# the message given and write no database: file, then message with + for
+# spaces
+METAL_BAD_DIR := $(CHAIN_DIR)/bad_lines
+METAL_BAD_LINES := \
+  unreadable.change:be+read \
+  input_as_driver.change:is+no+output \
+  driven_output.change:is+not+open \
+  foreign_pin.change:is+not+on \
+  old_net.change:is+no+net+of+this+change \
+  no_load.change:ends+with
+
+metal_bad_lines: $(SPARE_DIR)/final.odb $(SPARE_BASE) $(METAL_SCRIPTS)
+	@mkdir -p $(METAL_BAD_DIR)
+	@for item in $(METAL_BAD_LINES); do \
+	  file=$${item%%:*}; message=$$(echo $${item#*:} | tr + ' '); rm -rf $(METAL_BAD_DIR)/$${file%.change}; \
+	  METAL_START=$(SPARE_DIR)/final.odb METAL_CHANGE=tests/cases/metal/$$file METAL_OUT=$(METAL_BAD_DIR)/$${file%.change} \
+	    METAL_BASE=$(SPARE_BASE) BUILD_DIR=$(METAL_BAD_DIR) RELEASE_SETTINGS=$(SPARE_SETTINGS) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/metal_eco.tcl > $(METAL_BAD_DIR)/$${file%.change}.log 2>&1; status=$$?; \
+	  line=$$(grep -m 1 -E '^Error: ' $(METAL_BAD_DIR)/$${file%.change}.log); echo "$$file: exit $$status: $$line"; \
+	  [ $$status -ne 0 ] && echo "$$line" | grep -q "metal_eco: .*$$message" && \
+	    [ ! -e $(METAL_BAD_DIR)/$${file%.change}/edits.odb ] || { echo "metal_bad_lines: $$file was not refused as expected" >&2; exit 1; }; \
+	done
+
+# release 1.4.1: 1.4 changed in metal on its spare cells, so that a valid
+# block that ends at shift 0 is skipped. Its patch applies after 1.1's and
+# 1.2's to a copy of its own, whose RTL is synthesized for the equivalence
+# proof of the metal-only layout
+SPARE_ECO1 := nlc_spare_eco1
+SPARE_ECO1_DIR := build/$(SPARE_ECO1)
+SPARE_ECO1_SRC := $(SPARE_ECO1_DIR)/src
+SPARE_ECO1_PATCH := eco/$(SPARE_ECO1).patch
+SPARE_ECO1_CONFIG := signoff/$(SPARE_ECO1).toml
+SPARE_ECO1_CHANGE := eco/$(SPARE_ECO1).change
+SPARE_ECO1_RTL = $(sort $(wildcard $(SPARE_ECO1_SRC)/rtl/*.v))
+
+.PHONY: spare_eco1_src spare_eco1_synth spare_eco1_model spare_eco1_bench spare_eco1_bench_on_1.4
+
+spare_eco1_src: $(SPARE_ECO1_SRC)/design.json
+spare_eco1_synth: $(SPARE_ECO1_DIR)/1_synth.v
+
+$(SPARE_ECO1_DIR)/src.stamp: $(ECO_PATCH) $(LP_PATCH) $(SPARE_ECO1_PATCH) $(ECO_BASE) FORCE
+	$(call stamp,$(ECO_PATCH) $(LP_PATCH) $(SPARE_ECO1_PATCH) $(ECO_BASE))
+
+$(SPARE_ECO1_SRC)/design.json: $(SPARE_ECO1_DIR)/src.stamp
+	rm -rf $(SPARE_ECO1_SRC)
+	mkdir -p $(SPARE_ECO1_SRC)
+	cp -r rtl tb model tests design.json $(SPARE_ECO1_SRC)/
+	patch -p1 -s -d $(SPARE_ECO1_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -p1 -s -d $(SPARE_ECO1_SRC) --no-backup-if-mismatch < $(LP_PATCH)
+	patch -p1 -s -d $(SPARE_ECO1_SRC) --no-backup-if-mismatch < $(SPARE_ECO1_PATCH)
+
+# synthesis of the 1.4.1 copy, as 1.2's
+$(SPARE_ECO1_DIR)/1_synth.stamp $(SPARE_ECO1_DIR)/1_synth.v: RTL_FILES = $(SPARE_ECO1_RTL)
+
+$(SPARE_ECO1_DIR)/1_synth.stamp: $(SPARE_ECO1_SRC)/design.json $(SDC_FILE) tools/synth.tcl FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SDC_ARRIVAL) tools/synth.tcl,DEPTH=$(DEPTH) SYNTH_EFFORT=$(SYNTH_EFFORT))
+
+$(SPARE_ECO1_DIR)/1_synth.v: $(SPARE_ECO1_DIR)/1_synth.stamp
+	@mkdir -p $(SPARE_ECO1_DIR)/logs $(SPARE_ECO1_DIR)/reports
+	$(call run_synth,$@,$(SPARE_ECO1_DIR)/reports/1_synth,$(SPARE_ECO1_DIR)/logs/1_synth.log)
+
+# model tests and bench, mutants and coverage of the patched copy
+spare_eco1_model: $(SPARE_ECO1_SRC)/design.json
+	python3 -m unittest discover -s $(SPARE_ECO1_SRC)/model -p 'test_*.py'
+
+spare_eco1_bench: $(SPARE_ECO1_SRC)/design.json
+	signoff run $(SPARE_ECO1_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/spare_eco1_bench
+
+# the run shift_zero of the 1.4.1 testbench on 1.4's routed netlist, whose
+# estimator steps at shift 0, and on the 1.4.1 RTL. It passes only when the
+# netlist fails at the first block at shift 0 and the RTL passes. The netlist
+# is taken as it stands, since its stamp would otherwise start 1.4's layout
+SPARE_ECO1_PROBE := $(SPARE_ECO1_DIR)/bench_on_1.4
+SPARE_ECO1_STEPPED := EST_STATUS after a valid block at shift 0 after reset reads
+
+spare_eco1_bench_on_1.4: $(SPARE_ECO1_SRC)/design.json
+	@[ -s $(SPARE_DIR)/final.v ] || { echo "spare_eco1_bench_on_1.4: $(SPARE_DIR)/final.v is missing" >&2; exit 1; }
+	$(call build_bench,$(SPARE_ECO1_RTL),$(SPARE_ECO1_SRC)/tb,$(SPARE_ECO1_PROBE)/rtl)
+	$(call build_bench,$(SPARE_DIR)/final.v,$(SPARE_ECO1_SRC)/tb,$(SPARE_ECO1_PROBE)/final)
+	python3 scripts/bench_runs.py --run +test=shift_zero --expect pass \
+	  --bench 1.4.1_rtl=$(SPARE_ECO1_PROBE)/rtl/obj/bench --work $(SPARE_ECO1_PROBE)/runs_rtl \
+	  --table $(SPARE_ECO1_PROBE)/rtl.txt --title "run shift_zero of the 1.4.1 testbench on the 1.4.1 RTL (make spare_eco1_bench_on_1.4)"
+	python3 scripts/bench_runs.py --run +test=shift_zero --expect 'fail:$(SPARE_ECO1_STEPPED)' \
+	  --bench 1.4_routed=$(SPARE_ECO1_PROBE)/final/obj/bench --work $(SPARE_ECO1_PROBE)/runs_final \
+	  --table $(SPARE_ECO1_PROBE)/final.txt --title "run shift_zero of the 1.4.1 testbench on 1.4's routed netlist (make spare_eco1_bench_on_1.4)"
+
+# the metal-only layout of 1.4.1: 1.4's routed database with the change
+# eco/nlc_spare_eco1.change wired in by the metal-only stage
+
+.PHONY: spare_eco1_final spare_eco1_gds
+
+spare_eco1_final: $(SPARE_ECO1_DIR)/final.odb
+spare_eco1_gds: $(SPARE_ECO1_DIR)/final.gds
+
+$(SPARE_ECO1_DIR)/final.stamp: $(METAL_INPUTS) $(SPARE_ECO1_CHANGE) FORCE
+	$(call stamp,$(METAL_INPUTS) $(SPARE_ECO1_CHANGE))
+
+$(SPARE_ECO1_DIR)/final.odb: $(SPARE_ECO1_DIR)/final.stamp
+	$(call metal_stage,$(SPARE_ECO1_CHANGE),$(SPARE_ECO1_DIR),1.4.1)
+
+$(eval $(call metal_views,$(SPARE_ECO1_DIR)))
+
+# own measurements of 1.4.1 on its routed database, with 1.4's rules and
+# chain table
+SPARE_ECO1_CHECKS := $(addprefix spare_eco1_,$(CHECKS))
+SPARE_ECO1_CHECK_ENV := BUILD_DIR=$(SPARE_ECO1_DIR) CHECK_DB=$(SPARE_ECO1_DIR)/final.odb CHECK_RELEASE=1.4.1 \
+  RELEASE_SETTINGS=$(SPARE_SETTINGS) CHECK_CHAINS=$(SPARE_DIR)/7_stitch.chains
+
+.PHONY: spare_eco1_checks $(SPARE_ECO1_CHECKS) spare_eco1_clock_skew spare_eco1_gated_hold spare_eco1_reach
+
+spare_eco1_checks: $(SPARE_ECO1_CHECKS)
+
+$(SPARE_ECO1_CHECKS): spare_eco1_%: $(SPARE_ECO1_DIR)/final.odb
+	@$(SPARE_ECO1_CHECK_ENV) $(call run_check,scripts/$*.tcl,$(SPARE_ECO1_DIR)/logs/$*.log)
+
+spare_eco1_clock_skew: $(SPARE_ECO1_DIR)/final.odb
+	@$(SPARE_ECO1_CHECK_ENV) $(call run_check,scripts/clock_skew.tcl,$(SPARE_ECO1_DIR)/logs/clock_skew.log)
+
+spare_eco1_gated_hold: $(SPARE_ECO1_DIR)/final.odb
+	@$(SPARE_ECO1_CHECK_ENV) $(call run_check,scripts/gated_hold.tcl,$(SPARE_ECO1_DIR)/logs/gated_hold.log)
+
+spare_eco1_reach: $(SPARE_ECO1_DIR)/final.odb
+	@$(SPARE_ECO1_CHECK_ENV) $(call run_check,scripts/spare_reach.tcl,$(SPARE_ECO1_DIR)/logs/spare_reach.log)
+
+# scan and reset testbenches of 1.4.1's copy on its routed netlist, with
+# 1.4's chains
+SPARE_ECO1_SIM_DIR := $(SPARE_ECO1_DIR)/sim
+
+.PHONY: spare_eco1_scan_flush spare_eco1_reset_xprop
+
+$(SPARE_ECO1_SIM_DIR)/scan_chains.svh: $(SPARE_DIR)/7_stitch.chains
+	$(call scan_chain_header,$<)
+
+spare_eco1_scan_flush: $(SPARE_ECO1_DIR)/final.v $(SPARE_ECO1_SRC)/design.json $(CELL_MODELS) $(SPARE_ECO1_SIM_DIR)/scan_chains.svh
+	$(call run_gate_sim,nlc_scan_tb,$(CELL_MODELS) $(SRAM_MODELS) $(SPARE_ECO1_DIR)/final.v $(SPARE_ECO1_SRC)/tb/nlc_scan_tb.sv,+incdir+$(SPARE_ECO1_SIM_DIR) $(SIM_PLUSARGS),flush,$(SPARE_ECO1_DIR)/logs/scan_flush.log)
+
+spare_eco1_reset_xprop: $(SPARE_ECO1_DIR)/final.v $(SPARE_ECO1_SRC)/design.json $(CELL_MODELS)
+	$(call run_gate_sim,nlc_reset_tb,$(CELL_MODELS) $(SRAM_MODELS) $(SPARE_ECO1_DIR)/final.v $(SPARE_ECO1_SRC)/tb/nlc_reset_tb.sv,$(SIM_PLUSARGS),xprop,$(SPARE_ECO1_DIR)/logs/reset_xprop.log)
+
+# proof of the metal-only netlist against the patched RTL, before the
+# sign-off, in a make of its own like 1.1's
+.PHONY: spare_eco1_equiv_final spare_eco1_proof
+
+spare_eco1_equiv_final: $(SPARE_ECO1_DIR)/final.v $(SPARE_ECO1_SRC)/design.json
+	@mkdir -p $(SPARE_ECO1_DIR)/final_proof
+	$(MAKE) spare_eco1_proof PROOF_NETLIST=$(SPARE_ECO1_DIR)/final.v PROOF_DIR=$(SPARE_ECO1_DIR)/final_proof
+
+spare_eco1_proof: RTL_FILES = $(sort $(wildcard $(SPARE_ECO1_SRC)/rtl/*.v))
+
+spare_eco1_proof:
+	$(call run_equiv,$(PROOF_NETLIST),$(PROOF_DIR),$(PROOF_DIR)/equiv.log)
+
+# own power breakdown and static drop at FF of 1.4.1, on its sign-off's
+# activity
+SPARE_ECO1_ACTIVITY ?= $(SIGNOFF_OUT)/spare_eco1_full/activity/activity.tcl
+
+.PHONY: spare_eco1_power spare_eco1_ir_ff
+
+spare_eco1_power:
+	@mkdir -p $(SPARE_ECO1_DIR)/logs
+	@$(SPARE_ECO1_CHECK_ENV) POWER_CONFIG=$(SPARE_ECO1_CONFIG) POWER_ACTIVITY=$(SPARE_ECO1_ACTIVITY) $(call run_check,scripts/power.tcl,$(SPARE_ECO1_DIR)/logs/power.log)
+
+spare_eco1_ir_ff:
+	@mkdir -p $(SPARE_ECO1_DIR)/logs
+	@$(SPARE_ECO1_CHECK_ENV) IR_CONFIG=$(SPARE_ECO1_CONFIG) IR_ACTIVITY=$(SPARE_ECO1_ACTIVITY) $(call run_check,scripts/ir_ff.tcl,$(SPARE_ECO1_DIR)/logs/ir_ff.log)
+
+# picture of 1.4.1's routed design with the spares that it uses marked
+doc/images/nlc_spare_eco1_routed.png: $(SPARE_ECO1_DIR)/final.odb scripts/image_eco.tcl
+	@{ echo 'instance'; grep -oE '^(connect|net) spare_c[0-9]+_[a-z0-9]+_[0-9]+' $(SPARE_ECO1_CHANGE) | awk '{ print $$2 }' | sort -u; } > $(SPARE_ECO1_DIR)/used_spares.txt
+	IMAGE_DEF=$(SPARE_ECO1_DIR)/final.def IMAGE_CELLS=$(SPARE_ECO1_DIR)/used_spares.txt IMAGE_LABEL="spare cells wired in by release 1.4.1" \
+	  IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/image_eco.tcl > $(SPARE_ECO1_DIR)/logs/image_eco.log 2>&1 || { tail -20 $(SPARE_ECO1_DIR)/logs/image_eco.log; exit 1; }
+
+# the 1.4.1 part of make signoff: the stage on the rebuilt 1.4 after its
+# digest matched, the proof, the own measurements and simulations, and the
+# sign-off, whose activity the drop at FF and the power breakdown then take
+SPARE_ECO1_SIGNOFF_ARGS ?= --record
+
+.PHONY: signoff_1.4.1
+
+signoff_1.4.1: spare_gds spare_eco1_src
+	$(MAKE) spare_base_check
+	$(MAKE) spare_eco1_gds $(SPARE_ECO1_DIR)/final.v spare_eco1_synth doc/images/nlc_spare_eco1_routed.png
+	$(MAKE) chain_signoff metal_bad_lines
+	$(MAKE) spare_eco1_equiv_final
+	$(MAKE) views RELEASE=1.4.1
+	$(MAKE) spare_eco1_checks spare_eco1_inventory spare_eco1_reach spare_eco1_fault_probes metal_stage_probes
+	$(MAKE) spare_eco1_clock_skew spare_eco1_gated_hold spare_eco1_scan_flush spare_eco1_reset_xprop
+	$(MAKE) spare_eco1_bench_on_1.4
+	signoff run $(SPARE_ECO1_CONFIG) $(SPARE_ECO1_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/spare_eco1_full; \
+	status=$$?; $(MAKE) spare_eco1_drc_windows drc_windows_probe spare_eco1_ir_ff spare_eco1_power && \
+	  $(MAKE) views_check port_timing RELEASE=1.4.1 && exit $$status
+
+# the stage's last session on bad copies of 1.4.1's spliced DEF, which must
+# stop it: a net rerouted that the change doesn't touch, and a supply strap
+# cut short by 36 nm
+METAL_PROBE_DIR := $(SPARE_ECO1_DIR)/probes
+
+.PHONY: metal_stage_probes
+
+metal_stage_probes: $(SPARE_ECO1_DIR)/final.odb
+	@for probe in stray supply; do \
+	  dir=$(METAL_PROBE_DIR)/$$probe; rm -rf $$dir; mkdir -p $$dir/reports; \
+	  cp $(SPARE_ECO1_DIR)/reports/touched.txt $(SPARE_ECO1_DIR)/reports/dont_touch.txt $(SPARE_ECO1_DIR)/reports/shapes_before.txt $$dir/reports/; \
+	  if [ $$probe = stray ]; then \
+	    grep -v ' _00101_$$' $(SPARE_ECO1_DIR)/reports/touched.txt > $$dir/reports/touched.txt; \
+	    cp $(SPARE_ECO1_DIR)/reports/spliced.def $$dir/reports/spliced.def; expect='nets rerouted that the change doesn.t touch: _00101_'; \
+	  else \
+	    awk '!done && /^    - VDD / { vdd = 1 } vdd && !done && /NEW M5 [0-9]+ \+ SHAPE STRIPE \( [0-9]+ [0-9]+ \) \( [0-9]+ [0-9]+ \)$$/ { \
+	      match($$0, / [0-9]+ \)$$/); $$0 = substr($$0, 1, RSTART) (substr($$0, RSTART + 1, RLENGTH - 3) - 36) " )"; done = 1 } \
+	      { print } END { exit !done }' $(SPARE_ECO1_DIR)/reports/spliced.def > $$dir/reports/spliced.def || exit 1; \
+	    expect='the special wires of VDD changed'; \
+	  fi; \
+	  METAL_START=$(SPARE_DIR)/final.odb METAL_OUT=$$dir METAL_BASE=$(SPARE_BASE) METAL_RELEASE=1.4.1 BUILD_DIR=$$dir RELEASE_SETTINGS=$(SPARE_SETTINGS) \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/metal_final.tcl > $$dir/metal_final.log 2>&1; status=$$?; \
+	  line=$$(grep -m 1 -E '^Error: ' $$dir/metal_final.log); echo "$$probe: exit $$status: $$line"; \
+	  [ $$status -ne 0 ] && echo "$$line" | grep -qE "$$expect" && [ ! -e $$dir/final.odb ] || \
+	    { echo "metal_stage_probes: $$probe was not refused as expected" >&2; exit 1; }; \
+	done
+
+# hold buffers of 1.2 and 1.4 traced to their endpoints, read from the
+# routed databases as they stand; the trace only times them, so it takes
+# fewer threads than the stages
+HOLD_TRACE_DIR := build/hold_trace
+HOLD_THREADS := 4
+
+# $(1) build folder, $(2) settings, $(3) release, $(4) database of the tree
+# stage, $(5) log folder, $(6) name of the run
+define hold_trace_run
+@mkdir -p $(HOLD_TRACE_DIR)
+@BUILD_DIR=$(1) RELEASE_SETTINGS=$(2) CHECK_RELEASE=$(3) CHECK_DB=$(1)/final.odb HOLD_TREE_DEF=$(4) \
+  HOLD_LOGGED="$(call hold_buffers_logged,$(5))" HOLD_TABLE=$(HOLD_TRACE_DIR)/$(6).tsv \
+  $(PNR) -threads $(HOLD_THREADS) -no_splash -exit scripts/hold_buffers.tcl > $(HOLD_TRACE_DIR)/$(6).log 2>&1; \
+  status=$$?; grep -E '^(hold_buffers: |by |group |miss: |PASS |FAIL )' $(HOLD_TRACE_DIR)/$(6).log || tail -5 $(HOLD_TRACE_DIR)/$(6).log; exit $$status
+endef
+
+.PHONY: hold_trace hold_trace_probe
+
+hold_trace:
+	$(call hold_trace_run,$(LP_DIR),$(LP_SETTINGS),1.2,$(LP_DIR)/8_cts.def,$(LP_DIR)/logs,hold_buffers_1.2)
+	$(call hold_trace_run,$(SPARE_DIR),$(SPARE_SETTINGS),1.4,$(SPARE_DIR)/8_cts.def,$(SPARE_DIR)/logs,hold_buffers_1.4)
+
+# 1.4's database against the tree stage and logs of 1.2 must fail
+hold_trace_probe:
+	-$(call hold_trace_run,$(SPARE_DIR),$(SPARE_SETTINGS),1.4,$(LP_DIR)/8_cts.def,$(LP_DIR)/logs,probe)
+	@grep -q '^miss: 8_cts reports 1700 hold buffers inserted' $(HOLD_TRACE_DIR)/probe.log && grep -q '^FAIL hold_buffers: ' $(HOLD_TRACE_DIR)/probe.log
+
+# spare inventory of a metal-only change
+# 1.4's final DEF stands for the base once it matches the committed digest.
+# The spares that the change file names may leave their ties and drive nets,
+# and every other spare must keep 1.4's master, place and connections
+REHEARSAL_CHECK_DIR ?= $(REHEARSAL_DIR)/checks
+
+# the inventory only reads databases, so it takes fewer threads than the
+# stages, whose results depend on THREADS
+INVENTORY_THREADS := 4
+METAL_INVENTORY_ENV = BUILD_DIR=$(SPARE_DIR) RELEASE_SETTINGS=$(SPARE_SETTINGS) CHECK_BASE=$(SPARE_BASE) CHECK_BASE_DEF=$(SPARE_DIR)/final.def
+
+# $(1) database, $(2) change file, $(3) release, $(4) log
+define metal_inventory
+@mkdir -p $(dir $(4))
+@$(METAL_INVENTORY_ENV) CHECK_DB=$(1) CHECK_CHANGE=$(2) CHECK_RELEASE=$(3) \
+  $(PNR) -threads $(INVENTORY_THREADS) -no_splash -exit scripts/spare_inventory.tcl > $(4) 2>&1; \
+  status=$$?; grep -E '^(note: |PASS |FAIL )' $(4) || tail -5 $(4); exit $$status
+endef
+
+# a fault written into a copy of a metal-only database must fail the
+# inventory, and its FAIL line must name the fault: $(1) fault, $(2) database,
+# $(3) change file, $(4) release, $(5) folder, $(6) pattern of the FAIL line
+define metal_probe
+@mkdir -p $(5)
+@rm -f $(5)/$(1).odb
+@$(METAL_INVENTORY_ENV) FAULT=$(1) FAULT_DB=$(2) FAULT_OUT=$(5)/$(1).odb \
+  $(PNR) -threads $(INVENTORY_THREADS) -no_splash -exit scripts/spare_faults.tcl > $(5)/$(1).log 2>&1 || { tail -5 $(5)/$(1).log; exit 1; }
+@grep '^spare_faults: ' $(5)/$(1).log
+@$(METAL_INVENTORY_ENV) CHECK_DB=$(5)/$(1).odb CHECK_CHANGE=$(3) CHECK_RELEASE=$(4) \
+  $(PNR) -threads $(INVENTORY_THREADS) -no_splash -exit scripts/spare_inventory.tcl > $(5)/$(1)_spare_inventory.log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL) ' $(5)/$(1)_spare_inventory.log || tail -5 $(5)/$(1)_spare_inventory.log; \
+  [ $$status -eq 1 ] && grep -Eq '^FAIL spare_inventory: .*$(6)' $(5)/$(1)_spare_inventory.log
+endef
+
+.PHONY: spare_eco1_inventory spare_eco1_fault_probes rehearsal_inventory rehearsal_fault_probes
+
+spare_eco1_inventory: $(SPARE_ECO1_DIR)/final.odb
+	$(call metal_inventory,$(SPARE_ECO1_DIR)/final.odb,$(SPARE_ECO1_CHANGE),1.4.1,$(SPARE_ECO1_DIR)/logs/spare_inventory.log)
+
+spare_eco1_fault_probes: $(SPARE_ECO1_DIR)/final.odb
+	$(call metal_probe,unnamed_used,$(SPARE_ECO1_DIR)/final.odb,$(SPARE_ECO1_CHANGE),1.4.1,$(SPARE_ECO1_DIR)/faults,is not named in)
+	$(call metal_probe,retied,$(SPARE_ECO1_DIR)/final.odb,$(SPARE_ECO1_CHANGE),1.4.1,$(SPARE_ECO1_DIR)/faults,moved from [^ ]+_high to [^ ]+_low)
+
+# the same on the rehearsal, which names release 1.4. Its database is read as
+# it stands and never rebuilt from here
+rehearsal_inventory:
+	$(call metal_inventory,$(REHEARSAL_DIR)/final.odb,$(REHEARSAL_CHANGE),1.4,$(REHEARSAL_CHECK_DIR)/spare_inventory.log)
+
+rehearsal_fault_probes:
+	$(call metal_probe,unnamed_used,$(REHEARSAL_DIR)/final.odb,$(REHEARSAL_CHANGE),1.4,$(REHEARSAL_CHECK_DIR)/faults,is not named in)
+	$(call metal_probe,retied,$(REHEARSAL_DIR)/final.odb,$(REHEARSAL_CHANGE),1.4,$(REHEARSAL_CHECK_DIR)/faults,moved from [^ ]+_high to [^ ]+_low)
+
+# own DRC of the windows that a metal-only change touches. The rules name no
+# GDS or sign-off folder as a prerequisite, so that they never start a build,
+# and are run after both
+DRC_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
+DRC_JOBS ?= 4
+DRC_WINDOWS := $(DRC_PYTHON) scripts/drc_windows.py --jobs $(DRC_JOBS)
+DRC_WINDOWS_OUT ?= build/drc_windows
+
+.PHONY: spare_eco1_drc_windows rehearsal_drc_windows drc_windows_probe
+
+# 1.4.1 runs every window that holds a changed shape, the drawn ones too,
+# since the sign-off judges only some of the deck's rules
+spare_eco1_drc_windows: scripts/drc_windows.py
+	@mkdir -p $(DRC_WINDOWS_OUT)
+	@$(DRC_WINDOWS) --all-windows $(SPARE_DIR)/final.gds $(SPARE_ECO1_DIR)/final.gds $(SIGNOFF_OUT)/spare_eco1_full/drc nlc \
+	  $(SPARE_ECO1_DIR)/drc_windows > $(DRC_WINDOWS_OUT)/spare_eco1.log 2>&1; status=$$?; \
+	  cat $(DRC_WINDOWS_OUT)/spare_eco1.log; exit $$status
+
+# the rehearsal's changes lie in a window that the sign-off drew, so the deck
+# runs there only with --all-windows
+rehearsal_drc_windows: scripts/drc_windows.py
+	@mkdir -p $(DRC_WINDOWS_OUT)
+	@$(DRC_WINDOWS) --all-windows build/nlc_spare/final.gds build/nlc_spare_rehearsal/final.gds \
+	  build/signoff/spare_rehearsal/drc nlc $(DRC_WINDOWS_OUT)/rehearsal > $(DRC_WINDOWS_OUT)/rehearsal.log 2>&1; \
+	  status=$$?; cat $(DRC_WINDOWS_OUT)/rehearsal.log; exit $$status
+
+# an M2 bar 10 nm from a wire in the rehearsal's changed window must fail the
+# check with new M2 spacing markers, all of them on the bar
+drc_windows_probe: scripts/drc_windows.py
+	@mkdir -p $(DRC_WINDOWS_OUT)
+	@$(DRC_WINDOWS) --all-windows --plant build/nlc_spare/final.gds build/nlc_spare_rehearsal/final.gds \
+	  build/signoff/spare_rehearsal/drc nlc $(DRC_WINDOWS_OUT)/probe > $(DRC_WINDOWS_OUT)/probe.log 2>&1; \
+	  status=$$?; grep -E '^(planted|new marker|FAIL|PASS)[: ]' $(DRC_WINDOWS_OUT)/probe.log || tail -20 $(DRC_WINDOWS_OUT)/probe.log; \
+	  [ $$status -eq 1 ] && grep -q '^planted fault found: M2\.S\.' $(DRC_WINDOWS_OUT)/probe.log && \
+	  grep -q '^FAIL drc_windows: new markers in (12, 1) .*M2\.S\.' $(DRC_WINDOWS_OUT)/probe.log && \
+	  [ "$$(grep -c '^new marker: ' $(DRC_WINDOWS_OUT)/probe.log)" = "$$(grep -c '^planted fault found: ' $(DRC_WINDOWS_OUT)/probe.log)" ]
