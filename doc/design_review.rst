@@ -464,3 +464,90 @@ against the scripts named, and the plan now carries its fix.
      - The mix uses NAND2x1, NOR2x1, NAND3x1, AOI22x1, OAI22x1 and XOR2x2:
        2.14 µm² a cluster and the same die.
      - router violations and sign-off routing of 1.4 at zero
+
+Release 1.4.1
+-------------
+
+The plan of the metal-only change was reviewed once and independently of its
+preparation, against the requirements, the plan, the estimator, register and
+capture RTL, the record of the spare field and the metal-only stage. The RTL
+cut held: the guard and the latched step shift read the same shift flops on
+the same edge, a block can't end while the estimator is busy, and the
+estimator's clock gate is open in the cycle in which a block ends. The four
+findings below were each checked against the scripts named, and the plan now
+carries its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - Z1
+     - The metal-only stage knew ``connect`` (a spare input onto an existing
+       net) and ``move_loads`` (every load of a net onto a spare output).
+       The zero detect needs spare outputs that drive other spares, which
+       no command could write, and ``move_loads`` on ``capture_valid``
+       would also move the flop's own hold path and the CAPTURE read in the
+       register file, so at shift 0 the flop would clear itself a cycle
+       after the block ends and ``CAPTURE.last block valid`` would read 0
+       for a valid block.
+     - high
+     - The stage gains ``net`` (a new net on an open spare output) and
+       ``move_pins`` (named load pins onto a net of the change), each
+       rehearsed on a scratch copy of 1.4 and refused on bad lines before
+       the change file uses them. 1.4.1 moves only the two estimator pins
+       (``_38819_/B`` and ``_69360_/B``) and leaves the hold path
+       (``_69355_``) and the register read (``_38349_``) on the raw nets.
+     - ``make chain_signoff`` (two spare inverters in series, one of two
+       loads moved; frozen, equiv and rtl); ``make metal_bad_lines`` (six
+       bad change files, each refused); the testbench run ``shift_zero`` on
+       1.4.1's netlist in the sign-off's gate simulation, which reads
+       CAPTURE and EST_STATUS after a valid block at shift 0
+   * - Z2
+     - The stage destroyed and rerouted the whole wire of every touched net
+       and then routed the design up to M7. The six shift nets and
+       ``capture_valid`` run from the register file and the capture unit
+       into the estimator, so their upper shapes and the router's moves of
+       neighbours and clock leaves would change masks above M4 and figures
+       that must stay equal (hold at FF has +12.0 ps).
+     - high
+     - The changed nets are routed in a scratch session from the edited DEF
+       in which every other net is held as special wiring, and their wiring
+       is spliced into the edited DEF. A net that only gains pins keeps its
+       wire, and the changed nets are held to M2 and M3 by net while the
+       design's top layer stays M7, because the router routes anew every
+       net with wire above its top layer, and because on M4 it left two
+       M4.S.5 markers (a parallel run under 44 nm on adjacent tracks) that
+       it does not hold. The stage fails on any other net rerouted and on
+       any changed special wire, and lists the layers changed on each net
+       beside those that it used in 1.4.
+     - the stage's table of rerouted nets against the nets that the change
+       touches; layers changed by net; clock insertion and skew before and
+       after; sign-off frozen with a bound on nets rerouted
+   * - Z3
+     - The sign-off's DRC draws about a fifth of the windows (41 of 204 on
+       1.4), and the change's nets cross several windows, so shapes that go
+       on masks could be released with no deck run on them while the record
+       says DRC clean.
+     - medium
+     - Each window that holds a changed shape is run through the kit's
+       deck by scripts/drc_windows.py on clips of 1.4 and 1.4.1, the
+       windows that the sign-off draws as well as those that it leaves out,
+       and a marker in 1.4.1 that 1.4 lacks fails it.
+     - ``make spare_eco1_drc_windows`` (window list against the drawn ones,
+       marker counts of each clip); ``make drc_windows_probe`` (a planted
+       spacing fault)
+   * - Z4
+     - The plan took the spare clusters from the committed digest, which
+       holds counts and hashes only, with no cells, places or tie
+       connections.
+     - low
+     - The inventory reads the spares and their ties from the rebuilt 1.4
+       DEF once that DEF has matched the digest, and compares 1.4.1 with it.
+     - ``make spare_eco1_inventory``; ``make spare_eco1_fault_probes`` (an
+       unused spare input moved to the other tie, and a used spare that the
+       change file doesn't name)

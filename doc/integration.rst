@@ -464,7 +464,7 @@ spare_c08  139.46   10.80    clk        spare_c33  58.57    64.02    clk
 spare_c09  155.61   10.85    clk        spare_c34  74.77    64.07    clk
 spare_c10  9.98     28.67    clk        spare_c35  90.90    64.02    clk
 spare_c11  26.22    28.59    clk        spare_c36  107.07   64.04    clk
-spare_c12  42.33    28.52    clk        spare_c37  123.28   64.02    clk
+spare_c12  42.33    28.52    clk        spare_c37  123.28   64.02    clk, 5 cells used by 1.4.1
 spare_c13  58.56    28.65    clk        spare_c38  139.34   63.96    clk
 spare_c14  74.73    28.62    clk        spare_c39  155.61   64.04    clk
 spare_c15  90.99    28.60    clk        spare_c40  9.54     81.78    clk
@@ -478,6 +478,32 @@ spare_c22  42.32    46.42    clk        spare_c47  74.18    99.58    clk
 spare_c23  58.47    46.44    clk        spare_c48  124.26   99.63    clk
 spare_c24  74.71    46.44    clk        spare_c49  139.41   99.63    clk
 =========  =======  =======  =====      =========  =======  =======  =====
+
+The two spare flops of ``spare_c28`` are on ``clk``, as the spare stage chose
+before detailed placement, but their eight nearest registers on the routed
+design are bus-slave registers on ``hclk``. A change that needs flops on
+``hclk`` near the slave takes those of ``spare_c19``.
+
+Release 1.4.1 uses five cells of ``spare_c37``, marked below. The rest of
+that cluster, and every other cluster, is as in 1.4.
+
+==================  ================  ===================================  ===================
+spare               function          inputs                               output net
+==================  ================  ===================================  ===================
+spare_c37_nand3_0   NAND3x1           shift bits 0 to 2 (QN nets           ``shift_any_0_2``
+                                      ``_00101_`` to ``_00103_``)
+spare_c37_nand2_0   NAND2x1           shift bits 3 and 4 (``_00104_``,     ``shift_any_3_4``
+                                      ``_00105_``)
+spare_c37_nor2_0    NOR2x1            the two nets above                   ``shift_zero_0_4``
+spare_c37_ao22_0    AO22x1            ``_05012_`` (``capture_valid``       ``step_valid_n``
+                                      low) and the cluster's high tie;
+                                      ``shift_zero_0_4`` and ``_00106_``
+spare_c37_inv_0     INVx2             ``step_valid_n``                     ``step_valid``
+==================  ================  ===================================  ===================
+
+``spare_c37`` keeps its two flops, an INVx2, a NAND2x1, a NOR2x1, the
+AOI22x1, the OAI22x1, the XOR2x2, the BUFx4f and both ties for a later
+change.
 
 A change is written as a change file for flow/metal_eco.tcl, which checks the
 rebuilt base against eco/nlc_spare.base before it draws any wire

@@ -209,21 +209,20 @@ which the capture ends, so a shift write must reach ``clk`` before that cycle
 to apply to the block. Releases 1.0 to 1.4 keep the step at shift 0, and
 with it the order of writes above.
 
-=============================================  ================================
-field                                          after a valid block at shift 0
-=============================================  ================================
-EST_STATUS steps taken                         unchanged
-EST_STATUS last block stepped                  0
-EST_STATUS last block skipped                  1
-CAPTURE estimator busy                         0
-CAPTURE last block valid                       1
-CAPTURE complete                               1
-CAPTURE last capture's profile                 the capture's profile
-PROFILE_STATUS reload requested                unchanged, no request is raised
-EVENTS                                         no bit raised by the block
-coefficient bank rows of the capture's         unchanged
-profile
-=============================================  ================================
+==================================  ===============================
+field                               after a valid block at shift 0
+==================================  ===============================
+EST_STATUS steps taken              unchanged
+EST_STATUS last block stepped       0
+EST_STATUS last block skipped       1
+CAPTURE estimator busy              0
+CAPTURE last block valid            1
+CAPTURE complete                    1
+CAPTURE last capture's profile      the capture's profile
+PROFILE_STATUS reload requested     unchanged, no request is raised
+EVENTS                              no bit raised by the block
+bank rows of the capture's profile  unchanged
+==================================  ===============================
 
 The estimator's accumulators and the profile of its last step are kept, so a
 later step on that profile carries the remainder of the step before.

@@ -265,13 +265,14 @@ profile, read from the bank, steps::
     acc    = acc - step * 2^shift
 
 so only the applied amount leaves the accumulator and the remainder is
-carried into the next block. The accumulators are cleared before pass 2 when
-the capture's profile differs from the profile of the previous step, and
-after a reset of ``clk``. The new coefficients are written to the profile's
-bank rows, and the estimator then requests a reload of that profile. The
-loader carries out the request only if the profile is still active and
-nothing is loading or pending; a write of the next-profile register cancels
-it.
+carried into the next block. Release 1.4.1 takes no step at shift 0 and
+skips such a block (section Release 1.4.1). The accumulators are cleared
+before pass 2 when the capture's profile differs from the profile of the
+previous step, and after a reset of ``clk``. The new coefficients are
+written to the profile's bank rows, and the estimator then requests a reload
+of that profile. The loader carries out the request only if the profile is
+still active and nothing is loading or pending; a write of the next-profile
+register cancels it.
 
 Subtracting the measured means, rather than a nominal dither gain, keeps a
 plain gain error of one sub-converter from driving the even-order
@@ -918,7 +919,12 @@ are ``spare_c<NN>_high`` and ``spare_c<NN>_low``.
 - Each spare flop has D on the low tie, SE on ``scan_en`` and CLK on the
   clock of the registers nearest its cluster, ``hclk`` by the bus slave and
   ``clk`` elsewhere, and it is a link of a scan chain of that clock. A change
-  that uses it keeps the chain.
+  that uses it keeps the chain. The clock is chosen at the spare stage,
+  before detailed placement, and on the routed design the eight registers
+  nearest the flops of ``spare_c28`` are on ``hclk`` while the flops are on
+  ``clk``. The inventory of a metal-only change therefore fails a used spare
+  flop whose clock is not that of its nearest registers, and only notes an
+  unused one.
 - Combinational spares, ties and both tie nets are ``dont_touch``, so no
   repair resizes, removes or uses them. Spare flops are not, because the tree
   builder stops on a ``dont_touch`` flop. Detailed placement fixes every
@@ -975,39 +981,129 @@ component's name, master, place, orientation and status, for all and for
 each class (macros, logic cells, spares, taps and end caps, fillers), with
 the rows, die and core and the versions of synthesis and place and route.
 
-The metal-only stage, flow/metal_eco.tcl, is the same for every later
-metal-only change. It takes a routed and filled 1.4 database, a change file
-and the digest, and
+The metal-only stage is the same for every later metal-only change. It takes
+a routed and filled 1.4 database, a change file and the digest, and runs in
+three sessions of the router:
 
-1. stops unless the start's DEF and the database that it reads both match
-   the digest;
-2. applies the change file inside an incremental global route, and removes
-   the wires of every net whose pins changed;
-3. routes those nets on M2 to M7, and stops on any router violation or
-   antenna violation, since a diode would change the base;
-4. stops if any cell was added, removed or moved, or if a supply wire
-   changed;
-5. records the nets whose wires changed and the metal and via layers of
-   those shapes, times both modes at SS and FF, and writes the database, DEF
-   and netlist, from which make streams the GDS.
+1. flow/metal_eco.tcl stops unless the start's DEF and the database that it
+   reads both match the digest, applies the change file, removes the wire of
+   every net that lost a pin and writes the edited DEF;
+2. flow/metal_route.tcl reads the edited DEF into a scratch session, turns
+   the wire of every net that the change does not touch into special wiring
+   of that net, so that the router can neither move it nor route the net
+   again, routes the changed nets on M2 and M3, and stops on any router
+   violation. A net that only gained pins keeps its wire, and the router adds
+   the branches;
+3. flow/metal_splice.py puts the changed nets' wiring into the edited DEF,
+   and flow/metal_final.tcl reads it, stops on any antenna violation (a diode
+   would change the base), on any cell added, removed or moved, on any net
+   rerouted that the change does not touch and on any changed supply wire,
+   lists the metal and via layers changed on each net beside those that it
+   used in 1.4, times both modes at SS and FF and reports clock insertion and
+   skew before and after. It writes the database, which names its release,
+   the DEF and the netlist, from which make streams the GDS.
 
-The change file holds one change a line, and a line that can't be read stops
-the stage:
+The changed nets take M2 and M3 only. The kit's deck asks a parallel run of
+44 nm or none between wires on adjacent M4 to M7 tracks, which the router
+does not hold, and old wire above M3 that a net keeps is left in place. A
+change therefore takes at most the masks M1 to M4 and V1 to V3, M4 and V3
+only where old wire was removed.
 
-======================================  ==========================================
-line                                    change
-======================================  ==========================================
-``connect INST/PIN NET``                the spare input PIN leaves its tie net and
-                                        joins NET
-``move_loads NET INST/PIN NEW_NET``     every load of NET moves to NEW_NET, which
-                                        the spare output PIN drives
-======================================  ==========================================
+The change file holds one change a line, applied in order, and a line that
+can't be read stops the stage:
 
-The stage was rehearsed on a copy of 1.4's routed design with a functionally
-neutral change, eco/nlc_spare_rehearsal.change, which puts
-``spare_c07_buf_0`` in series on net ``_27016_``. The rehearsal is no
-release. Its sign-off, signoff/nlc_spare_rehearsal.toml, keeps base layers,
-pins and outline against 1.4's routed design.
+=============================================  ==========================================
+line                                           change
+=============================================  ==========================================
+``connect INST/PIN NET``                       the spare input PIN leaves its tie net and
+                                               joins NET
+``net INST/PIN NEW_NET``                       the open spare output PIN drives the new
+                                               net NEW_NET
+``move_pins NET NEW_NET INST/PIN ...``         the named load pins leave NET and join
+                                               NEW_NET, a net that the change made
+``move_loads NET INST/PIN NEW_NET``            every load of NET moves to NEW_NET, which
+                                               the spare output PIN drives
+=============================================  ==========================================
+
+Every net of the change must end with one driver and at least one load.
+
+The stage was rehearsed on copies of 1.4's routed design with two
+functionally neutral changes: eco/nlc_spare_rehearsal.change puts
+``spare_c07_buf_0`` in series on net ``_27016_``, and
+eco/nlc_spare_chain.change puts ``spare_c07_inv_0`` and ``spare_c07_inv_1``
+in series on it and moves one of its two loads to the second inverter. The
+rehearsals are no releases. Their sign-offs, signoff/nlc_spare_rehearsal.toml
+and signoff/nlc_spare_chain.toml, keep base layers, pins and outline against
+1.4's routed design.
+
+Release 1.4.1: no step at shift 0
+---------------------------------
+
+Release 1.4.1 is release 1.4 changed in the metal layers only, with spare
+cells of 1.4 wired in. Its function differs from 1.4's in one rule. In 1.0
+to 1.4 a valid block with adaptation enabled is stepped at any shift, and at
+shift 0 the step applies the whole accumulator, which drives most
+coefficients of the profile to their limits. Because ESTIMATOR.shift resets
+to 0, a block captured after a reset with adaptation enabled and no shift
+written is stepped in this way. In 1.4.1 the estimator starts a step only
+when the block is valid and the shift is not 0. A valid block that ends at
+shift 0 is skipped in the same way as an invalid one:
+
+- EST_STATUS reads it skipped and not stepped, and steps taken is unchanged;
+- no replay runs, and the accumulators, the profile of the last step, the
+  bank rows and any reload request stay as they were;
+- CAPTURE.last block valid still gives the capture's own validity, so such a
+  block reads valid and skipped.
+
+The shift is read in the ``clk`` cycle in which the block ends, which is the
+cycle in which a step takes its shift. Shifts 1 to 45 step as in 1.4. A
+refused block leaves the accumulators and the profile of the last step
+untouched, so a later step on the same profile carries the remainder of the
+step before the refused block. Releases 1.0 to 1.4 keep the step at shift
+0, and software for them writes the shift before it enables adaptation
+(interface description, section Registers).
+
+In ``nlc_estimator`` the start and the skip of a step take
+``capture_valid & (shift != 0)`` in place of ``capture_valid``. The capture
+unit and the register file keep the capture's own ``capture_valid``. The
+change is eco/nlc_spare_eco1.patch, which make applies after the patches of
+1.1 and 1.2 to a copy in build/nlc_spare_eco1/src. Its design description
+differs from 1.2's in its paths and in the run that follows ``calibration``
+with ``shift_zero``. The reference model skips a block at shift 0 in the
+same way, and its step rejects a shift of 0. The copy is synthesized with
+1.2's script and settings, and the sign-off's equivalence check holds the
+metal-only layout to that netlist. The testbench's new run and the expected
+values that the rule changes are listed in the testbench description
+(Testbench, section Release 1.4.1).
+
+Layout of 1.4.1
+~~~~~~~~~~~~~~~
+
+1.4.1 is 1.4's routed design, rebuilt from a clean checkout and matched to
+eco/nlc_spare.base, with eco/nlc_spare_eco1.change wired in by the metal-only
+stage (section Base layers and metal-only changes). The capture flag and the
+shift flops drive only QN, so the guard is built low active from five cells
+of ``spare_c37``, the cluster nearest the estimator's start and skip gates,
+the capture flag and the shift register:
+
+.. code-block:: text
+
+   step_valid_n = ~capture_valid | (shift == 0)
+                = AO22(_05012_, high, NOR2(NAND3(QN0, QN1, QN2), NAND2(QN3, QN4)), QN5)
+   step_valid   = INV(step_valid_n)
+
+Only the estimator's two loads of the flag move: the start gate's pin from
+``_05012_`` to ``step_valid_n`` and the skip gate's pin from ``_06314_`` to
+``step_valid``. The flag's own hold path, the CAPTURE read and the scan
+chain stay on the raw nets. The integration notes list the cells (section
+Spare field), and the run record gives the cut.
+
+The change reroutes 15 nets: the eight that it names, the five that it
+makes and the two tie nets of the cluster. Its sign-off,
+signoff/nlc_spare_eco1.toml, keeps 1.4's base layers, pins and outline, with
+no cell added, removed, resized or moved and at most 15 nets rerouted, and
+holds the metal-only netlist to the synthesis of the patched RTL. Every
+target of 1.4 holds on 1.4.1.
 
 RTL freeze
 ----------
