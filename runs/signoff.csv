@@ -91,3 +91,27 @@ nlc_spare,standard_cell_power_mw,13.5051
 nlc_spare,synth_cells,37120
 nlc_spare,timed_endpoints,26604
 nlc_spare,wire_length_um,193372
+nlc_spare_eco1,added_cells,0
+nlc_spare_eco1,bench_cycles,44895
+nlc_spare_eco1,bench_latency_cycles,5
+nlc_spare_eco1,bench_samples_per_cycle,4
+nlc_spare_eco1,bench_workload_end_ns,44876
+nlc_spare_eco1,bench_workload_start_ns,1676
+nlc_spare_eco1,cell_area_um2,5783.22
+nlc_spare_eco1,core_area_um2,17204.8
+nlc_spare_eco1,die_area_um2,18381.7
+nlc_spare_eco1,excepted_endpoints,10692
+nlc_spare_eco1,exceptions,13
+nlc_spare_eco1,hold_slack_ns,0.012032
+nlc_spare_eco1,max_delays_ns,13.5
+nlc_spare_eco1,moved_cells,0
+nlc_spare_eco1,period_ns,1
+nlc_spare_eco1,power_mw,46.2395
+nlc_spare_eco1,removed_cells,0
+nlc_spare_eco1,rerouted_nets,15
+nlc_spare_eco1,resized_cells,0
+nlc_spare_eco1,setup_slack_ns,0.03338
+nlc_spare_eco1,standard_cell_power_mw,13.5051
+nlc_spare_eco1,synth_cells,36355
+nlc_spare_eco1,timed_endpoints,26604
+nlc_spare_eco1,wire_length_um,193473
