@@ -505,6 +505,15 @@ spare_c37_inv_0     INVx2             ``step_valid_n``                     ``ste
 AOI22x1, the OAI22x1, the XOR2x2, the BUFx4f and both ties for a later
 change.
 
+1.4.1 has 1.4's outline, pins, supply grid, feed points and scan chains, and
+its views come from ``make views RELEASE=1.4.1``. In the ``make signoff``
+run at d299473 its drop (2.27% on VDD and 2.15% on VSS at SS, 0.99% and
+1.17% at FF), power (13.505 mW of standard cells at SS), clock insertion
+and skew and port margins (least 20.1 ps) equal 1.4's, and its worst setup
+path at FF lies 0.2 ps below 1.4's. The chains keep their order, but the
+estimator's logic gained five gates, so the chip's test patterns must be
+generated again from 1.4.1's netlist.
+
 A change is written as a change file for flow/metal_eco.tcl, which checks the
 rebuilt base against eco/nlc_spare.base before it draws any wire
 (specification, section Base layers and metal-only changes). The spare

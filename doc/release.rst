@@ -1,21 +1,119 @@
 Wakefield-NLC releases
 ======================
 
-Release 1.4 of Wakefield-NLC is release 1.2 of the hard macro ``nlc`` at
-1.0 GHz with a field of spare cells for metal-only changes: 1.2's RTL,
-function, ports, registers and clock gates, laid out anew with 50 spare
-clusters. Release 1.3 stays the 1.1 GHz grade, and releases 1.0 to 1.3 stay
-buildable from the same checkout and signed off. Release 1.4 is signed off:
-``make signoff`` in a clean checkout of ac7d1c7 beside the project, with an
-empty build folder, rebuilt the five releases and gave SIGNOFF PASS for
-``nlc``, ``nlc_eco1``, ``nlc_lp``, ``nlc_fast`` and ``nlc_spare`` with no
-pending row, and ``signoff run signoff/nlc_spare.toml --release`` on the
-same build gave SIGNOFF PASS. The release commit of 1.4 is ac7d1c7, the
-commit of that sign-off run; the commits after it change records and
-documents only.
+Release 1.4.1 of Wakefield-NLC is release 1.4 of the hard macro ``nlc``
+changed in metal and via masks alone, so that the estimator never takes a
+step while ESTIMATOR.shift reads 0: a valid block that ends at shift 0 is
+skipped as an invalid one is. Its base layers are those of 1.4, and five of
+1.4's spare cells are wired in. Release 1.4 stays the release with the
+step at shift 0 on the same wafers, release 1.3 stays the 1.1 GHz grade,
+and releases 1.0 to 1.4 stay buildable from the same checkout and signed
+off. Releases 1.2 and 1.3 keep the step at shift 0, and software for them
+must write the shift before it sets ``CONTROL.adapt`` (interface
+description, section Registers). Release 1.4.1 is signed off: ``make
+signoff`` in a clean checkout of d299473 beside the project, with an
+empty build folder, rebuilt the six releases and gave SIGNOFF PASS for
+``nlc``, ``nlc_eco1``, ``nlc_lp``, ``nlc_fast``, ``nlc_spare`` and
+``nlc_spare_eco1`` with no pending row, and ``signoff run
+signoff/nlc_spare_eco1.toml --release`` on the same build gave SIGNOFF
+PASS. The release commit of 1.4.1 is d299473, the commit of that
+sign-off run; the commits after it change records and documents only.
+
+Release 1.4.1
+-------------
+
+The function is changed by eco/nlc_spare_eco1.patch on 1.2's sources
+(specification, section Release 1.4.1), applied after 1.1's and 1.2's to a
+copy in build/nlc_spare_eco1/src. The layout is changed only by
+eco/nlc_spare_eco1.change, which the metal-only stage wires into 1.4's
+routed design rebuilt from the same checkout, after that design has matched
+eco/nlc_spare.base. Five cells of ``spare_c37`` form the guard
+``step_valid_n = ~capture_valid | (shift == 0)`` and take the estimator's
+two loads of the capture flag (integration notes, section Spare field). Its
+views come from ``make views RELEASE=1.4.1`` and are written to
+build/nlc_spare_eco1/views/, with the same files as 1.0's below. The
+scan-chain order is 1.4's.
+
+To build the six releases, the rehearsals and 1.4.1 from a clean checkout::
+
+    mkdir -p /var/cache/nlc/build && ln -s /var/cache/nlc/build build
+    make signoff
+    signoff run signoff/nlc_spare_eco1.toml --release --out build/signoff/spare_eco1_release
+
+``make signoff`` took 171 minutes (10,271 s) on eight threads.
+All figures are from the ``make signoff`` run at d299473, at SS (0.63 V,
+100 C) or FF (0.77 V, 0 C) with extracted parasitics and 5% on-chip
+variation, at 1.0 GHz. Where 1.4.1 differs from 1.4, 1.4's figure of the same
+run is given.
+
+========================================  ==========================  ==============================  ====================
+target                                    limit                       1.4.1 measured (1.4)            run
+========================================  ==========================  ==============================  ====================
+no step at shift 0                        a valid block at shift 0    skipped, steps taken kept       bench run
+                                          is skipped                  (1.4: stepped)                  shift_zero, gate
+                                                                                                      simulation
+standard cells' power, SS, workload       at most 13.855 mW           13.505 mW (13.505 mW)           sign-off power, goals
+setup, func, SS and FF                    slack >= 0 at 1.0 GHz       +33.4 ps, +392.3 ps (+392.5)    sign-off slack
+setup, shift, SS and FF                   slack >= 0 at 100 MHz       +4,851 ps, +5,394 ps            sign-off slack
+hold, func and shift, SS and FF           slack >= 0                  +30.0 ps, +12.0 ps              sign-off slack
+hold into gated registers, shift, FF      slack >= 0                  +13.7 ps                        ``make
+                                                                                                      spare_eco1_gated_hold``
+clock gate enables, SS setup, FF hold     slack >= 0                  +226.8 ps, +128.3 ps            ``make
+                                                                                                      spare_eco1_clock_skew``
+throughput                                4 samples per cycle         4.000                           bench run workload
+latency, same in bypass                   at most 11 cycles           5, 5                            bench, gate simulation
+rank S1 to S4 worst path, routed, SS      600 ps to the period        703 to 817 ps                   ``make
+                                                                                                      spare_eco1_checks``
+lane register fanout, routed              at most 16                  12 (12)                         ``make
+                                                                                                      spare_eco1_checks``
+die and base layers                       1.4's, digest matched       166.05 x 110.70 µm, no cell     sign-off frozen,
+                                                                      added, removed, resized or      goals; the stage's
+                                                                      moved                           base checks
+nets rerouted                             the change's, at most 15    15                              sign-off frozen,
+                                                                                                      goals
+masks changed                             M1 to M4, V1 to V3          M1 to M4, V1 to V3              the stage's list
+utilization, routed                       54% within one point        54.82%                          ``make
+                                                                                                      spare_eco1_checks``
+static IR drop, SS, VDD and VSS           3% per rail                 2.27%, 2.15%                    sign-off ir
+static IR drop, FF, VDD and VSS           3% per rail                 0.99%, 1.17%                    ``make
+                                                                                                      spare_eco1_ir_ff``
+clock skew, clk, SS                       at most 50 ps               26.5 ps (26.5 ps)               sign-off clocks
+SLVT share                                at most 32% of cells        5.3%                            ``make
+                                                                                                      spare_eco1_checks``
+DRC, LVS                                  no error beyond a stock     0 judged markers, clean; no     sign-off drc, lvs;
+                                          block's; no new marker in   new marker in the 3 windows     ``make
+                                          a changed window            with changed shapes             spare_eco1_drc_windows``
+scan                                      1.4's 8 chains              715/716 and 143 flops,          ``make
+                                                                      flushed                         spare_eco1_scan_flush``
+control outputs after reset               never unknown               none unknown                    ``make
+                                                                                                      spare_eco1_reset_xprop``
+spare field                               the cluster table           5 cells of spare_c37 used,      ``make
+                                                                      795 as in 1.4                   spare_eco1_inventory``
+reach of a cluster                        20 µm, x plus y             17.56 µm                        ``make
+                                                                                                      spare_eco1_reach``
+1.4's outline and pins kept               frozen                      unchanged                       sign-off frozen
+views read back                           no port path better than    182 port groups, none better    ``make views_check
+                                          in the sign-off                                             RELEASE=1.4.1``
+port timing of the timing models          budgets met                 least margin 20.1 ps            ``make port_timing
+                                                                                                      RELEASE=1.4.1``
+========================================  ==========================  ==============================  ====================
+
+A trial of .ci/run in a clean clone of d299473 with an empty environment
+(``env -i PATH="$PATH" CI=true bash .ci/run``) passed in 1,745 s while the
+sign-off run was building beside it. It adds the 1.4.1 model's 47 tests and
+``signoff run signoff/nlc_spare_eco1.toml --only
+lock,design,bench,mutants,coverage``, which passed. The metal-only change
+and its checks are in runs/spare_eco1.rst.
 
 Release 1.4
 -----------
+
+Release 1.4 is release 1.2 at 1.0 GHz with a field of spare cells for
+metal-only changes: 1.2's RTL, function, ports, registers and clock gates,
+laid out anew with 50 spare clusters. It was signed off with ``make
+signoff`` in a clean checkout of ac7d1c7, and ``signoff run
+signoff/nlc_spare.toml --release`` gave SIGNOFF PASS; the run of 1.4.1
+rebuilt it with the same final DEF and record.
 
 1.4 has no patch. It is laid out from 1.2's synthesized netlist by 1.0's
 stage scripts with 1.2's settings and its own, flow/spare_settings.tcl,

@@ -369,3 +369,42 @@ exists. Area is the standard-cell area after the stage (macros add
      - 0
      - 5,783
      - spare.rst
+   * - 1.4.1: metal-only stage with the changed nets routed up to M4, every
+       other net held, working build
+     - before 5b9c264
+     - 3
+     - metal-only stage; whole sign-off FAIL on goals (figure names) and
+       the record only; own DRC FAIL, two M4.S.5 markers in window (13, 6)
+     - +33.4
+     - 0
+     - +12.0
+     - 15 nets rerouted, none other
+     - 2 new (own deck)
+     - 5,783
+     - spare_eco1.rst
+   * - 1.4.1: changed nets on M2 and M3, working build
+     - 5b9c264
+     - 3
+     - metal-only stage; sign-off drc PASS; own DRC PASS, no new marker in
+       the 3 windows with changed shapes
+     - +24.5 (stage)
+     - 0
+     - +12.1 (stage)
+     - 15 nets rerouted, none other
+     - 0
+     - 5,783
+     - spare_eco1.rst
+   * - 1.4.1 in ``make signoff`` of a clean checkout, with 1.0 to 1.4 and
+       the two rehearsals
+     - d299473
+     - 3
+     - sign-off PASS for all six releases, no pending row; rehearsals
+       PARTIAL with their checks passed; own DRC of the changed windows
+       PASS; 1.4.1's ``--release`` PASS
+     - +33.4
+     - 0
+     - +12.0
+     - 15 nets rerouted, none other
+     - 0
+     - 5,783
+     - spare_eco1.rst

@@ -215,6 +215,12 @@ code, so a larger change must be held to the windows of its own run.
    FAIL base_digest: spares differ (800 in the digest, 800 here): spare_c00_ao22_0 was 'spare_c00_ao22_0 AO22x1_ASAP7_75t_R 10854 10260 N FIXED', is 'spare_c00_ao22_0 AO22x1_ASAP7_75t_R 11016 10260 N FIXED'
    Error: metal_eco.tcl, 21 metal_eco: build/nlc_spare_rehearsal/bad_base/start/final.def does not hold the base layers of eco/nlc_spare.base
 
+Since release 1.4.1 the rehearsal runs through the reworked stage, which
+holds every other net and routes the changed nets on M2 and M3. In the
+``make signoff`` run at d299473 it rerouted the same three nets
+(``_27016_``, ``_27016__buffered``, ``spare_c07_low``), its sign-off passed
+the same 18 checks, and its inventory passed (runs/spare_eco1.rst).
+
 Each of the stage's other stops was seen once on a scratch run with one
 fault added: an unreadable change line, an unknown net, a cell moved after
 routing, a router violation, an antenna violation, a changed supply wire and
@@ -281,7 +287,9 @@ What failed or went unchecked
 - The rehearsal's sign-off ran the logic, timing, layout and deck checks,
   not the bench, gate simulation, power or IR drop, and the scan and reset
   simulations were not run on the rehearsal's netlist.
-- The change language has ``connect`` and ``move_loads`` only.
+- The change language has ``connect`` and ``move_loads`` only. Release
+  1.4.1 added ``net`` and ``move_pins`` and reworked the stage
+  (runs/spare_eco1.rst).
 - Paths into and out of the SRAMs, the power and the IR drop rest on the
   kit's typical-only SRAM views and the specification's SRAM powers, so they
   are estimates.
