@@ -107,6 +107,20 @@ verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-li
   > $(3)/build.log 2>&1 || { grep -m 20 '%Error' $(3)/build.log; tail -5 $(3)/build.log; exit 1; }
 endef
 
+# the replay bench, built with its own top and run once: $(1) design files,
+# $(2) testbench package, $(3) plusargs, $(4) work folder. A pass needs exit 0
+# and REPLAY PASS as the last REPLAY line
+define run_replay_bench
+@mkdir -p $(4)
+@python3 tools/activity_cells.py $(4)/cells.v $(ACTIVITY_LIBS)
+verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module nlc_replay_tb -Mdir $(4)/obj -o replay $(4)/cells.v tools/activity_srams.sv $(1) $(2) tb/nlc_replay_tb.sv \
+  > $(4)/build.log 2>&1 || { grep -m 20 '%Error' $(4)/build.log; tail -5 $(4)/build.log; exit 1; }
+@$(4)/obj/replay $(3) > $(4)/run.log 2>&1; status=$$?; \
+  grep -E '^(ID |profile |bus: |bank rows |FIGURE |ERROR |checks: |REPLAY )' $(4)/run.log || tail -20 $(4)/run.log; \
+  [ $$status -eq 0 ] && [ "$$(grep '^REPLAY ' $(4)/run.log | tail -1)" = "REPLAY PASS" ]
+endef
+
 # hold buffers that the router's repair reports in the logs of the clock tree
 # and global route stages, as "tree N route M": $(1) log folder
 hold_buffers_logged = tree $$(grep -hE '^\[INFO RSZ-0032\] Inserted [0-9]+ hold buffers\.$$' $(1)/8_cts.log | awk '{ sum += $$4 } END { print sum + 0 }') \
