@@ -28,6 +28,10 @@ if {[release_netlist $release] eq ""} {
   fail "$database is of release $release, which has no rule in the checks"
 }
 set block [ord::get_db_block]
+set mismatch [settings_mismatch $block $release]
+if {$mismatch ne ""} {
+  fail $mismatch
+}
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -44,6 +48,62 @@ proc overlaps {a b} {
 
 proc box_of {box} {
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc overlap_area {a b} {
+  set width [expr {min([lindex $a 2], [lindex $b 2]) - max([lindex $a 0], [lindex $b 0])}]
+  set height [expr {min([lindex $a 3], [lindex $b 3]) - max([lindex $a 1], [lindex $b 1])}]
+  expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}
+}
+
+# die bound of a limits file, the max of its one goal on die_area_um2. Only
+# the goal tables are read, and a line in them that is no plain key and
+# value fails the check
+proc die_bound {path} {
+  if {[catch {open $path} channel]} {
+    fail "can't read the limits $path"
+  }
+  set goals {}
+  set goal ""
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    set text [string trim [regsub {^((?:[^"#]|"[^"]*")*)#.*$} $line {\1}]]
+    if {[string index $text 0] eq "\["} {
+      if {$goal ne ""} {
+        lappend goals $goal
+      }
+      set goal [expr {$text eq "\[\[goal\]\]" ? [dict create " line" $number] : ""}]
+      continue
+    }
+    if {$goal eq "" || $text eq ""} {
+      continue
+    }
+    if {[regexp {^([A-Za-z_][A-Za-z0-9_]*)\s*=\s*"([^"]*)"$} $text -> key value] ||
+        [regexp {^([A-Za-z_][A-Za-z0-9_]*)\s*=\s*([-+0-9.eE]+)$} $text -> key value]} {
+      dict set goal $key $value
+    } else {
+      close $channel
+      fail "unreadable line $number of $path: $line"
+    }
+  }
+  close $channel
+  if {$goal ne ""} {
+    lappend goals $goal
+  }
+  set bounds {}
+  foreach goal $goals {
+    if {[dict exists $goal figure] && [dict get $goal figure] eq "die_area_um2"} {
+      if {![dict exists $goal max] || ![string is double -strict [dict get $goal max]]} {
+        fail "the goal on die_area_um2 at line [dict get $goal { line}] of $path has no max"
+      }
+      lappend bounds [dict get $goal max]
+    }
+  }
+  if {[llength $bounds] != 1} {
+    fail "$path holds [llength $bounds] goals on die_area_um2, not one"
+  }
+  lindex $bounds 0
 }
 
 # the flow's settings against the specification's targets
@@ -78,8 +138,14 @@ if {abs($used - 54.0) > 1.0} {
 if {abs($aspect / 1.5 - 1.0) > 0.005} {
   miss [format "die aspect %.4f:1 is not within 0.5%% of 1.5:1" $aspect]
 }
-if {$die_area > 18650.0} {
-  miss [format "die area %.1f um2 is over 18,650 um2" $die_area]
+set limits [expr {[info exists ::env(CHECK_DIE_LIMITS)] ? $::env(CHECK_DIE_LIMITS) : [release_limits $release]}]
+if {$limits eq ""} {
+  fail "release $release has no limits file"
+}
+set die_limit [die_bound $limits]
+puts [format "die bound %s um2, from the goal on die_area_um2 of %s" $die_limit $limits]
+if {$die_area > $die_limit} {
+  miss [format "die area %.1f um2 is over %s um2 of %s" $die_area $die_limit $limits]
 }
 
 # macros: orientation, halo and pin channel
@@ -148,6 +214,87 @@ foreach inst $macros {
       miss "cell [$other getName] stands in the halo of $name"
     }
   }
+}
+
+# estimator band
+# between the halos of lane 1's and lane 2's capture SRAMs, from a halo below
+# them to the core's top, the band must hold the accumulator SRAM with its
+# halo and pin channel and the estimator's cells at the density that the
+# placement reached in the lane strips. Settings that widen the band for it
+# make this a rule, for every other layout the figures are printed only.
+# The SRAMs are found as the floorplan finds them
+set capture {}
+set accumulators {}
+set banks {}
+foreach inst $macros {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] eq "fakeram_32x46"} {
+    lappend accumulators $inst
+  } elseif {[string match *bank* $name]} {
+    lappend banks $inst
+  } elseif {[regexp {lane\D*(\d)} $name -> lane]} {
+    dict lappend capture $lane $inst
+  }
+}
+if {[llength $accumulators] != 1 || [llength $banks] != 1 || [lsort [dict keys $capture]] ne {0 1 2 3} ||
+    [llength [concat {*}[dict values $capture]]] != 4} {
+  fail "expected a capture SRAM for each lane, a bank and an accumulator SRAM among [llength $macros] macros"
+}
+set band_required [expr {$capture_pairs eq "band"}]
+lassign [box_of [[dict get $capture 1] getBBox]] - west_y0 west_x1 -
+lassign [box_of [[dict get $capture 2] getBBox]] east_x0 east_y0 - -
+set band [list [expr {$west_x1 + $halo}] [expr {max($west_y0, $east_y0) - $halo}] [expr {$east_x0 - $halo}] [$core yMax]]
+set band_width [um [expr {max(0, [lindex $band 2] - [lindex $band 0])}]]
+set band_height [um [expr {max(0, [lindex $band 3] - [lindex $band 1])}]]
+set band_room [expr {$band_width * $band_height}]
+set band_blocked 0.0
+foreach blockage $blockages {
+  set band_blocked [expr {$band_blocked + [overlap_area $band $blockage] / $dbu / $dbu}]
+}
+
+set master [[lindex $accumulators 0] getMaster]
+set accumulator_need [expr {([um [$master getWidth]] + 2 * $macro_halo + $pin_channel) * ([um [$master getHeight]] + 2 * $macro_halo)}]
+
+# lane strips from the core's west edge to the control strip, up to the
+# lowest halo of an SRAM over them
+set strips_x1 [expr {[$core xMax] - int(round($control_width * $dbu))}]
+set strips_y1 [$core yMax]
+foreach inst $macros {
+  lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+  if {$x0 < $strips_x1} {
+    set strips_y1 [expr {min($strips_y1, $y0 - $halo)}]
+  }
+}
+set strips [list [$core xMin] [$core yMin] $strips_x1 $strips_y1]
+set strips_area [overlap_area $strips $strips]
+foreach blockage $blockages {
+  set strips_area [expr {$strips_area - [overlap_area $strips $blockage]}]
+}
+set strips_cells 0.0
+set estimator_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} {
+    continue
+  }
+  set strips_cells [expr {$strips_cells + [overlap_area $strips [box_of [$inst getBBox]]]}]
+  if {[string match u_estimator.* [string map {\\ {}} [$inst getName]]]} {
+    set estimator_area [expr {$estimator_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+if {$strips_area <= 0 || $strips_cells <= 0 || $estimator_area <= 0} {
+  fail [format "can't measure the band: lane strips of %.0f um2 below the SRAMs with %.0f um2 of cells, estimator of %.0f um2" \
+    [expr {$strips_area / $dbu / $dbu}] [expr {$strips_cells / $dbu / $dbu}] $estimator_area]
+}
+set strips_density [expr {$strips_cells / $strips_area}]
+set estimator_need [expr {$estimator_area / $strips_density}]
+set band_need [expr {$accumulator_need + $estimator_need}]
+set band_margin [expr {$band_room - $band_need}]
+puts [format "band: %.2f x %.2f um, room %.0f um2 (%.0f um2 of it under placement blockages), need %.0f um2 (accumulator SRAM with halo and pin channel %.0f um2, estimator cells %.0f um2 at the lane strips' density %.3f, %.0f um2), margin %.0f um2, %s" \
+  $band_width $band_height $band_room $band_blocked $band_need $accumulator_need $estimator_area $strips_density $estimator_need $band_margin \
+  [expr {$band_required ? "required by the settings" : "for information"}]]
+if {$band_required && $band_margin < 0} {
+  miss [format "the estimator band holds %.0f um2, %.0f um2 less than the accumulator SRAM and the estimator need" $band_room [expr {-$band_margin}]]
 }
 
 # pins: sides and order against the pin-order file
@@ -263,5 +410,6 @@ foreach bterm [$block getBTerms] {
 if {[llength $failures]} {
   fail "[llength $failures] misses, first: [lindex $failures 0]"
 }
-puts [format "PASS floorplan_check: release %s, utilization %.2f%%, die %.3f x %.3f um, %.1f um2 at %.4f:1, %d macros in N or FN with halo and pin channel, %d pins in order, signals on M2-M7, nothing on M8 or M9" \
-  $release $used [um [$die dx]] [um [$die dy]] $die_area $aspect [llength $macros] [dict size $listed]]
+set band_note [expr {$band_required ? [format ", estimator band %.0f um2 over its need" $band_margin] : ""}]
+puts [format "PASS floorplan_check: release %s, utilization %.2f%%, die %.3f x %.3f um, %.1f um2 at %.4f:1, %d macros in N or FN with halo and pin channel, %d pins in order, signals on M2-M7, nothing on M8 or M9%s" \
+  $release $used [um [$die dx]] [um [$die dy]] $die_area $aspect [llength $macros] [dict size $listed] $band_note]

@@ -87,10 +87,10 @@ if {[catch {read_db $database} message]} {
 set block [ord::get_db_block]
 
 # release of the database
-# 1.1 keeps the 1.0 chains and adds its flops to them, while 1.2, 1.3 and 1.4
-# are new layouts whose chains are stitched afresh by the rule of 1.0. The
-# spare flops of 1.4 are scan flops of their clock like any other. A
-# metal-only change keeps the chains of the release it changes
+# 1.1 keeps the 1.0 chains and adds its flops to them, while 1.2, 1.3, 1.4
+# and 2.0 are new layouts whose chains are stitched afresh by the rule of 1.0.
+# The spare flops of 1.4 and 2.0 are scan flops of their clock like any
+# other. A metal-only change keeps the chains of the release it changes
 set release [database_release $block]
 if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
   fail "$database is of release $release, not $::env(CHECK_RELEASE)"

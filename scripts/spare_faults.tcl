@@ -7,7 +7,7 @@ set cluster ${spare_prefix}c00
 if {[info exists ::env(FAULT_CLUSTER)]} {
   set cluster $spare_prefix$::env(FAULT_CLUSTER)
 }
-set faults {tied_low resized moved_far removed used strayed unknown_release unnamed_used retied}
+set faults {tied_low resized moved_far removed used strayed unknown_release unnamed_used retied named_2.0}
 
 proc fail {message} {
   puts "FAIL spare_faults: $message"
@@ -250,14 +250,17 @@ switch $fault {
     restore [list $inst $high $low]
     set note "[$inst getName]/[[$input getMTerm] getName] moved from [$high getName] to [$low getName]"
   }
-  unknown_release {
+  unknown_release - named_2.0 {
+    # 2.0 holds its spare flops to the clock of their nearest registers,
+    # which 1.4's spare stage did not decide by
+    set name [expr {$fault eq "named_2.0" ? "2.0" : "1.5"}]
     set property [odb::dbStringProperty_find $block release]
     if {$property eq "NULL"} {
-      odb::dbStringProperty_create $block release 1.5
+      odb::dbStringProperty_create $block release $name
     } else {
-      $property setValue 1.5
+      $property setValue $name
     }
-    set note "the database names release 1.5"
+    set note "the database names release $name"
   }
 }
 

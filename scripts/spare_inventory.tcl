@@ -3,12 +3,18 @@ source scripts/release.tcl
 
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/7_stitch.odb"}]
 set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$build/$scan_chain_file"}]
-set plan_file [expr {[info exists ::env(CHECK_CLUSTERS)] ? $::env(CHECK_CLUSTERS) : "$build/5_spare.clusters"}]
+set plan_stage [expr {$spare_clock_stage eq "detail" ? "6_dpl" : "5_spare"}]
+set plan_file [expr {[info exists ::env(CHECK_CLUSTERS)] ? $::env(CHECK_CLUSTERS) : "$build/$plan_stage.clusters"}]
 set change_file [expr {[info exists ::env(CHECK_CHANGE)] ? $::env(CHECK_CHANGE) : ""}]
 set base_digest [expr {[info exists ::env(CHECK_BASE)] ? $::env(CHECK_BASE) : ""}]
 set base_def [expr {[info exists ::env(CHECK_BASE_DEF)] ? $::env(CHECK_BASE_DEF) : ""}]
 set metal_only [expr {$change_file ne ""}]
 set failures {}
+
+# settings that decide the spare clock on the detail-placed design decide it
+# by the inventory's rule, so every spare flop is held to it, used or not
+set every_flop [expr {$spare_clock_stage eq "detail"}]
+set clock_neighbours 8
 
 # legalization and repair shift the cells of a 4 x 2 um spare box a little,
 # so a cluster may take a box of 6 x 4 um around its center
@@ -263,6 +269,13 @@ if {[info exists ::env(CHECK_RELEASE)] && $::env(CHECK_RELEASE) ne $release} {
 if {[release_netlist $release] eq ""} {
   fail "$database is of release $release, which has no rule in the checks"
 }
+set mismatch [settings_mismatch $block $release]
+if {$mismatch ne ""} {
+  fail $mismatch
+}
+if {$every_flop && $spare_clock_neighbours != $clock_neighbours} {
+  fail "the settings decide the spare clock by $spare_clock_neighbours nearest registers, the inventory judges by $clock_neighbours"
+}
 
 proc um {value} {
   expr {$value / double($::dbu)}
@@ -306,7 +319,7 @@ foreach net [$block getNets] {
 
 # clusters as the spare stage placed them: name, center and clock
 if {[catch {open $plan_file} channel]} {
-  fail "can't read the spare stage's clusters $plan_file"
+  fail "can't read the cluster plan $plan_file"
 }
 set plan {}
 set line_number 0
@@ -468,14 +481,15 @@ if {$metal_only} {
       miss "line $number of $change_file puts $pin on $net, the design has it on $now"
     }
   }
+}
 
-  # clock of each spare flop against its nearest registers of the design,
-  # each traced back to a port through buffers, inverters and clock gates.
-  # The spare stage chose each cluster's clock on the globally placed design,
-  # so an unused flop that keeps the clock net of the base while its
-  # neighbours have moved to the other clock is noted and passed. A used flop
-  # on another clock than its neighbours fails
-  set clock_neighbours 8
+# clock of each spare flop against its nearest registers of the design,
+# each traced back to a port through buffers, inverters and clock gates.
+# Where the spare stage chose the clocks on the globally placed design, an
+# unused flop of a metal-only change that keeps the clock net of the base
+# while its neighbours have moved to the other clock is noted and passed.
+# Any other flop on another clock than its neighbours fails
+if {$metal_only || $every_flop} {
   proc clock_port {net} {
     set start $net
     if {[dict exists $::port_of $start]} {
@@ -541,7 +555,8 @@ if {$metal_only} {
       set ranked [lsort -integer -decreasing -stride 2 -index 1 $votes]
       lassign $ranked best count
       set clock_net [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "" : [plain [$iterm getNet]]}]
-      set as_base [expr {![dict exists $named $name] && [dict exists $base_pins $name/CLK] && [dict get $base_pins $name/CLK] eq $clock_net}]
+      set as_base [expr {$metal_only && !$every_flop && ![dict exists $named $name] &&
+        [dict exists $base_pins $name/CLK] && [dict get $base_pins $name/CLK] eq $clock_net}]
       set even [expr {[llength $ranked] > 2 && [lindex $ranked 3] == $count}]
       if {($even || $port ne $best) && $as_base} {
         puts "note: $name keeps $clock_net of the base, clocked from '$port', while $count of its $clock_neighbours nearest registers are on '$best'"
@@ -904,6 +919,8 @@ if {$metal_only} {
   }
   puts "spares used: [dict size $named] named in the $change_file_count changes of $change_file ([join [lsort [dict keys $named]] {, }])"
   puts "spare flop clocks: [expr {$spare_flops - [llength $base_strays]}] of $spare_flops on the clock of most of their $clock_neighbours nearest registers, [llength $base_strays] unused as in the base on another ([join $base_strays {, }])"
+} elseif {$every_flop} {
+  puts "spare flop clocks: $spare_flops spare flops, used or not, judged by the clock of most of their $clock_neighbours nearest registers"
 }
 
 if {[llength $failures]} {
@@ -916,5 +933,6 @@ if {$metal_only} {
     [expr {$spare_flops - [llength $base_strays]}] [llength $base_strays] [lindex $widest 0] [lindex $widest 2]]
   exit 0
 }
-puts [format "PASS spare_inventory: release %s, %d clusters of %d cells (%s), %d flops in the chains of %s, ties as spare_cells gives, outputs free, spread within %.2f x %.2f um" \
-  $release [llength $numbers] $cluster_size $by_clock $flop_count [file tail $chain_file] [lindex $widest 0] [lindex $widest 2]]
+set clock_note [expr {$every_flop ? ", every one of $spare_flops spare flops on the clock of most of its $clock_neighbours nearest registers, as [file tail $plan_file] plans" : ""}]
+puts [format "PASS spare_inventory: release %s, %d clusters of %d cells (%s), %d flops in the chains of %s, ties as spare_cells gives, outputs free, spread within %.2f x %.2f um%s" \
+  $release [llength $numbers] $cluster_size $by_clock $flop_count [file tail $chain_file] [lindex $widest 0] [lindex $widest 2] $clock_note]
