@@ -117,6 +117,39 @@ dict for {inst net} $spare_clocks {
 if {[dict size $spare_clocks]} {
   puts "cts: [dict size $spare_clocks] spare flops hung on the nearest leaves of their clocks"
 }
+
+# coefficient gates of each lane on one leaf
+# a lane's shadow registers load its active registers through one gate,
+# with little hold margin. Where the settings ask for it, the lane's shadow
+# and active gates hang on the leaf net that most of them share, so that
+# pessimism removal credits the whole clock path above them
+if {$coefficient_gates_together} {
+  set lane_gates {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^lane\[(\d)\]\.u_lane\.u_weight\.(row\[\d\]\.u_shadow|u_active_low|u_active_high)_gate\.} $name -> lane]} {
+      dict lappend lane_gates $lane $inst
+    }
+  }
+  dict for {lane gates} $lane_gates {
+    set shares {}
+    foreach gate $gates {
+      dict incr shares [[[$gate findITerm CLK] getNet] getName]
+    }
+    set ranked [lsort -integer -decreasing -stride 2 -index 1 $shares]
+    set leaf [$block findNet [lindex $ranked 0]]
+    set moved 0
+    foreach gate $gates {
+      set iterm [$gate findITerm CLK]
+      if {[$iterm getNet] ne $leaf} {
+        $iterm disconnect
+        $iterm connect $leaf
+        incr moved
+      }
+    }
+    puts "cts: lane $lane, [llength $gates] coefficient gates on [$leaf getName], $moved moved there"
+  }
+}
 global_connect
 detailed_placement
 

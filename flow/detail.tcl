@@ -9,6 +9,11 @@ set_dont_use $dont_use_cells
 detailed_placement
 check_placement
 
+# clock of the spare flops, where the settings decide it on this placement
+if {$spare_clock_stage eq "detail"} {
+  source flow/spare_clock.tcl
+}
+
 # spare cells stay where detailed placement put them, so that later
 # legalization and repair move no cluster apart
 foreach inst [[ord::get_db_block] getInsts] {

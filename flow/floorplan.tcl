@@ -61,6 +61,16 @@ set die_height [expr {($quadratic_b + sqrt($quadratic_b * $quadratic_b - 4.0 * $
 set rows [expr {int(round(($die_height - $sides) / $row_height))}]
 set die_height [expr {$rows * $row_height + $sides}]
 set sites [expr {int(round(($aspect_ratio * $die_height - $sides) / $site_width))}]
+
+# where the settings ask for it, the width is taken from the core area at the
+# rows' height instead, held within half the aspect tolerance, so that a row
+# more or less doesn't swing the utilization by half a point
+if {$die_width_rule eq "area"} {
+  set area_sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
+  set fewest [expr {int(ceil(((1.0 - $aspect_tolerance / 2.0) * $aspect_ratio * $die_height - $sides) / $site_width))}]
+  set most [expr {int(floor(((1.0 + $aspect_tolerance / 2.0) * $aspect_ratio * $die_height - $sides) / $site_width))}]
+  set sites [expr {min(max($area_sites, $fewest), $most)}]
+}
 set die_width [expr {$sites * $site_width + $sides}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %d rows of %d sites, die %.3f x %.3f um (%.4f:1)" \
   $cell_area $macro_area $rows $sites $die_width $die_height [expr {$die_width / $die_height}]]
@@ -167,16 +177,27 @@ proc sram_size {inst} {
 }
 
 # capture SRAMs in back-to-back pairs over lanes 0 and 1 and over lanes 2 and 3,
-# pins facing out, against the north edge
+# pins facing out, against the north edge. Each pair is centred on the
+# boundary of its lanes, or, where the settings put the free width into the
+# estimator band, the east pair moves east until its pin channel stands the
+# clearance off the bank's. The clearance keeps a place for spare cells
+# within reach of the tie cells that the channels hold
 foreach {west east} {0 1 2 3} {
   lassign [sram_size [dict get $capture $west]] width height
   set middle [expr {$core_x0 + ($west + 1) * $lane_width}]
+  if {$west == 2 && $capture_pairs eq "band"} {
+    lassign [sram_size $bank] bank_width bank_height
+    set middle [expr {$core_x1 - $bank_width - 2 * $pin_channel - $east_pair_clearance - $width - $macro_halo}]
+  }
   set y [expr {$core_y1 - $height}]
   set placed($west) [place_sram [dict get $capture $west] [expr {$middle - $macro_halo - $width}] $y R0]
   set placed($east) [place_sram [dict get $capture $east] [expr {$middle + $macro_halo}] $y MY]
 }
 
-# accumulator SRAM between the pairs, pins to the west, estimator around it
+# accumulator SRAM between the pairs, pins to the west, estimator around it.
+# Where the settings centre its footprint, pin channel included, the band
+# keeps equal room on both sides for spare cells near the clock pins of the
+# capture SRAMs
 lassign [sram_size $accumulator] width height
 set band_x0 [expr {[lindex $placed(1) 2] + $pin_channel}]
 set band_x1 [expr {[lindex $placed(2) 0] - $pin_channel}]
@@ -184,7 +205,34 @@ if {$band_x1 - $band_x0 < $width + 2 * $macro_halo} {
   error "floorplan: the band between the capture pairs is too narrow for the accumulator SRAM"
 }
 set middle [expr {($band_x0 + $band_x1) / 2.0}]
+if {$accumulator_place eq "footprint"} {
+  set footprint [expr {$pin_channel + $width + $macro_halo}]
+  set middle [expr {($band_x0 + $band_x1 - $footprint) / 2.0 + $pin_channel + $width / 2.0}]
+}
 place_sram $accumulator [expr {$middle - $width / 2.0}] [expr {$core_y1 - $height}] R0
+
+# room in the band
+# between the pairs' halos, from below the capture SRAMs to the core's top,
+# for the accumulator SRAM with its halo and pin channel and for the
+# estimator's cells at the placement density, with the synthesized area grown
+# as the whole design grows
+set band_width [expr {[lindex $placed(2) 0] - [lindex $placed(1) 2] - 2 * $macro_halo}]
+set band_height [expr {$core_y1 - [lindex $placed(1) 1] + $macro_halo}]
+set accumulator_room [expr {($width + 2 * $macro_halo + $pin_channel) * ($height + 2 * $macro_halo)}]
+set estimator_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match {u_estimator.*} [string map {\\ {}} [$inst getName]]]} {
+    set master [$inst getMaster]
+    set estimator_area [expr {$estimator_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set estimator_room [expr {$estimator_area * $growth / $place_density}]
+set band_room [expr {$band_width * $band_height - $accumulator_room}]
+puts [format "floorplan: estimator band %.2f x %.2f um, %.0f um2 after the accumulator SRAM's %.0f um2, for the estimator's %.0f um2 of cells at density %.2f (%.0f um2)" \
+  $band_width $band_height $band_room $accumulator_room $estimator_area $place_density $estimator_room]
+if {$capture_pairs eq "band" && $band_room < $estimator_room} {
+  error "floorplan: the estimator band holds [format %.0f $band_room] um2 beside the accumulator SRAM, less than the [format %.0f $estimator_room] um2 that the estimator needs"
+}
 
 # coefficient bank in the north-east corner over control, pins to the west
 lassign [sram_size $bank] width height

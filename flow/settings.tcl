@@ -42,6 +42,7 @@ set site_name asap7sc7p5t
 set utilization 0.54
 set aspect_ratio 1.5
 set aspect_tolerance 0.005
+set die_width_rule aspect
 set utilization_tolerance 1.0
 
 # the core is sized for the routed design half a point over the target,
@@ -53,6 +54,8 @@ set core_margin 2.16
 set control_width 32.0
 set macro_halo 1.0
 set pin_channel 5.0
+set capture_pairs centred
+set accumulator_place centre
 set south_pin_layer M5
 set west_pin_layer M4
 set west_pin_start 10.0
@@ -87,6 +90,8 @@ set spare_cells {}
 set spare_prefix spare_
 set spare_planned 0
 set detail_start 5_gpl
+set spare_clock_stage spare
+set spare_reach_pins {}
 
 # scan chains
 # chains are numbered in this order: 0 to 6 on clk, 7 on hclk
@@ -108,6 +113,7 @@ set cts_setup_margin 10
 set clock_skew_limit 50
 set clock_insertion_limit 350
 set hold_margin 15
+set coefficient_gates_together 0
 
 # global routing
 set routing_adjustment 0.25

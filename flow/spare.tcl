@@ -134,12 +134,14 @@ foreach point $blocked {
 # a cell farther than the reach less a margin from every cluster, as placed
 # here, gets a cluster of its own at the nearest free place. The margin
 # leaves room for the moves of detailed placement and repair. Cells that
-# global placement left over a macro are passed over, since detailed
-# placement moves them out
+# global placement left over a macro or its halo are passed over, since
+# detailed placement moves them out
 set macro_boxes {}
+set halo [dbu $macro_halo]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    lappend macro_boxes [$inst getBBox]
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
 }
 set cells {}
@@ -153,12 +155,25 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set over 0
   foreach macro $macro_boxes {
-    if {$x > [$macro xMin] && $x < [$macro xMax] && $y > [$macro yMin] && $y < [$macro yMax]} {
+    lassign $macro mx0 my0 mx1 my1
+    if {$x > $mx0 && $x < $mx1 && $y > $my0 && $y < $my1} {
       set over 1
     }
   }
   if {!$over} {
     lappend cells [list $x $y [$inst getName]]
+  }
+}
+
+# macro pins that the settings name count as cells, since the tree stage
+# puts a clock buffer beside each SRAM's clock pin
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin $spare_reach_pins {
+    set box [[$inst findITerm $pin] getBBox]
+    lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] "[$inst getName]/$pin"]
   }
 }
 
