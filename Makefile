@@ -47,7 +47,13 @@ define stamp
 endef
 
 # synthesis
+# 1.0 to 1.4.1 are built at DEPTH 3 and 2.0 at DEPTH 2, each in a make whose
+# command line sets DEPTH for every target, so a stamp refuses the other depth
+depth_3_only = $(if $(filter 3,$(DEPTH)),,$(error $@: 1.0 to 1.4.1 are synthesized at DEPTH 3, not $(DEPTH)))
+depth_2_only = $(if $(filter 2,$(DEPTH)),,$(error $@: 2.0 is synthesized at DEPTH 2, not $(DEPTH)))
+
 $(BUILD_DIR)/1_synth.stamp: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl FORCE
+	$(depth_3_only)
 	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SDC_ARRIVAL) tools/synth.tcl,DEPTH=$(DEPTH) SYNTH_EFFORT=$(SYNTH_EFFORT))
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
@@ -212,31 +218,37 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench
 
-# the five releases' benches share no stamp, so they run side by side, as do
-# the layouts of 1.2, 1.3 and 1.4 and the steps on them. 1.4 runs its flow
-# through the stitch, so that its spare inventory reads the chains. 1.4.1's
-# layout needs 1.4's routed database, so CI runs only its model and bench
+# the six releases' benches share no stamp, so they run side by side, as do
+# the layouts of 1.2, 1.3, 1.4 and 2.0 and the steps on them. 1.4 and 2.0 run
+# their flows through the stitch, so that their spare inventories read the
+# chains. 1.4.1's layout needs 1.4's routed database, so CI runs only its
+# model and bench. 2.0's synthesized netlist must be at DEPTH 2, and the
+# depth check must refuse 1.2's netlist at DEPTH 3
 ci:
 	$(MAKE) model
 	$(MAKE) eco_model
 	$(MAKE) spare_eco1_model
-	$(MAKE) -j 5 --output-sync=target bench eco_bench lp_bench fast_bench spare_eco1_bench
+	$(MAKE) d2_model
+	$(MAKE) -j 6 --output-sync=target bench eco_bench lp_bench fast_bench spare_eco1_bench d2_bench
 	$(MAKE) detail
 	$(MAKE) checks
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) eco_equiv
 	$(MAKE) lp_equiv_rtl
-	$(MAKE) -j 2 --output-sync=target lp_detail fast_detail
-	$(MAKE) spare_stitch
+	$(MAKE) -j 3 --output-sync=target lp_detail fast_detail d2_synth
+	$(MAKE) d2_depth d2_depth_probe
+	$(MAKE) -j 2 --output-sync=target spare_stitch d2_stitch
 	$(MAKE) lp_checks
 	$(MAKE) fast_checks
 	$(MAKE) spare_checks
-	$(MAKE) spare_inventory
+	$(MAKE) d2_checks
+	$(MAKE) spare_inventory d2_inventory
 	$(MAKE) spare_reach CHECK_DB=$(SPARE_DIR)/6_dpl.odb
+	$(MAKE) d2_reach CHECK_DB=$(D2_DIR)/6_dpl.odb
 	$(MAKE) -j 2 --output-sync=target lp_equiv fast_equiv
-	$(MAKE) spare_equiv
-	$(MAKE) -j 3 --output-sync=target lp_early fast_early spare_early
+	$(MAKE) -j 2 --output-sync=target spare_equiv d2_equiv
+	$(MAKE) -j 4 --output-sync=target lp_early fast_early spare_early d2_early
 
 # hand-off views of a release's routed block: GDS, LEF, netlist, pin order and
 # scan chains, and Liberty, SPEF and the constraints of each mode at SS and FF.
@@ -270,19 +282,23 @@ RELEASE_BUILD_1.4.1 := build/nlc_spare_eco1
 RELEASE_CHAINS_1.4.1 := build/nlc_spare/7_stitch.chains
 RELEASE_SIGNOFF_1.4.1 := $(SIGNOFF_OUT)/spare_eco1_full
 RELEASE_SETTINGS_1.4.1 := flow/spare_settings.tcl
+RELEASE_BUILD_2.0 := build/nlc_d2
+RELEASE_CHAINS_2.0 := build/nlc_d2/7_stitch.chains
+RELEASE_SIGNOFF_2.0 := $(SIGNOFF_OUT)/d2_full
+RELEASE_SETTINGS_2.0 := flow/d2_settings.tcl
 
 VIEWS_BUILD := $(RELEASE_BUILD_$(RELEASE))
 VIEWS_CHAINS := $(RELEASE_CHAINS_$(RELEASE))
 VIEWS_LOG_DIR := $(VIEWS_BUILD)/logs
 VIEWS_SETTINGS := $(RELEASE_SETTINGS_$(RELEASE))
-$(if $(VIEWS_BUILD),,$(error RELEASE=$(RELEASE) names no release; views are built for 1.0, 1.1, 1.2, 1.3, 1.4 and 1.4.1))
+$(if $(VIEWS_BUILD),,$(error RELEASE=$(RELEASE) names no release; views are built for 1.0, 1.1, 1.2, 1.3, 1.4, 1.4.1 and 2.0))
 
 # the views of 1.2, 1.3, 1.4 and 1.4.1 take their routed designs as they stand, since
 # their layouts are rebuilt by runs of their own and a changed stamp would
 # start their stages here. The stream must then be no older than the database
 VIEWS_INPUTS := $(VIEWS_BUILD)/final.odb $(VIEWS_BUILD)/final.gds $(VIEWS_CHAINS)
 
-views: $(if $(filter 1.2 1.3 1.4 1.4.1,$(RELEASE)),,$(VIEWS_INPUTS)) flow/views.tcl
+views: $(if $(filter 1.2 1.3 1.4 1.4.1 2.0,$(RELEASE)),,$(VIEWS_INPUTS)) flow/views.tcl
 	@for file in $(VIEWS_INPUTS); do [ -s $$file ] || { echo "views: $$file is missing" >&2; exit 1; }; done
 	@[ ! $(VIEWS_BUILD)/final.odb -nt $(VIEWS_BUILD)/final.gds ] || { echo "views: $(VIEWS_BUILD)/final.gds is older than final.odb" >&2; exit 1; }
 	rm -rf $(VIEWS_BUILD)/views
@@ -306,6 +322,8 @@ RELEASE_BASE_1.4 := $(RELEASE_BUILD_1.2)/final.def
 RELEASE_KEEP_1.4 := pin_order
 RELEASE_BASE_1.4.1 := $(RELEASE_BUILD_1.4)/final.def
 RELEASE_KEEP_1.4.1 := outline
+RELEASE_BASE_2.0 := $(RELEASE_BUILD_1.4.1)/final.def
+RELEASE_KEEP_2.0 := pin_order
 VIEWS_BASE_DEF := $(RELEASE_BASE_$(RELEASE))
 VIEWS_BASE_KEEP := $(RELEASE_KEEP_$(RELEASE))
 
@@ -323,14 +341,15 @@ port_timing:
 	done
 
 # the whole sign-off, outside CI: 1.0's routed design and then the ECO's on
-# it, 1.2, 1.3, 1.4 with the metal-only rehearsal on it, and 1.4.1, the
-# metal-only change on 1.4, the own measurements on each, and the sign-off
-# command at each configuration. ir_ff takes the workload's activity from
-# each sign-off's power check, and the views are read back against its
-# report. SIGNOFF_ARGS=--record renews 1.0's figures in runs/signoff.csv,
-# ECO_SIGNOFF_ARGS those of the ECO, LP_SIGNOFF_ARGS those of 1.2,
-# FAST_SIGNOFF_ARGS those of 1.3, SPARE_SIGNOFF_ARGS those of 1.4 and
-# SPARE_ECO1_SIGNOFF_ARGS those of 1.4.1, the release in work
+# it, 1.2, 1.3, 1.4 with the metal-only rehearsal on it, 1.4.1, the
+# metal-only change on 1.4, and 2.0, the DEPTH 2 derivative, the own
+# measurements on each, and the sign-off command at each configuration. ir_ff
+# takes the workload's activity from each sign-off's power check, and the
+# views are read back against its report. SIGNOFF_ARGS=--record renews 1.0's
+# figures in runs/signoff.csv, ECO_SIGNOFF_ARGS those of the ECO,
+# LP_SIGNOFF_ARGS those of 1.2, FAST_SIGNOFF_ARGS those of 1.3,
+# SPARE_SIGNOFF_ARGS those of 1.4, SPARE_ECO1_SIGNOFF_ARGS those of 1.4.1 and
+# D2_SIGNOFF_ARGS those of 2.0, the release in work
 ECO_SIGNOFF_ARGS ?=
 LP_SIGNOFF_ARGS ?=
 
@@ -338,20 +357,20 @@ LP_SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) signoff_1.0; base=$$?; $(MAKE) signoff_1.1; eco=$$?; $(MAKE) signoff_1.2; lp=$$?; $(MAKE) signoff_1.3; fast=$$?; \
-	  $(MAKE) signoff_rehearsal; spare=$$?; $(MAKE) signoff_1.4.1; metal=$$?; \
-	  [ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$lp -eq 0 ] && [ $$fast -eq 0 ] && [ $$spare -eq 0 ] && [ $$metal -eq 0 ]
+	  $(MAKE) signoff_rehearsal; spare=$$?; $(MAKE) signoff_1.4.1; metal=$$?; $(MAKE) signoff_2.0; depth=$$?; \
+	  [ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$lp -eq 0 ] && [ $$fast -eq 0 ] && [ $$spare -eq 0 ] && [ $$metal -eq 0 ] && [ $$depth -eq 0 ]
 
 signoff_1.0: gds doc/images/nlc_routed.png doc/images/nlc_placed_units.png
 	$(MAKE) views RELEASE=1.0
 	$(MAKE) checks CHECK_DB=$(BUILD_DIR)/final.odb
-	$(MAKE) clock_skew scan_flush reset_xprop
+	$(MAKE) clock_skew scan_flush reset_xprop reset_events
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/full; \
 	status=$$?; $(MAKE) ir_ff IR_ACTIVITY=$(SIGNOFF_OUT)/full/activity/activity.tcl && $(MAKE) views_check port_timing RELEASE=1.0 && exit $$status
 
 signoff_1.1: eco_src eco_gds $(ECO_DIR)/final.v doc/images/nlc_eco1_routed.png
 	$(MAKE) eco_synth eco_equiv_final
 	$(MAKE) views RELEASE=1.1
-	$(MAKE) eco_checks
+	$(MAKE) eco_checks eco_reset_events
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/eco_full; \
 	status=$$?; $(MAKE) eco_ir_ff && $(MAKE) views_check port_timing RELEASE=1.1 && exit $$status
 
@@ -385,6 +404,7 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/src.stamp
 $(ECO_DIR)/1_synth.stamp $(ECO_DIR)/1_synth.v: RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.v))
 
 $(ECO_DIR)/1_synth.stamp: $(ECO_SRC)/design.json $(SDC_FILE) tools/synth.tcl FORCE
+	$(depth_3_only)
 	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SDC_ARRIVAL) tools/synth.tcl,DEPTH=$(DEPTH) SYNTH_EFFORT=$(SYNTH_EFFORT))
 
 $(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.stamp
@@ -571,6 +591,7 @@ $(LP_SRC)/design.json: $(LP_DIR)/src.stamp
 $(LP_DIR)/1_synth.stamp $(LP_DIR)/1_synth.v: RTL_FILES = $(LP_RTL)
 
 $(LP_DIR)/1_synth.stamp: $(LP_SRC)/design.json $(SDC_FILE) tools/synth.tcl FORCE
+	$(depth_3_only)
 	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SDC_ARRIVAL) tools/synth.tcl,DEPTH=$(DEPTH) SYNTH_EFFORT=$(SYNTH_EFFORT))
 
 $(LP_DIR)/1_synth.v: $(LP_DIR)/1_synth.stamp
@@ -716,7 +737,7 @@ signoff_1.2: lp_src lp_gds $(LP_DIR)/final.v doc/images/nlc_lp_routed.png doc/im
 	$(MAKE) lp_equiv_rtl
 	$(MAKE) views RELEASE=1.2
 	$(MAKE) lp_checks CHECK_DB=$(LP_DIR)/final.odb
-	$(MAKE) lp_clock_skew lp_gated_hold lp_scan_flush lp_reset_xprop
+	$(MAKE) lp_clock_skew lp_gated_hold lp_scan_flush lp_reset_xprop lp_reset_events
 	signoff run $(LP_CONFIG) $(LP_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lp_full; \
 	status=$$?; $(MAKE) lp_ir_ff lp_power && $(MAKE) views_check port_timing RELEASE=1.2 && exit $$status
 
@@ -792,6 +813,7 @@ $(FAST_DIR)/1_synth.stamp $(FAST_DIR)/1_synth.v: RTL_FILES = $(FAST_RTL)
 $(FAST_DIR)/1_synth.stamp $(FAST_DIR)/1_synth.v: SDC_FILE = $(FAST_SDC)
 
 $(FAST_DIR)/1_synth.stamp: $(FAST_SRC)/design.json $(FAST_SDC) tools/synth.tcl FORCE
+	$(depth_3_only)
 	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SDC_ARRIVAL) tools/synth.tcl,DEPTH=$(DEPTH) SYNTH_EFFORT=$(SYNTH_EFFORT))
 
 $(FAST_DIR)/1_synth.v: $(FAST_DIR)/1_synth.stamp
@@ -997,7 +1019,7 @@ FAST_SIGNOFF_ARGS ?=
 signoff_1.3: fast_src fast_gds $(FAST_DIR)/final.v doc/images/nlc_fast_routed.png doc/images/nlc_fast_placed_units.png
 	$(MAKE) views RELEASE=1.3
 	$(MAKE) fast_checks fast_slack_units CHECK_DB=$(FAST_DIR)/final.odb
-	$(MAKE) fast_clock_skew fast_gated_hold fast_scan_flush fast_reset_xprop fast_bypass_periods_final
+	$(MAKE) fast_clock_skew fast_gated_hold fast_scan_flush fast_reset_xprop fast_reset_events fast_bypass_periods_final
 	signoff run $(FAST_CONFIG) $(FAST_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/fast_full; \
 	status=$$?; $(MAKE) fast_ir_ff fast_power && $(MAKE) views_check port_timing RELEASE=1.3 && exit $$status
 
@@ -1172,7 +1194,7 @@ signoff_1.4: lp_src spare_gds $(SPARE_DIR)/final.v doc/images/nlc_spare_routed.p
 	$(MAKE) views RELEASE=1.4
 	$(MAKE) spare_checks CHECK_DB=$(SPARE_DIR)/final.odb
 	$(MAKE) spare_inventory spare_inventory_routed spare_reach
-	$(MAKE) spare_clock_skew spare_gated_hold spare_scan_flush spare_reset_xprop
+	$(MAKE) spare_clock_skew spare_gated_hold spare_scan_flush spare_reset_xprop spare_reset_events
 	signoff run $(SPARE_CONFIG) $(SPARE_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/spare_full; \
 	status=$$?; $(MAKE) spare_ir_ff spare_power && $(MAKE) views_check port_timing RELEASE=1.4 && exit $$status
 
@@ -1383,6 +1405,7 @@ $(SPARE_ECO1_SRC)/design.json: $(SPARE_ECO1_DIR)/src.stamp
 $(SPARE_ECO1_DIR)/1_synth.stamp $(SPARE_ECO1_DIR)/1_synth.v: RTL_FILES = $(SPARE_ECO1_RTL)
 
 $(SPARE_ECO1_DIR)/1_synth.stamp: $(SPARE_ECO1_SRC)/design.json $(SDC_FILE) tools/synth.tcl FORCE
+	$(depth_3_only)
 	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SDC_ARRIVAL) tools/synth.tcl,DEPTH=$(DEPTH) SYNTH_EFFORT=$(SYNTH_EFFORT))
 
 $(SPARE_ECO1_DIR)/1_synth.v: $(SPARE_ECO1_DIR)/1_synth.stamp
@@ -1504,7 +1527,7 @@ doc/images/nlc_spare_eco1_routed.png: $(SPARE_ECO1_DIR)/final.odb scripts/image_
 # the 1.4.1 part of make signoff: the stage on the rebuilt 1.4 after its
 # digest matched, the proof, the own measurements and simulations, and the
 # sign-off, whose activity the drop at FF and the power breakdown then take
-SPARE_ECO1_SIGNOFF_ARGS ?= --record
+SPARE_ECO1_SIGNOFF_ARGS ?=
 
 .PHONY: signoff_1.4.1
 
@@ -1515,7 +1538,7 @@ signoff_1.4.1: spare_gds spare_eco1_src
 	$(MAKE) spare_eco1_equiv_final
 	$(MAKE) views RELEASE=1.4.1
 	$(MAKE) spare_eco1_checks spare_eco1_inventory spare_eco1_reach spare_eco1_fault_probes metal_stage_probes
-	$(MAKE) spare_eco1_clock_skew spare_eco1_gated_hold spare_eco1_scan_flush spare_eco1_reset_xprop
+	$(MAKE) spare_eco1_clock_skew spare_eco1_gated_hold spare_eco1_scan_flush spare_eco1_reset_xprop spare_eco1_reset_events
 	$(MAKE) spare_eco1_bench_on_1.4
 	signoff run $(SPARE_ECO1_CONFIG) $(SPARE_ECO1_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/spare_eco1_full; \
 	status=$$?; $(MAKE) spare_eco1_drc_windows drc_windows_probe spare_eco1_ir_ff spare_eco1_power && \
@@ -1663,3 +1686,377 @@ drc_windows_probe: scripts/drc_windows.py
 	  [ $$status -eq 1 ] && grep -q '^planted fault found: M2\.S\.' $(DRC_WINDOWS_OUT)/probe.log && \
 	  grep -q '^FAIL drc_windows: new markers in (12, 1) .*M2\.S\.' $(DRC_WINDOWS_OUT)/probe.log && \
 	  [ "$$(grep -c '^new marker: ' $(DRC_WINDOWS_OUT)/probe.log)" = "$$(grep -c '^planted fault found: ' $(DRC_WINDOWS_OUT)/probe.log)" ]
+
+# four-state reset run with register reads, on each release's routed netlist
+# The netlists are checked in the recipe and are not prerequisites, because
+# their rules date them against the routed databases and settings and would
+# start a layout stage. Each target runs the testbench twice: reads after the
+# idle run, and an EVENTS read presented in the first hclk cycle after the
+# release. Logs go to each release's logs folder, or all into
+# RESET_EVENTS_LOG_DIR when it is set
+RESET_EVENTS_TB := tb/nlc_reset_events_tb.sv
+RESET_EVENTS_LOG_DIR ?=
+
+# $(1) netlist, $(2) release folder, $(3) plusargs
+define reset_events
+@[ -s $(1) ] || { echo "$@: $(1) is missing" >&2; exit 1; }
+$(call run_gate_sim,nlc_reset_events_tb,$(CELL_MODELS) $(SRAM_MODELS) $(1) $(RESET_EVENTS_TB),$(3) $(SIM_PLUSARGS),events,$(if $(RESET_EVENTS_LOG_DIR),$(RESET_EVENTS_LOG_DIR)/$@,$(2)/logs/reset_events).log)
+$(call run_gate_sim,nlc_reset_events_tb,$(CELL_MODELS) $(SRAM_MODELS) $(1) $(RESET_EVENTS_TB),+first_read $(3) $(SIM_PLUSARGS),events,$(if $(RESET_EVENTS_LOG_DIR),$(RESET_EVENTS_LOG_DIR)/$@,$(2)/logs/reset_events)_first_read.log)
+endef
+
+.PHONY: reset_events eco_reset_events lp_reset_events fast_reset_events spare_reset_events spare_eco1_reset_events \
+  reset_events_probe
+
+reset_events: $(RESET_EVENTS_TB) $(CELL_MODELS)
+	$(call reset_events,$(GATE_NETLIST),$(BUILD_DIR),)
+
+eco_reset_events: $(RESET_EVENTS_TB) $(CELL_MODELS)
+	$(call reset_events,$(ECO_NETLIST),$(ECO_DIR),)
+
+lp_reset_events: $(RESET_EVENTS_TB) $(CELL_MODELS)
+	$(call reset_events,$(LP_DIR)/final.v,$(LP_DIR),)
+
+fast_reset_events: $(RESET_EVENTS_TB) $(CELL_MODELS)
+	$(call reset_events,$(FAST_DIR)/final.v,$(FAST_DIR),+period_ns=0.909)
+
+spare_reset_events: $(RESET_EVENTS_TB) $(CELL_MODELS)
+	$(call reset_events,$(SPARE_DIR)/final.v,$(SPARE_DIR),)
+
+spare_eco1_reset_events: $(RESET_EVENTS_TB) $(CELL_MODELS)
+	$(call reset_events,$(SPARE_ECO1_DIR)/final.v,$(SPARE_ECO1_DIR),)
+
+# bad copies of routed netlists in which one event flop has its D input cut
+# to an undriven net, so that it never resets. Each run must fail and name
+# the bit, so its own verdict is left to the checks of its log: $(1) name,
+# $(2) netlist, $(3) flop instance, $(4) the failure line after its tag
+RESET_EVENTS_PROBE_DIR ?= $(SPARE_ECO1_DIR)/reset_events_probe
+
+define reset_events_probe
+@[ -s $(2) ] || { echo "$@: $(2) is missing" >&2; exit 1; }
+@mkdir -p $(RESET_EVENTS_PROBE_DIR)
+@awk -v flop='$(subst \,\\,$(3))' ' \
+  index($$0, " " flop " ") { found++; inside = 1; print "wire events_probe_open;" } \
+  inside && /\.D\(/ { cut += sub(/\.D\([^)]*\)/, ".D(events_probe_open)") } \
+  { print } \
+  inside && /\);$$/ { inside = 0 } \
+  END { if (found != 1 || cut != 1) { printf "%s: %d instances of %s and %d D inputs cut, not one\n", FILENAME, found, flop, cut > "/dev/stderr"; exit 1 } }' \
+  $(2) > $(RESET_EVENTS_PROBE_DIR)/$(1).v || { rm -f $(RESET_EVENTS_PROBE_DIR)/$(1).v; exit 1; }
+@diff $(2) $(RESET_EVENTS_PROBE_DIR)/$(1).v; [ $$? -eq 1 ]
+$(call run_gate_sim,nlc_reset_events_tb,$(CELL_MODELS) $(SRAM_MODELS) $(RESET_EVENTS_PROBE_DIR)/$(1).v $(RESET_EVENTS_TB),$(SIM_PLUSARGS),events,$(RESET_EVENTS_PROBE_DIR)/$(1).log) || true
+@grep -q '^events $(4)' $(RESET_EVENTS_PROBE_DIR)/$(1).log && \
+  grep -E '^events ' $(RESET_EVENTS_PROBE_DIR)/$(1).log | tail -1 | grep -q '^events FAIL ' || \
+  { echo "$@: $(1) did not fail with \"$(4)\"" >&2; exit 1; }
+@echo "$@: $(1) fails with \"$(4)\""
+endef
+
+reset_events_probe: $(RESET_EVENTS_TB) $(CELL_MODELS)
+	$(call reset_events_probe,lane2_saturated,$(SPARE_ECO1_DIR)/final.v,\u_regs.saturation_events[2]$$_SDFF_PP0_,EVENTS bit 7 (lane 2 saturated) reads x)
+	$(call reset_events_probe,swap_in_capture,$(GATE_NETLIST),\u_regs.events[1]$$_SDFF_PP0_,EVENTS bit 1 (swap_in_capture) reads x)
+
+# release 2.0: the DEPTH 2 derivative, 1.4.1's function at DEPTH 2 with a
+# spare field in an outline of its own. Its patch applies after 1.1's, 1.2's
+# and 1.4.1's to a copy of its own, which is synthesized and laid out with
+# 1.4's flow and 2.0's settings on top of it.
+# Every step of 2.0 runs in a make of its own with DEPTH=2 on its command
+# line. A target-specific DEPTH would pass on to the prerequisites, and the
+# synthesis stamps of 1.0 to 1.4.1 refuse any depth but 3
+D2 := nlc_d2
+D2_DIR := build/$(D2)
+D2_SRC := $(D2_DIR)/src
+D2_PATCH := eco/$(D2).patch
+D2_CONFIG := signoff/$(D2).toml
+D2_SETTINGS := flow/d2_settings.tcl
+D2_STAGE_SETTINGS := $(SETTINGS) $(LP_SETTINGS) $(SPARE_SETTINGS) $(D2_SETTINGS)
+D2_RTL = $(sort $(wildcard $(D2_SRC)/rtl/*.v))
+D2_CHECK_ENV := BUILD_DIR=$(D2_DIR) CHECK_RELEASE=2.0 RELEASE_SETTINGS=$(D2_SETTINGS)
+
+# DEPTH of a synthesized netlist and probes of 2.0's own checks on 1.2's and
+# 1.4's builds, each of which must fail for the reason named. Their inputs
+# are no prerequisites, so that a probe never starts a build of 1.2 or 1.4,
+# and a missing input fails the probe. They only read databases, so they take
+# the inventory's threads
+DEPTH_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+DEPTH_CHECK := python3 scripts/netlist_depth.py
+D2_PROBE_DIR ?= $(D2_DIR)/probes
+
+.PHONY: d2_depth_probe floorplan_die_probe d2_inventory_probe d2_probes
+
+d2_probes: d2_depth_probe floorplan_die_probe d2_inventory_probe
+
+# 1.2's netlist, at DEPTH 3, held to DEPTH 2
+d2_depth_probe: scripts/netlist_depth.py
+	@mkdir -p $(D2_PROBE_DIR)
+	@$(DEPTH_CHECK) --expect 2 $(LP_DIR)/1_synth.v $(DEPTH_LIBS) > $(D2_PROBE_DIR)/depth.log 2>&1; status=$$?; \
+	  grep -E '^(DEPTH |PASS |FAIL )' $(D2_PROBE_DIR)/depth.log || tail -5 $(D2_PROBE_DIR)/depth.log; \
+	  [ $$status -eq 1 ] && grep -q '^FAIL netlist_depth: .* is synthesized at DEPTH 3, not 2$$' $(D2_PROBE_DIR)/depth.log
+
+# 1.4's placed design held to 2.0's die bound, which it must miss and
+# nothing else
+floorplan_die_probe:
+	@mkdir -p $(D2_PROBE_DIR)
+	@$(SPARE_CHECK_ENV) CHECK_DB=$(SPARE_DIR)/6_dpl.odb CHECK_DIE_LIMITS=signoff/$(D2).limits.toml \
+	  $(PNR) -threads $(INVENTORY_THREADS) -no_splash -exit scripts/floorplan_check.tcl > $(D2_PROBE_DIR)/floorplan_die.log 2>&1; status=$$?; \
+	  grep -E '^(die bound|miss: |PASS |FAIL )' $(D2_PROBE_DIR)/floorplan_die.log || tail -5 $(D2_PROBE_DIR)/floorplan_die.log; \
+	  [ $$status -eq 1 ] && [ $$(grep -c '^miss: ' $(D2_PROBE_DIR)/floorplan_die.log) -eq 1 ] && \
+	  grep -q '^miss: die area [0-9.]* um2 is over [0-9.]* um2 of signoff/$(D2).limits.toml$$' $(D2_PROBE_DIR)/floorplan_die.log
+
+# 1.4's stitched design under 2.0's name, whose spare flops 1.4's spare
+# stage clocked by its own rule, held to 2.0's rule of every spare flop on
+# the clock of its nearest registers
+d2_inventory_probe:
+	@mkdir -p $(D2_PROBE_DIR)
+	@rm -f $(D2_PROBE_DIR)/named_2.0.odb
+	@$(SPARE_CHECK_ENV) FAULT=named_2.0 FAULT_DB=$(SPARE_DIR)/7_stitch.odb FAULT_OUT=$(D2_PROBE_DIR)/named_2.0.odb \
+	  $(PNR) -threads $(INVENTORY_THREADS) -no_splash -exit scripts/spare_faults.tcl > $(D2_PROBE_DIR)/named_2.0.log 2>&1 || \
+	  { tail -5 $(D2_PROBE_DIR)/named_2.0.log; exit 1; }
+	@grep '^spare_faults: ' $(D2_PROBE_DIR)/named_2.0.log
+	@$(D2_CHECK_ENV) CHECK_DB=$(D2_PROBE_DIR)/named_2.0.odb CHECK_CLUSTERS=$(SPARE_DIR)/5_spare.clusters \
+	  CHECK_CHAINS=$(SPARE_DIR)/7_stitch.chains \
+	  $(PNR) -threads $(INVENTORY_THREADS) -no_splash -exit scripts/spare_inventory.tcl > $(D2_PROBE_DIR)/named_2.0_spare_inventory.log 2>&1; \
+	  status=$$?; grep -E '^(miss: |PASS |FAIL )' $(D2_PROBE_DIR)/named_2.0_spare_inventory.log || tail -5 $(D2_PROBE_DIR)/named_2.0_spare_inventory.log; \
+	  misses=$$(grep -c '^miss: ' $(D2_PROBE_DIR)/named_2.0_spare_inventory.log); \
+	  clock_misses=$$(grep -Ec '^miss: .*(is clocked from|split evenly)' $(D2_PROBE_DIR)/named_2.0_spare_inventory.log); \
+	  [ $$status -eq 1 ] && [ $$misses -gt 0 ] && [ $$misses -eq $$clock_misses ]
+
+D2_TARGETS := d2_src d2_model d2_bench d2_synth d2_depth d2_floorplan d2_place d2_detail d2_stitch d2_cts d2_grt \
+  d2_final d2_gds d2_netlist d2_checks d2_clock_skew d2_gated_hold d2_inventory d2_inventory_routed d2_reach \
+  d2_scan_flush d2_reset_xprop d2_reset_events d2_early d2_equiv d2_power d2_feed_points d2_ir_ff d2_images d2_base d2_base_check \
+  d2_hold_trace d2_hold_classes d2_replay signoff_2.0 $(addprefix d2_,$(CHECKS))
+
+.PHONY: $(D2_TARGETS)
+
+ifneq ($(DEPTH),2)
+
+$(D2_TARGETS):
+	$(MAKE) DEPTH=2 $@
+
+else
+
+d2_src: $(D2_SRC)/design.json
+d2_synth: $(D2_DIR)/1_synth.v
+d2_floorplan: $(D2_DIR)/2_floorplan.odb
+d2_place: $(D2_DIR)/5_spare.odb
+d2_detail: $(D2_DIR)/6_dpl.odb
+d2_stitch: $(D2_DIR)/7_stitch.odb
+d2_cts: $(D2_DIR)/8_cts.odb
+d2_grt: $(D2_DIR)/9_grt.odb
+d2_final: $(D2_DIR)/final.odb
+d2_gds: $(D2_DIR)/final.gds
+d2_netlist: $(D2_DIR)/final.v
+
+$(D2_DIR)/src.stamp: $(ECO_PATCH) $(LP_PATCH) $(SPARE_ECO1_PATCH) $(D2_PATCH) $(ECO_BASE) FORCE
+	$(call stamp,$(ECO_PATCH) $(LP_PATCH) $(SPARE_ECO1_PATCH) $(D2_PATCH) $(ECO_BASE))
+
+$(D2_SRC)/design.json: $(D2_DIR)/src.stamp
+	rm -rf $(D2_SRC)
+	mkdir -p $(D2_SRC)
+	cp -r rtl tb model tests design.json $(D2_SRC)/
+	patch -p1 -s -d $(D2_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -p1 -s -d $(D2_SRC) --no-backup-if-mismatch < $(LP_PATCH)
+	patch -p1 -s -d $(D2_SRC) --no-backup-if-mismatch < $(SPARE_ECO1_PATCH)
+	patch -p1 -s -d $(D2_SRC) --no-backup-if-mismatch < $(D2_PATCH)
+
+# model tests and bench, mutants and coverage of the 2.0 copy
+d2_model: $(D2_SRC)/design.json
+	python3 -m unittest discover -s $(D2_SRC)/model -p 'test_*.py'
+
+d2_bench: $(D2_SRC)/design.json
+	signoff run $(D2_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/d2_bench
+
+# DEPTH of 2.0's synthesized netlist, read from its cells: the weight
+# registers of each lane and the value that the bus reads at ID, with the
+# cells' functions from the libraries
+d2_depth: $(D2_DIR)/1_synth.v scripts/netlist_depth.py
+	@mkdir -p $(D2_DIR)/logs
+	@$(DEPTH_CHECK) --expect 2 $< $(DEPTH_LIBS) > $(D2_DIR)/logs/depth.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) ' $(D2_DIR)/logs/depth.log || tail -5 $(D2_DIR)/logs/depth.log; exit $$status
+
+# replay length of the estimator at DEPTH 2: tb/nlc_replay_tb.sv drives one
+# valid block through the ports and the bus and counts the clk cycles of each
+# phase of the replay. Every figure must equal its expected value
+D2_REPLAY_EXPECT ?= cycles=24726 pass1=4098 pass1_slots=2049 means=8 pass2=20510 pass2_slots=2051 \
+  writeback=109 request=1 bank_rows=4 accumulators=20
+
+d2_replay: $(D2_SRC)/design.json tb/nlc_replay_tb.sv tools/activity_srams.sv
+	$(call run_replay_bench,$(D2_RTL),$(D2_SRC)/tb/nlc_tb_pkg.sv,$(addprefix +expect_,$(D2_REPLAY_EXPECT)),$(D2_DIR)/replay)
+
+# synthesis of the 2.0 copy at DEPTH 2
+$(D2_DIR)/1_synth.stamp $(D2_DIR)/1_synth.v: RTL_FILES = $(D2_RTL)
+
+$(D2_DIR)/1_synth.stamp: $(D2_SRC)/design.json $(SDC_FILE) tools/synth.tcl FORCE
+	$(depth_2_only)
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SDC_ARRIVAL) tools/synth.tcl,DEPTH=$(DEPTH) SYNTH_EFFORT=$(SYNTH_EFFORT))
+
+$(D2_DIR)/1_synth.v: $(D2_DIR)/1_synth.stamp
+	@mkdir -p $(D2_DIR)/logs $(D2_DIR)/reports
+	$(call run_synth,$@,$(D2_DIR)/reports/1_synth,$(D2_DIR)/logs/1_synth.log)
+
+# layout stages of 2.0, 1.4's scripts on 2.0's folder with 2.0's settings
+define d2_stage
+$(D2_DIR)/$(1).stamp: $(2) flow/$(3).tcl $(D2_STAGE_SETTINGS) $(4) FORCE
+	$$(call stamp,$(2) flow/$(3).tcl $(D2_STAGE_SETTINGS) $(4))
+
+$(D2_DIR)/$(1).odb: $(D2_DIR)/$(1).stamp
+	@mkdir -p $(D2_DIR)/logs $(D2_DIR)/reports
+	$$(call run_pnr,flow/$(3).tcl,$(D2_DIR)/logs/$(1).log)
+
+$(D2_DIR)/$(1).stamp $(D2_DIR)/$(1).odb: BUILD_DIR = $(D2_DIR)
+$(D2_DIR)/$(1).odb: RELEASE_SETTINGS = $(D2_SETTINGS)
+endef
+
+$(eval $(call d2_stage,2_floorplan,$(D2_DIR)/1_synth.v,floorplan,flow/nlc.pins))
+$(eval $(call d2_stage,3_pdn,$(D2_DIR)/2_floorplan.odb,pdn,))
+$(eval $(call d2_stage,4_scan,$(D2_DIR)/3_pdn.odb,scan,))
+$(eval $(call d2_stage,5_gpl,$(D2_DIR)/4_scan.odb,place,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call d2_stage,5_spare,$(D2_DIR)/5_gpl.odb,spare,))
+$(eval $(call d2_stage,6_dpl,$(D2_DIR)/5_spare.odb,detail,$(SDC_FILE) $(SDC_ARRIVAL) flow/spare_clock.tcl))
+$(eval $(call d2_stage,7_stitch,$(D2_DIR)/6_dpl.odb,stitch,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call d2_stage,8_cts,$(D2_DIR)/7_stitch.odb,cts,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call d2_stage,9_grt,$(D2_DIR)/8_cts.odb,route_global,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call d2_stage,10_route,$(D2_DIR)/9_grt.odb,route,$(SDC_FILE) $(SDC_ARRIVAL)))
+$(eval $(call d2_stage,final,$(D2_DIR)/10_route.odb,fill,$(SDC_FILE) $(SDC_ARRIVAL)))
+
+$(D2_DIR)/final_gds.stamp $(D2_DIR)/final.gds $(D2_DIR)/final.v $(D2_DIR)/6_dpl.v: BUILD_DIR = $(D2_DIR)
+$(D2_DIR)/final.v $(D2_DIR)/6_dpl.v: RELEASE_SETTINGS = $(D2_SETTINGS)
+
+$(D2_DIR)/final_gds.stamp: $(D2_DIR)/final.odb flow/gds.py FORCE
+	$(call stamp,$(D2_DIR)/final.def $(D2_DIR)/final.views flow/gds.py $(TECHNOLOGY_FILE),$(shell klayout -v))
+
+$(D2_DIR)/final.gds: $(D2_DIR)/final_gds.stamp
+	klayout -zz -r flow/gds.py -rd def_file=$(D2_DIR)/final.def -rd views=$(D2_DIR)/final.views \
+	  -rd technology_file=$(TECHNOLOGY_FILE) -rd gds_file=$@ > $(D2_DIR)/logs/final_gds.log 2>&1 || { tail -20 $(D2_DIR)/logs/final_gds.log; exit 1; }
+
+$(D2_DIR)/final.v: $(D2_DIR)/final.odb flow/final_netlist.tcl $(SETTINGS)
+	$(call run_pnr,flow/final_netlist.tcl,$(D2_DIR)/logs/final_netlist.log)
+
+$(D2_DIR)/6_dpl.v: $(D2_DIR)/6_dpl.odb flow/netlist.tcl $(SETTINGS)
+	$(call run_pnr,flow/netlist.tcl,$(D2_DIR)/logs/6_dpl_netlist.log)
+
+$(D2_DIR)/7_stitch.chains: $(D2_DIR)/7_stitch.odb
+
+# own measurements of 2.0, on the placed design or, given
+# CHECK_DB=$(D2_DIR)/final.odb, on the routed one
+D2_CHECKS := $(addprefix d2_,$(CHECKS))
+.PHONY: $(D2_CHECKS)
+
+d2_checks: $(D2_CHECKS)
+
+$(D2_CHECKS): d2_%: $(D2_DIR)/6_dpl.odb
+	@$(D2_CHECK_ENV) $(call run_check,scripts/$*.tcl,$(D2_DIR)/logs/$*.log)
+
+d2_inventory: $(D2_DIR)/7_stitch.odb
+	@$(D2_CHECK_ENV) $(call run_check,scripts/spare_inventory.tcl,$(D2_DIR)/logs/spare_inventory.log)
+
+d2_inventory_routed: $(D2_DIR)/final.odb
+	@$(D2_CHECK_ENV) CHECK_DB=$(D2_DIR)/final.odb $(call run_check,scripts/spare_inventory.tcl,$(D2_DIR)/logs/spare_inventory_routed.log)
+
+d2_reach: $(if $(CHECK_DB),$(CHECK_DB),$(D2_DIR)/final.odb)
+	@$(D2_CHECK_ENV) $(call run_check,scripts/spare_reach.tcl,$(D2_DIR)/logs/spare_reach.log)
+
+d2_clock_skew: $(D2_DIR)/final.odb
+	@$(D2_CHECK_ENV) $(call run_check,scripts/clock_skew.tcl,$(D2_DIR)/logs/clock_skew.log)
+
+d2_gated_hold: $(D2_DIR)/final.odb
+	@$(D2_CHECK_ENV) $(call run_check,scripts/gated_hold.tcl,$(D2_DIR)/logs/gated_hold.log)
+
+# scan and reset testbenches of the 2.0 copy on its routed netlist
+D2_SIM_DIR := $(D2_DIR)/sim
+
+$(D2_SIM_DIR)/scan_chains.svh: $(D2_DIR)/7_stitch.chains
+	$(call scan_chain_header,$<)
+
+d2_scan_flush: $(D2_DIR)/final.v $(D2_SRC)/design.json $(CELL_MODELS) $(D2_SIM_DIR)/scan_chains.svh
+	$(call run_gate_sim,nlc_scan_tb,$(CELL_MODELS) $(SRAM_MODELS) $(D2_DIR)/final.v $(D2_SRC)/tb/nlc_scan_tb.sv,+incdir+$(D2_SIM_DIR) $(SIM_PLUSARGS),flush,$(D2_DIR)/logs/scan_flush.log)
+
+d2_reset_xprop: $(D2_DIR)/final.v $(D2_SRC)/design.json $(CELL_MODELS)
+	$(call run_gate_sim,nlc_reset_tb,$(CELL_MODELS) $(SRAM_MODELS) $(D2_DIR)/final.v $(D2_SRC)/tb/nlc_reset_tb.sv,$(SIM_PLUSARGS),xprop,$(D2_DIR)/logs/reset_xprop.log)
+
+d2_reset_events: $(RESET_EVENTS_TB) $(CELL_MODELS)
+	$(call reset_events,$(D2_DIR)/final.v,$(D2_DIR),+depth=2)
+
+# constraints and taps on the placed design, before routing
+d2_early: $(D2_DIR)/6_dpl.odb
+	$(call run_early,$(D2_CONFIG),$(D2_DIR)/6_dpl.def,$(D2_DIR)/signoff_early,$(D2_DIR)/logs/early.log)
+
+# equivalence of the placed netlist with the 2.0 RTL at DEPTH 2
+.PHONY: d2_placed_proof
+
+d2_equiv: $(D2_DIR)/6_dpl.v
+	@mkdir -p $(D2_DIR)/placed_proof
+	$(MAKE) d2_placed_proof PROOF_NETLIST=$(D2_DIR)/6_dpl.v PROOF_DIR=$(D2_DIR)/placed_proof
+
+d2_placed_proof: RTL_FILES = $(D2_RTL)
+
+d2_placed_proof:
+	$(call run_equiv,$(PROOF_NETLIST),$(PROOF_DIR),$(PROOF_DIR)/equiv.log)
+
+# own power breakdown, feed points and static drop at FF of 2.0, on the
+# activity of its own sign-off
+D2_ACTIVITY ?= $(SIGNOFF_OUT)/d2_full/activity/activity.tcl
+
+d2_power:
+	@mkdir -p $(D2_DIR)/logs
+	@$(D2_CHECK_ENV) CHECK_DB=$(D2_DIR)/final.odb POWER_CONFIG=$(D2_CONFIG) POWER_ACTIVITY=$(D2_ACTIVITY) $(call run_check,scripts/power.tcl,$(D2_DIR)/logs/power.log)
+
+d2_feed_points:
+	@mkdir -p $(D2_DIR)/logs
+	@($(D2_CHECK_ENV) FEED_CONFIG=$(FEED_CONFIG) $(call run_check,scripts/feed_points.tcl,$(D2_DIR)/logs/feed_points.log)) && \
+	  grep '^sources\.' $(D2_DIR)/logs/feed_points.log
+
+d2_ir_ff:
+	@mkdir -p $(D2_DIR)/logs
+	@$(D2_CHECK_ENV) IR_CONFIG=$(D2_CONFIG) IR_ACTIVITY=$(D2_ACTIVITY) $(call run_check,scripts/ir_ff.tcl,$(D2_DIR)/logs/ir_ff.log)
+
+# pictures of 2.0's placement by unit with its spare clusters and of its
+# routed design
+d2_images: doc/images/nlc_d2_routed.png doc/images/nlc_d2_placed_units.png
+
+doc/images/nlc_d2_routed.png: $(D2_DIR)/final.def scripts/image.tcl
+	@mkdir -p $(D2_DIR)/logs
+	IMAGE_DEF=$(D2_DIR)/final.def IMAGE_PNG=$@ IMAGE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/image.tcl > $(D2_DIR)/logs/image_routed.log 2>&1 || { tail -20 $(D2_DIR)/logs/image_routed.log; exit 1; }
+
+doc/images/nlc_d2_placed_units.png: $(D2_DIR)/final.def scripts/image_units.tcl scripts/units.tcl
+	@mkdir -p $(D2_DIR)/logs
+	IMAGE_DEF=$(D2_DIR)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/image_units.tcl > $(D2_DIR)/logs/image_units.log 2>&1 || { tail -20 $(D2_DIR)/logs/image_units.log; exit 1; }
+
+# base digest of 2.0 for metal-only changes, written at its release
+D2_BASE := eco/$(D2).base
+
+d2_base: $(D2_DIR)/final.odb scripts/base_digest.py
+	python3 scripts/base_digest.py --write $(D2_BASE) $(D2_DIR)/final.def
+
+d2_base_check: scripts/base_digest.py
+	python3 scripts/base_digest.py --check $(D2_BASE) $(D2_DIR)/final.def
+
+# hold buffers of 2.0 traced to their endpoints, beside those of 1.2 and 1.4
+.PHONY: d2_hold_trace d2_hold_classes
+
+d2_hold_trace:
+	$(call hold_trace_run,$(D2_DIR),$(D2_SETTINGS),2.0,$(D2_DIR)/8_cts.def,$(D2_DIR)/logs,hold_buffers_2.0)
+
+# hold buffers of 1.2, 1.4 and 2.0 by the class of path that they pad, from
+# the traces of each
+d2_hold_classes:
+	@python3 scripts/hold_classes.py 1.2=$(HOLD_TRACE_DIR)/hold_buffers_1.2.tsv 1.4=$(HOLD_TRACE_DIR)/hold_buffers_1.4.tsv \
+	  2.0=$(HOLD_TRACE_DIR)/hold_buffers_2.0.tsv
+
+D2_SIGNOFF_ARGS ?= --record
+
+# the 2.0 part of make signoff: the views, the own measurements on the placed
+# and routed design and the sign-off, whose activity the static drop at FF and
+# the power breakdown then take
+signoff_2.0: d2_src d2_gds d2_netlist d2_images
+	$(MAKE) views RELEASE=2.0
+	$(MAKE) d2_checks CHECK_DB=$(D2_DIR)/final.odb
+	$(MAKE) d2_inventory d2_inventory_routed d2_reach
+	$(MAKE) d2_clock_skew d2_gated_hold d2_scan_flush d2_reset_xprop d2_reset_events reset_events_probe
+	$(MAKE) d2_depth d2_replay d2_probes d2_base_check
+	$(MAKE) hold_trace d2_hold_trace
+	$(MAKE) d2_hold_classes
+	signoff run $(D2_CONFIG) $(D2_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/d2_full; \
+	status=$$?; $(MAKE) d2_ir_ff d2_power && $(MAKE) views_check port_timing RELEASE=2.0 && exit $$status
+
+endif
