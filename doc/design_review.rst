@@ -551,3 +551,90 @@ carries its fix.
      - ``make spare_eco1_inventory``; ``make spare_eco1_fault_probes`` (an
        unused spare input moved to the other tie, and a used spare that the
        change file doesn't name)
+
+Release 2.0
+-----------
+
+The plan of the DEPTH 2 derivative was reviewed once and independently of
+its preparation, against the requirements, the plan, the Makefile, the
+synthesis and floorplan scripts, the spare stage and inventory, the
+estimator RTL, the depth and outline records and the testbench's handling of
+DEPTH. The die estimate, the pin counts on the shorter south edge, ``ID``
+0x4E4C0201 with a 6-bit ``PROFILE_NEXT``, the 20 accumulator rows and the
+bank rows 4P + i, the testbench reading DEPTH from ``ID``, the depth 2
+vectors, the number of spare clusters and the rank contingency for S4 held on
+reading. The four findings below were each checked against the scripts
+named, and the plan now carries its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - The Makefile exports ``DEPTH ?= 3`` to synthesis and to the
+       equivalence reference, and no release rule set it. A patch that
+       changes only the top module's default would synthesize 2.0 at DEPTH
+       3, 1.2's netlist on a 166.05 by 110.70 µm die, while the RTL bench
+       runs the default, DEPTH 2, and CI still passes: the proof compares
+       DEPTH 3 with DEPTH 3, the floorplan check's bound was a fixed
+       18,650 µm², and the gate bench reads DEPTH 3 from ``ID``.
+     - high
+     - Every 2.0 target runs make again with ``DEPTH=2`` on its command
+       line, in build/nlc_d2, and the synthesis stamps refuse the other
+       depth (1.0 to 1.4.1 stop at DEPTH 2, 2.0 at DEPTH 3).
+       scripts/netlist_depth.py reads the depth from the synthesized
+       netlist, from the weight registers of each lane and from the value
+       that a bus read of ``ID`` takes through the gates, and both readings
+       must agree. The floorplan check takes each release's die bound from
+       its locked limits.
+     - ``make d2_depth`` in CI; ``make d2_depth_probe`` (1.2's netlist held
+       to DEPTH 2 fails); ``make floorplan_die_probe`` (1.4's placed die
+       held to 2.0's bound fails on the bound alone)
+   * - D2
+     - The spare stage gave a cluster's flops the clock of most of the 16
+       nearest registers at global placement, while the inventory judges the
+       8 nearest on the routed design and fails an even split, and repair
+       moved 294 of 1.4's spares by up to 14.7 µm. That is how 1.4's
+       ``spare_c28`` sits on ``clk`` among ``hclk`` registers, and 2.0's
+       inventory fails every spare flop on the wrong clock, used or not.
+     - medium
+     - 2.0's settings decide each cluster's clock on the detail-placed
+       design by the inventory's rule (flow/spare_clock.tcl in detailed
+       placement), move a cluster whose flops split evenly or disagree
+       within the search distance, and write the clusters as decided. 1.4
+       keeps its rule, and its rebuild still matches eco/nlc_spare.base.
+     - ``make d2_inventory_routed`` (every one of 88 spare flops on the
+       clock of most of its 8 nearest registers); ``make
+       d2_inventory_probe`` (1.4's spares held to 2.0's rule fail on
+       ``spare_c28``); ``make spare_base_check`` in 1.4.1's sign-off
+   * - D3
+     - The floorplan centred each capture pair on a lane boundary. At 2.0's
+       core width the band between the pairs is 11.7 µm (19.4 µm in 1.4),
+       of which the accumulator SRAM with its halos takes 8.1 µm, and the
+       free 16 µm of the north edge lay between capture SRAM 3 and the
+       bank.
+     - low
+     - 2.0's east pair moves east until its pin channel stands 5 µm off
+       the bank's, a column that keeps spare cells within reach of the tie
+       cells and clock buffers in the channels, and the accumulator SRAM's
+       footprint, pin channel included, is centred in the band. The
+       floorplan script and the floorplan check require room in the band
+       for the accumulator SRAM with its halo and channel and for the
+       estimator's cells at the lane strips' density.
+     - the floorplan check's band figure on 2.0; the placement picture by
+       unit; setup of the estimator's paths at SS in the sign-off
+   * - D4
+     - The plan gave a replay of about 21,000 cycles at DEPTH 2, while the
+       RTL's slot lengths give 24,608 cycles before the write-back, so
+       firmware that times captures from the stated figure would start
+       about 3,600 cycles early on every block.
+     - low
+     - The plan states about 24,650 cycles, and the specification of 2.0
+       takes the figure from a run: 24,726 cycles.
+     - ``make d2_replay`` (the estimator run at DEPTH 2, which counts each
+       phase of the replay)

@@ -21,6 +21,11 @@ here. Release 1.4.1 has the ports, registers, fields, reset values and memory
 map of release 1.4, and skips a valid block that ends at shift 0 instead of
 stepping it (section Registers).
 
+Release 2.0 is release 1.4.1 at DEPTH 2. Its ports, pin order, bus
+transfers, memory map, registers, fields and reset values are those of
+release 1.4.1, except that ID reads 0x4E4C0201 and that the profile numbers
+run to 63, one bank row to a lane (section Release 2.0).
+
 Ports
 -----
 
@@ -226,6 +231,38 @@ bank rows of the capture's profile  unchanged
 
 The estimator's accumulators and the profile of its last step are kept, so a
 later step on that profile carries the remainder of the step before.
+
+Release 2.0
+-----------
+
+Release 2.0 is built at DEPTH 2, so each lane has five coefficients in one
+bank row and the bank holds 64 profiles. Every register keeps its offset,
+fields and access, and only the values below differ from release 1.4.1.
+
+=================================  =========================  =========================
+item                               release 1.4.1, DEPTH 3     release 2.0, DEPTH 2
+=================================  =========================  =========================
+ID                                 0x4E4C0301                 0x4E4C0201
+PROFILE_NEXT profile               4:0, 0 to 31               5:0, 0 to 63
+PROFILE_STATUS profile fields      0 to 31                    0 to 63
+CAPTURE last capture's profile     0 to 31                    0 to 63
+coefficients of a lane             8, in two rows             5, in one row
+rows of profile P                  8P to 8P + 7               4P to 4P + 3
+rows of lane i                     8P + 2i and 8P + 2i + 1    4P + i
+low word of lane i's first row     0x0800 + 64P + 16i         0x0800 + 32P + 8i
+=================================  =========================  =========================
+
+In a row of release 2.0 the low word holds coefficients 0 to 2 in bits 29:0
+and bits 1:0 of coefficient 3 in bits 31:30. The high word holds bits 9:2 of
+coefficient 3 in bits 7:0 and coefficient 4 in bits 17:8, and its bits 31:18
+hold no coefficient.
+
+After a step, CAPTURE.estimator busy stays set for the replay, which is
+shorter at DEPTH 2. The replay's length, the terms and the sum are given in
+the specification (section Release 2.0). Everything else that this
+description states for release 1.4.1 holds for 2.0, including the
+saturation events of release 1.1 and the skip of a valid block that ends at
+shift 0.
 
 Requests that meet
 ------------------

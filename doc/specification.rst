@@ -24,7 +24,8 @@ D - 1 predecessors. K is 2, 5 or 8. Latency and throughput do not depend on
 D. DEPTH is 3, chosen after first synthesis (runs/depth.rst). The planned
 size at DEPTH 3 is 40,000 cells, from the 38,518 logic cells of first
 synthesis, in place of the first estimate of 50,000. The sign-off's size
-check allows 1.5 times the planned size.
+check allows 1.5 times the planned size. Release 2.0 is built at DEPTH 2
+(section Release 2.0).
 
 Number formats
 --------------
@@ -513,6 +514,28 @@ holds 5,010 flops on ``clk`` and 143 on ``hclk``, and the 1.4 chains hold:
    5      clk    716
    6      clk    716
    7      hclk   143
+   =====  =====  =====
+
+Release 2.0 is a new layout at DEPTH 2 with a spare field of its own, so its
+chains are stitched afresh by the split rule and walk of 1.2, spare flops
+included. Each spare cluster's flops take the clock of most of their eight
+nearest registers on the detail-placed design (section Release 2.0). With 42
+clusters on ``clk`` and two on ``hclk`` the design holds 3,655 flops on
+``clk`` and 145 on ``hclk``, and the 2.0 chains hold:
+
+.. table:: Release 2.0
+
+   =====  =====  =====
+   chain  clock  flops
+   =====  =====  =====
+   0      clk    522
+   1      clk    522
+   2      clk    522
+   3      clk    522
+   4      clk    522
+   5      clk    522
+   6      clk    523
+   7      hclk   145
    =====  =====  =====
 
 Floorplan
@@ -1104,6 +1127,173 @@ signoff/nlc_spare_eco1.toml, keeps 1.4's base layers, pins and outline, with
 no cell added, removed, resized or moved and at most 15 nets rerouted, and
 holds the metal-only netlist to the synthesis of the patched RTL. Every
 target of 1.4 holds on 1.4.1.
+
+Release 2.0: DEPTH 2
+--------------------
+
+Release 2.0, level ``nlc_d2``, is release 1.4.1's function at DEPTH 2. Its
+RTL is 1.4.1's with the default DEPTH of the top set to 2, which every unit
+takes from the top. The change is eco/nlc_d2.patch, which make applies after
+the patches of 1.1, 1.2 and 1.4.1 to a copy in build/nlc_d2/src. Its design
+description differs from 1.4.1's only in its paths. The model, the
+testbench and the vectors are 1.4.1's, because the testbench reads the depth
+from ID and tests/cases holds a set of vectors for every depth. The planned
+size at DEPTH 2 is 27,000 cells, from the 26,956 cells of first synthesis at
+that depth (Memory depth after first synthesis).
+
+Lanes
+~~~~~
+
+Each lane forms K = 5 terms: the square and the cube of the sample (sq_0,
+cube_0), those of its predecessor (sq_1, cube_1) and the cross product of
+the two (cross_1), numbered k = 0 to 4 as in section Lane arithmetic. The
+sum unit adds six values, 4x and the five weighted terms, and saturates the
+total to 14 bits as before. Lane 0 takes only the terms of lane 3 from the
+cycle before, and no lane takes a term two samples back. The ranks S0 to S4,
+the latency of 5 cycles with and without correction and the four samples a
+cycle are those of DEPTH 3.
+
+Each lane's five coefficients sit in one bank row, in bits 49 to 0, and bits
+63 to 50 are unused. The bank therefore holds 64 profiles, and lane i of
+profile P sits in row 4P + i, with P = 16 zone + band (section Coefficient
+bank and profiles). The loader reads four rows for a profile. In each lane's
+weighting unit the 75 shadow flops of the five terms take their clock from
+``row[0].u_shadow_gate``, the only shadow gate at this depth, and
+``u_active_low_gate`` and ``u_active_high_gate`` clock 75 flops each, 225 a
+lane in place of 360.
+
+Estimator
+~~~~~~~~~
+
+The estimator keeps one accumulator for each coefficient, 20 in all, in rows
+0 to 19 of the 32x46 SRAM. Rows 20 to 31 are never written. Pass 1 forms
+S[i][m] and mu[i][m] for m = 0 and 1, eight values, and pass 2 updates five
+accumulators for every sample. The write-back reads, steps and writes the
+four rows of the capture's profile.
+
+The replay is counted in ``clk`` cycles from the cycle after the end of the
+capture, in which the estimator starts, to the cycle of its reload request.
+``make d2_replay`` measures it in Verilator on the RTL with
+tb/nlc_replay_tb.sv, which drives one valid block through the ports and the
+bus, counts the cycles of each phase inside the estimator and reads CAPTURE
+until the estimator shows idle. It also checks that the write-back writes
+rows 4P to 4P + 3 and that the accumulators written are exactly rows 0 to
+19. The same bench on 1.4.1's RTL gives the figures at DEPTH 3:
+
+======================  ==========================  ==========================
+phase                   DEPTH 2, release 2.0        DEPTH 3, release 1.4.1
+======================  ==========================  ==========================
+pass 1                  4,098, 2,049 slots of 2     6,147, 2,049 slots of 3
+means                   8                           12
+pass 2                  20,510, 2,051 slots of 10   32,816, 2,051 slots of 16
+write-back              109, 4 rows                 217, 8 rows
+reload request          1                           1
+replay                  24,726 cycles, 24.7 µs      39,193 cycles, 39.2 µs
+======================  ==========================  ==========================
+
+Each row of the write-back takes 27 cycles (a read, a load, six fields of 4
+cycles whether or not they hold a coefficient, and a write), after one cycle
+that holds the bank for the estimator. The convergence of the estimator at
+D = 2 is given in section Convergence.
+
+Every other rule of release 1.4.1 holds in 2.0: the ports, pin order and
+edges, the bus and memory map, the capture of 512 cycles and its format, the
+crossings, clocks and modes, the saturation events of 1.1, the clock gates
+of 1.2 and the skip of a valid block that ends at shift 0. The register
+values that differ at DEPTH 2 are given in the interface description
+(section Release 2.0).
+
+
+Layout of 2.0
+~~~~~~~~~~~~~
+
+2.0 is a new implementation with 1.4's flow: 1.2's constraints, floorplan
+rules, pin-order file, power grid and settings, 1.4's spare stage, and 2.0's
+own settings on top of them (flow/d2_settings.tcl). Synthesis of the 2.0
+copy gives 26,198 logic cells and 3,432 µm² of standard cells, within 3% of
+the planned 27,000 cells, so the planned size stands.
+
+The outline is 1.0's rule on 2.0's own area. The 44 planned spare clusters
+(94.3 µm²) count as cells, and the cells grow by 1.178 from synthesis to the
+routed design, the growth that 2.0's layouts showed, against 1.167 in 1.2.
+The routed design stands 1.6 to 1.7 points of utilization above the placed
+one, so it is aimed at 54.85%, and the die's width is taken from the core
+area at the rows' height, held within half the aspect tolerance. At whole
+rows alone the routed utilization came to 55.2% and then 55.0%, on the edge
+of the window. The die is 151.524 by 101.250 µm (15,342 µm², 1.4965:1), with
+a core of 359 rows of 2,726 sites, under the bound of 15,800 µm².
+
+The core is 147.2 µm wide, so with the 32 µm control strip each lane strip
+is 28.8 µm wide. Centred on the boundary of lanes 2 and 3 as in 1.4, the
+east capture pair would leave 11.7 µm between the pairs' pin channels and
+about 16 µm between capture SRAM 3 and the bank. In 2.0 the east pair moves
+east until its pin channel stands 5 µm off the bank's, and the accumulator
+SRAM's footprint, its west pin channel included, is centred in the band.
+The 5 µm column between the channels holds spare clusters within reach of
+the tie cells of unused SRAM inputs, which placement puts in the channels.
+With the accumulator SRAM centred on its own body, the band's west end was
+too narrow for a cluster near the clock pin of capture SRAM 1, whose clock
+buffer then lay 20.9 µm from the nearest cluster.
+
+=============================  ==============================================
+item                           2.0
+=============================  ==============================================
+band between the pairs         31.52 µm between the halos of capture SRAMs 1
+                               and 2, 23.5 µm between their pin channels
+                               (11.7 µm with the pairs centred)
+band height                    43.02 µm, from the halo under the capture
+                               SRAMs to the core's top
+room and need                  1,356 µm² of room, 744 µm² of need: the
+                               accumulator SRAM with its halo and channel
+                               (173 µm²) and the estimator's cells at the
+                               lane strips' density (271 µm² at 0.474)
+margin                         612 µm² on the placed design
+=============================  ==============================================
+
+The floorplan script stops when the band holds less than the accumulator
+SRAM and the estimator's synthesized cells at the placement density, and the
+floorplan check (scripts/floorplan_check.tcl) measures the same on the
+placed and routed design. The pins keep 1.4.1's order and edges on the
+shorter south edge, placed from the same pin-order file by the same rule.
+
+.. figure:: images/nlc_d2_placed_units.png
+
+   Cells of the routed 2.0 design, coloured by unit as in the figure of
+   section Floorplan, with each spare cluster in a white square and the 12
+   coefficient clock gates ringed in white.
+
+.. figure:: images/nlc_d2_routed.png
+
+   The routed 2.0 design, with its wiring on M2 to M7.
+
+2.0's spare field follows 1.4's cluster, grid pitch and reach rule (section
+Spare field) on 2.0's die: 44 clusters, 42 on ``clk`` and two on ``hclk``,
+every cell within 20 µm of one. The spare stage also counts each SRAM's
+clock pin as a cell, since the tree stage puts a buffer beside it. The
+clusters' clock is decided on the detail-placed design by the spare
+inventory's rule: each spare flop takes the clock of most of its eight
+nearest registers, traced back to a port through buffers and clock gates,
+and a cluster whose flops split four to four or disagree moves within 8 µm
+until they agree, after which the design is legalized round it. Detailed
+placement writes the clusters as decided to build/nlc_d2/6_dpl.clusters,
+against which the inventory holds the stitched and routed design, and the
+inventory fails every spare flop of 2.0 on another clock than its
+neighbours, used or not.
+
+The tree is built as in 1.4, and each lane's shadow gate and two active
+gates are then hung on the leaf net that most of them share, so that the
+transfer from shadow to active registers has the whole clock path above the
+gates in common. 1.4's tree split those gates one level higher and took 224
+more hold buffers on these transfers than 1.2 (runs/hold_buffers.rst).
+
+Every target of 1.4 at 1.0 GHz holds on the 2.0 database: setup and hold at
+SS and FF in func and shift, the port budgets, the rank floor of 600 ps from
+S1, a fanout of at most 16, latency 5 in both modes, throughput 4, the
+outline and utilization, static IR drop within 3% on each rail at SS and FF
+with 2.0's feed points, SLVT in at most 32% of the cells, eight scan chains
+balanced within their clock and flushed, hold into every gated register in
+shift at FF, no unknown control output after reset, EVENTS included, clean
+DRC and LVS, and synthesized cells within 1.5 times the planned size.
 
 RTL freeze
 ----------
