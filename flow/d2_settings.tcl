@@ -35,3 +35,8 @@ set spare_reach_pins clk
 # clock tree
 # each lane's shadow and active coefficient gates below one leaf buffer
 set coefficient_gates_together 1
+
+# views
+# at the default 2% one hold path of 2.0 read up to 0.51 ps better in the
+# views than in the sign-off, so the reference arrivals widen by 3%, as 1.3's
+set reference_allowance 0.03
