@@ -408,3 +408,63 @@ exists. Area is the standard-cell area after the stage (macros add
      - 0
      - 5,783
      - spare_eco1.rst
+   * - 2.0, first layout at DEPTH 2 (pairs as in 1.4)
+     - before 6f3373c
+     - 2
+     - spare stage stopped: a tie cell in capture SRAM 3's pin channel 40.6 µm
+       from the nearest cluster
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3,432 (synthesis)
+     - d2.rst
+   * - 2.0, spare column by the bank, reach past halos; whole sign-off
+       (build/signoff/d2_try1)
+     - before 6f3373c
+     - 2
+     - routed, sign-off 28 passed; routed utilization 55.20% and an SRAM
+       clock buffer 20.9 µm from a cluster in the own checks
+     - +35.2
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 4,172
+     - d2.rst
+   * - 2.0, accumulator SRAM at the band's east end
+     - before 6f3373c
+     - 2
+     - spare stage stopped: capture SRAM 2's clock pin 22.1 µm from a cluster
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - d2.rst
+   * - 2.0, accumulator footprint centred, 358 rows
+     - before 6f3373c
+     - 2
+     - routed; routed utilization 55.02%
+     - +19.9 (flow)
+     - 0
+     - +12.2 (flow)
+     - 0
+     - 0
+     - 
+     - d2.rst
+   * - 2.0, die width from the core area; whole sign-off
+       (build/signoff/d2_try2)
+     - d2c35cc
+     - 2
+     - routed, sign-off 29 passed, record not yet written; every own check
+       PASS; views_check PASS with 3% reference allowance
+     - +28.5
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 4,172
+     - d2.rst
