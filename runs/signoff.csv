@@ -17,6 +17,24 @@ nlc,setup_slack_ns,0.046993
 nlc,synth_cells,38540
 nlc,timed_endpoints,26201
 nlc,wire_length_um,190809
+nlc_d2,bench_cycles,29410
+nlc_d2,bench_latency_cycles,5
+nlc_d2,bench_samples_per_cycle,4
+nlc_d2,bench_workload_end_ns,29391
+nlc_d2,bench_workload_start_ns,1036
+nlc_d2,cell_area_um2,4172.13
+nlc_d2,core_area_um2,14268.5
+nlc_d2,die_area_um2,15341.8
+nlc_d2,excepted_endpoints,7978
+nlc_d2,exceptions,13
+nlc_d2,hold_slack_ns,0.013565
+nlc_d2,max_delays_ns,13.5
+nlc_d2,period_ns,1
+nlc_d2,power_mw,42.3057
+nlc_d2,setup_slack_ns,0.028518
+nlc_d2,synth_cells,26198
+nlc_d2,timed_endpoints,19851
+nlc_d2,wire_length_um,142195
 nlc_eco1,bench_cycles,44895
 nlc_eco1,bench_latency_cycles,5
 nlc_eco1,bench_samples_per_cycle,4
