@@ -349,7 +349,7 @@ port_timing:
 # figures in runs/signoff.csv, ECO_SIGNOFF_ARGS those of the ECO,
 # LP_SIGNOFF_ARGS those of 1.2, FAST_SIGNOFF_ARGS those of 1.3,
 # SPARE_SIGNOFF_ARGS those of 1.4, SPARE_ECO1_SIGNOFF_ARGS those of 1.4.1 and
-# D2_SIGNOFF_ARGS those of 2.0, the release in work
+# D2_SIGNOFF_ARGS those of 2.0
 ECO_SIGNOFF_ARGS ?=
 LP_SIGNOFF_ARGS ?=
 
@@ -2043,7 +2043,7 @@ d2_hold_classes:
 	@python3 scripts/hold_classes.py 1.2=$(HOLD_TRACE_DIR)/hold_buffers_1.2.tsv 1.4=$(HOLD_TRACE_DIR)/hold_buffers_1.4.tsv \
 	  2.0=$(HOLD_TRACE_DIR)/hold_buffers_2.0.tsv
 
-D2_SIGNOFF_ARGS ?= --record
+D2_SIGNOFF_ARGS ?=
 
 # the 2.0 part of make signoff: the views, the own measurements on the placed
 # and routed design and the sign-off, whose activity the static drop at FF and
