@@ -520,3 +520,224 @@ rebuilt base against eco/nlc_spare.base before it draws any wire
 flops are links of the scan chains, so a change that uses one as a register
 keeps its SI and SE and takes its D and QN, and the chip's test patterns must
 then be generated again.
+
+Release 2.0
+-----------
+
+Release 2.0, the level ``nlc_d2``, is release 1.4.1 built at DEPTH 2. Each
+lane forms five terms instead of eight, so the block is smaller, and it is
+laid out anew from RTL on a die of its own with a spare field of 44
+clusters. The views still name the block ``nlc``, and ``make views
+RELEASE=2.0`` writes them into build/nlc_d2/views/. The ports, the pin order
+and edges, the bus, the memory map, the clock gates, the latency of 5
+``clk`` cycles and the throughput of one sample a lane every cycle are those
+of 1.4.1. Figures below are from the ``make signoff`` run in a clean
+checkout of 129aa93, from the whole sign-off of 2.0 and the own measurements
+on the same database.
+
+The block is 151.524 by 101.250 µm (15,342 µm², 1.4965:1), 14.526 µm
+narrower and 9.450 µm lower than 1.4.1, and its core of 147.204 by
+96.930 µm lies 2.16 µm inside each edge. The specification derives the die
+from 2.0's own area (section Layout of 2.0).
+
+The pins keep 1.4.1's edges, layers and order and are spread by the same
+rule over the shorter south edge. Each lane's 27 pins share its strip of
+28.8 µm (32.43 µm in 1.4.1), and the frame strobe and the 88 AHB-Lite pins
+share the 32 µm control strip at the east end. Every pin stands at the
+middle of its share, on the nearest track, so lane pins stand 1.056 or
+1.104 µm apart (1.200 or 1.248 µm in 1.4.1). The south pins' centers, from
+the block's west edge, are:
+
+=====================  =====  ======================  ======================
+pins                   count  2.0, first to last      1.4.1, first to last
+=====================  =====  ======================  ======================
+lane 0                 27     2.700 to 30.444 µm      2.748 to 33.996 µm
+lane 1                 27     31.500 to 59.244 µm     35.196 to 66.444 µm
+lane 2                 27     60.300 to 88.044 µm     67.644 to 98.844 µm
+lane 3                 27     89.100 to 116.844 µm    100.044 to 131.292 µm
+frame_strobe           1      117.564 µm              132.060 µm
+AHB-Lite               88     117.900 to 149.196 µm   132.444 to 163.692 µm
+=====================  =====  ======================  ======================
+
+The 21 west pins keep their places on M4, from ``clk`` at y = 12.156 µm to
+``scan_out[7]`` at y = 52.140 µm, 2 µm apart. The LEF of 2.0 gives every
+pin's place, and the sign-off's frozen check holds 2.0's ports and pin order
+to 1.4.1's.
+
+The M7 straps keep their pitch and their offsets from the block's corner,
+and the chip's M8 straps are assumed as before, VDD and VSS alternating
+every 10.8 µm from the south edge. On the smaller die this gives 65 VDD feed
+points, 13 straps by 5 rows at y = 10.8 to 97.2 µm, and 56 VSS feed points,
+14 straps by 4 rows at y = 21.6 to 86.4 µm. Each rail is fed every 21.6 µm
+along each of its straps. ``make d2_feed_points`` writes the points from the
+routed database and holds them to the sign-off configuration. The drop on
+each rail:
+
+======  ===============================  ====================================
+rail    SS, 0.63 V (sign-off)            FF, 0.77 V (scripts/ir_ff.tcl)
+======  ===============================  ====================================
+VDD     2.34% (14.8 mV)                  1.04% (8.0 mV)
+VSS     2.94% (18.6 mV)                  1.02% (7.9 mV)
+======  ===============================  ====================================
+
+The worst point at SS on both rails is the 32x46 SRAM of the estimator,
+against the north edge. The VSS drop at SS, 2.94%, lies 0.06 points inside
+the limit (2.15% in 1.4.1). No row of VSS feed points crosses that SRAM, whose
+south edge is at y = 87.9 µm, because the next VSS strap of the assumed grid,
+at y = 108.0 µm, lies beyond the block. The chip's budget must leave the
+block this share, and a chip grid that differs from the one assumed must be
+judged with the block again.
+
+The block draws 42.31 mW at SS on the workload of the testbench, of which
+32.67 mW are the SRAMs (their Liberty power and the 3 mW and 1 mW of the
+specification, an estimate) and 9.64 mW the standard cells, against
+46.24 mW and 13.51 mW in 1.4.1. The breakdown by unit (``make d2_power``)
+takes the sign-off's activity with the views' parasitics and propagated
+clocks, and its totals lie 0.08 mW (2.0) and 0.13 mW (1.4.1) above the
+sign-off's:
+
+=================  =========  ========  =========  ========
+unit               2.0 cells  2.0 mW    1.4.1      1.4.1 mW
+                                        cells
+=================  =========  ========  =========  ========
+lane 0             5,165      1.770     8,055      2.767
+lane 1             4,902      1.713     7,539      2.557
+lane 2             4,863      1.644     7,448      2.449
+lane 3             4,900      1.699     7,513      2.459
+estimator          4,547      1.042     5,179      1.201
+capture            2,022      0.240     1,992      0.229
+coefficient bank   720        0.022     751        0.024
+bus and registers  1,353      0.090     1,411      0.090
+clock tree         240        1.413     298        1.752
+scan buffers       277        0.004     348        0.004
+spare cells        704        0.083     800        0.096
+other              6          0.003     7          0.002
+standard cells     29,699     9.722     41,341     13.631
+=================  =========  ========  =========  ========
+
+Each lane has about a third fewer cells than in 1.4.1 and draws about a
+third less.
+
+The clock reaches the registers of ``clk`` earlier than in 1.4.1, with 3,655
+registers on the tree instead of 5,010 (``make d2_clock_skew``):
+
+=====  ======  ===============================  =======  ====================
+clock  corner  2.0 insertion, mean (range)      skew     1.4.1 insertion, mean
+=====  ======  ===============================  =======  ====================
+clk    SS      241.4 ps (232.1 to 258.0)        26.0 ps  285.3 ps
+clk    FF      146.8 ps (136.8 to 163.8)        27.0 ps  173.9 ps
+hclk   SS      132.6 ps (131.8 to 133.5)        1.6 ps   126.7 ps
+hclk   FF      82.9 ps (82.0 to 83.8)           1.8 ps   79.4 ps
+=====  ======  ===============================  =======  ====================
+
+The SDC views of 2.0 carry their own arrival bounds. 2.0's settings widen
+them by 3% of the mean arrival, as 1.3's do, instead of 2%: at 2%, three
+hold port groups at SS read up to 0.51 ps better in the views than in the
+sign-off (to ``ahb_hresp`` in func and in shift, and from ``ahb_htrans`` in
+shift). The final DEF is the same with either allowance, since the views are
+written from the routed database.
+
+=====  ======  ==========================  ==========================
+clock  corner  early arrival               late arrival
+=====  ======  ==========================  ==========================
+clk    SS      209.4 to 230.8 ps           253.1 to 273.8 ps
+hclk   SS      117.1 to 126.6 ps           138.5 to 148.4 ps
+clk    FF      129.1 to 141.1 ps           152.7 to 164.8 ps
+hclk   FF      73.4 to 80.0 ps             85.6 to 92.7 ps
+=====  ======  ==========================  ==========================
+
+``make views_check RELEASE=2.0`` reads the 13 views back: both modes' slacks
+lie within 2% of the period of the sign-off's at SS and FF, none of the 176
+port groups reads better than in the sign-off, and the LEF holds the die and
+the pin order. The timing models meet every port budget (``make port_timing
+RELEASE=2.0``), with the margins counted from these bounds:
+
+==========================  =====  ==================================  ==================  ==================
+ports                       count  SS: setup, hold or clock to output  SS margin (setup,   FF margin (setup,
+                                                                       hold)               hold)
+==========================  =====  ==================================  ==================  ==================
+lane samples, dither bits   52     setup 5.7, hold 121.4 ps            320.5, 88.0 ps      463.3, 31.9 ps
+lane results                56     394.7 to 476.8 ps                   376.3, 163.9 ps     491.1, 84.3 ps
+frame_strobe                1      setup -45.0, hold 126.8 ps          321.2, 82.6 ps      438.5, 24.7 ps
+AHB-Lite inputs, hresetn    54     setup 394.6, hold 62.3 ps           757.0, 54.8 ps      1,021.2, 22.5 ps
+AHB-Lite outputs            34     304.5 to 384.4 ps                   1,054.1, 177.9 ps   1,184.1, 88.9 ps
+==========================  =====  ==================================  ==================  ==================
+
+The least margin is 22.5 ps of hold on the AHB-Lite inputs at FF, against
+20.1 ps in 1.4.1.
+
+The eight chains are stitched afresh, spare flops included, and keep their
+clocks:
+
+=====  =====  ===========  =========
+chain  clock  1.4.1 flops  2.0 flops
+=====  =====  ===========  =========
+0      clk    715          522
+1      clk    716          522
+2      clk    716          522
+3      clk    715          522
+4      clk    716          522
+5      clk    716          522
+6      clk    716          523
+7      hclk   143          145
+=====  =====  ===========  =========
+
+Chains 6 and 7 are of odd length and so invert their data. The scan-chain
+order file of 2.0 (nlc.chains) is its own, and the chip's test patterns for
+2.0 must be generated from it.
+
+Firmware reads the register values of DEPTH 2 that the interface
+description gives (section Release 2.0). ID names DEPTH 2, PROFILE_NEXT
+takes profiles 0 to 63, and the bank holds 64 profiles of one row a lane,
+while every register keeps its offset. The estimator's replay after a
+capture is shorter, and firmware that times its captures must take the
+figure of the specification (section Release 2.0).
+
+The SRAM models have a typical timing view and no power view, as for every
+release. Paths into and out of the SRAMs, the SRAMs' share of the power and
+the drop at both corners are therefore estimates.
+
+Spare field of 2.0
+~~~~~~~~~~~~~~~~~~
+
+Each of the 44 clusters holds the sixteen cells of a 1.4 cluster, named as
+there (section Spare field), so the field has 704 cells of 94.3 µm². The
+spare stage of 2.0 gives each cluster's flops the clock of most of their
+eight nearest registers on the detail-placed design. On the routed design
+every one of the 88 spare flops is on the clock of most of its eight nearest
+registers (``make d2_inventory_routed``). The two clusters on ``hclk``,
+``spare_c17`` and ``spare_c26``, lie in the control strip. Every register
+and gate of the block lies within 17.04 µm (x plus y) of a cluster's center
+(``make d2_reach``). The places below are the mean of each cluster's cell
+centers on the routed design, from the block's lower-left corner.
+
+=========  =======  =======  =====      =========  =======  =======  =====
+cluster    x µm     y µm     clock      cluster    x µm     y µm     clock
+=========  =======  =======  =====      =========  =======  =======  =====
+spare_c00  10.15    10.09    clk        spare_c22  75.49    42.44    clk
+spare_c01  26.52    10.16    clk        spare_c23  91.88    42.37    clk
+spare_c02  42.87    10.06    clk        spare_c24  108.29   42.37    clk
+spare_c03  59.16    10.12    clk        spare_c25  124.63   42.42    clk
+spare_c04  75.47    10.07    clk        spare_c26  140.97   42.39    hclk
+spare_c05  91.77    10.11    clk        spare_c27  26.49    54.54    clk
+spare_c06  108.33   10.09    clk        spare_c28  42.86    54.56    clk
+spare_c07  124.59   10.06    clk        spare_c29  91.90    54.47    clk
+spare_c08  140.97   10.09    clk        spare_c30  108.17   54.56    clk
+spare_c09  10.13    26.24    clk        spare_c31  140.97   55.08    clk
+spare_c10  26.40    26.29    clk        spare_c32  9.64     55.62    clk
+spare_c11  42.83    26.24    clk        spare_c33  59.19    58.52    clk
+spare_c12  59.14    26.24    clk        spare_c34  74.57    58.54    clk
+spare_c13  75.46    26.22    clk        spare_c35  124.58   58.57    clk
+spare_c14  91.91    26.31    clk        spare_c36  5.65     74.79    clk
+spare_c15  108.24   26.21    clk        spare_c37  59.22    74.94    clk
+spare_c16  124.65   26.43    clk        spare_c38  74.57    74.76    clk
+spare_c17  140.97   26.24    hclk       spare_c39  124.58   74.87    clk
+spare_c18  10.13    42.39    clk        spare_c40  5.65     90.91    clk
+spare_c19  26.51    42.34    clk        spare_c41  56.68    90.91    clk
+spare_c20  42.86    42.39    clk        spare_c42  74.55    90.91    clk
+spare_c21  59.23    42.41    clk        spare_c43  124.61   90.91    clk
+=========  =======  =======  =====      =========  =======  =======  =====
+
+No spare cell of 2.0 is connected. Its base layers are recorded in
+eco/nlc_d2.base, which ``make d2_base_check`` compares with the rebuilt
+design.

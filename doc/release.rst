@@ -1,9 +1,11 @@
 Wakefield-NLC releases
 ======================
 
-Release 1.4.1 of Wakefield-NLC is release 1.4 of the hard macro ``nlc``
-changed in metal and via masks alone, so that the estimator never takes a
-step while ESTIMATOR.shift reads 0: a valid block that ends at shift 0 is
+The newest releases of Wakefield-NLC are 1.4.1 at DEPTH 3 and 2.0 at
+DEPTH 2, both signed off by the ``make signoff`` run in a clean checkout of
+129aa93. Release 1.4.1 is release 1.4 of the hard macro ``nlc`` changed in
+metal and via masks alone, so that the estimator never takes a step while
+ESTIMATOR.shift reads 0: a valid block that ends at shift 0 is
 skipped as an invalid one is. Its base layers are those of 1.4, and five of
 1.4's spare cells are wired in. Release 1.4 stays the release with the
 step at shift 0 on the same wafers, release 1.3 stays the 1.1 GHz grade,
@@ -17,7 +19,119 @@ empty build folder, rebuilt the six releases and gave SIGNOFF PASS for
 ``nlc_spare_eco1`` with no pending row, and ``signoff run
 signoff/nlc_spare_eco1.toml --release`` on the same build gave SIGNOFF
 PASS. The release commit of 1.4.1 is d299473, the commit of that
-sign-off run; the commits after it change records and documents only.
+sign-off run, and the commits after it up to f5b92a6 change records and
+documents only. The same run at 129aa93 rebuilt 1.4.1 with its final
+DEF unchanged (MD5 d3ef4bf7) and gave SIGNOFF PASS for ``nlc_spare_eco1``
+with its record compared. Release 2.0, the level ``nlc_d2``, is 1.4.1's
+function at DEPTH 2 on a smaller die of its own (section Release 2.0).
+
+Release 2.0
+-----------
+
+Release 2.0 is the DEPTH 2 derivative of Wakefield-NLC, the level
+``nlc_d2``. It has release 1.4.1's function, ports, pin order, registers
+and clock gates, but each lane forms five terms instead of eight and the
+bank holds 64 profiles. It is synthesized at DEPTH 2 and laid out anew, with
+a spare field of its own, on a die a sixth smaller than 1.4.1's. Releases
+1.0 to 1.4.1 stay buildable from the same checkout.
+
+``make signoff`` in a clean checkout of 129aa93, with an empty build folder,
+rebuilt the seven releases and the two rehearsals in 11,585 s and gave
+SIGNOFF PASS for ``nlc``, ``nlc_eco1``, ``nlc_lp``, ``nlc_fast``,
+``nlc_spare``, ``nlc_spare_eco1`` and ``nlc_d2`` with no pending row, the
+first six with their records compared and their final DEFs reproduced
+(MD5 797de5c9, d9fbf86e, 27b0bf9e, 77a4302a, 7ba38eef, d3ef4bf7). 2.0's
+sign-off wrote its figures to runs/signoff.csv (``--record``), and its
+final DEF has MD5 3a50fad2, the working build's. ``signoff run
+signoff/nlc_d2.toml --release`` on the same build gave SIGNOFF PASS with 30
+checks passed, the record check among them (20 of 20 items), against the
+figures that the first run wrote. The release commit of 2.0 is 129aa93; the
+commits after it add 2.0's record, make 2.0's sign-off compare with it, and
+change records and documents.
+
+The change is eco/nlc_d2.patch, which sets the top's default DEPTH to 2 and
+points the design description at 2.0's copy (specification, section Release
+2.0: DEPTH 2). Make applies it after the patches of 1.1, 1.2 and 1.4.1 to a
+copy in build/nlc_d2/src, and every 2.0 target runs make again with
+``DEPTH=2`` on its command line. The model, the testbench and the vectors are
+1.4.1's. The layout takes 1.4's flow with 1.2's, 1.4's and its own
+settings, flow/d2_settings.tcl, which size the die from
+2.0's growth, make room for the estimator between the capture SRAMs and give
+each spare cluster the clock of its nearest registers on the detail-placed
+design. The register values that differ at DEPTH 2 are given in the
+interface description (section Release 2.0), and the die, pins, feed points,
+drop, clocks, port timing, chains and spare clusters in the integration
+notes (section Release 2.0). Its views come from ``make views RELEASE=2.0``
+and are written to build/nlc_d2/views/, with the same files as 1.0's below.
+
+To build the seven releases and the rehearsals from a clean checkout::
+
+    mkdir -p /var/cache/nlc/build && ln -s /var/cache/nlc/build build
+    make signoff
+
+All figures are from the ``make signoff`` run at 129aa93, at SS (0.63 V,
+100 C) or FF (0.77 V, 0 C) with extracted parasitics and 5% on-chip
+variation, at 1.0 GHz. Where a figure of 1.4.1 is given, in parentheses,
+it is from the run at d299473, and equals that of the run at 129aa93.
+
+========================================  ==========================  ==============================  ====================
+target                                    limit                       2.0 measured (1.4.1)            run
+========================================  ==========================  ==============================  ====================
+cells at DEPTH 2                          27,000 planned, 40,500 max  26,189 logic cells (37,094)     sign-off size
+die                                       1.5:1 within 0.5%,          151.524 x 101.250 µm,           own floorplan check,
+                                          at most 15,800 µm²          1.4965:1, 15,342 µm² (166.05 x  sign-off goals
+                                                                      110.70 µm, 18,382 µm²)
+utilization, placed and routed            54% within one point        53.14%, 54.74% (54.82%          ``make d2_checks``
+                                                                      routed)
+setup, func, SS and FF                    slack >= 0 at 1.0 GHz       +28.5 ps, +404.4 ps (+33.4,     sign-off slack
+                                                                      +392.3)
+setup, shift, SS and FF                   slack >= 0 at 100 MHz       +4,808 ps, +5,367 ps (+4,851,   sign-off slack
+                                                                      +5,394)
+hold, func and shift, SS and FF           slack >= 0                  +31.2 ps, +13.6 ps (+30.0,      sign-off slack
+                                                                      +12.0)
+hold into gated registers, shift, FF      slack >= 0                  +15.0 ps (+13.7)                ``make d2_gated_hold``
+throughput                                4 samples per cycle         4.000                           bench run workload
+latency, same in bypass                   at most 11 cycles           5, 5                            bench, gate simulation
+standard cells' power, SS, workload       reported                    9.638 mW (13.505 mW)            sign-off power
+static IR drop, SS, VDD and VSS           3% per rail                 2.34%, 2.94% (2.27%, 2.15%)     sign-off ir
+static IR drop, FF, VDD and VSS           3% per rail                 1.04%, 1.02% (0.99%, 1.17%)     ``make d2_ir_ff``
+clock skew, clk, SS and FF                at most 50 ps               26.0 ps, 27.0 ps (26.1, 25.0)   ``make d2_clock_skew``
+DRC, LVS                                  no error beyond a stock     0 judged markers, clean         sign-off drc, lvs
+                                          block's
+scan                                      8 chains, 7 clk, 1 hclk     522/523 and 145 flops,          ``make d2_checks``,
+                                                                      flushed (715/716 and 143)       ``d2_scan_flush``
+spare field                               the cluster table           44 clusters, 704 cells, 88      ``make
+                                                                      flops on the clock of their     d2_inventory_routed``
+                                                                      nearest registers (50, 800,
+                                                                      100)
+reach of a cluster                        20 µm, x plus y             17.04 µm (17.56 µm)             ``make d2_reach``
+1.4.1 interface kept                      ports, pin order            unchanged                       sign-off frozen
+mutants, all and control                  85% and 70%                 90.0% (27 of 30), 100%          sign-off mutants
+coverage, lines and branches              90%                         100%, 98.3%                     sign-off coverage
+views read back                           no port path better than    176 port groups, none better,   ``make views_check
+                                          in the sign-off             at 3% reference allowance       RELEASE=2.0``
+port timing of the timing models          budgets met                 least margin 22.5 ps (20.1 ps)  ``make port_timing
+                                                                                                      RELEASE=2.0``
+========================================  ==========================  ==============================  ====================
+
+The design draws 42.31 mW at SS on the workload of the testbench, of which
+32.67 mW are the SRAMs, an estimate, against 46.24 mW in 1.4.1. The SRAM
+models have a typical timing view and no power view, so paths into the
+SRAMs, the power and the IR drop are estimates.
+
+What is open for 2.0:
+
+- The views take the registers' arrival bounds widened by 3% of the mean
+  arrival, as 1.3's, since at 2% three hold port groups at SS read up to
+  0.51 ps better in the views than in the sign-off (to ``ahb_hresp`` in func
+  and shift, from ``ahb_htrans`` in shift).
+- The VSS drop at SS is 2.94%, 0.06 points inside the limit. Its worst point
+  is the estimator's 32x46 SRAM, which no row of VSS feed points crosses on
+  this die (integration notes, section Release 2.0).
+- The sign-off's DRC runs on 36 of the die's 176 windows.
+- No make target runs the metal-only stage on 2.0's routed design. Its base
+  layers are recorded in eco/nlc_d2.base, which ``make d2_base_check``
+  compares with the rebuilt design.
 
 Release 1.4.1
 -------------
