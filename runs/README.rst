@@ -468,3 +468,18 @@ exists. Area is the standard-cell area after the stage (macros add
      - 0
      - 4,172
      - d2.rst
+   * - 2.0 in ``make signoff`` of a clean checkout, with 1.0 to 1.4.1 and
+       the two rehearsals, 11,585 s
+     - 129aa93
+     - 2
+     - sign-off PASS for all seven releases, no pending row, final DEFs of
+       1.0 to 1.4.1 reproduced and 2.0's the same as the working build's
+       (3a50fad2); 2.0's record written; every own check PASS; 2.0's
+       ``--release`` PASS
+     - +28.5
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 4,172
+     - d2.rst

@@ -8,7 +8,8 @@ five layouts that decided the floorplan and the spare field, the rank table,
 the hold buffers by class, and 2.0 beside 1.4.1. Unless a run is named,
 figures are from the whole sign-off of the working build at d2c35cc
 (build/signoff/d2_try2) and the own measurements on the same database, whose
-final DEF has MD5 3a50fad2.
+final DEF has MD5 3a50fad2. ``make signoff`` in a clean checkout of 129aa93
+rebuilt the same final DEF and gave the same figures (section Sign-off).
 
 What changed from 1.4.1
 -----------------------
@@ -225,10 +226,34 @@ rises to 2.94% at SS, its worst point at the accumulator SRAM, which
 stands above the top row of VSS feed points at 86.4 µm with no VSS row over
 it on a die 101.25 µm high. It is the narrowest margin of 2.0.
 
+Sign-off
+--------
+
+``make signoff`` ran in a clean checkout of 129aa93 with an empty build
+folder, from 14:00 to 17:13, 11,585 s, at eight threads a step. It gave
+SIGNOFF PASS for all seven releases with no pending row
+(runs/excerpts/release_seven_signoff.txt): ``nlc`` 29 passed, ``nlc_eco1``,
+``nlc_lp``, ``nlc_fast``, ``nlc_spare`` and ``nlc_spare_eco1`` 30 each with
+their records compared, and ``nlc_d2`` 29 with its record written
+(``--record``). The rehearsals ended PARTIAL, as they are meant to, with
+every check that they run passed. The final DEFs of 1.0 to 1.4.1 were
+reproduced (797de5c9, d9fbf86e, 27b0bf9e, 77a4302a, 7ba38eef, d3ef4bf7),
+and 2.0's is 3a50fad2, the working build's, so every figure above stands
+for the release. 2.0's record rows are the working build's, to the last
+digit. Every own check of 2.0 passed and every probe failed where it must
+(runs/excerpts/d2_own_checks.txt): the DEPTH check on 1.2's netlist, the
+floorplan check on 1.4's die held to 2.0's bound, and 1.4's inventory held
+to 2.0's rule, on ``spare_c28``. ``signoff run signoff/nlc_d2.toml
+--release`` on the same build gave SIGNOFF PASS, 30 passed, the record check
+among them (20 of 20 items against the figures that the first run wrote),
+in 792 s.
+
 What failed or went unchecked
 -----------------------------
 
 - The sign-off's DRC draws 36 of the die's 176 windows.
+- 2.0's record was written by the run that signed it off; only the
+  ``--release`` run on the same build has compared figures with it.
 - No metal-only change of 2.0 was rehearsed on its base.
 - The hold buffer classes of 2.0 and of 1.2 and 1.4 hold different lane
   widths, so only the coefficient transfers compare directly.
