@@ -248,6 +248,17 @@ to 2.0's rule, on ``spare_c28``. ``signoff run signoff/nlc_d2.toml
 among them (20 of 20 items against the figures that the first run wrote),
 in 792 s.
 
+CI
+--
+
+Trials of .ci/run, each in a clean clone with an empty environment
+(``env -i PATH="$PATH" CI=true bash .ci/run``) and with nothing else running
+on the machine: at f5b92a6, before 2.0, it passed in 1,132 s; at 6e29cc0,
+with 2.0's model, bench, synthesis at DEPTH 2 with the DEPTH check and its
+probe, placement with the spare stage, stitch, own checks, inventory, reach,
+proof and early sign-off, it passed in 1,390 s, 258 s more. The time of
+each step was not logged.
+
 What failed or went unchecked
 -----------------------------
 

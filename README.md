@@ -6,88 +6,95 @@ one sample and dither bit from each sub-converter and returns four 14-bit
 corrected samples five cycles later, with no stall. A background estimator
 adapts the coefficients from a captured block of 512 cycles and the known
 dither, and the register EVENTS tells the firmware which lanes limited a
-result. The block is an ASAP7 hard macro, level `nlc`, at DEPTH 3, with six
-SRAMs and an AHB-Lite slave on a 400 MHz fabric clock. It comes in two
-grades with the same interface: at 1.0 GHz for the 4 GS/s converter,
-release 1.4.1, and at 1.1 GHz for the 4.4 GS/s one, release 1.3. Release
-1.4 is release 1.2 with a field of spare cells, and 1.4.1 is 1.4 changed in
-metal and via masks alone, on five of those spares, so that the estimator
-never takes a step while its shift reads 0.
+result. The block is an ASAP7 hard macro, level `nlc`, with six SRAMs and an
+AHB-Lite slave on a 400 MHz fabric clock. At DEPTH 3 it comes in two grades
+with the same interface: at 1.0 GHz for the 4 GS/s converter, release 1.4.1,
+and at 1.1 GHz for the 4.4 GS/s one, release 1.3. Release 1.4 is release 1.2
+with a field of spare cells, and 1.4.1 is 1.4 changed in metal and via masks
+alone, on five of those spares, so that the estimator never takes a step
+while its shift reads 0. Release 2.0, the level `nlc_d2`, is 1.4.1's
+function at DEPTH 2: five terms a lane instead of eight and 64 profiles, on
+a die of its own at 1.0 GHz, with the same ports and pin order.
 
-![routed layout of release 1.4.1, its spare cells marked](doc/images/nlc_spare_eco1_routed.png)
+![routed layout of release 2.0, the DEPTH 2 derivative](doc/images/nlc_d2_routed.png)
 
-**Status: releases 1.0 to 1.4.1 are signed off and built.** `make signoff`
-from a clean checkout of d299473, with an empty build folder, rebuilt the
-six releases and the two rehearsals of the metal-only stage in 10,271 s
-and gave SIGNOFF PASS for `nlc`, `nlc_eco1`, `nlc_lp`,
-`nlc_fast`, `nlc_spare` and `nlc_spare_eco1`, the first five with their
-records unchanged, with no pending row. Every own measurement passed.
-`signoff run signoff/nlc_spare_eco1.toml --release` on the same build gave
-SIGNOFF PASS. 1.4.1 starts from the rebuilt 1.4, which matched the digest
-of its base layers in eco/nlc_spare.base, and ends with the same base
-layers: no cell added, removed, resized or moved, fill included. It
-rerouted the 15 nets of the change and no other, on M1 to M3 with V1 and
-V2, and removed old wire on M4 and V3, seven masks in all (runs/spare_eco1.rst).
-The sign-off's DRC draws 41 of the die's 204 windows, so an own check,
-scripts/drc_windows.py, stands in for the windows that it does not draw: it
-runs the kit's deck on clips of 1.4 and 1.4.1 in every window that holds a
-changed shape, and found no marker that 1.4 lacks. A trial of .ci/run in a clean clone of d299473 with an
-empty environment passed in 1,745 s, beside the sign-off run.
+**Status: releases 1.0 to 2.0 are signed off and built.** `make signoff`
+from a clean checkout of 129aa93, with an empty build folder, rebuilt the
+seven releases and the two rehearsals of the metal-only stage in 11,585 s
+and gave SIGNOFF PASS for `nlc`, `nlc_eco1`, `nlc_lp`, `nlc_fast`,
+`nlc_spare`, `nlc_spare_eco1` and `nlc_d2`, the first six with their records
+unchanged and their final DEFs reproduced, with no pending row. Every own
+measurement passed. `signoff run signoff/nlc_d2.toml --release` on the same
+build gave SIGNOFF PASS. 2.0 is 1.4.1's RTL at DEPTH 2 through
+eco/nlc_d2.patch, synthesized to 26,189 logic cells against 27,000 planned
+and laid out anew with 1.4's flow on a 151.524 by 101.250 µm die; its
+settings over 1.4's, each with its measured cause, are in runs/d2.rst. Its
+narrowest margin is the VSS drop at SS, 2.94% against 3%. A trial of
+.ci/run in a clean clone with an empty environment, run alone, passed in
+1,132 s at f5b92a6, before 2.0, and in 1,390 s at 6e29cc0, with 2.0.
 
-| target | limit | 1.2, 1.0 GHz | 1.3, 1.1 GHz | 1.4, 1.0 GHz, spares | 1.4.1, metal-only on 1.4 | run |
+| target | limit | 1.3, 1.1 GHz | 1.4, 1.0 GHz, spares | 1.4.1, metal-only on 1.4 | 2.0, DEPTH 2 | run |
 |---|---|---|---|---|---|---|
-| compute clock, setup at SS and FF, func | slack >= 0 | +47.3 ps SS, +393.1 ps FF | +28.9 ps SS, +310.9 ps FF | +33.4 ps SS, +392.5 ps FF | +33.4 ps SS, +392.3 ps FF | sign-off slack |
-| setup in shift at 100 MHz, SS and FF | slack >= 0 | +4.70 ns, +5.35 ns | +4.81 ns, +5.38 ns | +4.85 ns, +5.39 ns | +4.85 ns, +5.39 ns | sign-off slack |
-| hold at SS and FF, func and shift | slack >= 0 | +36.7 ps SS, +12.8 ps FF | +36.0 ps SS, +13.4 ps FF | +30.0 ps SS, +12.0 ps FF | +30.0 ps SS, +12.0 ps FF | sign-off slack |
-| hold into gated registers, shift, FF | slack >= 0 | +14.2 ps | +13.8 ps | +13.7 ps | +13.7 ps | `make lp_gated_hold`, `fast_gated_hold`, `spare_gated_hold`, `spare_eco1_gated_hold` |
-| throughput | 4 samples per cycle | 4.000 (4.0 GS/s) | 4.000 (4.4 GS/s) | 4.000 (4.0 GS/s) | 4.000 (4.0 GS/s) | bench run workload, in sign-off |
-| latency, sample to result | at most 11 cycles, same in bypass | 5, 5 in bypass | 5 (4.545 ns), 5 in bypass | 5, 5 in bypass | 5, 5 in bypass | bench, gate simulation |
-| no step at shift 0 | 1.4.1: a valid block at shift 0 is skipped | step taken | step taken | step taken | skipped; fails on 1.4's netlist | bench run shift_zero, gate simulation, `make spare_eco1_bench_on_1.4` |
-| standard cells' power, SS, workload | 1.2, 1.4 and 1.4.1: at most 13.855 mW; 1.3: reported | 13.230 mW | 15.166 mW | 13.505 mW | 13.505 mW | sign-off power |
-| rank worst path S1 to S4, routed, SS | 60% of the period (600 ps, 545 ps) to the period | 692 to 801 ps | 662 to 749 ps | 703 to 817 ps | 703 to 817 ps | `make lp_checks`, `fast_checks`, `spare_checks`, `spare_eco1_checks` |
-| datapath register fanout | at most 16 | 10 | 10 | 10 | 12 routed (1.4: 12 routed, 10 placed) | own fanout check |
-| outline | 1.5:1 within 0.5%, at most 18,650 µm² | 165.24 x 110.16 µm, 18,203 µm² | the same | 166.05 x 110.70 µm, 18,382 µm² | 1.4's, frozen | sign-off goals and frozen, own floorplan check |
-| utilization, placed and routed | 54% within one point | 53.40%, 54.81% | 53.29%, 54.95% | 53.20%, 54.82% | 54.82% routed | own utilization check |
-| static IR drop at SS, VDD and VSS | 3% per rail | 2.24%, 1.65% | 2.44%, 1.80% (SRAMs at 3.3 and 1.1 mW) | 2.27%, 2.15% | 2.27%, 2.15% | sign-off ir |
-| static IR drop at FF, VDD and VSS | 3% per rail | 0.93%, 1.13% | 1.16%, 1.23% | 0.99%, 1.17% | 0.99%, 1.17% | `make lp_ir_ff`, `fast_ir_ff`, `spare_ir_ff`, `spare_eco1_ir_ff` |
-| SLVT share | at most 32% of cells | 5.0% | 8.7% | 5.3% | 5.3% | own SLVT check |
-| pins, layers | south and west edges in spine order, M2 to M7 | 1.1's order and edges | 1.2's pins, same places | 1.2's order and edges | 1.4's pins, frozen | sign-off frozen, `make views_check` |
-| port budgets, uncertainty, derates | as specified | met; least margin 22.9 ps | met at 1.1 GHz; least margin 23.0 ps | met; least margin 20.1 ps | met; least margin 20.1 ps | sign-off sdc, constrained; `make port_timing` |
-| DRC, LVS | no error beyond a stock block's | clean | clean | clean | clean; own deck on 3 changed windows, no new marker | sign-off drc, lvs; `make spare_eco1_drc_windows` |
-| scan | 8 chains, 7 on clk and 1 on hclk, full scan | 701 and 702 flops on clk, 141 on hclk, flushed | the same lengths, own order, flushed | 715 and 716 on clk, 143 on hclk, spare flops included, flushed | 1.4's chains, flushed | own scan checks and flush |
-| spare field, reach | cluster table; every cell within 20 µm | none | none | 50 clusters, 800 cells; 17.56 µm | 5 cells of spare_c37 used, 795 as in 1.4; 17.56 µm | `make spare_inventory`, `spare_reach`, `spare_eco1_inventory` |
-| base layers, nets, masks | 1.4.1: 1.4's digest, only the change's nets, M1 to M4 and V1 to V3 | | | digest written | digest matched; 15 nets; M1 to M4, V1 to V3 | metal-only stage, sign-off frozen and goals |
-| control outputs after reset | never unknown | none unknown | none unknown | none unknown | none unknown | own four-state reset run |
-| cells | 40,000 planned at DEPTH 3 | 37,094 logic cells | 37,255 logic cells | 37,094 logic cells (1.2's netlist) | 1.4's cells | sign-off size |
+| compute clock, setup at SS and FF, func | slack >= 0 | +28.9 ps SS, +310.9 ps FF | +33.4 ps SS, +392.5 ps FF | +33.4 ps SS, +392.3 ps FF | +28.5 ps SS, +404.4 ps FF | sign-off slack |
+| setup in shift at 100 MHz, SS and FF | slack >= 0 | +4.81 ns, +5.38 ns | +4.85 ns, +5.39 ns | +4.85 ns, +5.39 ns | +4.81 ns, +5.37 ns | sign-off slack |
+| hold at SS and FF, func and shift | slack >= 0 | +36.0 ps SS, +13.4 ps FF | +30.0 ps SS, +12.0 ps FF | +30.0 ps SS, +12.0 ps FF | +31.2 ps SS, +13.6 ps FF | sign-off slack |
+| hold into gated registers, shift, FF | slack >= 0 | +13.8 ps | +13.7 ps | +13.7 ps | +15.0 ps | `make fast_gated_hold`, `spare_gated_hold`, `spare_eco1_gated_hold`, `d2_gated_hold` |
+| throughput | 4 samples per cycle | 4.000 (4.4 GS/s) | 4.000 (4.0 GS/s) | 4.000 (4.0 GS/s) | 4.000 (4.0 GS/s) | bench run workload, in sign-off |
+| latency, sample to result | at most 11 cycles, same in bypass | 5 (4.545 ns), 5 in bypass | 5, 5 in bypass | 5, 5 in bypass | 5, 5 in bypass | bench, gate simulation |
+| no step at shift 0 | 1.4.1 and 2.0: a valid block at shift 0 is skipped | step taken | step taken | skipped; fails on 1.4's netlist | skipped | bench run shift_zero, gate simulation, `make spare_eco1_bench_on_1.4` |
+| standard cells' power, SS, workload | 1.2, 1.4 and 1.4.1: at most 13.855 mW; 1.3 and 2.0: reported | 15.166 mW | 13.505 mW | 13.505 mW | 9.638 mW | sign-off power |
+| rank worst path S1 to S4, routed, SS | 60% of the period (600 ps, 545 ps) to the period | 662 to 749 ps | 703 to 817 ps | 703 to 817 ps | 718 to 825 ps | `make fast_checks`, `spare_checks`, `spare_eco1_checks`, `d2_checks` |
+| datapath register fanout | at most 16 | 10 | 10 placed, 12 routed | 12 routed | 13 routed | own fanout check |
+| outline | 1.5:1 within 0.5%, at most 18,650 µm² (2.0: 15,800 µm²) | 165.24 x 110.16 µm, 18,203 µm² | 166.05 x 110.70 µm, 18,382 µm² | 1.4's, frozen | 151.524 x 101.250 µm, 15,342 µm² | sign-off goals and frozen, own floorplan check |
+| utilization, placed and routed | 54% within one point | 53.29%, 54.95% | 53.20%, 54.82% | 54.82% routed | 53.14%, 54.74% | own utilization check |
+| static IR drop at SS, VDD and VSS | 3% per rail | 2.44%, 1.80% (SRAMs at 3.3 and 1.1 mW) | 2.27%, 2.15% | 2.27%, 2.15% | 2.34%, 2.94% | sign-off ir |
+| static IR drop at FF, VDD and VSS | 3% per rail | 1.16%, 1.23% | 0.99%, 1.17% | 0.99%, 1.17% | 1.04%, 1.02% | `make fast_ir_ff`, `spare_ir_ff`, `spare_eco1_ir_ff`, `d2_ir_ff` |
+| SLVT share | at most 32% of cells | 8.7% | 5.3% | 5.3% | 3.9% | own SLVT check |
+| pins, layers | south and west edges in spine order, M2 to M7 | 1.2's pins, same places | 1.2's order and edges | 1.4's pins, frozen | 1.4.1's order and edges, spread on the shorter die | sign-off frozen, `make views_check` |
+| port budgets, uncertainty, derates | as specified | met at 1.1 GHz; least margin 23.0 ps | met; least margin 20.1 ps | met; least margin 20.1 ps | met; least margin 22.5 ps | sign-off sdc, constrained; `make port_timing` |
+| DRC, LVS | no error beyond a stock block's | clean | clean | clean; own deck on 3 changed windows, no new marker | clean | sign-off drc, lvs; `make spare_eco1_drc_windows` |
+| scan | 8 chains, 7 on clk and 1 on hclk, full scan | 701 and 702 flops on clk, 141 on hclk, own order, flushed | 715 and 716 on clk, 143 on hclk, spare flops included, flushed | 1.4's chains, flushed | 522 and 523 on clk, 145 on hclk, spare flops included, flushed | own scan checks and flush |
+| spare field, reach | cluster table; every cell within 20 µm | none | 50 clusters, 800 cells; 17.56 µm | 5 cells of spare_c37 used, 795 as in 1.4; 17.56 µm | 44 clusters, 704 cells, each flop on its nearest registers' clock; 17.04 µm | `make spare_inventory`, `spare_reach`, `spare_eco1_inventory`, `d2_inventory_routed`, `d2_reach` |
+| base layers, nets, masks | 1.4.1: 1.4's digest, only the change's nets, M1 to M4 and V1 to V3 | | digest written | digest matched; 15 nets; M1 to M4, V1 to V3 | digest written (eco/nlc_d2.base) | metal-only stage, sign-off frozen and goals, `make d2_base_check` |
+| control outputs after reset | never unknown | none unknown | none unknown | none unknown | none unknown | own four-state reset runs, EVENTS and every register read |
+| cells | 40,000 planned at DEPTH 3, 27,000 at DEPTH 2 | 37,255 logic cells | 37,094 logic cells (1.2's netlist) | 1.4's cells | 26,189 logic cells | sign-off size |
 
-All figures of 1.4.1 are from the `make signoff` run at d299473, which
-reproduced the final DEFs of 1.0 to 1.4 (MD5 797de5c9, d9fbf86e, 27b0bf9e,
-77a4302a, 7ba38eef); those of the earlier releases are from the same run and
-equal their records. They rest on SRAM models that have a typical timing
-view and no power view of their own, so paths into the SRAMs, the power and
-the IR drop are estimates. The figures of 1.0 and 1.1 are in
-doc/release.rst, the levers tried for 1.3 in runs/speed_grade.rst, the
-spare field in runs/spare.rst, the metal-only change in runs/spare_eco1.rst
-and the trace of 1.4's hold buffers in runs/hold_buffers.rst.
+All figures of 1.3 to 2.0 are from the `make signoff` run at 129aa93,
+which reproduced the final DEFs of 1.0 to 1.4.1 (MD5 797de5c9, d9fbf86e,
+27b0bf9e, 77a4302a, 7ba38eef, d3ef4bf7) and wrote 2.0's (3a50fad2); the
+figures of the first six releases equal their records. They rest on SRAM
+models that have a typical timing view and no power view of their own, so
+paths into the SRAMs, the power and the IR drop are estimates. The figures
+of 1.0 to 1.2 are in doc/release.rst, the levers tried for 1.3 in
+runs/speed_grade.rst, the spare field in runs/spare.rst, the metal-only
+change in runs/spare_eco1.rst, the trace of 1.4's hold buffers in
+runs/hold_buffers.rst and the record of 2.0 in runs/d2.rst.
 
 What is open:
 
 - 1.2 and 1.3 keep the step at shift 0 and the interface description's
-  order of writes; 1.4.1 alone refuses it;
+  order of writes; 1.4.1 and 2.0 refuse it;
+- 2.0's VSS drop at SS is 2.94%, 0.06 points inside the limit: no row of
+  VSS feed points of the assumed chip grid crosses the estimator's
+  accumulator SRAM on the lower die (doc/integration.rst);
+- no metal-only change of 2.0 has been rehearsed on its base, though its
+  digest is written and `make d2_base_check` compares a rebuild with it;
 - the router does not hold the kit's parallel run rule of M4 to M7
   (M4.S.5), so the metal-only stage routes changed nets on M2 and M3, and a
   later change that needs M4 or above must pass the own DRC of its windows;
-- the two spare flops of `spare_c28` are on `clk` while their nearest
-  registers are on `hclk`; the inventory fails a used spare flop on the
-  wrong clock and only notes unused ones;
+- the two spare flops of 1.4's `spare_c28` are on `clk` while their nearest
+  registers are on `hclk`; 1.4's inventory fails a used spare flop on the
+  wrong clock and only notes unused ones, and 1.4 stays as released; 2.0
+  decides each cluster's clock on the detail-placed design and its inventory
+  fails any spare flop on the wrong clock;
 - the antenna check has nothing to judge on this kit, so the metal-only
   stage's antenna count of zero proves little;
 - the own DRC of changed windows reads the sign-off's window grid from its
   outputs, not its code;
 - 1.4's 245 hold buffers over 1.2 were traced (runs/hold_buffers.rst), 224
   of them to the lanes' coefficient transfers, whose gates 1.4's tree
-  splits one level higher; 1.4's base stays as released, and whether the
-  die or the spare field changed the tree was not tried;
+  splits one level higher; 1.4's base stays as released, and 2.0 keeps each
+  lane's gates below one last common buffer (21 buffers on those transfers);
 - 1.3's testbench patch was shown on 1.2's twelve runs at 1.0 ns, at four
   periods and on three planted faults, each run once; it assumes steady
   clocks, and a period of an odd number of ps can't be set
@@ -98,14 +105,15 @@ What is open:
 - clock gates in front of the SRAMs were built and measured for 1.2 (12.4 mW
   less in the model) but fail the equivalence proof against 1.1, so no
   release has them;
-- the sign-off's DRC runs on 41 of the die's 204 windows;
-- three mutants of 1.2 and of 1.4.1 survive with no effect at the ports, and
-  five branches of the estimator are hold arms that its gates never open
-  (tb/README.rst);
-- the sign-off takes at most twelve bench runs, so 1.4.1's run
+- the sign-off's DRC runs on 41 of the die's 204 windows, and on 36 of 176
+  for 2.0;
+- three mutants of 1.2, of 1.4.1 and of 2.0 survive with no effect at the
+  ports, and five branches of the estimator are hold arms that its gates
+  never open; 2.0 reaches 355 of its 361 branches (tb/README.rst);
+- the sign-off takes at most twelve bench runs, so 1.4.1's and 2.0's run
   `shift_zero` follows `calibration` in one run;
-- the four-state reset run does not read EVENTS, so it does not see 1.1's
-  event flops;
+- 2.0's replay bench reads signals inside the estimator to split its phases
+  and runs on the RTL only;
 - the estimator converges slowly, and a bus write to the capture profile's
   rows during a replay is stepped from the stored values (specification).
 
@@ -130,7 +138,11 @@ netlist again with its spare field. Release 1.4.1 changes the RTL, model,
 testbench and design description through eco/nlc_spare_eco1.patch, applied
 after 1.1's and 1.2's to a copy in build/nlc_spare_eco1/src, and its layout
 only through the change file eco/nlc_spare_eco1.change on 1.4's routed
-design.
+design. Release 2.0 changes the top module's default DEPTH to 2 and the
+design description's paths through eco/nlc_d2.patch, applied after 1.1's,
+1.2's and 1.4.1's to a copy in build/nlc_d2/src, and is synthesized and laid
+out anew with 1.4's flow and its own settings. The planned size at DEPTH 2
+is 27,000 cells.
 
 ## Use
 
@@ -157,7 +169,15 @@ measurements, the spare inventory on the stitched design, the reach check on
 the placed one, the proof of its placed netlist and `--early`. For release
 1.4.1 it applies its patch, runs the patched model's tests and `signoff run
 signoff/nlc_spare_eco1.toml --only lock,design,bench,mutants,coverage`; its
-layout needs 1.4's routed design, which CI does not build.
+layout needs 1.4's routed design, which CI does not build. For release 2.0
+it applies its patch after 1.4.1's, runs the model's tests and `signoff run
+signoff/nlc_d2.toml --only lock,design,bench,mutants,coverage`, synthesizes
+2.0 at DEPTH 2 and fails unless its netlist is at DEPTH 2 (and unless the
+same check refuses 1.2's netlist), places it with the spare stage and
+stitches its chains, and runs its own measurements, the spare inventory on
+the stitched design, the reach check on the placed one, the proof of its
+placed netlist and `--early`. Every target of 2.0 runs make again with
+`DEPTH=2` on its command line.
 
 `make gds` builds the routed 1.0 design and its GDS in build/nlc/ in about
 three minutes, `make eco_gds` the ECO of 1.1 on it in build/nlc_eco1/ in
@@ -169,15 +189,17 @@ eco/nlc_spare_rehearsal.change into build/nlc_spare_rehearsal/, and `make
 chain_gds` with eco/nlc_spare_chain.change into build/nlc_spare_chain/.
 `make spare_eco1_gds` runs it with eco/nlc_spare_eco1.change into
 build/nlc_spare_eco1/ in about two minutes after 1.4, which is release
-1.4.1. `make signoff` runs the whole sign-off of the six releases and of the
-rehearsals with every own measurement in about three hours (10,271 s at
-d299473). `make views` writes the
-hand-off views of 1.2 (GDS, LEF, Liberty and SPEF at SS and FF, netlist, an
-SDC for each mode and corner, pin order and scan-chain order) into
+1.4.1. `make d2_gds` builds release 2.0 in build/nlc_d2/ in about three
+minutes. `make signoff` runs the whole sign-off of the seven releases and of
+the rehearsals with every own measurement in about three and a quarter
+hours (11,585 s at 129aa93). `make views` writes the hand-off views of
+1.2 (GDS, LEF, Liberty and SPEF at SS and FF, netlist, an SDC for each
+mode and corner, pin order and scan-chain order) into
 build/nlc_lp/views/, `make views RELEASE=1.4.1` those of 1.4.1 into
 build/nlc_spare_eco1/views/, `RELEASE=1.4` those of 1.4 into
 build/nlc_spare/views/, `RELEASE=1.3` those of the 1.1 GHz grade into
-build/nlc_fast/views/, `RELEASE=1.1` and `RELEASE=1.0` those of the earlier
+build/nlc_fast/views/, `RELEASE=2.0` those of the DEPTH 2 derivative into
+build/nlc_d2/views/, `RELEASE=1.1` and `RELEASE=1.0` those of the earlier
 releases, and `make views_check` reads them back against the sign-off.
 build/ is best a link to a cache folder, since a run rebuilds only the
 stages whose inputs changed.
@@ -198,12 +220,12 @@ with NumPy.
 |---|---|
 | doc/ | specification, interface description, design review, integration notes, releases |
 | rtl/ | the Verilog of release 1.0, one module per file |
-| eco/ | the patches of release 1.1 (RTL, model, testbench, design description), release 1.2 (RTL), release 1.3 (design description, testbench) and release 1.4.1 (RTL, model, testbench, design description), the base digest of release 1.4, and the change files of 1.4.1 and of the two rehearsals |
-| tb/ | the self-checking top-level testbench, the scan and reset runs, and the clock gating testbench of 1.2 |
+| eco/ | the patches of release 1.1 (RTL, model, testbench, design description), release 1.2 (RTL), release 1.3 (design description, testbench), release 1.4.1 (RTL, model, testbench, design description) and release 2.0 (DEPTH, design description), the base digests of releases 1.4 and 2.0, and the change files of 1.4.1 and of the two rehearsals |
+| tb/ | the self-checking top-level testbench, the scan and reset runs, the reset run with register reads, the clock gating testbench of 1.2 and the replay bench of 2.0 |
 | model/ | the bit-exact reference model and its tests |
 | tests/cases/ | vectors written by model/make_vectors.py, and change files with one bad line each for the metal-only stage |
 | constraints/ | SDC for the modes func and shift, and func of the 1.1 GHz grade |
-| flow/ | one layout script per stage, settings, the own settings of 1.2, 1.3 and 1.4, 1.4's spare stage, the pin-order file, the ECO's stages and the metal-only stage's three sessions and splice |
+| flow/ | one layout script per stage, settings, the own settings of 1.2, 1.3, 1.4 and 2.0, 1.4's spare stage, 2.0's spare clock decision, the pin-order file, the ECO's stages and the metal-only stage's three sessions and splice |
 | scripts/ | own measurements on the placed and routed design |
 | tools/ | tool commands, synthesis script, hooks and tool notes |
 | signoff/ | sign-off configuration, locked limits and open items |
