@@ -23,7 +23,7 @@ from a clean checkout of 129aa93, with an empty build folder, rebuilt the
 seven releases and the two rehearsals of the metal-only stage in 11,585 s
 and gave SIGNOFF PASS for `nlc`, `nlc_eco1`, `nlc_lp`, `nlc_fast`,
 `nlc_spare`, `nlc_spare_eco1` and `nlc_d2`, the first six with their records
-unchanged and their final DEFs reproduced, with no pending row. Every own
+compared and their final DEFs reproduced, with no pending row. Every own
 measurement passed. `signoff run signoff/nlc_d2.toml --release` on the same
 build gave SIGNOFF PASS. 2.0 is 1.4.1's RTL at DEPTH 2 through
 eco/nlc_d2.patch, synthesized to 26,189 logic cells against 27,000 planned
