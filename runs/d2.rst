@@ -256,8 +256,9 @@ Trials of .ci/run, each in a clean clone with an empty environment
 on the machine: at f5b92a6, before 2.0, it passed in 1,132 s; at 6e29cc0,
 with 2.0's model, bench, synthesis at DEPTH 2 with the DEPTH check and its
 probe, placement with the spare stage, stitch, own checks, inventory, reach,
-proof and early sign-off, it passed in 1,390 s, 258 s more. The time of
-each step was not logged.
+proof and early sign-off, it passed in 1,390 s, 258 s more. A third trial
+at 747bc58, after the records and documents of the sign-off, passed in
+1,414 s. The time of each step was not logged.
 
 What failed or went unchecked
 -----------------------------
