@@ -218,6 +218,11 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench
 
+# wall time of each CI step, with its end time, in the CI log: $(1) step,
+# $(2) arguments of its make
+ci_step = @start=$$(date +%s); $(MAKE) $(2); status=$$?; \
+  echo "ci step [$(1)] exit $$status, $$(( $$(date +%s) - start )) s, ended $$(date -u +%T)"; exit $$status
+
 # the six releases' benches share no stamp, so they run side by side, as do
 # the layouts of 1.2, 1.3, 1.4 and 2.0 and the steps on them. 1.4 and 2.0 run
 # their flows through the stitch, so that their spare inventories read the
@@ -225,30 +230,30 @@ bench:
 # model and bench. 2.0's synthesized netlist must be at DEPTH 2, and the
 # depth check must refuse 1.2's netlist at DEPTH 3
 ci:
-	$(MAKE) model
-	$(MAKE) eco_model
-	$(MAKE) spare_eco1_model
-	$(MAKE) d2_model
-	$(MAKE) -j 6 --output-sync=target bench eco_bench lp_bench fast_bench spare_eco1_bench d2_bench
-	$(MAKE) detail
-	$(MAKE) checks
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) eco_equiv
-	$(MAKE) lp_equiv_rtl
-	$(MAKE) -j 3 --output-sync=target lp_detail fast_detail d2_synth
-	$(MAKE) d2_depth d2_depth_probe
-	$(MAKE) -j 2 --output-sync=target spare_stitch d2_stitch
-	$(MAKE) lp_checks
-	$(MAKE) fast_checks
-	$(MAKE) spare_checks
-	$(MAKE) d2_checks
-	$(MAKE) spare_inventory d2_inventory
-	$(MAKE) spare_reach CHECK_DB=$(SPARE_DIR)/6_dpl.odb
-	$(MAKE) d2_reach CHECK_DB=$(D2_DIR)/6_dpl.odb
-	$(MAKE) -j 2 --output-sync=target lp_equiv fast_equiv
-	$(MAKE) -j 2 --output-sync=target spare_equiv d2_equiv
-	$(MAKE) -j 4 --output-sync=target lp_early fast_early spare_early d2_early
+	$(call ci_step,model,model)
+	$(call ci_step,eco_model,eco_model)
+	$(call ci_step,spare_eco1_model,spare_eco1_model)
+	$(call ci_step,d2_model,d2_model)
+	$(call ci_step,bench eco_bench lp_bench fast_bench spare_eco1_bench d2_bench,-j 6 --output-sync=target bench eco_bench lp_bench fast_bench spare_eco1_bench d2_bench)
+	$(call ci_step,detail,detail)
+	$(call ci_step,checks,checks)
+	$(call ci_step,equiv,equiv)
+	$(call ci_step,early,early)
+	$(call ci_step,eco_equiv,eco_equiv)
+	$(call ci_step,lp_equiv_rtl,lp_equiv_rtl)
+	$(call ci_step,lp_detail fast_detail d2_synth,-j 3 --output-sync=target lp_detail fast_detail d2_synth)
+	$(call ci_step,d2_depth d2_depth_probe,d2_depth d2_depth_probe)
+	$(call ci_step,spare_stitch d2_stitch,-j 2 --output-sync=target spare_stitch d2_stitch)
+	$(call ci_step,lp_checks,lp_checks)
+	$(call ci_step,fast_checks,fast_checks)
+	$(call ci_step,spare_checks,spare_checks)
+	$(call ci_step,d2_checks,d2_checks)
+	$(call ci_step,spare_inventory d2_inventory,spare_inventory d2_inventory)
+	$(call ci_step,spare_reach,spare_reach CHECK_DB=$(SPARE_DIR)/6_dpl.odb)
+	$(call ci_step,d2_reach,d2_reach CHECK_DB=$(D2_DIR)/6_dpl.odb)
+	$(call ci_step,lp_equiv fast_equiv,-j 2 --output-sync=target lp_equiv fast_equiv)
+	$(call ci_step,spare_equiv d2_equiv,-j 2 --output-sync=target spare_equiv d2_equiv)
+	$(call ci_step,lp_early fast_early spare_early d2_early,-j 4 --output-sync=target lp_early fast_early spare_early d2_early)
 
 # hand-off views of a release's routed block: GDS, LEF, netlist, pin order and
 # scan chains, and Liberty, SPEF and the constraints of each mode at SS and FF.
