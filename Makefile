@@ -39,11 +39,13 @@ detail: $(BUILD_DIR)/6_dpl.odb
 
 # stamps
 # a stage is redone only when the content of its inputs or settings changes.
-# Each stamp holds their hashes and is rewritten only when they differ
+# Each stamp holds their hashes and is rewritten only when they differ. CI's
+# steps side by side check the same stamps, so each writes a file of its own
+# and renames it over the stamp
 define stamp
 @mkdir -p $(@D) $(LOG_DIR) $(REPORT_DIR)
-@{ printf '%s\n' $(2) "$(TOOL_VERSIONS)"; sha256sum $(1); } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.new.$$$$; { printf '%s\n' $(2) "$(TOOL_VERSIONS)"; sha256sum $(1); } > $$new && \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis
@@ -218,42 +220,60 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/bench
 
-# wall time of each CI step, with its end time, in the CI log: $(1) step,
-# $(2) arguments of its make
-ci_step = @start=$$(date +%s); $(MAKE) $(2); status=$$?; \
+# CI
+# The release copies are made first, so that no two steps make one. Every
+# other step then runs in a make of its own, side by side in one make, and
+# waits only for the step that builds the layout it reads. Steps that read a
+# layout check its stamps only, each into a file of its own. Each step keeps
+# the thread count of its targets. The benches with their mutants are the
+# longest chain, so the layout steps run at a lower priority and take the
+# cores that the benches leave idle. 1.4 and 2.0 run their flows through the
+# stitch, so that their spare inventories read the chains. 1.4.1's layout
+# needs 1.4's routed database, so CI runs only its model and bench. 2.0's synthesized netlist must be at DEPTH 2, and the
+# depth check must refuse 1.2's netlist at DEPTH 3
+CI_JOBS ?= 40
+CI_NICE ?= nice -n 10
+
+# wall time of a step, with its end time, in the CI log: $(1) step, $(2)
+# arguments of its make, $(3) command before the make
+ci_step = @start=$$(date +%s); $(3) $(MAKE) $(2); status=$$?; \
   echo "ci step [$(1)] exit $$status, $$(( $$(date +%s) - start )) s, ended $$(date -u +%T)"; exit $$status
 
-# the six releases' benches share no stamp, so they run side by side, as do
-# the layouts of 1.2, 1.3, 1.4 and 2.0 and the steps on them. 1.4 and 2.0 run
-# their flows through the stitch, so that their spare inventories read the
-# chains. 1.4.1's layout needs 1.4's routed database, so CI runs only its
-# model and bench. 2.0's synthesized netlist must be at DEPTH 2, and the
-# depth check must refuse 1.2's netlist at DEPTH 3
+CI_MODELS := model eco_model spare_eco1_model d2_model
+CI_BENCHES := bench eco_bench lp_bench fast_bench spare_eco1_bench d2_bench
+CI_LAYOUTS := detail lp_detail fast_detail spare_stitch d2_stitch
+CI_READERS := checks equiv early eco_equiv lp_equiv_rtl lp_checks lp_equiv lp_early fast_checks fast_equiv fast_early \
+  spare_checks spare_inventory spare_reach spare_equiv spare_early d2_depth d2_depth_probe d2_checks d2_inventory \
+  d2_reach d2_equiv d2_early
+CI_STEPS := $(addprefix ci-,$(CI_MODELS) $(CI_BENCHES) $(CI_LAYOUTS) $(CI_READERS))
+
+.PHONY: ci ci_steps $(CI_STEPS)
+
 ci:
-	$(call ci_step,model,model)
-	$(call ci_step,eco_model,eco_model)
-	$(call ci_step,spare_eco1_model,spare_eco1_model)
-	$(call ci_step,d2_model,d2_model)
-	$(call ci_step,bench eco_bench lp_bench fast_bench spare_eco1_bench d2_bench,-j 6 --output-sync=target bench eco_bench lp_bench fast_bench spare_eco1_bench d2_bench)
-	$(call ci_step,detail,detail)
-	$(call ci_step,checks,checks)
-	$(call ci_step,equiv,equiv)
-	$(call ci_step,early,early)
-	$(call ci_step,eco_equiv,eco_equiv)
-	$(call ci_step,lp_equiv_rtl,lp_equiv_rtl)
-	$(call ci_step,lp_detail fast_detail d2_synth,-j 3 --output-sync=target lp_detail fast_detail d2_synth)
-	$(call ci_step,d2_depth d2_depth_probe,d2_depth d2_depth_probe)
-	$(call ci_step,spare_stitch d2_stitch,-j 2 --output-sync=target spare_stitch d2_stitch)
-	$(call ci_step,lp_checks,lp_checks)
-	$(call ci_step,fast_checks,fast_checks)
-	$(call ci_step,spare_checks,spare_checks)
-	$(call ci_step,d2_checks,d2_checks)
-	$(call ci_step,spare_inventory d2_inventory,spare_inventory d2_inventory)
-	$(call ci_step,spare_reach,spare_reach CHECK_DB=$(SPARE_DIR)/6_dpl.odb)
-	$(call ci_step,d2_reach,d2_reach CHECK_DB=$(D2_DIR)/6_dpl.odb)
-	$(call ci_step,lp_equiv fast_equiv,-j 2 --output-sync=target lp_equiv fast_equiv)
-	$(call ci_step,spare_equiv d2_equiv,-j 2 --output-sync=target spare_equiv d2_equiv)
-	$(call ci_step,lp_early fast_early spare_early d2_early,-j 4 --output-sync=target lp_early fast_early spare_early d2_early)
+	$(call ci_step,sources,eco_src lp_src fast_src spare_eco1_src d2_src)
+	$(call ci_step,all steps side by side,-j $(CI_JOBS) --output-sync=target ci_steps)
+
+ci_steps: $(CI_STEPS)
+
+$(addprefix ci-,$(CI_MODELS) $(CI_BENCHES)): ci-%:
+	$(call ci_step,$*,$*)
+
+$(addprefix ci-,$(CI_LAYOUTS) $(filter-out spare_reach d2_reach,$(CI_READERS))): ci-%:
+	$(call ci_step,$*,$*,$(CI_NICE))
+
+ci-spare_reach:
+	$(call ci_step,spare_reach,spare_reach CHECK_DB=$(SPARE_DIR)/6_dpl.odb,$(CI_NICE))
+
+ci-d2_reach:
+	$(call ci_step,d2_reach,d2_reach CHECK_DB=$(D2_DIR)/6_dpl.odb,$(CI_NICE))
+
+# which layout each reader waits for. 1.4 is laid out from 1.2's synthesis,
+# and the depth probe reads it
+ci-checks ci-equiv ci-early: ci-detail
+ci-lp_equiv_rtl ci-lp_checks ci-lp_equiv ci-lp_early ci-spare_stitch ci-d2_depth_probe: ci-lp_detail
+ci-fast_checks ci-fast_equiv ci-fast_early: ci-fast_detail
+ci-spare_checks ci-spare_inventory ci-spare_reach ci-spare_equiv ci-spare_early: ci-spare_stitch
+ci-d2_depth ci-d2_checks ci-d2_inventory ci-d2_reach ci-d2_equiv ci-d2_early: ci-d2_stitch
 
 # hand-off views of a release's routed block: GDS, LEF, netlist, pin order and
 # scan chains, and Liberty, SPEF and the constraints of each mode at SS and FF.
