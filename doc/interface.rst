@@ -26,6 +26,10 @@ transfers, memory map, registers, fields and reset values are those of
 release 1.4.1, except that ID reads 0x4E4C0201 and that the profile numbers
 run to 63, one bank row to a lane (section Release 2.0).
 
+Release 2.0.1 is release 2.0 with one more sticky bit in EVENTS, which
+records a valid block skipped at shift 0 (section Release 2.0.1). Everything
+else seen here, ID included, is that of release 2.0.
+
 Ports
 -----
 
@@ -156,7 +160,8 @@ offset  name             access  reset       fields
 0x1C    EVENTS           RW1C    0x0         0 strobe_busy, 1 swap_in_capture,
                                              2 bypass_in_capture, 3 unclean_capture,
                                              4 reload_cancelled, 5 + i lane i
-                                             saturated (i = 0 to 3, release 1.1)
+                                             saturated (i = 0 to 3, release 1.1),
+                                             9 shift_zero_skip (release 2.0.1)
 ======  ===============  ======  ==========  ===========================================
 
 Field details:
@@ -263,6 +268,42 @@ the specification (section Release 2.0). Everything else that this
 description states for release 1.4.1 holds for 2.0, including the
 saturation events of release 1.1 and the skip of a valid block that ends at
 shift 0.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 adds EVENTS bit 9, which tells software that the estimator
+skipped a valid block because ESTIMATOR.shift read 0. The ports, pin order,
+bus transfers, memory map, results, latency of 5 cycles with and without
+correction, four samples a cycle, and every other register, field and reset
+value are those of release 2.0.
+
+======  ===============  ======  =====  ==========================================
+bit     name             access  reset  set by
+======  ===============  ======  =====  ==========================================
+9       shift_zero_skip  RW1C    0      a valid block that ends with CONTROL.adapt
+                                        set and ESTIMATOR.shift at 0
+======  ===============  ======  =====  ==========================================
+
+The bit is set in the ``clk`` cycle in which the estimator sets EST_STATUS.last
+block skipped for such a block, and it becomes visible in the same cycle as
+last block skipped. An invalid block sets last block skipped and raises the EVENTS bit of
+its reason, but not bit 9. A stepped block, at any shift from 1 to 45, and a
+block that ends with CONTROL.adapt clear never raise it. The table of
+section Registers for a valid block at shift 0 holds in 2.0.1 as well,
+except that the block raises EVENTS bit 9.
+
+A write of 1 to bit 9 clears it. A raise and a clear in the same ``clk``
+cycle leave the bit set, as for every EVENTS bit. Like the lane saturated
+bits, the bit is held on the free-running ``clk``, so its one-cycle raise is
+never lost, whether or not a bus transfer runs.
+
+``rst_n`` clears the bit, and no access completes while it acts, so the
+first access after the release reads 0. ``hresetn`` alone leaves it as it
+is (section Resets).
+
+ID reads 0x4E4C0201 in both releases, so no register tells 2.0 from 2.0.1.
+On release 2.0 bit 9 is not listed, so it reads 0 and ignores writes.
 
 Requests that meet
 ------------------

@@ -1295,6 +1295,54 @@ balanced within their clock and flushed, hold into every gated register in
 shift at FF, no unknown control output after reset, EVENTS included, clean
 DRC and LVS, and synthesized cells within 1.5 times the planned size.
 
+Release 2.0.1: shift-0 skip event
+---------------------------------
+
+Release 2.0.1 is a metal-only change of 2.0 on its spare cells, one spare
+flop among them. Its function differs from 2.0's in one EVENTS bit. A valid
+block that ends at shift 0 is skipped (section Release 1.4.1), and EST_STATUS
+and CAPTURE show such a skip only until the next block ends. 2.0.1 records
+it in the sticky bit 9 of EVENTS, ``shift_zero_skip``, RW1C with a reset
+value of 0.
+
+The bit is raised in the ``clk`` cycle in which the estimator sets
+EST_STATUS.last block skipped for a valid block, one that ends with
+CONTROL.adapt set, the capture valid and ESTIMATOR.shift at 0, and it is
+visible from the same cycle as last block skipped. An invalid block raises
+the bit of its reason and not bit 9, and a stepped block or a block that
+ends with adaptation disabled raises nothing. A write of 1 to bit 9 clears
+it, and a raise and a clear in the same cycle leave it set, as for every
+EVENTS bit. The compute reset clears it, and because no access completes
+while that reset is held, the first access after the release reads 0.
+``hresetn`` alone leaves it.
+
+Every other register, field and reset value, the results, the latency of 5
+cycles in both modes, the throughput of four samples a cycle, the ports, the
+pins and the memory map are those of 2.0. ID stays 0x4E4C0201, so no
+register tells 2.0 from 2.0.1, and bit 9 reads 0 on 2.0 (interface
+description, section Release 2.0.1).
+
+In ``nlc_estimator`` the new output ``valid_skip`` is the skip of section
+Release 1.4.1 taken with the capture's own ``capture_valid``, a gate with no
+register of its own. In ``nlc_regs`` the flop ``shift_zero_skip`` is placed beside the
+saturation event flops on the ungated ``clk``, with the same synchronous
+reset, and is loaded every cycle with hold, raise and clear. The clear is a
+register write to EVENTS with bit 9 of the data set, and bit 9 of the EVENTS
+read takes the flop. The raise lasts a single cycle and does not open the
+register clock gate, so the flop is kept off the gated register clock, as in
+section Saturation events, and the gate's enable stays as in 2.0. The top
+joins the two ports.
+
+The change is eco/nlc_d2_eco1.patch, which make applies after the patches of
+1.1, 1.2, 1.4.1 and 2.0 to a copy in build/nlc_d2_eco1/src. Its design
+description differs from 2.0's only in its paths, and the checks of bit 9
+run in ``shift_zero`` after ``calibration``, as listed in the testbench
+description. The reference model raises the bit when its estimator skips a
+valid block at shift 0, and clears it at a write of 1 to bit 9 and at the
+compute reset. The vectors in tests/cases are those of 2.0. The copy is
+synthesized with 2.0's script and settings, and the sign-off's equivalence
+check holds the metal-only layout to that netlist.
+
 RTL freeze
 ----------
 

@@ -107,6 +107,7 @@ module nlc_reset_events_tb;
       3: return "unclean_capture";
       4: return "reload_cancelled";
       5, 6, 7, 8: return $sformatf("lane %0d saturated", bit_index - 5);
+      9: return "shift_zero_skip";
       default: return "unused";
     endcase
   endfunction
