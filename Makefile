@@ -229,7 +229,8 @@ bench:
 # longest chain, so the layout steps run at a lower priority and take the
 # cores that the benches leave idle. 1.4 and 2.0 run their flows through the
 # stitch, so that their spare inventories read the chains. 1.4.1's layout
-# needs 1.4's routed database, so CI runs only its model and bench. 2.0's synthesized netlist must be at DEPTH 2, and the
+# needs 1.4's routed database, so CI runs only the models and benches of
+# 1.4.1 and 2.0.1. 2.0's synthesized netlist must be at DEPTH 2, and the
 # depth check must refuse 1.2's netlist at DEPTH 3
 CI_JOBS ?= 40
 CI_NICE ?= nice -n 10
@@ -239,8 +240,8 @@ CI_NICE ?= nice -n 10
 ci_step = @start=$$(date +%s); $(3) $(MAKE) $(2); status=$$?; \
   echo "ci step [$(1)] exit $$status, $$(( $$(date +%s) - start )) s, ended $$(date -u +%T)"; exit $$status
 
-CI_MODELS := model eco_model spare_eco1_model d2_model
-CI_BENCHES := bench eco_bench lp_bench fast_bench spare_eco1_bench d2_bench
+CI_MODELS := model eco_model spare_eco1_model d2_model d2_eco1_model
+CI_BENCHES := bench eco_bench lp_bench fast_bench spare_eco1_bench d2_bench d2_eco1_bench
 CI_LAYOUTS := detail lp_detail fast_detail spare_stitch d2_stitch
 CI_READERS := checks equiv early eco_equiv lp_equiv_rtl lp_checks lp_equiv lp_early fast_checks fast_equiv fast_early \
   spare_checks spare_inventory spare_reach spare_equiv spare_early d2_depth d2_depth_probe d2_checks d2_inventory \
@@ -250,7 +251,7 @@ CI_STEPS := $(addprefix ci-,$(CI_MODELS) $(CI_BENCHES) $(CI_LAYOUTS) $(CI_READER
 .PHONY: ci ci_steps $(CI_STEPS)
 
 ci:
-	$(call ci_step,sources,eco_src lp_src fast_src spare_eco1_src d2_src)
+	$(call ci_step,sources,eco_src lp_src fast_src spare_eco1_src d2_src d2_eco1_src)
 	$(call ci_step,all steps side by side,-j $(CI_JOBS) --output-sync=target ci_steps)
 
 ci_steps: $(CI_STEPS)
@@ -311,19 +312,23 @@ RELEASE_BUILD_2.0 := build/nlc_d2
 RELEASE_CHAINS_2.0 := build/nlc_d2/7_stitch.chains
 RELEASE_SIGNOFF_2.0 := $(SIGNOFF_OUT)/d2_full
 RELEASE_SETTINGS_2.0 := flow/d2_settings.tcl
+RELEASE_BUILD_2.0.1 := build/nlc_d2_eco1
+RELEASE_CHAINS_2.0.1 := build/nlc_d2/7_stitch.chains
+RELEASE_SIGNOFF_2.0.1 := $(SIGNOFF_OUT)/d2_eco1_full
+RELEASE_SETTINGS_2.0.1 := flow/d2_settings.tcl
 
 VIEWS_BUILD := $(RELEASE_BUILD_$(RELEASE))
 VIEWS_CHAINS := $(RELEASE_CHAINS_$(RELEASE))
 VIEWS_LOG_DIR := $(VIEWS_BUILD)/logs
 VIEWS_SETTINGS := $(RELEASE_SETTINGS_$(RELEASE))
-$(if $(VIEWS_BUILD),,$(error RELEASE=$(RELEASE) names no release; views are built for 1.0, 1.1, 1.2, 1.3, 1.4, 1.4.1 and 2.0))
+$(if $(VIEWS_BUILD),,$(error RELEASE=$(RELEASE) names no release; views are built for 1.0, 1.1, 1.2, 1.3, 1.4, 1.4.1, 2.0 and 2.0.1))
 
-# the views of 1.2, 1.3, 1.4 and 1.4.1 take their routed designs as they stand, since
+# the views of 1.2 to 2.0.1 take their routed designs as they stand, since
 # their layouts are rebuilt by runs of their own and a changed stamp would
 # start their stages here. The stream must then be no older than the database
 VIEWS_INPUTS := $(VIEWS_BUILD)/final.odb $(VIEWS_BUILD)/final.gds $(VIEWS_CHAINS)
 
-views: $(if $(filter 1.2 1.3 1.4 1.4.1 2.0,$(RELEASE)),,$(VIEWS_INPUTS)) flow/views.tcl
+views: $(if $(filter 1.2 1.3 1.4 1.4.1 2.0 2.0.1,$(RELEASE)),,$(VIEWS_INPUTS)) flow/views.tcl
 	@for file in $(VIEWS_INPUTS); do [ -s $$file ] || { echo "views: $$file is missing" >&2; exit 1; }; done
 	@[ ! $(VIEWS_BUILD)/final.odb -nt $(VIEWS_BUILD)/final.gds ] || { echo "views: $(VIEWS_BUILD)/final.gds is older than final.odb" >&2; exit 1; }
 	rm -rf $(VIEWS_BUILD)/views
@@ -334,8 +339,9 @@ views: $(if $(filter 1.2 1.3 1.4 1.4.1 2.0,$(RELEASE)),,$(VIEWS_INPUTS)) flow/vi
 # own read-back of a release's views, against the sign-off of the same layout.
 # Those of 1.1 are also held to the outline and pins of 1.0, those of 1.2, on
 # an outline of its own, to the ports and pin order of 1.1, those of 1.3
-# and 1.4 to the ports and pin order of 1.2, and those of 1.4.1 to the
-# outline and pins of 1.4
+# and 1.4 to the ports and pin order of 1.2, those of 1.4.1 to the outline
+# and pins of 1.4, those of 2.0 to the pin order of 1.4.1, and those of 2.0.1
+# to the outline and pins of 2.0
 SIGNOFF_REPORT ?= $(RELEASE_SIGNOFF_$(RELEASE))/report.json
 RELEASE_BASE_1.1 := $(RELEASE_BUILD_1.0)/final.def
 RELEASE_KEEP_1.1 := outline
@@ -349,6 +355,8 @@ RELEASE_BASE_1.4.1 := $(RELEASE_BUILD_1.4)/final.def
 RELEASE_KEEP_1.4.1 := outline
 RELEASE_BASE_2.0 := $(RELEASE_BUILD_1.4.1)/final.def
 RELEASE_KEEP_2.0 := pin_order
+RELEASE_BASE_2.0.1 := $(RELEASE_BUILD_2.0)/final.def
+RELEASE_KEEP_2.0.1 := outline
 VIEWS_BASE_DEF := $(RELEASE_BASE_$(RELEASE))
 VIEWS_BASE_KEEP := $(RELEASE_KEEP_$(RELEASE))
 
@@ -1272,18 +1280,24 @@ METAL_INPUTS = $(SPARE_DIR)/final.odb $(SPARE_BASE) $(METAL_SCRIPTS) $(SPARE_STA
   constraints/nlc_shift.sdc $(SDC_ARRIVAL)
 
 define metal_stage
+$(call metal_stage_on,$(1),$(2),$(3),$(SPARE_DIR),$(SPARE_BASE))
+endef
+
+# the same on another base: $(4) folder of the routed base, $(5) its digest
+define metal_stage_on
 @mkdir -p $(2)/logs $(2)/reports
 rm -f $(2)/final.odb $(2)/final.def
-METAL_START=$(SPARE_DIR)/final.odb METAL_CHANGE=$(1) METAL_OUT=$(2) METAL_BASE=$(SPARE_BASE) \
+METAL_START=$(4)/final.odb METAL_CHANGE=$(1) METAL_OUT=$(2) METAL_BASE=$(5) \
   $(call run_pnr,flow/metal_eco.tcl,$(2)/logs/metal_eco.log)
 METAL_OUT=$(2) $(call run_pnr,flow/metal_route.tcl,$(2)/logs/metal_route.log)
 python3 flow/metal_splice.py $(2)/edits.def $(2)/reports/scratch.def $(2)/reports/touched.txt $(2)/reports/spliced.def
-METAL_START=$(SPARE_DIR)/final.odb METAL_OUT=$(2) METAL_BASE=$(SPARE_BASE) METAL_RELEASE=$(3) \
+METAL_START=$(4)/final.odb METAL_OUT=$(2) METAL_BASE=$(5) METAL_RELEASE=$(3) \
   $(call run_pnr,flow/metal_final.tcl,$(2)/logs/metal_final.log)
 @grep -E '^(metal_eco: |MISS )' $(2)/logs/metal_final.log
 endef
 
-# a metal-only database's stream and netlist: $(1) folder
+# a metal-only database's stream and netlist: $(1) folder, $(2) settings of
+# its base, 1.4's unless given
 define metal_views
 $(1)/final_gds.stamp: $(1)/final.odb flow/gds.py FORCE
 	$$(call stamp,$(1)/final.def $(1)/final.views flow/gds.py $$(TECHNOLOGY_FILE),$$(shell klayout -v))
@@ -1296,7 +1310,7 @@ $(1)/final.v: $(1)/final.odb flow/final_netlist.tcl $$(SETTINGS)
 	$$(call run_pnr,flow/final_netlist.tcl,$(1)/logs/final_netlist.log)
 
 $(1)/final.stamp $(1)/final.odb $(1)/final_gds.stamp $(1)/final.gds $(1)/final.v: BUILD_DIR = $(1)
-$(1)/final.odb $(1)/final.v: RELEASE_SETTINGS = $$(SPARE_SETTINGS)
+$(1)/final.odb $(1)/final.v: RELEASE_SETTINGS = $(if $(2),$(2),$$(SPARE_SETTINGS))
 endef
 
 # the rehearsal of a metal-only change on a copy of 1.4's routed design, with
@@ -1844,10 +1858,20 @@ d2_inventory_probe:
 	  clock_misses=$$(grep -Ec '^miss: .*(is clocked from|split evenly)' $(D2_PROBE_DIR)/named_2.0_spare_inventory.log); \
 	  [ $$status -eq 1 ] && [ $$misses -gt 0 ] && [ $$misses -eq $$clock_misses ]
 
+D2_ECO1 := nlc_d2_eco1
+D2_ECO1_PATCH := eco/$(D2_ECO1).patch
+D2_ECO1_CONFIG := signoff/$(D2_ECO1).toml
+D2_ECO1_CHANGE := eco/$(D2_ECO1).change
+D2_ECO1_FLAG := spare_c25_flop_0
+
 D2_TARGETS := d2_src d2_model d2_bench d2_synth d2_depth d2_floorplan d2_place d2_detail d2_stitch d2_cts d2_grt \
   d2_final d2_gds d2_netlist d2_checks d2_clock_skew d2_gated_hold d2_inventory d2_inventory_routed d2_reach \
   d2_scan_flush d2_reset_xprop d2_reset_events d2_early d2_equiv d2_power d2_feed_points d2_ir_ff d2_images d2_base d2_base_check \
-  d2_hold_trace d2_hold_classes d2_replay signoff_2.0 $(addprefix d2_,$(CHECKS))
+  d2_hold_trace d2_hold_classes d2_replay signoff_2.0 $(addprefix d2_,$(CHECKS)) \
+  d2_eco1_src d2_eco1_synth d2_eco1_final d2_eco1_gds d2_eco1_netlist d2_eco1_model d2_eco1_bench d2_eco1_bench_on_2.0 \
+  d2_eco1_checks d2_eco1_clock_skew d2_eco1_gated_hold d2_eco1_reach d2_eco1_inventory d2_eco1_fault_probes \
+  d2_eco1_scan_flush d2_eco1_reset_xprop d2_eco1_reset_events d2_eco1_reset_events_probe d2_eco1_equiv_final \
+  d2_eco1_power d2_eco1_ir_ff d2_eco1_drc_windows signoff_2.0.1 $(addprefix d2_eco1_,$(CHECKS))
 
 .PHONY: $(D2_TARGETS)
 
@@ -2084,4 +2108,198 @@ signoff_2.0: d2_src d2_gds d2_netlist d2_images
 	signoff run $(D2_CONFIG) $(D2_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/d2_full; \
 	status=$$?; $(MAKE) d2_ir_ff d2_power && $(MAKE) views_check port_timing RELEASE=2.0 && exit $$status
 
+
+# release 2.0.1: 2.0 changed in metal on its spare cells, a flop among them,
+# so that EVENTS bit 9 records a valid block skipped at shift 0. Its patch
+# applies after 2.0's to a copy of its own, whose RTL is synthesized at
+# DEPTH 2 for the equivalence proof of the metal-only layout
+D2_ECO1_DIR := build/$(D2_ECO1)
+D2_ECO1_SRC := $(D2_ECO1_DIR)/src
+D2_ECO1_RTL = $(sort $(wildcard $(D2_ECO1_SRC)/rtl/*.v))
+D2_ECO1_CHECK_ENV := BUILD_DIR=$(D2_ECO1_DIR) CHECK_DB=$(D2_ECO1_DIR)/final.odb CHECK_RELEASE=2.0.1 \
+  RELEASE_SETTINGS=$(D2_SETTINGS) CHECK_CHAINS=$(D2_DIR)/7_stitch.chains
+
+d2_eco1_src: $(D2_ECO1_SRC)/design.json
+d2_eco1_synth: $(D2_ECO1_DIR)/1_synth.v
+d2_eco1_final: $(D2_ECO1_DIR)/final.odb
+d2_eco1_gds: $(D2_ECO1_DIR)/final.gds
+d2_eco1_netlist: $(D2_ECO1_DIR)/final.v
+
+$(D2_ECO1_DIR)/src.stamp: $(ECO_PATCH) $(LP_PATCH) $(SPARE_ECO1_PATCH) $(D2_PATCH) $(D2_ECO1_PATCH) $(ECO_BASE) FORCE
+	$(call stamp,$(ECO_PATCH) $(LP_PATCH) $(SPARE_ECO1_PATCH) $(D2_PATCH) $(D2_ECO1_PATCH) $(ECO_BASE))
+
+$(D2_ECO1_SRC)/design.json: $(D2_ECO1_DIR)/src.stamp
+	rm -rf $(D2_ECO1_SRC)
+	mkdir -p $(D2_ECO1_SRC)
+	cp -r rtl tb model tests design.json $(D2_ECO1_SRC)/
+	patch -p1 -s -d $(D2_ECO1_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -p1 -s -d $(D2_ECO1_SRC) --no-backup-if-mismatch < $(LP_PATCH)
+	patch -p1 -s -d $(D2_ECO1_SRC) --no-backup-if-mismatch < $(SPARE_ECO1_PATCH)
+	patch -p1 -s -d $(D2_ECO1_SRC) --no-backup-if-mismatch < $(D2_PATCH)
+	patch -p1 -s -d $(D2_ECO1_SRC) --no-backup-if-mismatch < $(D2_ECO1_PATCH)
+
+# model tests and bench, mutants and coverage of the 2.0.1 copy
+d2_eco1_model: $(D2_ECO1_SRC)/design.json
+	python3 -m unittest discover -s $(D2_ECO1_SRC)/model -p 'test_*.py'
+
+d2_eco1_bench: $(D2_ECO1_SRC)/design.json
+	signoff run $(D2_ECO1_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/d2_eco1_bench
+
+# synthesis of the 2.0.1 copy at DEPTH 2, for the proofs and files.synth
+$(D2_ECO1_DIR)/1_synth.stamp $(D2_ECO1_DIR)/1_synth.v: RTL_FILES = $(D2_ECO1_RTL)
+
+$(D2_ECO1_DIR)/1_synth.stamp: $(D2_ECO1_SRC)/design.json $(SDC_FILE) tools/synth.tcl FORCE
+	$(depth_2_only)
+	$(call stamp,$(RTL_FILES) $(SDC_FILE) $(SDC_ARRIVAL) tools/synth.tcl,DEPTH=$(DEPTH) SYNTH_EFFORT=$(SYNTH_EFFORT))
+
+$(D2_ECO1_DIR)/1_synth.v: $(D2_ECO1_DIR)/1_synth.stamp
+	@mkdir -p $(D2_ECO1_DIR)/logs $(D2_ECO1_DIR)/reports
+	$(call run_synth,$@,$(D2_ECO1_DIR)/reports/1_synth,$(D2_ECO1_DIR)/logs/1_synth.log)
+
+# the run shift_zero of the 2.0.1 testbench on 2.0's routed netlist, whose
+# EVENTS bit 9 reads 0, and on the 2.0.1 RTL. It passes only when the netlist
+# fails at the first raise and the RTL passes. The netlist is taken as it
+# stands, since its stamp would otherwise start 2.0's layout
+D2_ECO1_PROBE := $(D2_ECO1_DIR)/bench_on_2.0
+D2_ECO1_UNRAISED ?= a valid block at shift 0 after reset: last block skipped read set before shift_zero_skip
+
+d2_eco1_bench_on_2.0: $(D2_ECO1_SRC)/design.json
+	@[ -s $(D2_DIR)/final.v ] || { echo "d2_eco1_bench_on_2.0: $(D2_DIR)/final.v is missing" >&2; exit 1; }
+	$(call build_bench,$(D2_ECO1_RTL),$(D2_ECO1_SRC)/tb,$(D2_ECO1_PROBE)/rtl)
+	$(call build_bench,$(D2_DIR)/final.v,$(D2_ECO1_SRC)/tb,$(D2_ECO1_PROBE)/final)
+	python3 scripts/bench_runs.py --run +test=shift_zero --expect pass \
+	  --bench 2.0.1_rtl=$(D2_ECO1_PROBE)/rtl/obj/bench --work $(D2_ECO1_PROBE)/runs_rtl \
+	  --table $(D2_ECO1_PROBE)/rtl.txt --title "run shift_zero of the 2.0.1 testbench on the 2.0.1 RTL (make d2_eco1_bench_on_2.0)"
+	python3 scripts/bench_runs.py --run +test=shift_zero --expect 'fail:$(D2_ECO1_UNRAISED)' \
+	  --bench 2.0_routed=$(D2_ECO1_PROBE)/final/obj/bench --work $(D2_ECO1_PROBE)/runs_final \
+	  --table $(D2_ECO1_PROBE)/final.txt --title "run shift_zero of the 2.0.1 testbench on 2.0's routed netlist (make d2_eco1_bench_on_2.0)"
+
+# the metal-only layout of 2.0.1: 2.0's routed database with the change
+# eco/nlc_d2_eco1.change wired in by the metal-only stage
+D2_METAL_INPUTS = $(D2_DIR)/final.odb $(D2_BASE) $(METAL_SCRIPTS) $(D2_STAGE_SETTINGS) $(SDC_FILE) \
+  constraints/nlc_shift.sdc $(SDC_ARRIVAL)
+
+$(D2_ECO1_DIR)/final.stamp: $(D2_METAL_INPUTS) $(D2_ECO1_CHANGE) FORCE
+	$(call stamp,$(D2_METAL_INPUTS) $(D2_ECO1_CHANGE))
+
+$(D2_ECO1_DIR)/final.odb: $(D2_ECO1_DIR)/final.stamp
+	$(call metal_stage_on,$(D2_ECO1_CHANGE),$(D2_ECO1_DIR),2.0.1,$(D2_DIR),$(D2_BASE))
+
+$(eval $(call metal_views,$(D2_ECO1_DIR),$(D2_SETTINGS)))
+
+# own measurements of 2.0.1 on its routed database, with 2.0's rules, chain
+# table and die bound
+D2_ECO1_CHECKS := $(addprefix d2_eco1_,$(CHECKS))
+.PHONY: $(D2_ECO1_CHECKS)
+
+d2_eco1_checks: $(D2_ECO1_CHECKS)
+
+$(D2_ECO1_CHECKS): d2_eco1_%: $(D2_ECO1_DIR)/final.odb
+	@$(D2_ECO1_CHECK_ENV) $(call run_check,scripts/$*.tcl,$(D2_ECO1_DIR)/logs/$*.log)
+
+d2_eco1_clock_skew: $(D2_ECO1_DIR)/final.odb
+	@$(D2_ECO1_CHECK_ENV) $(call run_check,scripts/clock_skew.tcl,$(D2_ECO1_DIR)/logs/clock_skew.log)
+
+d2_eco1_gated_hold: $(D2_ECO1_DIR)/final.odb
+	@$(D2_ECO1_CHECK_ENV) $(call run_check,scripts/gated_hold.tcl,$(D2_ECO1_DIR)/logs/gated_hold.log)
+
+d2_eco1_reach: $(D2_ECO1_DIR)/final.odb
+	@$(D2_ECO1_CHECK_ENV) $(call run_check,scripts/spare_reach.tcl,$(D2_ECO1_DIR)/logs/spare_reach.log)
+
+# spare inventory of 2.0.1 against 2.0's rebuilt DEF once it matches the
+# digest, and its fault probes
+D2_METAL_INVENTORY_ENV = BUILD_DIR=$(D2_DIR) RELEASE_SETTINGS=$(D2_SETTINGS) CHECK_BASE=$(D2_BASE) CHECK_BASE_DEF=$(D2_DIR)/final.def
+
+d2_eco1_inventory: $(D2_ECO1_DIR)/final.odb
+	$(call metal_inventory,$(D2_ECO1_DIR)/final.odb,$(D2_ECO1_CHANGE),2.0.1,$(D2_ECO1_DIR)/logs/spare_inventory.log)
+
+d2_eco1_fault_probes: $(D2_ECO1_DIR)/final.odb
+	$(call metal_probe,unnamed_used,$(D2_ECO1_DIR)/final.odb,$(D2_ECO1_CHANGE),2.0.1,$(D2_ECO1_DIR)/faults,is not named in)
+	$(call metal_probe,retied,$(D2_ECO1_DIR)/final.odb,$(D2_ECO1_CHANGE),2.0.1,$(D2_ECO1_DIR)/faults,moved from [^ ]+_high to [^ ]+_low)
+
+d2_eco1_inventory d2_eco1_fault_probes: METAL_INVENTORY_ENV = $(D2_METAL_INVENTORY_ENV)
+
+# scan and reset testbenches of 2.0.1's copy on its routed netlist, with
+# 2.0's chains, and the four-state reset run with register reads
+D2_ECO1_SIM_DIR := $(D2_ECO1_DIR)/sim
+
+$(D2_ECO1_SIM_DIR)/scan_chains.svh: $(D2_DIR)/7_stitch.chains
+	$(call scan_chain_header,$<)
+
+d2_eco1_scan_flush: $(D2_ECO1_DIR)/final.v $(D2_ECO1_SRC)/design.json $(CELL_MODELS) $(D2_ECO1_SIM_DIR)/scan_chains.svh
+	$(call run_gate_sim,nlc_scan_tb,$(CELL_MODELS) $(SRAM_MODELS) $(D2_ECO1_DIR)/final.v $(D2_ECO1_SRC)/tb/nlc_scan_tb.sv,+incdir+$(D2_ECO1_SIM_DIR) $(SIM_PLUSARGS),flush,$(D2_ECO1_DIR)/logs/scan_flush.log)
+
+d2_eco1_reset_xprop: $(D2_ECO1_DIR)/final.v $(D2_ECO1_SRC)/design.json $(CELL_MODELS)
+	$(call run_gate_sim,nlc_reset_tb,$(CELL_MODELS) $(SRAM_MODELS) $(D2_ECO1_DIR)/final.v $(D2_ECO1_SRC)/tb/nlc_reset_tb.sv,$(SIM_PLUSARGS),xprop,$(D2_ECO1_DIR)/logs/reset_xprop.log)
+
+d2_eco1_reset_events: $(RESET_EVENTS_TB) $(CELL_MODELS)
+	$(call reset_events,$(D2_ECO1_DIR)/final.v,$(D2_ECO1_DIR),+depth=2)
+
+# the spare flop that holds EVENTS bit 9 with its D input cut must fail the
+# reset run and name the bit
+d2_eco1_reset_events_probe: $(RESET_EVENTS_TB) $(CELL_MODELS)
+	$(call reset_events_probe,shift_zero_skip,$(D2_ECO1_DIR)/final.v,$(D2_ECO1_FLAG),EVENTS bit 9 (shift_zero_skip) reads x)
+
+d2_eco1_reset_events_probe: RESET_EVENTS_PROBE_DIR = $(D2_ECO1_DIR)/reset_events_probe
+d2_eco1_reset_events_probe: SIM_PLUSARGS += +depth=2
+
+# proof of the metal-only netlist against the patched RTL, before the
+# sign-off, in a make of its own like 1.4.1's
+.PHONY: d2_eco1_proof
+
+d2_eco1_equiv_final: $(D2_ECO1_DIR)/final.v $(D2_ECO1_SRC)/design.json
+	@mkdir -p $(D2_ECO1_DIR)/final_proof
+	$(MAKE) d2_eco1_proof PROOF_NETLIST=$(D2_ECO1_DIR)/final.v PROOF_DIR=$(D2_ECO1_DIR)/final_proof
+
+d2_eco1_proof: RTL_FILES = $(D2_ECO1_RTL)
+
+d2_eco1_proof:
+	$(call run_equiv,$(PROOF_NETLIST),$(PROOF_DIR),$(PROOF_DIR)/equiv.log)
+
+# own power breakdown and static drop at FF of 2.0.1, on its sign-off's
+# activity
+D2_ECO1_ACTIVITY ?= $(SIGNOFF_OUT)/d2_eco1_full/activity/activity.tcl
+
+d2_eco1_power:
+	@mkdir -p $(D2_ECO1_DIR)/logs
+	@$(D2_ECO1_CHECK_ENV) POWER_CONFIG=$(D2_ECO1_CONFIG) POWER_ACTIVITY=$(D2_ECO1_ACTIVITY) $(call run_check,scripts/power.tcl,$(D2_ECO1_DIR)/logs/power.log)
+
+d2_eco1_ir_ff:
+	@mkdir -p $(D2_ECO1_DIR)/logs
+	@$(D2_ECO1_CHECK_ENV) IR_CONFIG=$(D2_ECO1_CONFIG) IR_ACTIVITY=$(D2_ECO1_ACTIVITY) $(call run_check,scripts/ir_ff.tcl,$(D2_ECO1_DIR)/logs/ir_ff.log)
+
+# own DRC of every window that holds a changed shape, the drawn ones too
+d2_eco1_drc_windows: scripts/drc_windows.py
+	@mkdir -p $(DRC_WINDOWS_OUT)
+	@$(DRC_WINDOWS) --all-windows $(D2_DIR)/final.gds $(D2_ECO1_DIR)/final.gds $(SIGNOFF_OUT)/d2_eco1_full/drc nlc \
+	  $(D2_ECO1_DIR)/drc_windows > $(DRC_WINDOWS_OUT)/d2_eco1.log 2>&1; status=$$?; \
+	  cat $(DRC_WINDOWS_OUT)/d2_eco1.log; exit $$status
+
+# picture of 2.0.1's routed design with the spares that it uses marked
+doc/images/nlc_d2_eco1_routed.png: $(D2_ECO1_DIR)/final.odb scripts/image_eco.tcl
+	@{ echo 'instance'; grep -oE '^(connect|net) spare_c[0-9]+_[a-z0-9]+_[0-9]+' $(D2_ECO1_CHANGE) | awk '{ print $$2 }' | sort -u; } > $(D2_ECO1_DIR)/used_spares.txt
+	IMAGE_DEF=$(D2_ECO1_DIR)/final.def IMAGE_CELLS=$(D2_ECO1_DIR)/used_spares.txt IMAGE_LABEL="spare cells wired in by release 2.0.1" \
+	  IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/image_eco.tcl > $(D2_ECO1_DIR)/logs/image_eco.log 2>&1 || { tail -20 $(D2_ECO1_DIR)/logs/image_eco.log; exit 1; }
+
+# the 2.0.1 part of make signoff: the stage on the rebuilt 2.0 after its
+# digest matched, the proof, the own measurements and simulations, and the
+# sign-off, whose activity the drop at FF and the power breakdown then take
+D2_ECO1_SIGNOFF_ARGS ?=
+
+signoff_2.0.1: d2_gds d2_eco1_src
+	$(MAKE) d2_base_check
+	$(MAKE) d2_eco1_gds $(D2_ECO1_DIR)/final.v d2_eco1_synth doc/images/nlc_d2_eco1_routed.png
+	$(MAKE) d2_eco1_equiv_final
+	$(MAKE) views RELEASE=2.0.1
+	$(MAKE) d2_eco1_checks d2_eco1_inventory d2_eco1_reach d2_eco1_fault_probes
+	$(MAKE) d2_eco1_clock_skew d2_eco1_gated_hold d2_eco1_scan_flush d2_eco1_reset_xprop d2_eco1_reset_events d2_eco1_reset_events_probe
+	$(MAKE) d2_eco1_bench_on_2.0
+	signoff run $(D2_ECO1_CONFIG) $(D2_ECO1_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/d2_eco1_full; \
+	status=$$?; $(MAKE) d2_eco1_drc_windows d2_eco1_ir_ff d2_eco1_power && \
+	  $(MAKE) views_check port_timing RELEASE=2.0.1 && exit $$status
+
 endif
+
+# drop of 1.3, 1.4.1 and 2.0 at every phase of the chip's strap grid
+-include strap_phase.mk

@@ -112,7 +112,7 @@ if {[llength $strays]} {
 }
 
 set file [open $out/reports/metal_eco.rerouted w]
-puts $file "net\tkind\tlayers_1.4\tlayers_changed\tshapes_1.4\tkept\tremoved\tadded"
+puts $file "net\tkind\tlayers_base\tlayers_changed\tshapes_base\tkept\tremoved\tadded"
 foreach item $rerouted {
   lassign $item name kind old_layers layers shapes kept removed added
   puts $file "$name\t$kind\t[join $old_layers { }]\t[join $layers { }]\t$shapes\t$kept\t$removed\t$added"

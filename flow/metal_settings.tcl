@@ -1,4 +1,4 @@
-# metal-only changes on 1.4
+# metal-only changes on 1.4 and 2.0
 # a change may take the masks M1 to M4 and V1 to V3, and the wires of every
 # other net are held. The changed nets are routed on M2 and M3 only, because
 # the kit's deck asks a parallel run of 44 nm or none between wires on

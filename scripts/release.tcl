@@ -29,7 +29,8 @@ proc database_release {block} {
 # clock gates, its functional constraints, the release whose chain table in
 # the specification it keeps and the locked limits that bound its die. A
 # release missing here has none of them, so every check fails it. 1.4.1
-# changes 1.4 in metal alone, so it keeps 1.4's cells, chains and rules
+# changes 1.4 in metal alone, so it keeps 1.4's cells, chains and rules, and
+# 2.0.1 keeps 2.0's likewise
 set release_table {
   1.0 {1.0 constraints/nlc_func.sdc 1.0 signoff/nlc.limits.toml}
   1.1 {1.1 constraints/nlc_func.sdc 1.1 signoff/nlc.limits.toml}
@@ -38,6 +39,7 @@ set release_table {
   1.4 {1.2 constraints/nlc_func.sdc 1.4 signoff/nlc.limits.toml}
   1.4.1 {1.2 constraints/nlc_func.sdc 1.4 signoff/nlc.limits.toml}
   2.0 {1.2 constraints/nlc_func.sdc 2.0 signoff/nlc_d2.limits.toml}
+  2.0.1 {1.2 constraints/nlc_func.sdc 2.0 signoff/nlc_d2.limits.toml}
 }
 
 proc release_netlist {release} {
