@@ -375,14 +375,15 @@ port_timing:
 
 # the whole sign-off, outside CI: 1.0's routed design and then the ECO's on
 # it, 1.2, 1.3, 1.4 with the metal-only rehearsal on it, 1.4.1, the
-# metal-only change on 1.4, and 2.0, the DEPTH 2 derivative, the own
+# metal-only change on 1.4, 2.0, the DEPTH 2 derivative, and 2.0.1, the
+# metal-only change on 2.0, the own
 # measurements on each, and the sign-off command at each configuration. ir_ff
 # takes the workload's activity from each sign-off's power check, and the
 # views are read back against its report. SIGNOFF_ARGS=--record renews 1.0's
 # figures in runs/signoff.csv, ECO_SIGNOFF_ARGS those of the ECO,
 # LP_SIGNOFF_ARGS those of 1.2, FAST_SIGNOFF_ARGS those of 1.3,
-# SPARE_SIGNOFF_ARGS those of 1.4, SPARE_ECO1_SIGNOFF_ARGS those of 1.4.1 and
-# D2_SIGNOFF_ARGS those of 2.0
+# SPARE_SIGNOFF_ARGS those of 1.4, SPARE_ECO1_SIGNOFF_ARGS those of 1.4.1,
+# D2_SIGNOFF_ARGS those of 2.0 and D2_ECO1_SIGNOFF_ARGS those of 2.0.1
 ECO_SIGNOFF_ARGS ?=
 LP_SIGNOFF_ARGS ?=
 
@@ -391,7 +392,9 @@ LP_SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) signoff_1.0; base=$$?; $(MAKE) signoff_1.1; eco=$$?; $(MAKE) signoff_1.2; lp=$$?; $(MAKE) signoff_1.3; fast=$$?; \
 	  $(MAKE) signoff_rehearsal; spare=$$?; $(MAKE) signoff_1.4.1; metal=$$?; $(MAKE) signoff_2.0; depth=$$?; \
-	  [ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$lp -eq 0 ] && [ $$fast -eq 0 ] && [ $$spare -eq 0 ] && [ $$metal -eq 0 ] && [ $$depth -eq 0 ]
+	  $(MAKE) signoff_2.0.1; depth_metal=$$?; \
+	  [ $$base -eq 0 ] && [ $$eco -eq 0 ] && [ $$lp -eq 0 ] && [ $$fast -eq 0 ] && [ $$spare -eq 0 ] && [ $$metal -eq 0 ] && \
+	  [ $$depth -eq 0 ] && [ $$depth_metal -eq 0 ]
 
 signoff_1.0: gds doc/images/nlc_routed.png doc/images/nlc_placed_units.png
 	$(MAKE) views RELEASE=1.0
@@ -1870,7 +1873,7 @@ D2_TARGETS := d2_src d2_model d2_bench d2_synth d2_depth d2_floorplan d2_place d
   d2_hold_trace d2_hold_classes d2_replay signoff_2.0 $(addprefix d2_,$(CHECKS)) \
   d2_eco1_src d2_eco1_synth d2_eco1_final d2_eco1_gds d2_eco1_netlist d2_eco1_model d2_eco1_bench d2_eco1_bench_on_2.0 \
   d2_eco1_checks d2_eco1_clock_skew d2_eco1_gated_hold d2_eco1_reach d2_eco1_inventory d2_eco1_fault_probes \
-  d2_eco1_scan_flush d2_eco1_reset_xprop d2_eco1_reset_events d2_eco1_reset_events_probe d2_eco1_equiv_final \
+  d2_eco1_scan_flush d2_eco1_reset_xprop d2_eco1_reset_events d2_eco1_reset_events_probe d2_eco1_equiv_synth d2_eco1_equiv_final \
   d2_eco1_power d2_eco1_ir_ff d2_eco1_drc_windows signoff_2.0.1 $(addprefix d2_eco1_,$(CHECKS))
 
 .PHONY: $(D2_TARGETS)
@@ -2243,9 +2246,13 @@ d2_eco1_reset_events_probe: $(RESET_EVENTS_TB) $(CELL_MODELS)
 d2_eco1_reset_events_probe: RESET_EVENTS_PROBE_DIR = $(D2_ECO1_DIR)/reset_events_probe
 d2_eco1_reset_events_probe: SIM_PLUSARGS += +depth=2
 
-# proof of the metal-only netlist against the patched RTL, before the
-# sign-off, in a make of its own like 1.4.1's
+# proofs of the patched RTL's synthesized netlist and of the metal-only
+# netlist against the patched RTL, each in a make of its own like 1.4.1's
 .PHONY: d2_eco1_proof
+
+d2_eco1_equiv_synth: $(D2_ECO1_DIR)/1_synth.v $(D2_ECO1_SRC)/design.json
+	@mkdir -p $(D2_ECO1_DIR)/synth_proof
+	$(MAKE) d2_eco1_proof PROOF_NETLIST=$(D2_ECO1_DIR)/1_synth.v PROOF_DIR=$(D2_ECO1_DIR)/synth_proof EQUIV_NETLIST_OPTIONS=--before-scan
 
 d2_eco1_equiv_final: $(D2_ECO1_DIR)/final.v $(D2_ECO1_SRC)/design.json
 	@mkdir -p $(D2_ECO1_DIR)/final_proof
@@ -2287,17 +2294,22 @@ doc/images/nlc_d2_eco1_routed.png: $(D2_ECO1_DIR)/final.odb scripts/image_eco.tc
 # sign-off, whose activity the drop at FF and the power breakdown then take
 D2_ECO1_SIGNOFF_ARGS ?=
 
+# The proof of the metal-only netlist is undecided on this build (signoff/
+# pending), so its verdict is kept and given with the others at the end
 signoff_2.0.1: d2_gds d2_eco1_src
 	$(MAKE) d2_base_check
 	$(MAKE) d2_eco1_gds $(D2_ECO1_DIR)/final.v d2_eco1_synth doc/images/nlc_d2_eco1_routed.png
-	$(MAKE) d2_eco1_equiv_final
+	$(MAKE) d2_eco1_equiv_synth
+	$(MAKE) d2_eco1_equiv_final; echo $$? > $(D2_ECO1_DIR)/logs/equiv_final.status
 	$(MAKE) views RELEASE=2.0.1
 	$(MAKE) d2_eco1_checks d2_eco1_inventory d2_eco1_reach d2_eco1_fault_probes
 	$(MAKE) d2_eco1_clock_skew d2_eco1_gated_hold d2_eco1_scan_flush d2_eco1_reset_xprop d2_eco1_reset_events d2_eco1_reset_events_probe
 	$(MAKE) d2_eco1_bench_on_2.0
 	signoff run $(D2_ECO1_CONFIG) $(D2_ECO1_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/d2_eco1_full; \
 	status=$$?; $(MAKE) d2_eco1_drc_windows d2_eco1_ir_ff d2_eco1_power && \
-	  $(MAKE) views_check port_timing RELEASE=2.0.1 && exit $$status
+	  $(MAKE) views_check port_timing RELEASE=2.0.1 || exit 1; \
+	proof=$$(cat $(D2_ECO1_DIR)/logs/equiv_final.status); echo "signoff_2.0.1: proof of the metal-only netlist exit $$proof"; \
+	[ "$$proof" = 0 ] && exit $$status; exit 1
 
 endif
 

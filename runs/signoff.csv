@@ -35,6 +35,29 @@ nlc_d2,setup_slack_ns,0.028518
 nlc_d2,synth_cells,26198
 nlc_d2,timed_endpoints,19851
 nlc_d2,wire_length_um,142195
+nlc_d2_eco1,added_cells,0
+nlc_d2_eco1,bench_cycles,29410
+nlc_d2_eco1,bench_latency_cycles,5
+nlc_d2_eco1,bench_samples_per_cycle,4
+nlc_d2_eco1,bench_workload_end_ns,29391
+nlc_d2_eco1,bench_workload_start_ns,1036
+nlc_d2_eco1,cell_area_um2,4172.13
+nlc_d2_eco1,core_area_um2,14268.5
+nlc_d2_eco1,die_area_um2,15341.8
+nlc_d2_eco1,excepted_endpoints,7978
+nlc_d2_eco1,exceptions,13
+nlc_d2_eco1,hold_slack_ns,0.013565
+nlc_d2_eco1,max_delays_ns,13.5
+nlc_d2_eco1,moved_cells,0
+nlc_d2_eco1,period_ns,1
+nlc_d2_eco1,power_mw,42.3058
+nlc_d2_eco1,removed_cells,0
+nlc_d2_eco1,rerouted_nets,19
+nlc_d2_eco1,resized_cells,0
+nlc_d2_eco1,setup_slack_ns,0.028518
+nlc_d2_eco1,synth_cells,26317
+nlc_d2_eco1,timed_endpoints,19853
+nlc_d2_eco1,wire_length_um,142333
 nlc_eco1,bench_cycles,44895
 nlc_eco1,bench_latency_cycles,5
 nlc_eco1,bench_samples_per_cycle,4
