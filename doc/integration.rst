@@ -741,3 +741,43 @@ spare_c21  59.23    42.41    clk        spare_c43  124.61   90.91    clk
 No spare cell of 2.0 is connected. Its base layers are recorded in
 eco/nlc_d2.base, which ``make d2_base_check`` compares with the rebuilt
 design.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1, the level ``nlc_d2_eco1``, is release 2.0 changed in metal
+and via masks alone. Its cells, fill included, their places, the pins, the
+outline, the supply grid and the feed points are 2.0's, so every figure of
+the section above holds for it unless given here. ``make views
+RELEASE=2.0.1`` writes its views into build/nlc_d2_eco1/views/, and they
+name the block ``nlc``. Figures are from the whole sign-off of
+``nlc_d2_eco1`` and the own measurements on the working build (runs/d2_eco1.rst).
+
+Firmware sees one more EVENTS bit. Bit 9, ``shift_zero_skip``, is set when
+the estimator skips a valid block because ESTIMATOR.shift reads 0, and is
+cleared by a write of 1 or by ``rst_n`` (interface description, section
+Release 2.0.1). ID reads 0x4E4C0201 as on 2.0, where bit 9 reads 0, so no
+register tells the two releases apart.
+
+The change uses eight cells of ``spare_c25`` (124.63, 42.42 µm): its flop
+``spare_c25_flop_0``, NAND3, both NAND2, the first INV and NOR2, the OAI22
+and the AO22. The other 696 spare cells, among them the rest of cluster 25,
+keep 2.0's connections. The flop holds the bit on the ungated ``clk`` leaf
+``clknet_leaf_42_clk`` and stays link 262 of chain 3 (522 flops on
+``clk``), with its SI, SE and QN link unchanged, so the chains and the scan
+order file of 2.0 hold. In shift mode the flop is an ordinary link, and in
+capture it now takes the flag's next state in place of the low tie, so the
+chip's test patterns for 2.0.1 must be generated from its netlist.
+
+============================  ============  =============
+figure                        2.0           2.0.1
+============================  ============  =============
+setup, func, SS and FF        +28.5 ps,     +28.5 ps,
+                              +404.4 ps     +404.3 ps
+hold, func and shift, SS, FF  +31.2 ps,     +31.2 ps,
+                              +13.6 ps      +13.6 ps
+clock skew, clk, SS and FF    26.0, 27.0    26.0, 27.0
+                              ps            ps
+static IR drop, SS, VDD, VSS  2.34%, 2.94%  2.34%, 2.94%
+power at SS on the workload   42.306 mW     42.306 mW
+============================  ============  =============

@@ -25,6 +25,45 @@ DEF unchanged (MD5 d3ef4bf7) and gave SIGNOFF PASS for ``nlc_spare_eco1``
 with its record compared. Release 2.0, the level ``nlc_d2``, is 1.4.1's
 function at DEPTH 2 on a smaller die of its own (section Release 2.0).
 
+Release 2.0.1
+-------------
+
+Release 2.0.1, the level ``nlc_d2_eco1``, is release 2.0 changed in metal
+and via masks alone, so that a valid block skipped at shift 0 leaves its
+reason in EVENTS: bit 9, ``shift_zero_skip``, RW1C, raised in the cycle in
+which the estimator sets EST_STATUS.last block skipped for such a block
+(interface description, section Release 2.0.1). Its base layers are those
+of 2.0 (eco/nlc_d2.base), and eight of 2.0's spare cells of cluster 25 are
+wired in, the first spare flop that a change of this block uses. Release
+2.0 stays as released and buildable, and on 2.0 bit 9 reads 0.
+
+The change is eco/nlc_d2_eco1.patch on 2.0's sources (RTL, model,
+testbench and design description), which make applies after 2.0's to a copy
+in build/nlc_d2_eco1/src, and eco/nlc_d2_eco1.change, which the metal-only
+stage applies to 2.0's routed database (runs/d2_eco1.rst). The masks that
+change are M1 to M4 and V1 to V3, 19 nets are rerouted, and no cell is
+added, removed, resized or moved. Its views come from ``make views
+RELEASE=2.0.1`` and are written to build/nlc_d2_eco1/views/.
+
+On the working build, whose 2.0 database is the one rebuilt by ``make
+signoff`` at 129aa93, ``signoff run signoff/nlc_d2_eco1.toml`` gave SIGNOFF
+PASS with 29 checks passed and wrote its 23 figures to runs/signoff.csv.
+Release 2.0.1 is not signed off: the own proof of its routed netlist against
+the patched RTL is undecided and stands in signoff/pending, and ``make
+signoff`` has not yet been run in a clean checkout with 2.0.1 in it. Every
+target of 2.0 holds on the 2.0.1 database with 2.0's figures, which the
+integration notes give side by side (section Release 2.0.1).
+
+What is open for 2.0.1:
+
+- The proof of the routed netlist against the patched RTL ends
+  INCONCLUSIVE in every form tried. The sign-off's equiv proves that
+  netlist equal to the patched RTL's synthesis register by register, and the
+  own proof shows that synthesis equal to the patched RTL.
+- The whole sign-off from a clean checkout, ``make signoff`` with 2.0.1 in
+  it, has not been run.
+- What stays open for 2.0 stays open for 2.0.1.
+
 Release 2.0
 -----------
 
