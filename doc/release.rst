@@ -47,7 +47,10 @@ RELEASE=2.0.1`` and are written to build/nlc_d2_eco1/views/.
 
 On the working build, whose 2.0 database is the one rebuilt by ``make
 signoff`` at 129aa93, ``signoff run signoff/nlc_d2_eco1.toml`` gave SIGNOFF
-PASS with 29 checks passed and wrote its 23 figures to runs/signoff.csv.
+PASS with 29 checks passed and wrote its 23 figures to runs/signoff.csv,
+and ``signoff run signoff/nlc_d2_eco1.toml --release`` on the same build
+gave SIGNOFF PASS with 30 checks passed, the record check among them (25 of
+25 items).
 Release 2.0.1 is not signed off: the own proof of its routed netlist against
 the patched RTL is undecided and stands in signoff/pending, and ``make
 signoff`` has not yet been run in a clean checkout with 2.0.1 in it. Every

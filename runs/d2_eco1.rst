@@ -286,7 +286,9 @@ drc_windows_probe``), and it was not run again on a fault here.
 2.0 beside 2.0.1
 ----------------
 
-Sign-off figures from the whole runs of each (2.0's in the ``make signoff``
+``signoff run signoff/nlc_d2_eco1.toml --record`` gave SIGNOFF PASS with 29
+checks passed, and ``--release`` on the same build SIGNOFF PASS with 30, the
+record among them (runs/excerpts/d2_eco1_signoff.txt). Sign-off figures from the whole runs of each (2.0's in the ``make signoff``
 run at 129aa93):
 
 =======================================  ==============  ==============
