@@ -150,7 +150,10 @@ added, removed, resized or moved, 19 nets rerouted against a bound of 19.
 
 The stage ran twice on the same inputs but for the report's column names
 (the second run after flow/metal_final.tcl named the base's layers instead
-of 1.4's), and both wrote the same final DEF (SHA-256 a9aca872).
+of 1.4's), and both wrote the same final DEF (MD5 f650f382). ``make
+d2_eco1_gds`` in a clean clone of 2875350 with an empty build folder rebuilt
+2.0 and 2.0.1 from the RTL in about six minutes, with the same final DEFs
+(MD5 3a50fad2 and f650f382) and the same stage report.
 
 Proofs
 ------
