@@ -14,7 +14,10 @@ with a field of spare cells, and 1.4.1 is 1.4 changed in metal and via masks
 alone, on five of those spares, so that the estimator never takes a step
 while its shift reads 0. Release 2.0, the level `nlc_d2`, is 1.4.1's
 function at DEPTH 2: five terms a lane instead of eight and 64 profiles, on
-a die of its own at 1.0 GHz, with the same ports and pin order.
+a die of its own at 1.0 GHz, with the same ports and pin order. Release
+2.0.1, the level `nlc_d2_eco1`, is 2.0 changed in metal and via masks alone,
+on eight spares of one cluster, a spare flop among them, so that EVENTS bit 9
+records a valid block skipped at shift 0.
 
 ![routed layout of release 2.0, the DEPTH 2 derivative](doc/images/nlc_d2_routed.png)
 
@@ -33,31 +36,32 @@ narrowest margin is the VSS drop at SS, 2.94% against 3%. A trial of
 .ci/run in a clean clone with an empty environment, run alone, passed in
 1,132 s at f5b92a6, before 2.0, and in 1,390 s at 6e29cc0, with 2.0.
 
-| target | limit | 1.3, 1.1 GHz | 1.4, 1.0 GHz, spares | 1.4.1, metal-only on 1.4 | 2.0, DEPTH 2 | run |
-|---|---|---|---|---|---|---|
-| compute clock, setup at SS and FF, func | slack >= 0 | +28.9 ps SS, +310.9 ps FF | +33.4 ps SS, +392.5 ps FF | +33.4 ps SS, +392.3 ps FF | +28.5 ps SS, +404.4 ps FF | sign-off slack |
-| setup in shift at 100 MHz, SS and FF | slack >= 0 | +4.81 ns, +5.38 ns | +4.85 ns, +5.39 ns | +4.85 ns, +5.39 ns | +4.81 ns, +5.37 ns | sign-off slack |
-| hold at SS and FF, func and shift | slack >= 0 | +36.0 ps SS, +13.4 ps FF | +30.0 ps SS, +12.0 ps FF | +30.0 ps SS, +12.0 ps FF | +31.2 ps SS, +13.6 ps FF | sign-off slack |
-| hold into gated registers, shift, FF | slack >= 0 | +13.8 ps | +13.7 ps | +13.7 ps | +15.0 ps | `make fast_gated_hold`, `spare_gated_hold`, `spare_eco1_gated_hold`, `d2_gated_hold` |
-| throughput | 4 samples per cycle | 4.000 (4.4 GS/s) | 4.000 (4.0 GS/s) | 4.000 (4.0 GS/s) | 4.000 (4.0 GS/s) | bench run workload, in sign-off |
-| latency, sample to result | at most 11 cycles, same in bypass | 5 (4.545 ns), 5 in bypass | 5, 5 in bypass | 5, 5 in bypass | 5, 5 in bypass | bench, gate simulation |
-| no step at shift 0 | 1.4.1 and 2.0: a valid block at shift 0 is skipped | step taken | step taken | skipped; fails on 1.4's netlist | skipped | bench run shift_zero, gate simulation, `make spare_eco1_bench_on_1.4` |
-| standard cells' power, SS, workload | 1.2, 1.4 and 1.4.1: at most 13.855 mW; 1.3 and 2.0: reported | 15.166 mW | 13.505 mW | 13.505 mW | 9.638 mW | sign-off power |
-| rank worst path S1 to S4, routed, SS | 60% of the period (600 ps, 545 ps) to the period | 662 to 749 ps | 703 to 817 ps | 703 to 817 ps | 718 to 825 ps | `make fast_checks`, `spare_checks`, `spare_eco1_checks`, `d2_checks` |
-| datapath register fanout | at most 16 | 10 | 10 placed, 12 routed | 12 routed | 13 routed | own fanout check |
-| outline | 1.5:1 within 0.5%, at most 18,650 µm² (2.0: 15,800 µm²) | 165.24 x 110.16 µm, 18,203 µm² | 166.05 x 110.70 µm, 18,382 µm² | 1.4's, frozen | 151.524 x 101.250 µm, 15,342 µm² | sign-off goals and frozen, own floorplan check |
-| utilization, placed and routed | 54% within one point | 53.29%, 54.95% | 53.20%, 54.82% | 54.82% routed | 53.14%, 54.74% | own utilization check |
-| static IR drop at SS, VDD and VSS | 3% per rail | 2.44%, 1.80% (SRAMs at 3.3 and 1.1 mW) | 2.27%, 2.15% | 2.27%, 2.15% | 2.34%, 2.94% | sign-off ir |
-| static IR drop at FF, VDD and VSS | 3% per rail | 1.16%, 1.23% | 0.99%, 1.17% | 0.99%, 1.17% | 1.04%, 1.02% | `make fast_ir_ff`, `spare_ir_ff`, `spare_eco1_ir_ff`, `d2_ir_ff` |
-| SLVT share | at most 32% of cells | 8.7% | 5.3% | 5.3% | 3.9% | own SLVT check |
-| pins, layers | south and west edges in spine order, M2 to M7 | 1.2's pins, same places | 1.2's order and edges | 1.4's pins, frozen | 1.4.1's order and edges, spread on the shorter die | sign-off frozen, `make views_check` |
-| port budgets, uncertainty, derates | as specified | met at 1.1 GHz; least margin 23.0 ps | met; least margin 20.1 ps | met; least margin 20.1 ps | met; least margin 22.5 ps | sign-off sdc, constrained; `make port_timing` |
-| DRC, LVS | no error beyond a stock block's | clean | clean | clean; own deck on 3 changed windows, no new marker | clean | sign-off drc, lvs; `make spare_eco1_drc_windows` |
-| scan | 8 chains, 7 on clk and 1 on hclk, full scan | 701 and 702 flops on clk, 141 on hclk, own order, flushed | 715 and 716 on clk, 143 on hclk, spare flops included, flushed | 1.4's chains, flushed | 522 and 523 on clk, 145 on hclk, spare flops included, flushed | own scan checks and flush |
-| spare field, reach | cluster table; every cell within 20 µm | none | 50 clusters, 800 cells; 17.56 µm | 5 cells of spare_c37 used, 795 as in 1.4; 17.56 µm | 44 clusters, 704 cells, each flop on its nearest registers' clock; 17.04 µm | `make spare_inventory`, `spare_reach`, `spare_eco1_inventory`, `d2_inventory_routed`, `d2_reach` |
-| base layers, nets, masks | 1.4.1: 1.4's digest, only the change's nets, M1 to M4 and V1 to V3 | | digest written | digest matched; 15 nets; M1 to M4, V1 to V3 | digest written (eco/nlc_d2.base) | metal-only stage, sign-off frozen and goals, `make d2_base_check` |
-| control outputs after reset | never unknown | none unknown | none unknown | none unknown | none unknown | own four-state reset runs, EVENTS and every register read |
-| cells | 40,000 planned at DEPTH 3, 27,000 at DEPTH 2 | 37,255 logic cells | 37,094 logic cells (1.2's netlist) | 1.4's cells | 26,189 logic cells | sign-off size |
+| target | limit | 1.3, 1.1 GHz | 1.4, 1.0 GHz, spares | 1.4.1, metal-only on 1.4 | 2.0, DEPTH 2 | 2.0.1, metal-only on 2.0 | run |
+|---|---|---|---|---|---|---|---|
+| compute clock, setup at SS and FF, func | slack >= 0 | +28.9 ps SS, +310.9 ps FF | +33.4 ps SS, +392.5 ps FF | +33.4 ps SS, +392.3 ps FF | +28.5 ps SS, +404.4 ps FF | +28.5 ps SS, +404.3 ps FF | sign-off slack |
+| setup in shift at 100 MHz, SS and FF | slack >= 0 | +4.81 ns, +5.38 ns | +4.85 ns, +5.39 ns | +4.85 ns, +5.39 ns | +4.81 ns, +5.37 ns | +4.81 ns, +5.37 ns | sign-off slack |
+| hold at SS and FF, func and shift | slack >= 0 | +36.0 ps SS, +13.4 ps FF | +30.0 ps SS, +12.0 ps FF | +30.0 ps SS, +12.0 ps FF | +31.2 ps SS, +13.6 ps FF | +31.2 ps SS, +13.6 ps FF | sign-off slack |
+| hold into gated registers, shift, FF | slack >= 0 | +13.8 ps | +13.7 ps | +13.7 ps | +15.0 ps | +15.0 ps | `make fast_gated_hold`, `spare_gated_hold`, `spare_eco1_gated_hold`, `d2_gated_hold`, `d2_eco1_gated_hold` |
+| throughput | 4 samples per cycle | 4.000 (4.4 GS/s) | 4.000 (4.0 GS/s) | 4.000 (4.0 GS/s) | 4.000 (4.0 GS/s) | 4.000 (4.0 GS/s) | bench run workload, in sign-off |
+| latency, sample to result | at most 11 cycles, same in bypass | 5 (4.545 ns), 5 in bypass | 5, 5 in bypass | 5, 5 in bypass | 5, 5 in bypass | 5, 5 in bypass | bench, gate simulation |
+| no step at shift 0 | 1.4.1 and 2.0: a valid block at shift 0 is skipped | step taken | step taken | skipped; fails on 1.4's netlist | skipped | skipped | bench run shift_zero, gate simulation, `make spare_eco1_bench_on_1.4` |
+| EVENTS bit 9, shift_zero_skip | 2.0.1: raised by a valid block skipped at shift 0, RW1C, cleared by rst_n | reads 0 | reads 0 | reads 0 | reads 0 | raised, cleared and reset as specified; the checks fail on 2.0's netlist | bench run shift_zero, gate simulation, `make d2_eco1_bench_on_2.0` |
+| standard cells' power, SS, workload | 1.2, 1.4 and 1.4.1: at most 13.855 mW; 1.3 and 2.0: reported | 15.166 mW | 13.505 mW | 13.505 mW | 9.638 mW | 9.638 mW | sign-off power |
+| rank worst path S1 to S4, routed, SS | 60% of the period (600 ps, 545 ps) to the period | 662 to 749 ps | 703 to 817 ps | 703 to 817 ps | 718 to 825 ps | 718 to 825 ps | `make fast_checks`, `spare_checks`, `spare_eco1_checks`, `d2_checks`, `d2_eco1_checks` |
+| datapath register fanout | at most 16 | 10 | 10 placed, 12 routed | 12 routed | 13 routed | 13 routed | own fanout check |
+| outline | 1.5:1 within 0.5%, at most 18,650 µm² (2.0: 15,800 µm²) | 165.24 x 110.16 µm, 18,203 µm² | 166.05 x 110.70 µm, 18,382 µm² | 1.4's, frozen | 151.524 x 101.250 µm, 15,342 µm² | 2.0's, frozen | sign-off goals and frozen, own floorplan check |
+| utilization, placed and routed | 54% within one point | 53.29%, 54.95% | 53.20%, 54.82% | 54.82% routed | 53.14%, 54.74% | 54.74% routed | own utilization check |
+| static IR drop at SS, VDD and VSS | 3% per rail | 2.44%, 1.80% (SRAMs at 3.3 and 1.1 mW) | 2.27%, 2.15% | 2.27%, 2.15% | 2.34%, 2.94% | 2.34%, 2.94% | sign-off ir |
+| static IR drop at FF, VDD and VSS | 3% per rail | 1.16%, 1.23% | 0.99%, 1.17% | 0.99%, 1.17% | 1.04%, 1.02% | 1.04%, 1.02% | `make fast_ir_ff`, `spare_ir_ff`, `spare_eco1_ir_ff`, `d2_ir_ff`, `d2_eco1_ir_ff` |
+| SLVT share | at most 32% of cells | 8.7% | 5.3% | 5.3% | 3.9% | 3.9% | own SLVT check |
+| pins, layers | south and west edges in spine order, M2 to M7 | 1.2's pins, same places | 1.2's order and edges | 1.4's pins, frozen | 1.4.1's order and edges, spread on the shorter die | 2.0's pins, frozen | sign-off frozen, `make views_check` |
+| port budgets, uncertainty, derates | as specified | met at 1.1 GHz; least margin 23.0 ps | met; least margin 20.1 ps | met; least margin 20.1 ps | met; least margin 22.5 ps | met; least margin 22.5 ps | sign-off sdc, constrained; `make port_timing` |
+| DRC, LVS | no error beyond a stock block's | clean | clean | clean; own deck on 3 changed windows, no new marker | clean | clean; own deck on 6 changed windows, no new marker | sign-off drc, lvs; `make spare_eco1_drc_windows`, `d2_eco1_drc_windows` |
+| scan | 8 chains, 7 on clk and 1 on hclk, full scan | 701 and 702 flops on clk, 141 on hclk, own order, flushed | 715 and 716 on clk, 143 on hclk, spare flops included, flushed | 1.4's chains, flushed | 522 and 523 on clk, 145 on hclk, spare flops included, flushed | 2.0's chains, flushed | own scan checks and flush |
+| spare field, reach | cluster table; every cell within 20 µm | none | 50 clusters, 800 cells; 17.56 µm | 5 cells of spare_c37 used, 795 as in 1.4; 17.56 µm | 44 clusters, 704 cells, each flop on its nearest registers' clock; 17.04 µm | 8 cells of spare_c25 used, the flop among them, 696 as in 2.0; 17.04 µm | `make spare_inventory`, `spare_reach`, `spare_eco1_inventory`, `d2_inventory_routed`, `d2_reach`, `d2_eco1_inventory`, `d2_eco1_reach` |
+| base layers, nets, masks | 1.4.1: 1.4's digest, only the change's nets, M1 to M4 and V1 to V3 | | digest written | digest matched; 15 nets; M1 to M4, V1 to V3 | digest written (eco/nlc_d2.base) | digest matched; 19 nets; M1 to M4, V1 to V3 | metal-only stage, sign-off frozen and goals, `make d2_base_check` |
+| control outputs after reset | never unknown | none unknown | none unknown | none unknown | none unknown | none unknown, EVENTS bit 9 included | own four-state reset runs, EVENTS and every register read |
+| cells | 40,000 planned at DEPTH 3, 27,000 at DEPTH 2 | 37,255 logic cells | 37,094 logic cells (1.2's netlist) | 1.4's cells | 26,189 logic cells | 2.0's cells | sign-off size |
 
 All figures of 1.3 to 2.0 are from the `make signoff` run at 129aa93,
 which reproduced the final DEFs of 1.0 to 1.4.1 (MD5 797de5c9, d9fbf86e,
@@ -142,7 +146,10 @@ design. Release 2.0 changes the top module's default DEPTH to 2 and the
 design description's paths through eco/nlc_d2.patch, applied after 1.1's,
 1.2's and 1.4.1's to a copy in build/nlc_d2/src, and is synthesized and laid
 out anew with 1.4's flow and its own settings. The planned size at DEPTH 2
-is 27,000 cells.
+is 27,000 cells. Release 2.0.1 changes the RTL, model, testbench and design
+description through eco/nlc_d2_eco1.patch, applied after 2.0's to a copy in
+build/nlc_d2_eco1/src, and its layout only through the change file
+eco/nlc_d2_eco1.change on 2.0's routed design.
 
 ## Use
 
@@ -190,16 +197,20 @@ chain_gds` with eco/nlc_spare_chain.change into build/nlc_spare_chain/.
 `make spare_eco1_gds` runs it with eco/nlc_spare_eco1.change into
 build/nlc_spare_eco1/ in about two minutes after 1.4, which is release
 1.4.1. `make d2_gds` builds release 2.0 in build/nlc_d2/ in about three
-minutes. `make signoff` runs the whole sign-off of the seven releases and of
-the rehearsals with every own measurement in about three and a quarter
-hours (11,585 s at 129aa93). `make views` writes the hand-off views of
+minutes, and `make d2_eco1_gds` runs the metal-only stage with
+eco/nlc_d2_eco1.change on it into build/nlc_d2_eco1/ in about three more,
+which is release 2.0.1. `make signoff` runs the whole sign-off of the
+eight releases and of the rehearsals with every own measurement; the seven
+releases up to 2.0 took 11,585 s at 129aa93, and 2.0.1's part adds about
+half an hour. `make views` writes the hand-off views of
 1.2 (GDS, LEF, Liberty and SPEF at SS and FF, netlist, an SDC for each
 mode and corner, pin order and scan-chain order) into
 build/nlc_lp/views/, `make views RELEASE=1.4.1` those of 1.4.1 into
 build/nlc_spare_eco1/views/, `RELEASE=1.4` those of 1.4 into
 build/nlc_spare/views/, `RELEASE=1.3` those of the 1.1 GHz grade into
 build/nlc_fast/views/, `RELEASE=2.0` those of the DEPTH 2 derivative into
-build/nlc_d2/views/, `RELEASE=1.1` and `RELEASE=1.0` those of the earlier
+build/nlc_d2/views/, `RELEASE=2.0.1` those of its metal-only change into
+build/nlc_d2_eco1/views/, `RELEASE=1.1` and `RELEASE=1.0` those of the earlier
 releases, and `make views_check` reads them back against the sign-off.
 build/ is best a link to a cache folder, since a run rebuilds only the
 stages whose inputs changed.
@@ -220,7 +231,7 @@ with NumPy.
 |---|---|
 | doc/ | specification, interface description, design review, integration notes, releases |
 | rtl/ | the Verilog of release 1.0, one module per file |
-| eco/ | the patches of release 1.1 (RTL, model, testbench, design description), release 1.2 (RTL), release 1.3 (design description, testbench), release 1.4.1 (RTL, model, testbench, design description) and release 2.0 (DEPTH, design description), the base digests of releases 1.4 and 2.0, and the change files of 1.4.1 and of the two rehearsals |
+| eco/ | the patches of release 1.1 (RTL, model, testbench, design description), release 1.2 (RTL), release 1.3 (design description, testbench), release 1.4.1 (RTL, model, testbench, design description), release 2.0 (DEPTH, design description) and release 2.0.1 (RTL, model, testbench, design description), the base digests of releases 1.4 and 2.0, and the change files of 1.4.1, 2.0.1 and the two rehearsals |
 | tb/ | the self-checking top-level testbench, the scan and reset runs, the reset run with register reads, the clock gating testbench of 1.2 and the replay bench of 2.0 |
 | model/ | the bit-exact reference model and its tests |
 | tests/cases/ | vectors written by model/make_vectors.py, and change files with one bad line each for the metal-only stage |
