@@ -781,3 +781,229 @@ clock skew, clk, SS and FF    26.0, 27.0    26.0, 27.0
 static IR drop, SS, VDD, VSS  2.34%, 2.94%  2.34%, 2.94%
 power at SS on the workload   42.306 mW     42.306 mW
 ============================  ============  =============
+
+Phase of the chip's M8 straps
+-----------------------------
+
+The drop of every release above was judged with the chip's M8 straps at one
+phase, VDD at y = 10.8 µm from the block's south edge and VSS at 21.6 µm,
+each rail every 21.6 µm. The chip places each of its four blocks on its own
+grid, so the phase at which a block sees that grid is the chip's choice.
+This section gives the drop of releases 1.3, 1.4.1 and 2.0 over the whole
+period of the grid and the phases at which each holds the 3% limit at SS.
+2.0.1 has 2.0's supply grid and straps, and was not judged on its own.
+
+The phase is the shift s by which the chip's grid lies north of the
+signed-off one. The M8 rows then lie at y = s + 10.8 k µm for every integer
+k, VDD for odd k and VSS for even k, so the grid repeats every 21.6 µm and s
+is given from 0 to 21.6 µm. A row feeds its rail only where it crosses that
+rail's M7 straps, a row on a strap's end included. The M7 straps of both
+rails run from y = 2.151 µm to 108.009 µm in 1.3, to 108.549 µm in 1.4.1
+and to 99.099 µm in 2.0, 9 nm past the core at each end. As s grows, each
+rail loses its northmost row just above one shift and gains a row at the
+south end at another. Between these four points the rows keep their number
+and move with s, so the drop changes continuously, and at each point the
+drop of one rail steps. ``make strap_phase_points`` reads the points from
+each routed database:
+
+=======  ====  =====  ======  =====================================
+release  rail  end    s (µm)  rows of the rail
+=======  ====  =====  ======  =====================================
+1.3      VSS   north  0.009   5, then 4 just above (the last at
+                              86.419 µm)
+1.3      VSS   south  2.151   4 just below, then 5
+1.3      VDD   north  10.809  5, then 4 just above
+1.3      VDD   south  12.951  4 just below, then 5
+1.4.1    VSS   north  0.549   5, then 4 just above (the last at
+                              86.959 µm)
+1.4.1    VSS   south  2.151   4 just below, then 5
+1.4.1    VDD   north  11.349  5, then 4 just above
+1.4.1    VDD   south  12.951  4 just below, then 5
+2.0      VDD   north  1.899   5, then 4 just above (the last at
+                              77.509 µm)
+2.0      VSS   south  2.151   4 just below, then 5
+2.0      VSS   north  12.699  5, then 4 just above
+2.0      VDD   south  12.951  4 just below, then 5
+=======  ====  =====  ======  =====================================
+
+The signed-off VSS row of 1.3 at y = 108.0 µm lies 9 nm inside the straps'
+north end, so a shift of more than 9 nm north loses it.
+
+Each release was judged with the sign-off's own IR check at SS on its
+released database, at s = 0, at 0.01 µm on each side of every point, and at
+each shift where the drop of a rail was interpolated to reach 3% between two
+judged shifts of one range, in three rounds (``make strap_phase_ir``, each
+run in
+build/signoff/strap_phase/RELEASE_SHIFT, for example
+build/signoff/strap_phase/2.0_12.709). Each run's configuration is the
+release's own with its two feed-point lines replaced by those of the shifted
+grid. The figures at FF are from scripts/ir_ff.tcl with the same
+configuration and the activity of the release's own sign-off
+(``make strap_phase_ff``, results in build/signoff/strap_phase/ff/).
+
+At every judged shift the worst point at SS is the estimator's 32x46 SRAM
+(``u_estimator.u_accumulators.u_macro``), whose worst pin lies at
+y = 102.192 µm in 1.3, 102.720 µm in 1.4.1 and 93.312 µm in 2.0. The drop
+of a rail is set mostly by how far that pin lies from the rail's nearest
+rows. When the northmost row of a rail leaves the straps, the next row of
+the rail lies 21.6 µm further south, and the rail's drop rises by 1.4 to
+2.2 points. Within a range the nearest row first approaches the SRAM and
+then passes it as the rows move north, so the worst drop of a range is
+taken at its ends, and every range was judged at both.
+
+In the tables below, "past" and "before" name the shift 0.01 µm on that
+side of the point in parentheses, and "near 3%" a shift interpolated
+towards the limit of one rail. A drop over the 3% limit is marked "over".
+
+Release 1.3
+~~~~~~~~~~~
+
+======  =========================  ========  ========  ====================  ====================
+s (µm)  phase                      VDD rows  VSS rows  VDD at SS             VSS at SS
+======  =========================  ========  ========  ====================  ====================
+0.000   signed off                 5         5         2.44% (15.4 mV)       1.80% (11.3 mV)
+0.019   past VSS north (0.009)     5         4         2.44% (15.4 mV)       3.66% (23.0 mV) over
+2.141   before VSS south (2.151)   5         4         1.73% (10.9 mV)       3.51% (22.1 mV) over
+2.161   past VSS south (2.151)     5         5         1.73% (10.9 mV)       3.48% (21.9 mV) over
+4.390   VSS near 3%, interpolated  5         5         1.98% (12.5 mV)       3.06% (19.3 mV) over
+4.670   VSS near 3%, interpolated  5         5         1.98% (12.4 mV)       2.94% (18.5 mV)
+4.990   VSS near 3%, interpolated  5         5         1.97% (12.4 mV)       2.94% (18.5 mV)
+10.799  before VDD north (10.809)  5         5         2.38% (15.0 mV)       2.02% (12.7 mV)
+10.819  past VDD north (10.809)    4         5         4.41% (27.8 mV) over  2.02% (12.7 mV)
+12.941  before VDD south (12.951)  4         5         3.94% (24.8 mV) over  2.00% (12.6 mV)
+12.961  past VDD south (12.951)    5         5         3.94% (24.8 mV) over  2.00% (12.6 mV)
+18.360  VDD near 3%, interpolated  5         5         3.13% (19.7 mV) over  1.87% (11.8 mV)
+18.950  VDD near 3%, interpolated  5         5         3.04% (19.2 mV) over  1.88% (11.8 mV)
+19.130  VDD near 3%, interpolated  5         5         3.03% (19.1 mV) over  1.88% (11.8 mV)
+21.599  before VSS north (0.009)   5         5         2.44% (15.4 mV)       1.80% (11.3 mV)
+======  =========================  ========  ========  ====================  ====================
+
+The VSS drop breaks 3% from just above s = 0.009 µm, where the north VSS
+row leaves, until between 4.390 and 4.670 µm, and the VDD drop from
+just above 10.809 µm, where the north VDD row leaves, until between 19.130
+and 21.599 µm. The drop at FF (``make strap_phase_ff``):
+
+======  ================  ================
+s (µm)  VDD at FF         VSS at FF
+======  ================  ================
+0.000   1.16% (9.0 mV)    1.23% (9.5 mV)
+0.019   1.16% (9.0 mV)    1.26% (9.7 mV)
+10.819  1.66% (12.8 mV)   0.83% (6.4 mV)
+======  ================  ================
+
+Release 1.4.1
+~~~~~~~~~~~~~
+
+======  =========================  ========  ========  ====================  ====================
+s (µm)  phase                      VDD rows  VSS rows  VDD at SS             VSS at SS
+======  =========================  ========  ========  ====================  ====================
+0.000   signed off                 5         5         2.27% (14.3 mV)       2.15% (13.6 mV)
+0.539   before VSS north (0.549)   5         5         2.11% (13.3 mV)       2.17% (13.7 mV)
+0.559   past VSS north (0.549)     5         4         2.10% (13.2 mV)       4.37% (27.5 mV) over
+2.141   before VSS south (2.151)   5         4         1.61% (10.1 mV)       4.27% (26.9 mV) over
+2.161   past VSS south (2.151)     5         5         1.61% (10.1 mV)       4.25% (26.8 mV) over
+11.250  VSS near 3%, interpolated  5         5         2.30% (14.5 mV)       3.00% (18.9 mV) over
+11.339  before VDD north (11.349)  5         5         2.29% (14.4 mV)       2.99% (18.8 mV)
+11.359  past VDD north (11.349)    4         5         4.03% (25.4 mV) over  2.99% (18.8 mV)
+12.941  before VDD south (12.951)  4         5         3.69% (23.3 mV) over  2.76% (17.4 mV)
+12.961  past VDD south (12.951)    5         5         3.69% (23.3 mV) over  2.76% (17.4 mV)
+17.170  VDD near 3%, interpolated  5         5         3.22% (20.3 mV) over  2.14% (13.5 mV)
+17.980  VDD near 3%, interpolated  5         5         3.07% (19.3 mV) over  2.16% (13.6 mV)
+18.190  VDD near 3%, interpolated  5         5         2.94% (18.5 mV)       2.16% (13.6 mV)
+======  =========================  ========  ========  ====================  ====================
+
+The VSS drop breaks 3% from just above 0.549 µm, where the north VSS row
+leaves, until between 11.250 and 11.339 µm, and the VDD drop from just
+above 11.349 µm, where the north VDD row leaves, until between 17.980 and
+18.190 µm. The drop at FF:
+
+======  ================  ================
+s (µm)  VDD at FF         VSS at FF
+======  ================  ================
+0.000   0.99% (7.6 mV)    1.17% (9.0 mV)
+0.559   1.01% (7.7 mV)    1.38% (10.6 mV)
+11.359  1.59% (12.2 mV)   0.90% (7.0 mV)
+======  ================  ================
+
+Release 2.0
+~~~~~~~~~~~
+
+======  =========================  ========  ========  ====================  ====================
+s (µm)  phase                      VDD rows  VSS rows  VDD at SS             VSS at SS
+======  =========================  ========  ========  ====================  ====================
+0.000   signed off                 5         4         2.34% (14.8 mV)       2.94% (18.6 mV)
+1.889   before VDD north (1.899)   5         4         2.47% (15.6 mV)       2.65% (16.7 mV)
+1.909   past VDD north (1.899)     4         4         3.84% (24.2 mV) over  2.65% (16.7 mV)
+2.141   before VSS south (2.151)   4         4         3.84% (24.2 mV) over  2.65% (16.7 mV)
+2.161   past VSS south (2.151)     4         5         3.84% (24.2 mV) over  2.59% (16.3 mV)
+6.420   VDD near 3%, interpolated  4         5         3.34% (21.1 mV) over  2.04% (12.8 mV)
+7.780   VDD near 3%, interpolated  4         5         3.05% (19.2 mV) over  2.05% (12.9 mV)
+7.960   VDD near 3%, interpolated  4         5         2.99% (18.9 mV)       2.05% (12.9 mV)
+12.689  before VSS north (12.699)  4         5         1.76% (11.1 mV)       2.34% (14.8 mV)
+12.709  past VSS north (12.699)    4         4         1.76% (11.1 mV)       4.15% (26.1 mV) over
+12.941  before VDD south (12.951)  4         4         1.76% (11.1 mV)       4.10% (25.8 mV) over
+12.961  past VDD south (12.951)    5         4         1.76% (11.1 mV)       4.10% (25.8 mV) over
+21.190  VSS near 3%, interpolated  5         4         2.23% (14.1 mV)       3.01% (19.0 mV) over
+21.270  VSS near 3%, interpolated  5         4         2.23% (14.1 mV)       2.97% (18.7 mV)
+======  =========================  ========  ========  ====================  ====================
+
+The VDD drop breaks 3% from just above 1.899 µm, where the north VDD row
+leaves, until between 7.780 and 7.960 µm, and the VSS drop from just above
+12.699 µm, where the north VSS row leaves, until between
+21.190 and 21.270 µm. At the signed-off phase VSS has 4 rows and lies 0.06
+points inside the limit (section Release 2.0). The drop at FF:
+
+======  ================  ================
+s (µm)  VDD at FF         VSS at FF
+======  ================  ================
+0.000   1.04% (8.0 mV)    1.02% (7.9 mV)
+2.141   1.40% (10.8 mV)   1.16% (9.0 mV)
+12.709  1.30% (10.0 mV)   1.44% (11.1 mV)
+======  ================  ================
+
+At FF every judged shift stays within 1.7%, since the SRAMs draw far less
+there than at SS.
+
+Placement rule
+~~~~~~~~~~~~~~
+
+The chip must place each block so that the phase s of its M8 grid, taken
+from the block's south edge as above, lies in one of the windows below.
+Each window starts at a judged shift at which both rails hold and ends at
+the point after its last judged shift, where a rail loses its north row:
+
+=======  ===================================  ===============================
+release  s with both rails within 3% at SS    worst judged drop in the window
+=======  ===================================  ===============================
+1.3      4.670 to 10.809 µm                   VSS 2.94% at 4.670 µm
+1.3      21.599 to 21.6 µm and 0 to 0.009 µm  VDD 2.44% at 0 and 21.599 µm
+1.4.1    18.190 to 21.6 µm and 0 to 0.549 µm  VDD 2.94% at 18.190 µm
+2.0      7.960 to 12.699 µm                   VDD 2.99% at 7.960 µm
+2.0      21.270 to 21.6 µm and 0 to 1.899 µm  VSS 2.97% at 21.270 µm
+=======  ===================================  ===============================
+
+1.4.1 also holds at 11.339 µm, with VSS at 2.99%, but VDD loses its north
+row 10 nm further on, so that stretch is left out. The window of 1.3 around
+the signed-off phase was judged only from 21.599 µm, since VDD still reads
+3.03% at 19.130 µm, so 1.3 should be placed with s from 4.670 to
+10.809 µm.
+
+Outside the windows a release breaks the limit. In every case one rail has
+lost the row at the north end of its straps, and the next row of that rail
+lies 21.6 µm further south, so the estimator's SRAM is fed from too far
+until the rows have moved north again. Each stretch ends between its last
+breaking and its first holding judged shift:
+
+=======  ============================  ====  ====================================
+release  s (µm)                        rail  worst at SS
+=======  ============================  ====  ====================================
+1.3      above 0.009 to below 4.670    VSS   3.66% (23.0 mV) at 0.019 µm
+1.3      above 10.809 to below 21.599  VDD   4.41% (27.8 mV) at 10.819 µm
+1.4.1    above 0.549 to below 11.339   VSS   4.37% (27.5 mV) at 0.559 µm
+1.4.1    above 11.349 to below 18.190  VDD   4.03% (25.4 mV) at 11.359 µm
+2.0      above 1.899 to below 7.960    VDD   3.84% (24.2 mV) at 1.909 to 2.161 µm
+2.0      above 12.699 to below 21.270  VSS   4.15% (26.1 mV) at 12.709 µm
+=======  ============================  ====  ====================================
+
+A chip whose grid phase for a block lies outside these windows needs a
+release of that block of its own, with its feed points judged again.

@@ -483,3 +483,56 @@ exists. Area is the standard-cell area after the stage (macros add
      - 0
      - 4,172
      - d2.rst
+   * - 2.0.1, metal-only stage, first route: the answer's net loses its
+       load
+     - before 0e4b2a6
+     - 2
+     - routed; 17 nets rerouted, M5, M6, V4 and V5 changed on ``_04958_``
+       (four MISS lines)
+     - +16.7 (stage)
+     - 0
+     - +13.7 (stage, FF)
+     - 
+     - 
+     - 4,172
+     - d2_eco1.rst
+   * - 2.0.1, the read data register's D joined instead; whole sign-off
+       with ``--record``, then ``--release``
+     - 0e4b2a6
+     - 2
+     - routed; 19 nets, M1 to M4 and V1 to V3; sign-off PASS (29), record
+       written, ``--release`` PASS (30); own proof of the routed netlist
+       undecided
+     - +28.5
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 4,172
+     - d2_eco1.rst
+   * - 2.0 and 2.0.1 rebuilt in a clean clone with an empty build folder
+       (``make d2_eco1_gds``)
+     - 2875350
+     - 2
+     - routed; final DEFs the same as the working build's (3a50fad2,
+       f650f382)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,172
+     - d2_eco1.rst
+   * - IR drop of 1.3, 1.4.1 and 2.0 at every phase of the chip's M8
+       grid, 42 sign-off runs of ``--only ir`` on the released databases
+     - after 2875350
+     - 3 and 2
+     - sign-off ir at SS: 3% held only in windows of the grid's phase, up
+       to 4.41% outside them; own drop at FF within 1.66%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - strap_phase.rst

@@ -175,7 +175,7 @@ The sign-off's equiv pairs registers by name or by behaviour, and it paired
 holds scan_en at 0, under which the other 87 spare flops' QN pins reach only
 SI pins.
 
-The own proof of the routed netlist against the RTL is undecided. eqcheck
+The own proof of the routed netlist against the RTL is undecided. The checker
 ends every form of it with "no relation between the registers was found",
 and its diagnosis names the bank SRAM's write and chip enables and the
 estimator's ``term_raw`` among the points it could not pair:
