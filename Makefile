@@ -2314,4 +2314,4 @@ signoff_2.0.1: d2_gds d2_eco1_src
 endif
 
 # drop of 1.3, 1.4.1 and 2.0 at every phase of the chip's strap grid
--include strap_phase.mk
+include strap_phase.mk

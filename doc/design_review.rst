@@ -638,3 +638,80 @@ named, and the plan now carries its fix.
        takes the figure from a run: 24,726 cycles.
      - ``make d2_replay`` (the estimator run at DEPTH 2, which counts each
        phase of the replay)
+
+Upkeep and release 2.0.1
+------------------------
+
+The plans for CI time, for the chip's strap phase and for release 2.0.1
+were reviewed once and independently of their preparation, against the
+requirements, the plan, 2.0's patched register file and estimator, the
+previous change file, the metal-only stage, the feed-point script, the
+Makefile and the tool make include. On reading, the raise ``skip &
+capture_valid`` sets the flag on the edge that sets ``last_skipped``, the
+register file's clock enable lacks the raise so the flag belongs on the
+free ``clk``, the sticky term keeps a raise that meets a clear, bit 9 of
+the answer reads 1 for ``ID`` at DEPTH 2 so the flag enters behind the
+EVENTS decode, ``hresetn`` reaches no ``clk`` register, the QN chain link,
+SE and SI can stay, unused spare flops reach no output with scan enable
+low, 2.0's netlist reads bit 9 as 0, and about seven cells fit one cluster.
+The three findings below were each checked against the scripts named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - U1
+     - The M7 straps end at the core, 2.16 µm inside the die, and a rail is
+       fed only where its rows cross them. On 1.3 the VSS row at 108.0 µm
+       lies on the straps' north end, so a chip grid shifted 1.0 µm north
+       leaves VSS four rows and the 32x46 SRAM far beyond the last one,
+       while four even phases (0, 5.4, 10.8, 16.2 µm) always give 1.3 five
+       VSS rows. On 2.0 the worst VSS shift lies just above 12.69 µm and the
+       worst VDD shift just above 1.89 µm, both between such samples.
+     - high
+     - The feed-point script takes a shift of the chip grid, prints every
+       shift within one period at which a row leaves or joins the straps,
+       read from the strap ends in the routed database, and stops when a
+       rail is left without a row. The drop of 1.3, 1.4.1 and 2.0 is judged
+       by the sign-off's IR check just past each of those points, and the
+       placement rule is stated as ranges of shift between them.
+     - ``make strap_phase_points`` (the points of each release from its
+       strap ends); ``make strap_phase_ir`` (the sign-off's IR check of 1.3,
+       1.4.1 and 2.0 at 42 shifts, the table and the placement rule in the
+       integration notes, section Phase of the chip's M8 straps); ``make
+       strap_phase_ff``; ``make strap_phase_probe`` (the stop on a rail
+       left without a row)
+   * - U2
+     - Every flow step is pinned to 8 threads, and ``make ci`` already ran
+       groups side by side above the 15 cores. A plan that allowed steps
+       side by side only within ``nproc`` and only without a shared build
+       folder would split those groups and serialize each release's
+       placement, checks, proof and early sign-off, so CI would grow. No
+       step time was logged, so a saving had no derivation.
+     - medium
+     - Each step's wall time goes into the CI log first. The trial alone
+       with step times showed the benches and their mutants, run after the
+       models and before every layout step, as the critical path. CI now
+       makes the release copies first and then runs every step side by
+       side, each with its own thread count, readers waiting only for the
+       layout step that they read, and stamps are written through a file of
+       each make's own so that steps side by side can check one stamp.
+     - the CI log's step times in a trial alone before (1,557 s at
+       dfa443e) and after (876 s at 314453b, with 2.0.1's model and
+       bench), runs/ci.rst
+   * - U3
+     - 2.0's design description already lists twelve bench runs, the most
+       that the sign-off takes, so a run of 2.0.1's own for the new bit
+       would fail the sign-off's design check.
+     - low
+     - The checks of bit 9 go into ``shift_zero``, which runs after
+       ``calibration`` as in 1.4.1, and the design description keeps 2.0's
+       twelve runs.
+     - the sign-off's design (14 of 14 items) and bench (16 of 16) checks of
+       ``nlc_d2_eco1``; ``make d2_eco1_bench_on_2.0`` (the new checks fail
+       on 2.0's routed netlist)

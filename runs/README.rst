@@ -536,3 +536,25 @@ exists. Area is the standard-cell area after the stage (macros add
      - 
      - 
      - strap_phase.rst
+   * - CI trial alone, steps one after another, each step timed
+     - dfa443e
+     - 2 and 3
+     - ``make ci`` passed in 1,557 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci.rst
+   * - CI trial alone, every step side by side, with 2.0.1's model and bench
+     - 314453b
+     - 2 and 3
+     - ``make ci`` passed in 876 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci.rst

@@ -158,17 +158,16 @@ d2_eco1_gds`` in a clean clone of 2875350 with an empty build folder rebuilt
 Proofs
 ------
 
-================================================  ===============================  ============
-proof                                             result                           run
-================================================  ===============================  ============
-patched RTL's synthesized netlist against the     EQUIVALENT, exit 0, 9 s          ``make
-patched RTL                                                                        d2_eco1_equiv_synth``
-routed 2.0.1 netlist against the patched          every one of 3,768 registers'    sign-off
-synthesized netlist                               next states, 90 outputs and      equiv (6 of
-                                                  429 macro inputs proved equal    6 items)
-routed 2.0.1 netlist against the patched RTL      INCONCLUSIVE, exit 2             ``make
-                                                                                   d2_eco1_equiv_final``
-================================================  ===============================  ============
+===============================================  ==============================  ==========================
+proof                                            result                          run
+===============================================  ==============================  ==========================
+patched RTL's synthesized netlist against the    EQUIVALENT, exit 0, 9 s         ``make d2_eco1_equiv_synth``
+patched RTL
+routed 2.0.1 netlist against the patched         every one of 3,768 registers'   sign-off equiv (6 of 6
+synthesized netlist                              next states, 90 outputs and     items)
+                                                 429 macro inputs proved equal
+routed 2.0.1 netlist against the patched RTL     INCONCLUSIVE, exit 2            ``make d2_eco1_equiv_final``
+===============================================  ==============================  ==========================
 
 The sign-off's equiv pairs registers by name or by behaviour, and it paired
 ``spare_c25_flop_0`` with the synthesized ``u_regs.shift_zero_skip``. It

@@ -21,20 +21,31 @@ records a valid block skipped at shift 0.
 
 ![routed layout of release 2.0, the DEPTH 2 derivative](doc/images/nlc_d2_routed.png)
 
-**Status: releases 1.0 to 2.0 are signed off and built.** `make signoff`
-from a clean checkout of 129aa93, with an empty build folder, rebuilt the
-seven releases and the two rehearsals of the metal-only stage in 11,585 s
-and gave SIGNOFF PASS for `nlc`, `nlc_eco1`, `nlc_lp`, `nlc_fast`,
-`nlc_spare`, `nlc_spare_eco1` and `nlc_d2`, the first six with their records
-compared and their final DEFs reproduced, with no pending row. Every own
-measurement passed. `signoff run signoff/nlc_d2.toml --release` on the same
-build gave SIGNOFF PASS. 2.0 is 1.4.1's RTL at DEPTH 2 through
-eco/nlc_d2.patch, synthesized to 26,189 logic cells against 27,000 planned
-and laid out anew with 1.4's flow on a 151.524 by 101.250 µm die; its
-settings over 1.4's, each with its measured cause, are in runs/d2.rst. Its
-narrowest margin is the VSS drop at SS, 2.94% against 3%. A trial of
-.ci/run in a clean clone with an empty environment, run alone, passed in
-1,132 s at f5b92a6, before 2.0, and in 1,390 s at 6e29cc0, with 2.0.
+**Status: releases 1.0 to 2.0 are signed off and built; release 2.0.1 is
+built and passes the sign-off on the working build but is not signed
+off.** `make signoff` from a clean checkout of 129aa93, with an empty build
+folder, rebuilt the seven releases and the two rehearsals of the metal-only
+stage in 11,585 s and gave SIGNOFF PASS for `nlc`, `nlc_eco1`, `nlc_lp`,
+`nlc_fast`, `nlc_spare`, `nlc_spare_eco1` and `nlc_d2`, the first six with
+their records compared and their final DEFs reproduced, with no pending
+row, and `signoff run signoff/nlc_d2.toml --release` on the same build gave
+SIGNOFF PASS. 2.0 is 1.4.1's RTL at DEPTH 2 through eco/nlc_d2.patch, laid
+out anew on a 151.524 by 101.250 µm die (runs/d2.rst). 2.0.1 is 2.0's
+routed design with eight spares of `spare_c25` wired in on M1 to M4 and V1
+to V3 (runs/d2_eco1.rst). On the working build, whose 2.0 is the one rebuilt
+at 129aa93, `signoff run signoff/nlc_d2_eco1.toml` gave SIGNOFF PASS with
+its record written and `--release` SIGNOFF PASS, and every own measurement
+but one passed: the own proof of 2.0.1's routed netlist against its RTL is
+undecided and stands in signoff/pending, while the sign-off's equiv proves
+that netlist equal to the patched RTL's synthesis and the own proof shows
+that synthesis equal to the RTL. `make signoff` has not been run in a clean
+checkout with 2.0.1 in it. At the chip's strap phases every release breaks
+the 3% drop limit at SS once a rail's north row leaves its straps, so the
+chip must place each block within the windows of shift in the integration
+notes (section Phase of the chip's M8 straps). A trial of .ci/run in a clean
+clone with an empty environment, run alone, passed in 876 s at 314453b,
+with every step side by side and 2.0.1's model and bench in it, against
+1,557 s at dfa443e with the steps one after another (runs/ci.rst).
 
 | target | limit | 1.3, 1.1 GHz | 1.4, 1.0 GHz, spares | 1.4.1, metal-only on 1.4 | 2.0, DEPTH 2 | 2.0.1, metal-only on 2.0 | run |
 |---|---|---|---|---|---|---|---|
@@ -76,13 +87,23 @@ runs/hold_buffers.rst and the record of 2.0 in runs/d2.rst.
 
 What is open:
 
+- the drop at SS breaks 3% on 1.3, 1.4.1 and 2.0 once one rail's north row
+  of the chip's M8 grid leaves that rail's M7 straps, because the next row
+  lies 21.6 µm further from the estimator's SRAM: worst 4.41% (VDD) on 1.3,
+  4.37% (VSS) on 1.4.1 and 4.15% (VSS) on 2.0; each holds 3% only in the
+  windows of shift that the integration notes give as a placement rule
+  (1.3 from 4.670 to 10.809 µm, 1.4.1 from 18.190 µm across the period's
+  end to 0.549 µm, 2.0 from 7.960 to 12.699 µm and from 21.270 µm across
+  the end to 1.899 µm), and the fix is left to a release of its own;
+- the own proof of 2.0.1's routed netlist against the patched RTL is
+  undecided (INCONCLUSIVE) in every form tried, and the same proof of 2.0's
+  routed netlist decided once in two runs (runs/d2_eco1.rst);
+- `make signoff` with 2.0.1 in it has not been run in a clean checkout;
 - 1.2 and 1.3 keep the step at shift 0 and the interface description's
   order of writes; 1.4.1 and 2.0 refuse it;
-- 2.0's VSS drop at SS is 2.94%, 0.06 points inside the limit: no row of
-  VSS feed points of the assumed chip grid crosses the estimator's
-  accumulator SRAM on the lower die (doc/integration.rst);
-- no metal-only change of 2.0 has been rehearsed on its base, though its
-  digest is written and `make d2_base_check` compares a rebuild with it;
+- 2.0's VSS drop at SS is 2.94% at the signed-off phase, 0.06 points
+  inside the limit: no row of VSS feed points of that grid crosses the
+  estimator's accumulator SRAM on the lower die (doc/integration.rst);
 - the router does not hold the kit's parallel run rule of M4 to M7
   (M4.S.5), so the metal-only stage routes changed nets on M2 and M3, and a
   later change that needs M4 or above must pass the own DRC of its windows;
@@ -110,12 +131,15 @@ What is open:
   less in the model) but fail the equivalence proof against 1.1, so no
   release has them;
 - the sign-off's DRC runs on 41 of the die's 204 windows, and on 36 of 176
-  for 2.0;
+  for 2.0 and 2.0.1; 2.0.1's changed shapes lie in six windows, three of
+  them drawn, and the own deck ran on all six;
 - three mutants of 1.2, of 1.4.1 and of 2.0 survive with no effect at the
   ports, and five branches of the estimator are hold arms that its gates
   never open; 2.0 reaches 355 of its 361 branches (tb/README.rst);
-- the sign-off takes at most twelve bench runs, so 1.4.1's and 2.0's run
-  `shift_zero` follows `calibration` in one run;
+- the sign-off takes at most twelve bench runs, so 1.4.1's, 2.0's and
+  2.0.1's run `shift_zero` follows `calibration` in one run; 2.0.1's test of
+  a raise and a clear in one cycle rests on a write being taken in the same
+  `clk` cycle as a read presented alike (tb/README.rst);
 - 2.0's replay bench reads signals inside the estimator to split its phases
   and runs on the RTL only;
 - the estimator converges slowly, and a bus write to the capture profile's
@@ -183,8 +207,14 @@ signoff/nlc_d2.toml --only lock,design,bench,mutants,coverage`, synthesizes
 same check refuses 1.2's netlist), places it with the spare stage and
 stitches its chains, and runs its own measurements, the spare inventory on
 the stitched design, the reach check on the placed one, the proof of its
-placed netlist and `--early`. Every target of 2.0 runs make again with
-`DEPTH=2` on its command line.
+placed netlist and `--early`. For release 2.0.1 it applies its patch after
+2.0's and runs the model's tests and `signoff run signoff/nlc_d2_eco1.toml
+--only lock,design,bench,mutants,coverage`; its layout needs 2.0's routed
+design, which CI does not build. Every target of 2.0 and 2.0.1 runs make
+again with `DEPTH=2` on its command line. `make ci` makes the release
+copies first and then runs every step side by side in one make, each step
+in a make of its own with its own thread count and its wall time in the
+log, the layout steps at a lower priority than the benches (runs/ci.rst).
 
 `make gds` builds the routed 1.0 design and its GDS in build/nlc/ in about
 three minutes, `make eco_gds` the ECO of 1.1 on it in build/nlc_eco1/ in
