@@ -51,9 +51,12 @@ PASS with 29 checks passed and wrote its 23 figures to runs/signoff.csv,
 and ``signoff run signoff/nlc_d2_eco1.toml --release`` on the same build
 gave SIGNOFF PASS with 30 checks passed, the record check among them (25 of
 25 items).
-Release 2.0.1 is not signed off: the own proof of its routed netlist against
-the patched RTL is undecided and stands in signoff/pending, and ``make
-signoff`` has not yet been run in a clean checkout with 2.0.1 in it. Every
+``make signoff_2.0.1`` in a clean clone, which rebuilt 2.0 and 2.0.1 with
+their final DEFs unchanged (MD5 3a50fad2, f650f382), gave the same SIGNOFF
+PASS with the record compared and the same own results. Release 2.0.1 is not
+signed off: the own proof of its routed netlist against the patched RTL is
+undecided and stands in signoff/pending, and ``make signoff`` has not yet
+been run in a clean checkout with 2.0.1 in it. Every
 target of 2.0 holds on the 2.0.1 database with 2.0's figures, which the
 integration notes give side by side (section Release 2.0.1).
 

@@ -558,3 +558,15 @@ exists. Area is the standard-cell area after the stage (macros add
      - 
      - 
      - ci.rst
+   * - ``make signoff_2.0.1`` in the clean clone, pulled to e69b4b1
+     - e69b4b1
+     - 2
+     - sign-off PASS (30), record compared (25 of 25); every own step PASS
+       but the direct proof (INCONCLUSIVE); 1,932 s
+     - +28.5
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 4,172
+     - d2_eco1.rst

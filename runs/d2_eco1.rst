@@ -153,7 +153,13 @@ The stage ran twice on the same inputs but for the report's column names
 of 1.4's), and both wrote the same final DEF (MD5 f650f382). ``make
 d2_eco1_gds`` in a clean clone of 2875350 with an empty build folder rebuilt
 2.0 and 2.0.1 from the RTL in about six minutes, with the same final DEFs
-(MD5 3a50fad2 and f650f382) and the same stage report.
+(MD5 3a50fad2 and f650f382) and the same stage report. In the same clone,
+``make signoff_2.0.1`` first stopped at the bench on 2.0's netlist, which it
+did not build (fixed in e69b4b1). Pulled to e69b4b1, whose later commits
+change only that rule and documents, it ran in 1,932 s: SIGNOFF PASS for
+``nlc_d2_eco1`` with 30 checks passed and its record compared (25 of 25
+items), and every own step passed but the direct proof, which ended
+INCONCLUSIVE there too, so the target failed as it is written to.
 
 Proofs
 ------
@@ -315,6 +321,8 @@ What failed or went unchecked
 - The own proof of the routed netlist against the patched RTL is undecided
   (section Proofs).
 - The first route changed M5 and M6 and was replaced.
-- ``make signoff`` has not been run in a clean checkout with 2.0.1 in it;
-  every figure above comes from the working build.
+- ``make signoff`` has not been run in a clean checkout with 2.0.1 in it.
+  The figures above come from the working build, and ``make
+  signoff_2.0.1`` alone in a clean clone gave the same sign-off and own
+  results.
 - The antenna check has nothing to judge on this kit, as for every release.

@@ -38,8 +38,9 @@ its record written and `--release` SIGNOFF PASS, and every own measurement
 but one passed: the own proof of 2.0.1's routed netlist against its RTL is
 undecided and stands in signoff/pending, while the sign-off's equiv proves
 that netlist equal to the patched RTL's synthesis and the own proof shows
-that synthesis equal to the RTL. `make signoff` has not been run in a clean
-checkout with 2.0.1 in it. At the chip's strap phases every release breaks
+that synthesis equal to the RTL. `make signoff_2.0.1` alone in a clean
+clone gave the same results with the record compared, but `make signoff`
+has not been run in a clean checkout with 2.0.1 in it. At the chip's strap phases every release breaks
 the 3% drop limit at SS once a rail's north row leaves its straps, so the
 chip must place each block within the windows of shift in the integration
 notes (section Phase of the chip's M8 straps). A trial of .ci/run in a clean
