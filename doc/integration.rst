@@ -738,8 +738,10 @@ spare_c20  42.86    42.39    clk        spare_c42  74.55    90.91    clk
 spare_c21  59.23    42.41    clk        spare_c43  124.61   90.91    clk
 =========  =======  =======  =====      =========  =======  =======  =====
 
-No spare cell of 2.0 is connected. Its base layers are recorded in
-eco/nlc_d2.base, which ``make d2_base_check`` compares with the rebuilt
+No spare cell of 2.0 is connected. Release 2.0.1 uses eight cells of
+``spare_c25``, its first flop among them (section Release 2.0.1), and every
+other cluster is whole in both releases. The base layers of 2.0 are recorded
+in eco/nlc_d2.base, which ``make d2_base_check`` compares with the rebuilt
 design.
 
 Release 2.0.1
