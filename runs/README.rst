@@ -570,3 +570,14 @@ exists. Area is the standard-cell area after the stage (macros add
      - 0
      - 4,172
      - d2_eco1.rst
+   * - CI trial alone, every step side by side, at the end of this work
+     - 6cbec18
+     - 2 and 3
+     - ``make ci`` passed in 896 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci.rst

@@ -107,6 +107,12 @@ critical path is 1.2's layout, which the benches kept waiting until about
 bench ended 70 s before it. With the cores this busy the trial is bound by
 its total work, about 12,400 core seconds, rather than by any one chain.
 
+A second trial alone at 6cbec18, after the strap phase's make include had
+become required and with the records of this work committed, passed in
+896 s, with 1.4.1's bench again the longest step and 1.4's early sign-off
+again the last.
+
 What was not done: the steps' own thread counts were kept, so no step was
 made faster, and the benches' work (50 mutants each for six releases) is
-unchanged. Only these two trials ran with step times, each once.
+unchanged. The trials with step times are the one before and the two
+after.

@@ -44,9 +44,10 @@ has not been run in a clean checkout with 2.0.1 in it. At the chip's strap phase
 the 3% drop limit at SS once a rail's north row leaves its straps, so the
 chip must place each block within the windows of shift in the integration
 notes (section Phase of the chip's M8 straps). A trial of .ci/run in a clean
-clone with an empty environment, run alone, passed in 876 s at 314453b,
-with every step side by side and 2.0.1's model and bench in it, against
-1,557 s at dfa443e with the steps one after another (runs/ci.rst).
+clone with an empty environment, run alone, passed in 876 s at 314453b and
+in 896 s at 6cbec18, with every step side by side and 2.0.1's model and
+bench in it, against 1,557 s at dfa443e with the steps one after another
+(runs/ci.rst).
 
 | target | limit | 1.3, 1.1 GHz | 1.4, 1.0 GHz, spares | 1.4.1, metal-only on 1.4 | 2.0, DEPTH 2 | 2.0.1, metal-only on 2.0 | run |
 |---|---|---|---|---|---|---|---|
