@@ -56,6 +56,16 @@ define run_gate_sim
   [ $$status -eq 0 ] && [ "$$(grep -E '^$(4) ' $(5) | tail -1)" = "$(4) PASS" ]
 endef
 
+# the same run where the testbench must fail: it passes only on a nonzero
+# exit, a last tagged line of FAIL and the text $(6) in the log
+define run_gate_sim_failing
+@mkdir -p $(dir $(5))
+@start=$$(date +%s); timeout $(SIM_TIMEOUT) $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) \
+  --top $(1) $(3) $(2) > $(5) 2>&1; status=$$?; grep -m 3 -E '^($(4) |ERROR: )' $(5) || tail -20 $(5); \
+  echo "$(1): exit $$status after $$(($$(date +%s) - start)) s, a fail expected"; \
+  [ $$status -ne 0 ] && grep -E '^$(4) ' $(5) | tail -1 | grep -q '^$(4) FAIL' && grep -q -F '$(6)' $(5)
+endef
+
 # workload activity of a netlist: the testbench's workload in Verilator, in
 # two states and without delays, with the switching of every pin of the design
 # traced between the workload's FIGURE times. A pass needs exit 0 and BENCH
