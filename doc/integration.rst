@@ -165,8 +165,9 @@ Resets
 
 ``rst_n`` is asynchronous and is synchronized inside the block. ``hresetn``
 must be released on an ``hclk`` edge, as AHB requires, and is timed as an
-``hclk`` input with 1.2 ns outside. At power-up both resets must be held
-together for at least 16 ``hclk`` cycles with both clocks running. A bus
+``hclk`` input with 1.2 ns outside. ``rst_n`` is held low for at least 16
+``hclk`` cycles at every assertion, not only at power-up, with both clocks
+running, and at power-up ``hresetn`` is held with it. A bus
 transfer may start in the first ``hclk`` cycle after the release. Until the
 slave has seen the release of ``rst_n`` through its synchronizer, transfers
 get ERROR (two reads in the testbench's run reset_values), so software

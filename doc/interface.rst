@@ -96,7 +96,9 @@ The AHB-Lite slave runs on ``hclk`` and holds one transfer at a time. Only
 transfer                                  response
 ========================================  ======================================
 IDLE or BUSY                              zero-wait OKAY
-read or write of a mapped word            wait states, then OKAY, about 8 hclk
+read or write of a mapped word            5 to 8 wait states when no other
+                                          request holds the clk side or the
+                                          SRAM, then OKAY
 hsize other than 3'b010                   two-cycle ERROR
 haddr[1:0] not zero                       two-cycle ERROR
 unmapped address                          two-cycle ERROR
@@ -105,6 +107,11 @@ write to a read-only register             two-cycle ERROR
 any transfer while the compute side is    two-cycle ERROR
 in reset, as seen by the slave
 ========================================  ======================================
+
+At any phase of the two clocks, a register access or a low-word bank write
+takes 5 wait states and a bank read or high-word write 6. A transfer whose
+address phase comes within one ``hclk`` cycle of the last one's OKAY waits up
+to two cycles more, while the handshake returns to idle.
 
 A transfer is taken in the address phase when ahb_hsel, ahb_hready and
 ahb_htrans[1] are high. Write data is taken in the first cycle of the data
@@ -186,9 +193,13 @@ Field details:
   0xFFFF. last block stepped and last block skipped tell what the estimator
   did with the last completed capture while adapt was set: a valid block is
   stepped, an invalid one skipped. In release 1.4.1 a valid block that ends
-  at shift 0 is skipped as well.
+  at shift 0 is skipped as well. From the cycle after a stepped block ends,
+  last block stepped and last block skipped both read 0 until the reload
+  request. From the cycle after that request, last block stepped reads 1 and
+  steps taken counts the step.
 - EVENTS: sticky bits, each cleared by writing 1. swap_in_capture,
-  bypass_in_capture and unclean_capture give the reason a block was invalid.
+  bypass_in_capture and unclean_capture raise one bit for each reason that
+  made a capture invalid, whether CONTROL.adapt is set or clear.
   A raise and a clear of one bit in the same ``clk`` cycle leave it set, so
   no event is lost.
 - EVENTS.lane i saturated (bits 8:5, release 1.1; they read zero in 1.0):
@@ -317,18 +328,31 @@ requests                               outcome
 =====================================  =====================================
 capture against estimator, capture     never together: an arm waits until the
 SRAMs                                  estimator is idle
-bus read of the capture bank during    the read waits until the capture or
-a capture or replay                    replay leaves the SRAM free
+bus read of the capture bank during    the read takes a cycle in which the
+a capture or replay                    capture and the estimator leave that
+                                       SRAM free, and returns the row as it
+                                       stands, so during a capture a row not
+                                       yet written reads the previous block
 bus bank access against the            the bus access waits until the whole
 estimator's write-back                 write-back (reads and writes of the
                                        profile's rows) has ended, so the bus
-                                       write lands last
+                                       write lands last, and before the load
+                                       of the reload request that follows,
+                                       so the reloaded copy holds it and is
+                                       clean
 bus bank access against the loader     the loader goes first, the bus waits
                                        for the free cycles between its reads
 PROFILE_NEXT write against a reload    the write cancels the request; a
 request                                request raised after the write is
                                        carried out only if its profile is
-                                       active and nothing loads or is pending
+                                       active and nothing loads or is
+                                       pending. A request that finds a load
+                                       running or a profile pending stands,
+                                       with PROFILE_STATUS.reload requested
+                                       set, until the loader is idle. It is
+                                       then carried out if its profile is
+                                       active, and otherwise dropped without
+                                       an event
 PROFILE_NEXT write during a load or    the loader restarts on the new
 with a profile pending                 profile; the old one is never swapped
                                        in after the write has reached clk
@@ -343,11 +367,15 @@ bank write to the active profile's     the profile stops being clean, and a
 rows (bus or estimator)                capture then in progress is invalid
 bus write to the capture profile's     the estimator steps the values stored
 rows while the estimator replays       when its write-back reads them
-bank write to a profile that is        the copy is stale: when it swaps in,
-loading or pending                     the active profile is not clean
+bank write to a profile that is        the copy is stale for any write to
+loading or pending                     its rows after the load has started,
+                                       even where the loader reads the row
+                                       later: when it swaps in, the active
+                                       profile is not clean
 transfer while hresetn is low          not taken
-transfer in flight when hresetn        finished on clk, its answer dropped
-asserts
+transfer in flight when hresetn        finished on clk, its answer dropped,
+asserts                                once the slave has raised its
+                                       request. Dropped before that.
 transfer in the first cycle after      taken; it waits until the clk side is
 hresetn is released                    idle, then completes normally
 transfer while rst_n acts              ERROR, from the time the slave sees
@@ -357,8 +385,8 @@ transfer while rst_n acts              ERROR, from the time the slave sees
 Resets
 ------
 
-Each reset is applied with both clocks running. At power-up ``rst_n`` is held
-for at least 16 ``hclk`` cycles.
+Each reset is applied with both clocks running. ``rst_n`` is held low for at
+least 16 ``hclk`` cycles at every assertion, not only at power-up.
 
 ``rst_n`` alone clears the lanes' active and shadow coefficients, the
 loader, capture and estimator, sets every register to its reset value

@@ -175,7 +175,10 @@ The active coefficients sit in registers in each lane, with a shadow copy.
 A write of the next-profile register starts the loader, which reads the
 profile's rows and writes them into the shadow registers of the four lanes
 over a pipelined broadcast bus, and then marks the profile pending. The
-loader is the only writer of the shadow registers. At a frame strobe with a
+loader reads one row a cycle and yields only to the estimator's write-back,
+so with the bank free PROFILE_STATUS.pending is set 5 cycles (DEPTH 2) or 9
+cycles (DEPTH 3) after loading. The loader is the only writer of the shadow
+registers. At a frame strobe with a
 profile pending, every lane copies shadow into active, so that the sample
 that arrives in the strobe's cycle is the first one corrected with the new
 profile. A strobe that finds the loader busy swaps nothing and sets a sticky
@@ -194,7 +197,10 @@ next frame strobe, or at the first strobe after the estimator has finished
 its replay and write-back if it is busy when the arm is written. Capture
 cycle n holds the sample that arrived n cycles after the starting strobe
 (cycle 0 arrives with the strobe) and that sample's result. The capture runs
-for 512 cycles.
+for 512 cycles. A capture started by a strobe in cycle S ends in cycle
+S + 517. CAPTURE.complete reads 1 from that cycle, and the estimator takes
+CONTROL.adapt and ESTIMATOR.shift in it. Unless the block is stepped, a
+strobe in that cycle or later can start the next capture.
 
 Each lane has its own capture SRAM (256 rows of 64 bits). Row r holds capture
 cycles 2r and 2r + 1, so the SRAM is written every other cycle.
@@ -270,10 +276,13 @@ carried into the next block. Release 1.4.1 takes no step at shift 0 and
 skips such a block (section Release 1.4.1). The accumulators are cleared
 before pass 2 when the capture's profile differs from the profile of the
 previous step, and after a reset of ``clk``. The new coefficients are
-written to the profile's bank rows, and the estimator then requests a reload
-of that profile. The loader carries out the request only if the profile is
-still active and nothing is loading or pending; a write of the next-profile
-register cancels it.
+written to the profile's bank rows in ascending order of row, and the
+estimator then requests a reload of that profile. The loader carries out the
+request only if the profile is still active and nothing is loading or
+pending; a write of the next-profile register cancels it. A request that
+finds a load running or a profile pending stands, with PROFILE_STATUS.reload
+requested set, until the loader is idle. It is then carried out if its
+profile is active, and otherwise dropped without an event.
 
 Subtracting the measured means, rather than a nominal dither gain, keeps a
 plain gain error of one sub-converter from driving the even-order
@@ -1169,7 +1178,7 @@ The estimator keeps one accumulator for each coefficient, 20 in all, in rows
 0 to 19 of the 32x46 SRAM. Rows 20 to 31 are never written. Pass 1 forms
 S[i][m] and mu[i][m] for m = 0 and 1, eight values, and pass 2 updates five
 accumulators for every sample. The write-back reads, steps and writes the
-four rows of the capture's profile.
+four rows of the capture's profile in ascending order of row.
 
 The replay is counted in ``clk`` cycles from the cycle after the end of the
 capture, in which the estimator starts, to the cycle of its reload request.
@@ -1310,7 +1319,7 @@ EST_STATUS.last block skipped for a valid block, one that ends with
 CONTROL.adapt set, the capture valid and ESTIMATOR.shift at 0, and it is
 visible from the same cycle as last block skipped. An invalid block raises
 the bit of its reason and not bit 9, and a stepped block or a block that
-ends with adaptation disabled raises nothing. A write of 1 to bit 9 clears
+ends with adaptation disabled raises no bit 9. A write of 1 to bit 9 clears
 it, and a raise and a clear in the same cycle leave it set, as for every
 EVENTS bit. The compute reset clears it, and because no access completes
 while that reset is held, the first access after the release reads 0.
