@@ -241,7 +241,7 @@ ci_step = @start=$$(date +%s); $(3) $(MAKE) $(2); status=$$?; \
   echo "ci step [$(1)] exit $$status, $$(( $$(date +%s) - start )) s, ended $$(date -u +%T)"; exit $$status
 
 CI_MODELS := model eco_model spare_eco1_model d2_model d2_eco1_model
-CI_BENCHES := bench eco_bench lp_bench fast_bench spare_eco1_bench d2_bench d2_eco1_bench
+CI_BENCHES := bench eco_bench lp_bench fast_bench spare_eco1_bench d2_bench d2_eco1_bench d2_eco1_capture_status_rtl
 CI_LAYOUTS := detail lp_detail fast_detail spare_stitch d2_stitch
 CI_READERS := checks equiv early eco_equiv lp_equiv_rtl lp_checks lp_equiv lp_early fast_checks fast_equiv fast_early \
   spare_checks spare_inventory spare_reach spare_equiv spare_early d2_depth d2_depth_probe d2_checks d2_inventory \
@@ -1866,6 +1866,8 @@ D2_ECO1_PATCH := eco/$(D2_ECO1).patch
 D2_ECO1_CONFIG := signoff/$(D2_ECO1).toml
 D2_ECO1_CHANGE := eco/$(D2_ECO1).change
 D2_ECO1_FLAG := spare_c25_flop_0
+D2_CAPTURE_PATCH := eco/$(D2_ECO1)_capture.patch
+D2_CAPTURE_CHANGE := eco/$(D2_ECO1)_capture.change
 
 D2_TARGETS := d2_src d2_model d2_bench d2_synth d2_depth d2_floorplan d2_place d2_detail d2_stitch d2_cts d2_grt \
   d2_final d2_gds d2_netlist d2_checks d2_clock_skew d2_gated_hold d2_inventory d2_inventory_routed d2_reach \
@@ -1874,7 +1876,8 @@ D2_TARGETS := d2_src d2_model d2_bench d2_synth d2_depth d2_floorplan d2_place d
   d2_eco1_src d2_eco1_synth d2_eco1_final d2_eco1_gds d2_eco1_netlist d2_eco1_model d2_eco1_bench d2_eco1_bench_on_2.0 \
   d2_eco1_checks d2_eco1_clock_skew d2_eco1_gated_hold d2_eco1_reach d2_eco1_inventory d2_eco1_fault_probes \
   d2_eco1_scan_flush d2_eco1_reset_xprop d2_eco1_reset_events d2_eco1_reset_events_probe d2_eco1_equiv_synth d2_eco1_equiv_final \
-  d2_eco1_power d2_eco1_ir_ff d2_eco1_drc_windows signoff_2.0.1 $(addprefix d2_eco1_,$(CHECKS))
+  d2_eco1_power d2_eco1_ir_ff d2_eco1_drc_windows d2_eco1_event_src d2_eco1_event_final d2_eco1_capture_status d2_eco1_capture_status_rtl d2_eco1_open_probe \
+  signoff_2.0.1 $(addprefix d2_eco1_,$(CHECKS))
 
 .PHONY: $(D2_TARGETS)
 
@@ -2128,8 +2131,8 @@ d2_eco1_final: $(D2_ECO1_DIR)/final.odb
 d2_eco1_gds: $(D2_ECO1_DIR)/final.gds
 d2_eco1_netlist: $(D2_ECO1_DIR)/final.v
 
-$(D2_ECO1_DIR)/src.stamp: $(ECO_PATCH) $(LP_PATCH) $(SPARE_ECO1_PATCH) $(D2_PATCH) $(D2_ECO1_PATCH) $(ECO_BASE) FORCE
-	$(call stamp,$(ECO_PATCH) $(LP_PATCH) $(SPARE_ECO1_PATCH) $(D2_PATCH) $(D2_ECO1_PATCH) $(ECO_BASE))
+$(D2_ECO1_DIR)/src.stamp: $(ECO_PATCH) $(LP_PATCH) $(SPARE_ECO1_PATCH) $(D2_PATCH) $(D2_ECO1_PATCH) $(D2_CAPTURE_PATCH) $(ECO_BASE) FORCE
+	$(call stamp,$(ECO_PATCH) $(LP_PATCH) $(SPARE_ECO1_PATCH) $(D2_PATCH) $(D2_ECO1_PATCH) $(D2_CAPTURE_PATCH) $(ECO_BASE))
 
 $(D2_ECO1_SRC)/design.json: $(D2_ECO1_DIR)/src.stamp
 	rm -rf $(D2_ECO1_SRC)
@@ -2140,6 +2143,7 @@ $(D2_ECO1_SRC)/design.json: $(D2_ECO1_DIR)/src.stamp
 	patch -p1 -s -d $(D2_ECO1_SRC) --no-backup-if-mismatch < $(SPARE_ECO1_PATCH)
 	patch -p1 -s -d $(D2_ECO1_SRC) --no-backup-if-mismatch < $(D2_PATCH)
 	patch -p1 -s -d $(D2_ECO1_SRC) --no-backup-if-mismatch < $(D2_ECO1_PATCH)
+	patch -p1 -s -d $(D2_ECO1_SRC) --no-backup-if-mismatch < $(D2_CAPTURE_PATCH)
 
 # model tests and bench, mutants and coverage of the 2.0.1 copy
 d2_eco1_model: $(D2_ECO1_SRC)/design.json
@@ -2177,18 +2181,111 @@ d2_eco1_bench_on_2.0: $(D2_ECO1_SRC)/design.json
 	  --bench 2.0_routed=$(D2_ECO1_PROBE)/final/obj/bench --work $(D2_ECO1_PROBE)/runs_final \
 	  --table $(D2_ECO1_PROBE)/final.txt --title "run shift_zero of the 2.0.1 testbench on 2.0's routed netlist (make d2_eco1_bench_on_2.0)"
 
-# the metal-only layout of 2.0.1: 2.0's routed database with the change
-# eco/nlc_d2_eco1.change wired in by the metal-only stage
-D2_METAL_INPUTS = $(D2_DIR)/final.odb $(D2_BASE) $(METAL_SCRIPTS) $(D2_STAGE_SETTINGS) $(SDC_FILE) \
+# the metal-only layout of 2.0.1, in two stages on 2.0's routed database:
+# the EVENTS bit of eco/nlc_d2_eco1.change, then the capture status of
+# eco/nlc_d2_eco1_capture.change on its result. The first stage's folder
+# also holds its RTL copy, without the capture patch
+D2_ECO1_EVENT_DIR := $(D2_ECO1_DIR)/event
+D2_ECO1_EVENT_SRC := $(D2_ECO1_EVENT_DIR)/src
+D2_ECO1_EVENT_RTL = $(sort $(wildcard $(D2_ECO1_EVENT_SRC)/rtl/*.v))
+D2_METAL_INPUTS = $(D2_BASE) $(METAL_SCRIPTS) $(D2_STAGE_SETTINGS) $(SDC_FILE) \
   constraints/nlc_shift.sdc $(SDC_ARRIVAL)
 
-$(D2_ECO1_DIR)/final.stamp: $(D2_METAL_INPUTS) $(D2_ECO1_CHANGE) FORCE
-	$(call stamp,$(D2_METAL_INPUTS) $(D2_ECO1_CHANGE))
+d2_eco1_event_src: $(D2_ECO1_EVENT_SRC)/design.json
+d2_eco1_event_final: $(D2_ECO1_EVENT_DIR)/final.odb
+
+$(D2_ECO1_EVENT_DIR)/src.stamp: $(ECO_PATCH) $(LP_PATCH) $(SPARE_ECO1_PATCH) $(D2_PATCH) $(D2_ECO1_PATCH) $(ECO_BASE) FORCE
+	$(call stamp,$(ECO_PATCH) $(LP_PATCH) $(SPARE_ECO1_PATCH) $(D2_PATCH) $(D2_ECO1_PATCH) $(ECO_BASE))
+
+$(D2_ECO1_EVENT_SRC)/design.json: $(D2_ECO1_EVENT_DIR)/src.stamp
+	rm -rf $(D2_ECO1_EVENT_SRC)
+	mkdir -p $(D2_ECO1_EVENT_SRC)
+	cp -r rtl tb model tests design.json $(D2_ECO1_EVENT_SRC)/
+	patch -p1 -s -d $(D2_ECO1_EVENT_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -p1 -s -d $(D2_ECO1_EVENT_SRC) --no-backup-if-mismatch < $(LP_PATCH)
+	patch -p1 -s -d $(D2_ECO1_EVENT_SRC) --no-backup-if-mismatch < $(SPARE_ECO1_PATCH)
+	patch -p1 -s -d $(D2_ECO1_EVENT_SRC) --no-backup-if-mismatch < $(D2_PATCH)
+	patch -p1 -s -d $(D2_ECO1_EVENT_SRC) --no-backup-if-mismatch < $(D2_ECO1_PATCH)
+
+$(D2_ECO1_EVENT_DIR)/final.stamp: $(D2_DIR)/final.odb $(D2_METAL_INPUTS) $(D2_ECO1_CHANGE) FORCE
+	$(call stamp,$(D2_DIR)/final.odb $(D2_METAL_INPUTS) $(D2_ECO1_CHANGE))
+
+$(D2_ECO1_EVENT_DIR)/final.odb: $(D2_ECO1_EVENT_DIR)/final.stamp
+	$(call metal_stage_on,$(D2_ECO1_CHANGE),$(D2_ECO1_EVENT_DIR),2.0.1,$(D2_DIR),$(D2_BASE))
+
+$(eval $(call metal_views,$(D2_ECO1_EVENT_DIR),$(D2_SETTINGS)))
+
+$(D2_ECO1_DIR)/final.stamp: $(D2_ECO1_EVENT_DIR)/final.odb $(D2_METAL_INPUTS) $(D2_CAPTURE_CHANGE) FORCE
+	$(call stamp,$(D2_ECO1_EVENT_DIR)/final.odb $(D2_METAL_INPUTS) $(D2_CAPTURE_CHANGE))
 
 $(D2_ECO1_DIR)/final.odb: $(D2_ECO1_DIR)/final.stamp
-	$(call metal_stage_on,$(D2_ECO1_CHANGE),$(D2_ECO1_DIR),2.0.1,$(D2_DIR),$(D2_BASE))
+	$(call metal_stage_on,$(D2_CAPTURE_CHANGE),$(D2_ECO1_DIR),2.0.1,$(D2_ECO1_EVENT_DIR),$(D2_BASE))
 
 $(eval $(call metal_views,$(D2_ECO1_DIR),$(D2_SETTINGS)))
+
+# both changes as one file, for the spare inventory against 2.0
+D2_ECO1_CHANGES := $(D2_ECO1_DIR)/changes.txt
+
+$(D2_ECO1_CHANGES): $(D2_ECO1_CHANGE) $(D2_CAPTURE_CHANGE)
+	@mkdir -p $(D2_ECO1_DIR)
+	cat $^ > $@
+
+# CAPTURE's status at an arm while armed and at the start of a capture,
+# on the RTL and routed netlist of 2.0.1 before and after the capture
+# change, and on 1.4.1's RTL at DEPTH 3. Each must fail before it and pass
+# after it
+CAPTURE_STATUS_TB := tb/nlc_capture_status_tb.sv
+CAPTURE_STATUS_LOGS := $(D2_ECO1_DIR)/capture_status
+ARM_WHILE_ARMED_MISS := after an arm while armed: CAPTURE reads 00000001
+PROFILE_AT_START_MISS := CAPTURE reads 0000260a
+PROFILE_AT_START_MISS_3 := CAPTURE reads 0000060a
+
+define capture_status_pass
+$(call run_gate_sim,nlc_capture_status_tb,$(CELL_MODELS) $(SRAM_MODELS) $(2) $(CAPTURE_STATUS_TB),+test=$(1) $(3),BENCH,$(CAPTURE_STATUS_LOGS)/$(4)_$(1).log)
+endef
+
+define capture_status_fail
+$(call run_gate_sim_failing,nlc_capture_status_tb,$(CELL_MODELS) $(SRAM_MODELS) $(2) $(CAPTURE_STATUS_TB),+test=$(1) $(3),BENCH,$(CAPTURE_STATUS_LOGS)/$(4)_$(1).log,$(5))
+endef
+
+# the capture change with one load of the open net left in place must stop
+# the metal-only stage before any metal is drawn
+D2_OPEN_PROBE_DIR := $(D2_ECO1_DIR)/open_probe
+
+d2_eco1_open_probe: $(D2_ECO1_EVENT_DIR)/final.odb $(D2_CAPTURE_CHANGE) $(METAL_SCRIPTS)
+	@mkdir -p $(D2_OPEN_PROBE_DIR)/reports
+	sed 's|^move_pins _05164_ capture_start _27804_/B |move_pins _05164_ capture_start |' $(D2_CAPTURE_CHANGE) > $(D2_OPEN_PROBE_DIR)/bad.change
+	@! cmp -s $(D2_CAPTURE_CHANGE) $(D2_OPEN_PROBE_DIR)/bad.change
+	@BUILD_DIR=$(D2_OPEN_PROBE_DIR) METAL_START=$(D2_ECO1_EVENT_DIR)/final.odb METAL_CHANGE=$(D2_OPEN_PROBE_DIR)/bad.change \
+	  METAL_OUT=$(D2_OPEN_PROBE_DIR) METAL_BASE=$(D2_BASE) $(PNR) -threads $(THREADS) -no_splash -exit flow/metal_eco.tcl \
+	  > $(D2_OPEN_PROBE_DIR)/metal_eco.log 2>&1; status=$$?; grep -E '^Error' $(D2_OPEN_PROBE_DIR)/metal_eco.log; \
+	  [ $$status -ne 0 ] && grep -q 'metal_eco: _05164_ is to be left open and ends with 1 drivers and 1 loads' $(D2_OPEN_PROBE_DIR)/metal_eco.log && \
+	  [ ! -e $(D2_OPEN_PROBE_DIR)/edits.odb ]
+
+d2_eco1_capture_status: d2_eco1_capture_status_rtl $(D2_ECO1_DIR)/final.v $(D2_ECO1_EVENT_DIR)/final.v
+	$(call capture_status_pass,arm_while_armed,$(D2_ECO1_DIR)/final.v,+depth=2,routed_2.0.1)
+	$(call capture_status_pass,profile_at_start,$(D2_ECO1_DIR)/final.v,+depth=2,routed_2.0.1)
+	$(call capture_status_fail,arm_while_armed,$(D2_ECO1_EVENT_DIR)/final.v,+depth=2,routed_event,$(ARM_WHILE_ARMED_MISS))
+	$(call capture_status_fail,profile_at_start,$(D2_ECO1_EVENT_DIR)/final.v,+depth=2,routed_event,$(PROFILE_AT_START_MISS))
+
+# the patched RTL with the top's DEPTH at 3
+CAPTURE_STATUS_TOP_3 := $(CAPTURE_STATUS_LOGS)/depth_3/nlc.v
+
+$(CAPTURE_STATUS_TOP_3): $(D2_ECO1_SRC)/design.json
+	@mkdir -p $(dir $@)
+	sed 's/^  parameter DEPTH = 2$$/  parameter DEPTH = 3/' $(D2_ECO1_SRC)/rtl/nlc.v > $@
+	@grep -q '^  parameter DEPTH = 3$$' $@
+
+d2_eco1_capture_status_rtl: $(D2_ECO1_SRC)/design.json $(D2_ECO1_EVENT_SRC)/design.json $(SPARE_ECO1_SRC)/design.json \
+  $(CAPTURE_STATUS_TOP_3) $(CAPTURE_STATUS_TB) $(CELL_MODELS)
+	$(call capture_status_pass,arm_while_armed,$(D2_ECO1_RTL),+depth=2,rtl_2.0.1)
+	$(call capture_status_pass,profile_at_start,$(D2_ECO1_RTL),+depth=2,rtl_2.0.1)
+	$(call capture_status_pass,arm_while_armed,$(filter-out %/nlc.v,$(D2_ECO1_RTL)) $(CAPTURE_STATUS_TOP_3),+depth=3,rtl_2.0.1_depth_3)
+	$(call capture_status_pass,profile_at_start,$(filter-out %/nlc.v,$(D2_ECO1_RTL)) $(CAPTURE_STATUS_TOP_3),+depth=3,rtl_2.0.1_depth_3)
+	$(call capture_status_fail,arm_while_armed,$(D2_ECO1_EVENT_RTL),+depth=2,rtl_event,$(ARM_WHILE_ARMED_MISS))
+	$(call capture_status_fail,profile_at_start,$(D2_ECO1_EVENT_RTL),+depth=2,rtl_event,$(PROFILE_AT_START_MISS))
+	$(call capture_status_fail,arm_while_armed,$(SPARE_ECO1_RTL),+depth=3,rtl_1.4.1,$(ARM_WHILE_ARMED_MISS))
+	$(call capture_status_fail,profile_at_start,$(SPARE_ECO1_RTL),+depth=3,rtl_1.4.1,$(PROFILE_AT_START_MISS_3))
 
 # own measurements of 2.0.1 on its routed database, with 2.0's rules, chain
 # table and die bound
@@ -2213,12 +2310,12 @@ d2_eco1_reach: $(D2_ECO1_DIR)/final.odb
 # digest, and its fault probes
 D2_METAL_INVENTORY_ENV = BUILD_DIR=$(D2_DIR) RELEASE_SETTINGS=$(D2_SETTINGS) CHECK_BASE=$(D2_BASE) CHECK_BASE_DEF=$(D2_DIR)/final.def
 
-d2_eco1_inventory: $(D2_ECO1_DIR)/final.odb
-	$(call metal_inventory,$(D2_ECO1_DIR)/final.odb,$(D2_ECO1_CHANGE),2.0.1,$(D2_ECO1_DIR)/logs/spare_inventory.log)
+d2_eco1_inventory: $(D2_ECO1_DIR)/final.odb $(D2_ECO1_CHANGES)
+	$(call metal_inventory,$(D2_ECO1_DIR)/final.odb,$(D2_ECO1_CHANGES),2.0.1,$(D2_ECO1_DIR)/logs/spare_inventory.log)
 
-d2_eco1_fault_probes: $(D2_ECO1_DIR)/final.odb
-	$(call metal_probe,unnamed_used,$(D2_ECO1_DIR)/final.odb,$(D2_ECO1_CHANGE),2.0.1,$(D2_ECO1_DIR)/faults,is not named in)
-	$(call metal_probe,retied,$(D2_ECO1_DIR)/final.odb,$(D2_ECO1_CHANGE),2.0.1,$(D2_ECO1_DIR)/faults,moved from [^ ]+_high to [^ ]+_low)
+d2_eco1_fault_probes: $(D2_ECO1_DIR)/final.odb $(D2_ECO1_CHANGES)
+	$(call metal_probe,unnamed_used,$(D2_ECO1_DIR)/final.odb,$(D2_ECO1_CHANGES),2.0.1,$(D2_ECO1_DIR)/faults,is not named in)
+	$(call metal_probe,retied,$(D2_ECO1_DIR)/final.odb,$(D2_ECO1_CHANGES),2.0.1,$(D2_ECO1_DIR)/faults,moved from [^ ]+_high to [^ ]+_low)
 
 d2_eco1_inventory d2_eco1_fault_probes: METAL_INVENTORY_ENV = $(D2_METAL_INVENTORY_ENV)
 
@@ -2284,7 +2381,7 @@ d2_eco1_drc_windows: scripts/drc_windows.py
 
 # picture of 2.0.1's routed design with the spares that it uses marked
 doc/images/nlc_d2_eco1_routed.png: $(D2_ECO1_DIR)/final.odb scripts/image_eco.tcl
-	@{ echo 'instance'; grep -oE '^(connect|net) spare_c[0-9]+_[a-z0-9]+_[0-9]+' $(D2_ECO1_CHANGE) | awk '{ print $$2 }' | sort -u; } > $(D2_ECO1_DIR)/used_spares.txt
+	@{ echo 'instance'; grep -hoE '^(connect|net) spare_c[0-9]+_[a-z0-9]+_[0-9]+' $(D2_ECO1_CHANGE) $(D2_CAPTURE_CHANGE) | awk '{ print $$2 }' | sort -u; } > $(D2_ECO1_DIR)/used_spares.txt
 	IMAGE_DEF=$(D2_ECO1_DIR)/final.def IMAGE_CELLS=$(D2_ECO1_DIR)/used_spares.txt IMAGE_LABEL="spare cells wired in by release 2.0.1" \
 	  IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/image_eco.tcl > $(D2_ECO1_DIR)/logs/image_eco.log 2>&1 || { tail -20 $(D2_ECO1_DIR)/logs/image_eco.log; exit 1; }
@@ -2304,7 +2401,7 @@ signoff_2.0.1: d2_gds d2_netlist d2_eco1_src
 	$(MAKE) views RELEASE=2.0.1
 	$(MAKE) d2_eco1_checks d2_eco1_inventory d2_eco1_reach d2_eco1_fault_probes
 	$(MAKE) d2_eco1_clock_skew d2_eco1_gated_hold d2_eco1_scan_flush d2_eco1_reset_xprop d2_eco1_reset_events d2_eco1_reset_events_probe
-	$(MAKE) d2_eco1_bench_on_2.0
+	$(MAKE) d2_eco1_bench_on_2.0 d2_eco1_capture_status d2_eco1_open_probe
 	signoff run $(D2_ECO1_CONFIG) $(D2_ECO1_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/d2_eco1_full; \
 	status=$$?; $(MAKE) d2_eco1_drc_windows d2_eco1_ir_ff d2_eco1_power && \
 	  $(MAKE) views_check port_timing RELEASE=2.0.1 || exit 1; \

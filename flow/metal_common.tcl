@@ -29,6 +29,8 @@ proc read_changes {change_file} {
       lappend changes [list move_pins $net $new_net [regexp -all -inline {\S+} $pins]]
     } elseif {[regexp {^move_loads\s+(\S+)\s+([^/\s]+)/(\S+)\s+(\S+)$} $line -> net inst pin new_net]} {
       lappend changes [list move_loads $net $inst $pin $new_net]
+    } elseif {[regexp {^leave_open\s+(\S+)$} $line -> net]} {
+      lappend changes [list leave_open $net]
     } else {
       close $file
       error "metal_eco: $change_file line $number can't be read: $line"
@@ -50,6 +52,7 @@ proc changed_nets {changes} {
       net { lappend nets [lindex $change 3] }
       move_pins { lappend nets [lindex $change 1] [lindex $change 2] }
       move_loads { lappend nets [lindex $change 1] [lindex $change 4] }
+      leave_open { lappend nets [lindex $change 1] }
     }
   }
   lsort -unique $nets

@@ -17,6 +17,8 @@ check_base [file rootname $start].def
 # drives. move_pins NET NEW_NET INST/PIN ... moves the named load pins of NET
 # onto NEW_NET. move_loads NET INST/PIN NEW_NET puts every load of NET, the
 # spare's own pins aside, on a new net that the spare's open output drives
+# leave_open NET accepts that NET ends with no load once the change has
+# moved all of them, so its driver's output is left open like a spare's
 set changes [read_changes $change_file]
 
 read_db $start
@@ -117,6 +119,7 @@ proc release {object} {
 set lost {}
 set gained {}
 set created {}
+set left_open {}
 foreach change $changes {
   switch [lindex $change 0] {
     connect {
@@ -204,13 +207,24 @@ foreach change $changes {
       lappend created $new_net
       puts "metal_eco: [llength $loads] loads of $net_name to $new_name, driven by $inst_name/$pin"
     }
+    leave_open {
+      lappend left_open [find_net [lindex $change 1]]
+    }
   }
 }
 foreach object $released {
   $object setDoNotTouch 1
 }
 
-# every net of the change must end with one driver and a load
+# a net left open must have lost its loads to this change
+foreach net $left_open {
+  if {$net ni $lost} {
+    error "metal_eco: [$net getName] is to be left open, yet no line moves its loads"
+  }
+}
+
+# every net of the change must end with one driver and a load, or with
+# none if it is left open
 foreach net [lsort -unique [concat $lost $gained $created]] {
   set drivers 0
   set loads 0
@@ -220,6 +234,12 @@ foreach net [lsort -unique [concat $lost $gained $created]] {
     } elseif {[$iterm isInputSignal]} {
       incr loads
     }
+  }
+  if {$net in $left_open} {
+    if {$drivers != 1 || $loads} {
+      error "metal_eco: [$net getName] is to be left open and ends with $drivers drivers and $loads loads"
+    }
+    continue
   }
   if {$drivers != 1 || (!$loads && ![tie_net $net])} {
     error "metal_eco: [$net getName] ends with $drivers drivers and $loads loads"
@@ -237,7 +257,7 @@ foreach net $lost {
 set file [open $out/reports/touched.txt w]
 foreach kind {lost gained created} {
   foreach net [set $kind] {
-    puts $file "$kind [$net getName]"
+    puts $file "[expr {$net in $left_open ? "open" : $kind}] [$net getName]"
   }
 }
 close $file

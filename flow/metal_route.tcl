@@ -56,14 +56,16 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "metal_route: [dict size $touched] nets to route, $held nets held as special wiring"
+puts "metal_route: [dict size $touched] nets touched, $held nets held as special wiring"
 
 # the change's nets, on the lower layers
 # the router routes anew every net with wire above its top layer, so the
 # top stays that of the design and the change's nets are held to the lower
 # layers by net. Old wire above them then stays where it is
 set_routing_layers -signal $lowest_signal_layer-$highest_signal_layer
-set_net_routing -layers $lowest_signal_layer-$metal_top_layer [dict keys $touched]
+# a net left open keeps no wire
+set routed [lmap name [dict keys $touched] { if {[dict get $touched $name] eq "open"} continue; set name }]
+set_net_routing -layers $lowest_signal_layer-$metal_top_layer $routed
 global_route -congestion_report_file $out/reports/metal_route.congestion.rpt
 detailed_route -no_timing -output_drc $out/reports/metal_route.drc.rpt \
   -bottom_routing_layer $lowest_signal_layer -top_routing_layer $highest_signal_layer
@@ -80,7 +82,7 @@ if {$violations} {
 }
 
 set unrouted {}
-dict for {name kind} $touched {
+foreach name $routed {
   if {[[$block findNet $name] getWire] eq "NULL"} {
     lappend unrouted $name
   }

@@ -58,9 +58,9 @@ def main():
     names = []
     for line in open(arguments.touched):
         words = line.split()
-        if len(words) != 2 or words[0] not in ("lost", "gained", "created"):
+        if len(words) != 2 or words[0] not in ("lost", "gained", "created", "open"):
             raise ValueError(f"{arguments.touched}: can't read '{line.strip()}'")
-        names.append(words[1])
+        names.append((words[1], words[0]))
     if not names:
         raise ValueError(f"{arguments.touched} names no net")
 
@@ -69,11 +69,15 @@ def main():
     edited_vias = via_names(edited)
     routed_vias = via_names(routed)
 
-    for name in names:
+    for name, kind in names:
         if name not in edited_entries or name not in routed_entries:
             raise ValueError(f"net {name} is missing from one of the DEFs")
         if pins(edited_entries[name]) != pins(routed_entries[name]):
             raise ValueError(f"net {name} has other pins in the routed DEF")
+        if kind == "open":
+            if "+ ROUTED" in routed_entries[name] or len(pins(routed_entries[name])) != 1:
+                raise ValueError(f"net {name} is left open, yet has wiring or more than its driver")
+            continue
         if "+ ROUTED" not in routed_entries[name]:
             raise ValueError(f"net {name} has no wiring in the routed DEF")
         for via in re.findall(r"\)\s+(\S+)(?=\s|$)", routed_entries[name]):

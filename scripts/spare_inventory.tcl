@@ -110,6 +110,13 @@ proc read_change {path} {
           set pins [list $pin [lindex $words 3]]
         }
       }
+      leave_open {
+        if {[llength $words] != 2} {
+          set pins ""
+        } else {
+          set pins open
+        }
+      }
       default {
         set pins ""
       }
@@ -117,6 +124,9 @@ proc read_change {path} {
     if {$pins eq ""} {
       close $channel
       fail "unreadable line $number of $path: $text"
+    }
+    if {$pins eq "open"} {
+      set pins {}
     }
     foreach {pin net} $pins {
       dict set wanted [join $pin /] [list $net $number]

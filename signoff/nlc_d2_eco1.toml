@@ -2,9 +2,8 @@ include = "signoff/nlc_d2.limits.toml"
 design = "build/nlc_d2_eco1/src/design.json"
 patience = 3
 
-# 2.0.1 is 2.0's routed design with a few spare cells, a flop among them,
-# wired in on metal and via masks alone; equiv holds it to the patched RTL's
-# synthesis
+# 2.0.1 is 2.0's routed design with spare cells, a flop among them, wired in
+# on metal and via masks alone; equiv holds it to the patched RTL's synthesis
 [files]
 synth = "build/nlc_d2_eco1/1_synth.v"
 def = "build/nlc_d2_eco1/final.def"
@@ -99,6 +98,12 @@ top = "nlc_gating_tb"
 files = ["build/nlc_d2_eco1/src/tb/nlc_tb_pkg.sv", "tb/nlc_gating_tb.sv"]
 plusargs = ["+test=load", "+test=swap", "+test=reset", "+test=memories"]
 
+# CAPTURE at an arm while armed and at the start of a capture
+[[extra_bench]]
+top = "nlc_capture_status_tb"
+files = ["tb/nlc_capture_status_tb.sv"]
+plusargs = ["+test=arm_while_armed", "+test=profile_at_start"]
+
 # a metal-only change keeps every cell of 2.0 in its place, fill included,
 # with its pins and outline
 [frozen]
@@ -126,9 +131,11 @@ figure = "moved_cells"
 value = "cells_moved"
 max = 0
 
-# the change names 10 nets of 2.0 and makes 7, and its spares leave the two
-# tie nets of their cluster, so at most 19 nets may be rerouted
+# the EVENTS change names 10 nets of 2.0 and makes 7, and its spares leave
+# the two tie nets of their cluster. The capture change names 22 more and
+# makes 11, and its spares leave the ties of two clusters. So at most 56
+# nets may be rerouted
 [[goal]]
 figure = "rerouted_nets"
 value = "nets_rerouted"
-max = 19
+max = 56
