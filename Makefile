@@ -2391,8 +2391,8 @@ doc/images/nlc_d2_eco1_routed.png: $(D2_ECO1_DIR)/final.odb scripts/image_eco.tc
 # sign-off, whose activity the drop at FF and the power breakdown then take
 D2_ECO1_SIGNOFF_ARGS ?=
 
-# The proof of the metal-only netlist is undecided on this build (signoff/
-# pending), so its verdict is kept and given with the others at the end
+# the proof of the metal-only netlist was undecided on some earlier runs, so
+# its verdict is kept and given with the others at the end
 signoff_2.0.1: d2_gds d2_netlist d2_eco1_src
 	$(MAKE) d2_base_check
 	$(MAKE) d2_eco1_gds $(D2_ECO1_DIR)/final.v d2_eco1_synth doc/images/nlc_d2_eco1_routed.png

@@ -50,14 +50,14 @@ nlc_d2_eco1,hold_slack_ns,0.013565
 nlc_d2_eco1,max_delays_ns,13.5
 nlc_d2_eco1,moved_cells,0
 nlc_d2_eco1,period_ns,1
-nlc_d2_eco1,power_mw,42.3058
+nlc_d2_eco1,power_mw,42.306
 nlc_d2_eco1,removed_cells,0
-nlc_d2_eco1,rerouted_nets,19
+nlc_d2_eco1,rerouted_nets,56
 nlc_d2_eco1,resized_cells,0
 nlc_d2_eco1,setup_slack_ns,0.028518
-nlc_d2_eco1,synth_cells,26317
+nlc_d2_eco1,synth_cells,26150
 nlc_d2_eco1,timed_endpoints,19853
-nlc_d2_eco1,wire_length_um,142333
+nlc_d2_eco1,wire_length_um,142613
 nlc_eco1,bench_cycles,44895
 nlc_eco1,bench_latency_cycles,5
 nlc_eco1,bench_samples_per_cycle,4
