@@ -740,8 +740,9 @@ spare_c21  59.23    42.41    clk        spare_c43  124.61   90.91    clk
 =========  =======  =======  =====      =========  =======  =======  =====
 
 No spare cell of 2.0 is connected. Release 2.0.1 uses eight cells of
-``spare_c25``, its first flop among them (section Release 2.0.1), and every
-other cluster is whole in both releases. The base layers of 2.0 are recorded
+``spare_c25``, its first flop among them, seven of ``spare_c30`` and three of
+``spare_c24`` (section Release 2.0.1), and every other cluster is whole in
+both releases. The base layers of 2.0 are recorded
 in eco/nlc_d2.base, which ``make d2_base_check`` compares with the rebuilt
 design.
 
@@ -759,13 +760,18 @@ name the block ``nlc``. Figures are from the whole sign-off of
 Firmware sees one more EVENTS bit. Bit 9, ``shift_zero_skip``, is set when
 the estimator skips a valid block because ESTIMATOR.shift reads 0, and is
 cleared by a write of 1 or by ``rst_n`` (interface description, section
-Release 2.0.1). ID reads 0x4E4C0201 as on 2.0, where bit 9 reads 0, so no
-register tells the two releases apart.
+Release 2.0.1). An arm while armed leaves CAPTURE.complete set, where 2.0
+clears it, and CAPTURE 13:8 takes the new profile in the cycle in which
+capturing first reads 1, two cycles earlier than on 2.0. ID reads
+0x4E4C0201 as on 2.0, where bit 9 reads 0, so no register tells the two
+releases apart.
 
-The change uses eight cells of ``spare_c25`` (124.63, 42.42 µm): its flop
-``spare_c25_flop_0``, NAND3, both NAND2, the first INV and NOR2, the OAI22
-and the AO22. The other 696 spare cells, among them the rest of cluster 25,
-keep 2.0's connections. The flop holds the bit on the ungated ``clk`` leaf
+The EVENTS bit uses eight cells of ``spare_c25`` (124.63, 42.42 µm): its
+flop ``spare_c25_flop_0``, NAND3, both NAND2, the first INV and NOR2, the
+OAI22 and the AO22. The CAPTURE fields use both NOR2 and INV, the BUF, the
+AO22, OAI22 and AOI22 of ``spare_c30`` and the AO22, OAI22 and AOI22 of
+``spare_c24``, and leave the AND4 of the old profile load with an open
+output. The other 685 spare cells keep 2.0's connections. The flop holds the bit on the ungated ``clk`` leaf
 ``clknet_leaf_42_clk`` and stays link 262 of chain 3 (522 flops on
 ``clk``), with its SI, SE and QN link unchanged, so the chains and the scan
 order file of 2.0 hold. In shift mode the flop is an ordinary link, and in
@@ -776,10 +782,10 @@ chip's test patterns for 2.0.1 must be generated from its netlist.
 figure                        2.0           2.0.1
 ============================  ============  =============
 setup, func, SS and FF        +28.5 ps,     +28.5 ps,
-                              +404.4 ps     +404.3 ps
+                              +404.4 ps     +404.6 ps
 hold, func and shift, SS, FF  +31.2 ps,     +31.2 ps,
                               +13.6 ps      +13.6 ps
-clock skew, clk, SS and FF    26.0, 27.0    26.0, 27.0
+clock skew, clk, SS and FF    26.0, 27.0    26.1, 27.0
                               ps            ps
 static IR drop, SS, VDD, VSS  2.34%, 2.94%  2.34%, 2.94%
 power at SS on the workload   42.306 mW     42.306 mW

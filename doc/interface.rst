@@ -27,8 +27,9 @@ release 1.4.1, except that ID reads 0x4E4C0201 and that the profile numbers
 run to 63, one bank row to a lane (section Release 2.0).
 
 Release 2.0.1 is release 2.0 with one more sticky bit in EVENTS, which
-records a valid block skipped at shift 0 (section Release 2.0.1). Everything
-else seen here, ID included, is that of release 2.0.
+records a valid block skipped at shift 0, and with CAPTURE's complete and
+profile fields as section Registers gives them (section Release 2.0.1).
+Everything else seen here, ID included, is that of release 2.0.
 
 Ports
 -----
@@ -186,8 +187,12 @@ Field details:
   that meets a PROFILE_NEXT write in the same cycle counts as cancelled.
 - CAPTURE.arm: written 1, the capture starts at the first frame strobe at
   which no capture runs and the estimator is idle. An arm while armed has no
-  effect. armed stays set until the capture starts; complete is set when a
-  capture ends and stays set until the next arm.
+  effect, and complete with it. armed stays set until the capture starts;
+  complete is set when a capture ends and stays set until the next arm that
+  sets armed.
+- CAPTURE 13:8 takes the capture's profile in the cycle in which capturing
+  first reads 1, with the profile that a swap at the starting strobe brings
+  in.
 - ESTIMATOR.shift: a value above 45 is stored as 45.
 - EST_STATUS: steps taken counts estimator steps since reset and stops at
   0xFFFF. last block stepped and last block skipped tell what the estimator
@@ -315,6 +320,12 @@ is (section Resets).
 
 ID reads 0x4E4C0201 in both releases, so no register tells 2.0 from 2.0.1.
 On release 2.0 bit 9 is not listed, so it reads 0 and ignores writes.
+
+Releases 1.0 to 2.0 differ from the CAPTURE fields of section Registers in
+two ways, and 2.0.1 does not. An arm while armed clears complete. CAPTURE
+13:8 takes the new capture's profile two cycles after capturing first reads
+1, so a read taken in those two cycles gives capturing with the previous
+capture's profile.
 
 Requests that meet
 ------------------

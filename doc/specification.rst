@@ -1308,8 +1308,8 @@ Release 2.0.1: shift-0 skip event
 ---------------------------------
 
 Release 2.0.1 is a metal-only change of 2.0 on its spare cells, one spare
-flop among them. Its function differs from 2.0's in one EVENTS bit. A valid
-block that ends at shift 0 is skipped (section Release 1.4.1), and EST_STATUS
+flop among them. Its function differs from 2.0's in one EVENTS bit and in
+two fields of CAPTURE. A valid block that ends at shift 0 is skipped (section Release 1.4.1), and EST_STATUS
 and CAPTURE show such a skip only until the next block ends. 2.0.1 records
 it in the sticky bit 9 of EVENTS, ``shift_zero_skip``, RW1C with a reset
 value of 0.
@@ -1324,6 +1324,13 @@ it, and a raise and a clear in the same cycle leave it set, as for every
 EVENTS bit. The compute reset clears it, and because no access completes
 while that reset is held, the first access after the release reads 0.
 ``hresetn`` alone leaves it.
+
+An arm while armed leaves CAPTURE.complete as it is, where 2.0 clears it,
+and CAPTURE 13:8 takes the capture's profile on the edge on which capturing
+rises, two cycles earlier than in 2.0. The profile is the one that the
+starting strobe leaves active, the loaded profile when that strobe or the
+strobe before it swaps. The estimator takes the same profile at the end of
+the capture as in 2.0.
 
 Every other register, field and reset value, the results, the latency of 5
 cycles in both modes, the throughput of four samples a cycle, the ports, the
@@ -1342,8 +1349,15 @@ register clock gate, so the flop is kept off the gated register clock, as in
 section Saturation events, and the gate's enable stays as in 2.0. The top
 joins the two ports.
 
-The change is eco/nlc_d2_eco1.patch, which make applies after the patches of
-1.1, 1.2, 1.4.1 and 2.0 to a copy in build/nlc_d2_eco1/src. Its design
+In ``nlc_capture`` complete is cleared only by an arm that finds armed clear,
+and the profile register loads at the start of a capture from the new
+``strobe_profile`` of ``nlc_coef_bank``, which is the loaded profile when a
+swap happens at this strobe or is being applied from the strobe before, and
+the active profile otherwise.
+
+The change is eco/nlc_d2_eco1.patch with eco/nlc_d2_eco1_capture.patch,
+which make applies after the patches of 1.1, 1.2, 1.4.1 and 2.0 to a copy in
+build/nlc_d2_eco1/src. Its design
 description differs from 2.0's only in its paths, and the checks of bit 9
 run in ``shift_zero`` after ``calibration``, as listed in the testbench
 description. The reference model raises the bit when its estimator skips a

@@ -581,3 +581,55 @@ exists. Area is the standard-cell area after the stage (macros add
      - 
      - 
      - ci.rst
+   * - 2.0.1, capture stage, first route: bits 0 and 5 of the loaded profile
+       from nets with M6 trunks
+     - before 2f6790f
+     - 2
+     - routed; 37 nets rerouted, M5, M6, V4 and V5 changed on ``_05010_``
+       and ``_00094_`` (eight MISS lines)
+     - +16.7 (stage)
+     - 0
+     - +13.7 (stage, FF)
+     - 
+     - 
+     - 4,172
+     - d2_eco1.rst
+   * - 2.0.1 with the capture stage on the first stage's result, whole
+       sign-off with ``--record``, then ``--release``
+     - 2f6790f
+     - 2
+     - routed; 56 nets against 2.0, M1 to M4 and V1 to V3; sign-off PASS
+       (29), record written, ``--release`` PASS (30); own proof of the
+       routed netlist EQUIVALENT
+     - +28.5
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 4,172
+     - d2_eco1.rst
+   * - figures of the interface description checked in scratch simulations
+       at DEPTH 2 and 3
+     - 77cc181
+     - 2 and 3
+     - capture end S + 517, load 5 and 9 cycles, 5 to 8 wait states,
+       EST_STATUS in a replay, as written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - interface_figures.rst
+   * - CI trial in a clean clone, run beside ``make signoff`` of another, with the
+       CAPTURE testbench in it
+     - b9e072f
+     - 2 and 3
+     - ``make ci`` passed in 800 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ci.rst

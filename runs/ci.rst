@@ -112,6 +112,11 @@ become required and with the records of this work committed, passed in
 896 s, with 1.4.1's bench again the longest step and 1.4's early sign-off
 again the last.
 
+A third trial at b9e072f, with 2.0.1's CAPTURE testbench on the RTL as a
+step of its own (6 s), ran in a clean clone while ``make signoff`` ran in
+another, and at nice 10 below it. It passed in 800 s, 1.4.1's bench again the
+longest step (735 s), so the new step adds nothing to the critical path.
+
 What was not done: the steps' own thread counts were kept, so no step was
 made faster, and the benches' work (50 mutants each for six releases) is
 unchanged. The trials with step times are the one before and the two
