@@ -740,7 +740,7 @@ spare_c21  59.23    42.41    clk        spare_c43  124.61   90.91    clk
 =========  =======  =======  =====      =========  =======  =======  =====
 
 No spare cell of 2.0 is connected. Release 2.0.1 uses eight cells of
-``spare_c25``, its first flop among them, seven of ``spare_c30`` and three of
+``spare_c25``, its first flop among them, eight of ``spare_c30`` and three of
 ``spare_c24`` (section Release 2.0.1), and every other cluster is whole in
 both releases. The base layers of 2.0 are recorded
 in eco/nlc_d2.base, which ``make d2_base_check`` compares with the rebuilt

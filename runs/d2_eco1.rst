@@ -4,10 +4,10 @@ Release 2.0.1, a metal-only change of 2.0
 Release 2.0.1 adds EVENTS bit 9, ``shift_zero_skip``, which records a valid
 block that the estimator skipped because ESTIMATOR.shift read 0, and mends
 two fields of CAPTURE (specification, section Release 2.0.1). It is 2.0's
-routed design with 23 spare cells of three clusters wired in on metal and via
+routed design with 19 spare cells of three clusters wired in on metal and via
 masks alone, in two stages. The first, eco/nlc_d2_eco1.change, wires eight
 cells of one cluster for the EVENTS bit, one of them a spare flop that now
-holds the bit. The second, eco/nlc_d2_eco1_capture.change, wires 15 cells of
+holds the bit. The second, eco/nlc_d2_eco1_capture.change, wires 11 cells of
 two more clusters into the first stage's routed database for the CAPTURE
 fields (section The capture change). This record gives for each the cut, the
 spares used, the routes, the timing of the new paths, and then the proofs,
@@ -233,7 +233,7 @@ net                      function
 
 The profile and status registers lie within 107 to 118 µm by 44 to 56 µm.
 The nearest clusters are ``spare_c30`` (3.8 µm from the profile registers)
-and ``spare_c24`` (10.0 µm), both on ``clk``. The change uses 15 of their
+and ``spare_c24`` (10.0 µm), both on ``clk``. The change uses 11 of their
 cells and no flop:
 
 ==================  ================================================  ========================
