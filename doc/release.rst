@@ -1,9 +1,10 @@
 Wakefield-NLC releases
 ======================
 
-The newest releases of Wakefield-NLC are 1.4.1 at DEPTH 3 and 2.0 at
+The newest releases of Wakefield-NLC are 1.4.1 at DEPTH 3 and 2.0.1 at
 DEPTH 2, both signed off by the ``make signoff`` run in a clean checkout of
-129aa93. Release 1.4.1 is release 1.4 of the hard macro ``nlc`` changed in
+b9e072f, which also signed off 1.0 to 2.0 again with their final DEFs
+unchanged. Release 1.4.1 is release 1.4 of the hard macro ``nlc`` changed in
 metal and via masks alone, so that the estimator never takes a step while
 ESTIMATOR.shift reads 0: a valid block that ends at shift 0 is
 skipped as an invalid one is. Its base layers are those of 1.4, and five of
@@ -29,45 +30,58 @@ Release 2.0.1
 -------------
 
 Release 2.0.1, the level ``nlc_d2_eco1``, is release 2.0 changed in metal
-and via masks alone, so that a valid block skipped at shift 0 leaves its
-reason in EVENTS: bit 9, ``shift_zero_skip``, RW1C, raised in the cycle in
-which the estimator sets EST_STATUS.last block skipped for such a block
-(interface description, section Release 2.0.1). Its base layers are those
-of 2.0 (eco/nlc_d2.base), and eight of 2.0's spare cells of cluster 25 are
-wired in, the first spare flop that a change of this block uses. Release
-2.0 stays as released and buildable, and on 2.0 bit 9 reads 0.
+and via masks alone. A valid block skipped at shift 0 leaves its reason in
+EVENTS bit 9, ``shift_zero_skip``, RW1C, raised in the cycle in which the
+estimator sets EST_STATUS.last block skipped for such a block. An arm while
+armed leaves CAPTURE.complete set, and CAPTURE 13:8 takes the capture's
+profile in the cycle in which capturing first reads 1 (interface
+description, sections Registers and Release 2.0.1). Its base layers are those
+of 2.0 (eco/nlc_d2.base). 19 of 2.0's spare cells are wired in, from
+clusters 25, 30 and 24, among them the first spare flop that a change of
+this block uses. Release 2.0 stays as released and buildable, and on 2.0
+bit 9 reads 0.
 
-The change is eco/nlc_d2_eco1.patch on 2.0's sources (RTL, model,
-testbench and design description), which make applies after 2.0's to a copy
-in build/nlc_d2_eco1/src, and eco/nlc_d2_eco1.change, which the metal-only
-stage applies to 2.0's routed database (runs/d2_eco1.rst). The masks that
-change are M1 to M4 and V1 to V3, 19 nets are rerouted, and no cell is
-added, removed, resized or moved. Its views come from ``make views
-RELEASE=2.0.1`` and are written to build/nlc_d2_eco1/views/.
+Releases 1.0 to 2.0 keep two faults of CAPTURE that 2.0.1 mends. An arm
+while armed clears complete, so software that re-arms to be safe loses the
+completion of the capture that has just ended, and should read CAPTURE
+before it arms. CAPTURE 13:8 takes the new profile two cycles after
+capturing first reads 1, so a read in those two cycles gives capturing with
+the previous capture's profile. Software should take the field from a
+later read than the first that shows capturing, or once the capture is
+complete.
 
-On the working build, whose 2.0 database is the one rebuilt by ``make
-signoff`` at 129aa93, ``signoff run signoff/nlc_d2_eco1.toml`` gave SIGNOFF
-PASS with 29 checks passed and wrote its 23 figures to runs/signoff.csv,
-and ``signoff run signoff/nlc_d2_eco1.toml --release`` on the same build
-gave SIGNOFF PASS with 30 checks passed, the record check among them (25 of
-25 items).
-``make signoff_2.0.1`` in a clean clone, which rebuilt 2.0 and 2.0.1 with
-their final DEFs unchanged (MD5 3a50fad2, f650f382), gave the same SIGNOFF
-PASS with the record compared and the same own results. Release 2.0.1 is not
-signed off: the own proof of its routed netlist against the patched RTL is
-undecided and stands in signoff/pending, and ``make signoff`` has not yet
-been run in a clean checkout with 2.0.1 in it. Every
-target of 2.0 holds on the 2.0.1 database with 2.0's figures, which the
-integration notes give side by side (section Release 2.0.1).
+The change is eco/nlc_d2_eco1.patch and eco/nlc_d2_eco1_capture.patch on
+2.0's sources (RTL, model, testbench and design description), which make
+applies after 2.0's to a copy in build/nlc_d2_eco1/src, and two change
+files that the metal-only stage applies in turn: eco/nlc_d2_eco1.change to
+2.0's routed database for bit 9, then eco/nlc_d2_eco1_capture.change to
+that result for CAPTURE (runs/d2_eco1.rst). The masks that change are M1 to
+M4 and V1 to V3, 56 nets are rerouted, and no cell is added, removed,
+resized or moved. Its views come from ``make views RELEASE=2.0.1`` and are
+written to build/nlc_d2_eco1/views/.
+
+On the working build at 2f6790f, rebuilt from an empty build folder, whose
+2.0 database has 2.0's final DEF (MD5 3a50fad2), ``signoff run
+signoff/nlc_d2_eco1.toml --record`` gave SIGNOFF PASS with 29 checks passed
+and wrote its 23 figures to runs/signoff.csv, and ``--release`` on the same
+build gave SIGNOFF PASS with 30, the record check among them (25 of 25
+items). Release 2.0.1 is signed off: ``make signoff`` in a clean checkout of
+b9e072f beside the project, with an empty build folder, rebuilt the eight
+releases and the rehearsals in 6,421 s and gave SIGNOFF PASS for all eight
+levels with their records compared and no pending row, the own proof of the
+routed netlist against the patched RTL giving EQUIVALENT, and the final
+DEFs of 1.0 to 2.0 reproduced. 2.0.1's final DEF has MD5 cbd8984d, the
+working build's. The release commit of 2.0.1 is b9e072f, and the commits
+after it change records and documents only.
+
+Every target of 2.0 holds on the 2.0.1 database with 2.0's figures, which
+the integration notes give side by side (section Release 2.0.1).
 
 What is open for 2.0.1:
 
-- The proof of the routed netlist against the patched RTL ends
-  INCONCLUSIVE in every form tried. The sign-off's equiv proves that
-  netlist equal to the patched RTL's synthesis register by register, and the
-  own proof shows that synthesis equal to the patched RTL.
-- The whole sign-off from a clean checkout, ``make signoff`` with 2.0.1 in
-  it, has not been run.
+- The own proof of the routed netlist against the patched RTL was undecided
+  in every form tried before the capture change, and decides now with the
+  same checker. Why is not known, so a later run may again be undecided.
 - What stays open for 2.0 stays open for 2.0.1.
 
 Release 2.0

@@ -633,3 +633,17 @@ exists. Area is the standard-cell area after the stage (macros add
      - 
      - 
      - ci.rst
+   * - ``make signoff`` in a clean clone with an empty build folder, the
+       eight releases and the rehearsals
+     - b9e072f
+     - 2 and 3
+     - sign-off PASS for all eight levels with their records compared, final
+       DEFs of 1.0 to 2.0 reproduced, 2.0.1's equal to the working build's
+       (cbd8984d), every own step PASS; 6,421 s
+     - +28.5 (2.0.1)
+     - 0
+     - +13.6 (2.0.1)
+     - 0
+     - 0
+     - 4,172 (2.0.1)
+     - d2_eco1.rst

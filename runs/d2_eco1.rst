@@ -500,6 +500,24 @@ files.synth is the synthesis of each release's own RTL, which equiv compares
 with. 2.0.1's was 26,317 cells before the capture patch. The layout is 2.0's
 and holds the same cells.
 
+Whole sign-off from a clean checkout
+------------------------------------
+
+``make signoff`` in a clean clone of b9e072f beside the project, with an
+empty build folder, rebuilt every release and the two rehearsals and ran
+every sign-off and own step in 6,421 s, with exit 0. It gave SIGNOFF PASS
+for the eight levels, ``nlc``, ``nlc_eco1``, ``nlc_lp``, ``nlc_fast``,
+``nlc_spare``, ``nlc_spare_eco1``, ``nlc_d2`` and ``nlc_d2_eco1``, each
+with its record compared (20 to 26 items), and no pending row. The final
+DEFs of the first seven are those of their releases (MD5 797de5c9,
+d9fbf86e, 27b0bf9e, 77a4302a, 7ba38eef, d3ef4bf7, 3a50fad2), the first
+stage of 2.0.1 wrote f650f382 and 2.0.1 cbd8984d, the working build's.
+Every own step of 2.0.1 passed, the direct proof among them (EQUIVALENT in
+11 s), and the probes failed as they must
+(runs/excerpts/release_eight_signoff.txt). A CI trial ran beside it for
+part of the time, so the run time is not comparable with the 11,585 s of
+the seven releases at 129aa93.
+
 What failed or went unchecked
 -----------------------------
 
@@ -508,6 +526,4 @@ What failed or went unchecked
   the same checker, for reasons not found (section Proofs).
 - ``profile_at_start`` masks last block valid, and covers one phase of
   ``clk`` against ``hclk``.
-- The results of ``make signoff`` from a clean checkout with 2.0.1 in it are
-  in runs/signoff.rst.
 - The antenna check has nothing to judge on this kit, as for every release.

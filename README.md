@@ -16,31 +16,28 @@ while its shift reads 0. Release 2.0, the level `nlc_d2`, is 1.4.1's
 function at DEPTH 2: five terms a lane instead of eight and 64 profiles, on
 a die of its own at 1.0 GHz, with the same ports and pin order. Release
 2.0.1, the level `nlc_d2_eco1`, is 2.0 changed in metal and via masks alone,
-on eight spares of one cluster, a spare flop among them, so that EVENTS bit 9
-records a valid block skipped at shift 0.
+on 19 spares of three clusters, a spare flop among them, so that EVENTS bit 9
+records a valid block skipped at shift 0, an arm while armed leaves
+CAPTURE.complete set, and CAPTURE's profile field changes with capturing.
 
 ![routed layout of release 2.0, the DEPTH 2 derivative](doc/images/nlc_d2_routed.png)
 
-**Status: releases 1.0 to 2.0 are signed off and built; release 2.0.1 is
-built and passes the sign-off on the working build but is not signed
-off.** `make signoff` from a clean checkout of 129aa93, with an empty build
-folder, rebuilt the seven releases and the two rehearsals of the metal-only
-stage in 11,585 s and gave SIGNOFF PASS for `nlc`, `nlc_eco1`, `nlc_lp`,
-`nlc_fast`, `nlc_spare`, `nlc_spare_eco1` and `nlc_d2`, the first six with
-their records compared and their final DEFs reproduced, with no pending
-row, and `signoff run signoff/nlc_d2.toml --release` on the same build gave
-SIGNOFF PASS. 2.0 is 1.4.1's RTL at DEPTH 2 through eco/nlc_d2.patch, laid
-out anew on a 151.524 by 101.250 µm die (runs/d2.rst). 2.0.1 is 2.0's
-routed design with eight spares of `spare_c25` wired in on M1 to M4 and V1
-to V3 (runs/d2_eco1.rst). On the working build, whose 2.0 is the one rebuilt
-at 129aa93, `signoff run signoff/nlc_d2_eco1.toml` gave SIGNOFF PASS with
-its record written and `--release` SIGNOFF PASS, and every own measurement
-but one passed: the own proof of 2.0.1's routed netlist against its RTL is
-undecided and stands in signoff/pending, while the sign-off's equiv proves
-that netlist equal to the patched RTL's synthesis and the own proof shows
-that synthesis equal to the RTL. `make signoff_2.0.1` alone in a clean
-clone gave the same results with the record compared, but `make signoff`
-has not been run in a clean checkout with 2.0.1 in it. At the chip's strap phases every release breaks
+**Status: releases 1.0 to 2.0.1 are signed off and built.** `make signoff`
+from a clean checkout of b9e072f, with an empty build folder, rebuilt the
+eight releases and the two rehearsals of the metal-only stage in 6,421 s and
+gave SIGNOFF PASS for `nlc`, `nlc_eco1`, `nlc_lp`, `nlc_fast`, `nlc_spare`,
+`nlc_spare_eco1`, `nlc_d2` and `nlc_d2_eco1`, each with its record
+compared, the final DEFs of 1.0 to 2.0 reproduced, every own measurement
+passing and no pending row (runs/excerpts/release_eight_signoff.txt).
+`signoff run signoff/nlc_d2_eco1.toml --release` on the working build of the
+same sources gave SIGNOFF PASS. 2.0 is 1.4.1's RTL at DEPTH 2 through
+eco/nlc_d2.patch, laid out anew on a 151.524 by 101.250 µm die
+(runs/d2.rst). 2.0.1 is 2.0's routed design with 19 spares of `spare_c25`,
+`spare_c30` and `spare_c24` wired in on M1 to M4 and V1 to V3 in two
+metal-only stages, the EVENTS bit and then the CAPTURE fields, and its
+routed netlist is proved equal to its RTL (runs/d2_eco1.rst). Releases 1.0
+to 2.0 keep the two CAPTURE faults that 2.0.1 mends (doc/release.rst).
+At the chip's strap phases every release breaks
 the 3% drop limit at SS once a rail's north row leaves its straps, so the
 chip must place each block within the windows of shift in the integration
 notes (section Phase of the chip's M8 straps). A trial of .ci/run in a clean
@@ -51,7 +48,7 @@ bench in it, against 1,557 s at dfa443e with the steps one after another
 
 | target | limit | 1.3, 1.1 GHz | 1.4, 1.0 GHz, spares | 1.4.1, metal-only on 1.4 | 2.0, DEPTH 2 | 2.0.1, metal-only on 2.0 | run |
 |---|---|---|---|---|---|---|---|
-| compute clock, setup at SS and FF, func | slack >= 0 | +28.9 ps SS, +310.9 ps FF | +33.4 ps SS, +392.5 ps FF | +33.4 ps SS, +392.3 ps FF | +28.5 ps SS, +404.4 ps FF | +28.5 ps SS, +404.3 ps FF | sign-off slack |
+| compute clock, setup at SS and FF, func | slack >= 0 | +28.9 ps SS, +310.9 ps FF | +33.4 ps SS, +392.5 ps FF | +33.4 ps SS, +392.3 ps FF | +28.5 ps SS, +404.4 ps FF | +28.5 ps SS, +404.6 ps FF | sign-off slack |
 | setup in shift at 100 MHz, SS and FF | slack >= 0 | +4.81 ns, +5.38 ns | +4.85 ns, +5.39 ns | +4.85 ns, +5.39 ns | +4.81 ns, +5.37 ns | +4.81 ns, +5.37 ns | sign-off slack |
 | hold at SS and FF, func and shift | slack >= 0 | +36.0 ps SS, +13.4 ps FF | +30.0 ps SS, +12.0 ps FF | +30.0 ps SS, +12.0 ps FF | +31.2 ps SS, +13.6 ps FF | +31.2 ps SS, +13.6 ps FF | sign-off slack |
 | hold into gated registers, shift, FF | slack >= 0 | +13.8 ps | +13.7 ps | +13.7 ps | +15.0 ps | +15.0 ps | `make fast_gated_hold`, `spare_gated_hold`, `spare_eco1_gated_hold`, `d2_gated_hold`, `d2_eco1_gated_hold` |
@@ -59,6 +56,7 @@ bench in it, against 1,557 s at dfa443e with the steps one after another
 | latency, sample to result | at most 11 cycles, same in bypass | 5 (4.545 ns), 5 in bypass | 5, 5 in bypass | 5, 5 in bypass | 5, 5 in bypass | 5, 5 in bypass | bench, gate simulation |
 | no step at shift 0 | 1.4.1 and 2.0: a valid block at shift 0 is skipped | step taken | step taken | skipped; fails on 1.4's netlist | skipped | skipped | bench run shift_zero, gate simulation, `make spare_eco1_bench_on_1.4` |
 | EVENTS bit 9, shift_zero_skip | 2.0.1: raised by a valid block skipped at shift 0, RW1C, cleared by rst_n | reads 0 | reads 0 | reads 0 | reads 0 | raised, cleared and reset as specified; the checks fail on 2.0's netlist | bench run shift_zero, gate simulation, `make d2_eco1_bench_on_2.0` |
+| CAPTURE complete and profile | an arm while armed has no effect; 13:8 changes with capturing | 1.4.1's capture RTL, not run | 1.4.1's capture RTL, not run | complete cleared and profile 2 cycles late on the RTL | capture RTL of 2.0.1's first stage, which fails, not run on 2.0 | as specified at DEPTH 2 and 3 and on the routed netlist; fails on the first metal stage | `make d2_eco1_capture_status`, sign-off extra testbench |
 | standard cells' power, SS, workload | 1.2, 1.4 and 1.4.1: at most 13.855 mW; 1.3 and 2.0: reported | 15.166 mW | 13.505 mW | 13.505 mW | 9.638 mW | 9.638 mW | sign-off power |
 | rank worst path S1 to S4, routed, SS | 60% of the period (600 ps, 545 ps) to the period | 662 to 749 ps | 703 to 817 ps | 703 to 817 ps | 718 to 825 ps | 718 to 825 ps | `make fast_checks`, `spare_checks`, `spare_eco1_checks`, `d2_checks`, `d2_eco1_checks` |
 | datapath register fanout | at most 16 | 10 | 10 placed, 12 routed | 12 routed | 13 routed | 13 routed | own fanout check |
@@ -69,17 +67,20 @@ bench in it, against 1,557 s at dfa443e with the steps one after another
 | SLVT share | at most 32% of cells | 8.7% | 5.3% | 5.3% | 3.9% | 3.9% | own SLVT check |
 | pins, layers | south and west edges in spine order, M2 to M7 | 1.2's pins, same places | 1.2's order and edges | 1.4's pins, frozen | 1.4.1's order and edges, spread on the shorter die | 2.0's pins, frozen | sign-off frozen, `make views_check` |
 | port budgets, uncertainty, derates | as specified | met at 1.1 GHz; least margin 23.0 ps | met; least margin 20.1 ps | met; least margin 20.1 ps | met; least margin 22.5 ps | met; least margin 22.5 ps | sign-off sdc, constrained; `make port_timing` |
-| DRC, LVS | no error beyond a stock block's | clean | clean | clean; own deck on 3 changed windows, no new marker | clean | clean; own deck on 6 changed windows, no new marker | sign-off drc, lvs; `make spare_eco1_drc_windows`, `d2_eco1_drc_windows` |
+| DRC, LVS | no error beyond a stock block's | clean | clean | clean; own deck on 3 changed windows, no new marker | clean | clean; own deck on 7 changed windows, no new marker | sign-off drc, lvs; `make spare_eco1_drc_windows`, `d2_eco1_drc_windows` |
 | scan | 8 chains, 7 on clk and 1 on hclk, full scan | 701 and 702 flops on clk, 141 on hclk, own order, flushed | 715 and 716 on clk, 143 on hclk, spare flops included, flushed | 1.4's chains, flushed | 522 and 523 on clk, 145 on hclk, spare flops included, flushed | 2.0's chains, flushed | own scan checks and flush |
-| spare field, reach | cluster table; every cell within 20 µm | none | 50 clusters, 800 cells; 17.56 µm | 5 cells of spare_c37 used, 795 as in 1.4; 17.56 µm | 44 clusters, 704 cells, each flop on its nearest registers' clock; 17.04 µm | 8 cells of spare_c25 used, the flop among them, 696 as in 2.0; 17.04 µm | `make spare_inventory`, `spare_reach`, `spare_eco1_inventory`, `d2_inventory_routed`, `d2_reach`, `d2_eco1_inventory`, `d2_eco1_reach` |
-| base layers, nets, masks | 1.4.1: 1.4's digest, only the change's nets, M1 to M4 and V1 to V3 | | digest written | digest matched; 15 nets; M1 to M4, V1 to V3 | digest written (eco/nlc_d2.base) | digest matched; 19 nets; M1 to M4, V1 to V3 | metal-only stage, sign-off frozen and goals, `make d2_base_check` |
+| spare field, reach | cluster table; every cell within 20 µm | none | 50 clusters, 800 cells; 17.56 µm | 5 cells of spare_c37 used, 795 as in 1.4; 17.56 µm | 44 clusters, 704 cells, each flop on its nearest registers' clock; 17.04 µm | 19 cells of spare_c25, spare_c30 and spare_c24 used, the flop among them, 685 as in 2.0; 17.04 µm | `make spare_inventory`, `spare_reach`, `spare_eco1_inventory`, `d2_inventory_routed`, `d2_reach`, `d2_eco1_inventory`, `d2_eco1_reach` |
+| base layers, nets, masks | 1.4.1: 1.4's digest, only the change's nets, M1 to M4 and V1 to V3 | | digest written | digest matched; 15 nets; M1 to M4, V1 to V3 | digest written (eco/nlc_d2.base) | digest matched in both stages; 56 nets; M1 to M4, V1 to V3 | metal-only stage, sign-off frozen and goals, `make d2_base_check` |
 | control outputs after reset | never unknown | none unknown | none unknown | none unknown | none unknown | none unknown, EVENTS bit 9 included | own four-state reset runs, EVENTS and every register read |
 | cells | 40,000 planned at DEPTH 3, 27,000 at DEPTH 2 | 37,255 logic cells | 37,094 logic cells (1.2's netlist) | 1.4's cells | 26,189 logic cells | 2.0's cells | sign-off size |
 
 All figures of 1.3 to 2.0 are from the `make signoff` run at 129aa93,
 which reproduced the final DEFs of 1.0 to 1.4.1 (MD5 797de5c9, d9fbf86e,
 27b0bf9e, 77a4302a, 7ba38eef, d3ef4bf7) and wrote 2.0's (3a50fad2); the
-figures of the first six releases equal their records. They rest on SRAM
+figures of the first six releases equal their records. Those of 2.0.1 are
+from its sign-off on the working build at 2f6790f, whose final DEF
+(cbd8984d) the `make signoff` run at b9e072f reproduced with every record
+compared. They rest on SRAM
 models that have a typical timing view and no power view of their own, so
 paths into the SRAMs, the power and the IR drop are estimates. The figures
 of 1.0 to 1.2 are in doc/release.rst, the levers tried for 1.3 in
@@ -97,10 +98,12 @@ What is open:
   (1.3 from 4.670 to 10.809 µm, 1.4.1 from 18.190 µm across the period's
   end to 0.549 µm, 2.0 from 7.960 to 12.699 µm and from 21.270 µm across
   the end to 1.899 µm), and the fix is left to a release of its own;
-- the own proof of 2.0.1's routed netlist against the patched RTL is
-  undecided (INCONCLUSIVE) in every form tried, and the same proof of 2.0's
-  routed netlist decided once in two runs (runs/d2_eco1.rst);
-- `make signoff` with 2.0.1 in it has not been run in a clean checkout;
+- the own proof of 2.0.1's routed netlist against the patched RTL was
+  undecided in every form tried before the capture change and decides now
+  with the same checker, for reasons not found (runs/d2_eco1.rst);
+- 1.0 to 2.0 keep the two faults of CAPTURE that 2.0.1 mends: an arm while
+  armed clears complete, and 13:8 takes the new profile two cycles after
+  capturing reads 1 (doc/release.rst gives the software workaround);
 - 1.2 and 1.3 keep the step at shift 0 and the interface description's
   order of writes; 1.4.1 and 2.0 refuse it;
 - 2.0's VSS drop at SS is 2.94% at the signed-off phase, 0.06 points
@@ -133,8 +136,8 @@ What is open:
   less in the model) but fail the equivalence proof against 1.1, so no
   release has them;
 - the sign-off's DRC runs on 41 of the die's 204 windows, and on 36 of 176
-  for 2.0 and 2.0.1; 2.0.1's changed shapes lie in six windows, three of
-  them drawn, and the own deck ran on all six;
+  for 2.0 and 2.0.1; 2.0.1's changed shapes lie in seven windows, three of
+  them drawn, and the own deck ran on all seven;
 - three mutants of 1.2, of 1.4.1 and of 2.0 survive with no effect at the
   ports, and five branches of the estimator are hold arms that its gates
   never open; 2.0 reaches 355 of its 361 branches (tb/README.rst);
@@ -173,9 +176,10 @@ design description's paths through eco/nlc_d2.patch, applied after 1.1's,
 1.2's and 1.4.1's to a copy in build/nlc_d2/src, and is synthesized and laid
 out anew with 1.4's flow and its own settings. The planned size at DEPTH 2
 is 27,000 cells. Release 2.0.1 changes the RTL, model, testbench and design
-description through eco/nlc_d2_eco1.patch, applied after 2.0's to a copy in
-build/nlc_d2_eco1/src, and its layout only through the change file
-eco/nlc_d2_eco1.change on 2.0's routed design.
+description through eco/nlc_d2_eco1.patch and eco/nlc_d2_eco1_capture.patch,
+applied after 2.0's to a copy in build/nlc_d2_eco1/src, and its layout only
+through the change files eco/nlc_d2_eco1.change on 2.0's routed design and
+eco/nlc_d2_eco1_capture.change on that result.
 
 ## Use
 
@@ -210,9 +214,11 @@ same check refuses 1.2's netlist), places it with the spare stage and
 stitches its chains, and runs its own measurements, the spare inventory on
 the stitched design, the reach check on the placed one, the proof of its
 placed netlist and `--early`. For release 2.0.1 it applies its patch after
-2.0's and runs the model's tests and `signoff run signoff/nlc_d2_eco1.toml
---only lock,design,bench,mutants,coverage`; its layout needs 2.0's routed
-design, which CI does not build. Every target of 2.0 and 2.0.1 runs make
+2.0's and runs the model's tests, `signoff run signoff/nlc_d2_eco1.toml
+--only lock,design,bench,mutants,coverage` and the CAPTURE testbench on the
+RTL before and after its capture patch and on 1.4.1's
+(`make d2_eco1_capture_status_rtl`); its layout needs 2.0's routed design,
+which CI does not build. Every target of 2.0 and 2.0.1 runs make
 again with `DEPTH=2` on its command line. `make ci` makes the release
 copies first and then runs every step side by side in one make, each step
 in a make of its own with its own thread count and its wall time in the
@@ -230,11 +236,11 @@ chain_gds` with eco/nlc_spare_chain.change into build/nlc_spare_chain/.
 build/nlc_spare_eco1/ in about two minutes after 1.4, which is release
 1.4.1. `make d2_gds` builds release 2.0 in build/nlc_d2/ in about three
 minutes, and `make d2_eco1_gds` runs the metal-only stage with
-eco/nlc_d2_eco1.change on it into build/nlc_d2_eco1/ in about three more,
-which is release 2.0.1. `make signoff` runs the whole sign-off of the
-eight releases and of the rehearsals with every own measurement; the seven
-releases up to 2.0 took 11,585 s at 129aa93, and 2.0.1's part adds about
-half an hour. `make views` writes the hand-off views of
+eco/nlc_d2_eco1.change on it into build/nlc_d2_eco1/event/ and then with
+eco/nlc_d2_eco1_capture.change on that into build/nlc_d2_eco1/, in about two
+more, which is release 2.0.1. `make signoff` runs the whole sign-off of the
+eight releases and of the rehearsals with every own measurement, which took
+6,421 s at b9e072f. `make views` writes the hand-off views of
 1.2 (GDS, LEF, Liberty and SPEF at SS and FF, netlist, an SDC for each
 mode and corner, pin order and scan-chain order) into
 build/nlc_lp/views/, `make views RELEASE=1.4.1` those of 1.4.1 into
@@ -263,8 +269,8 @@ with NumPy.
 |---|---|
 | doc/ | specification, interface description, design review, integration notes, releases |
 | rtl/ | the Verilog of release 1.0, one module per file |
-| eco/ | the patches of release 1.1 (RTL, model, testbench, design description), release 1.2 (RTL), release 1.3 (design description, testbench), release 1.4.1 (RTL, model, testbench, design description), release 2.0 (DEPTH, design description) and release 2.0.1 (RTL, model, testbench, design description), the base digests of releases 1.4 and 2.0, and the change files of 1.4.1, 2.0.1 and the two rehearsals |
-| tb/ | the self-checking top-level testbench, the scan and reset runs, the reset run with register reads, the clock gating testbench of 1.2 and the replay bench of 2.0 |
+| eco/ | the patches of release 1.1 (RTL, model, testbench, design description), release 1.2 (RTL), release 1.3 (design description, testbench), release 1.4.1 (RTL, model, testbench, design description), release 2.0 (DEPTH, design description) and release 2.0.1 (RTL, model, testbench, design description, and the CAPTURE fields' RTL), the base digests of releases 1.4 and 2.0, and the change files of 1.4.1, 2.0.1's two stages and the two rehearsals |
+| tb/ | the self-checking top-level testbench, the scan and reset runs, the reset run with register reads, the clock gating testbench of 1.2, the replay bench of 2.0 and the CAPTURE status testbench of 2.0.1 |
 | model/ | the bit-exact reference model and its tests |
 | tests/cases/ | vectors written by model/make_vectors.py, and change files with one bad line each for the metal-only stage |
 | constraints/ | SDC for the modes func and shift, and func of the 1.1 GHz grade |
