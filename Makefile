@@ -2412,3 +2412,6 @@ endif
 
 # drop of 1.3, 1.4.1 and 2.0 at every phase of the chip's strap grid
 include strap_phase.mk
+
+# wait states of bus transfers against the clock periods
+include wait_states.mk
