@@ -50,7 +50,7 @@ wait_states: $(WAIT_LOGS) scripts/wait_states_table.py
 	@python3 scripts/wait_states_table.py $(WAIT_DIR) > $(WAIT_DIR)/table.txt; status=$$?; cat $(WAIT_DIR)/table.txt; exit $$status
 
 $(WAIT_LOGS): $(WAIT_TB) $(RTL_FILES) $(FAST_SRC)/design.json $(SPARE_ECO1_SRC)/design.json \
-  $(D2_ECO1_SRC)/design.json $(CAPTURE_STATUS_TOP_3)
+  $(D2_ECO1_SRC)/design.json $(CAPTURE_STATUS_TOP_3) $(CELL_MODELS)
 wait_sources = $(SRAM_MODELS) $(CELL_MODELS) $(WAIT_SRC_$(call wait_word,1,$*)) $(WAIT_TB)
 wait_args = +cperiod=$(call wait_word,2,$*) +hperiod=$(call wait_word,3,$*) +hoffset=$(call wait_word,4,$*) +mode=$(call wait_word,5,$*)
 
@@ -62,7 +62,7 @@ $(WAIT_DIR)/%.log:
 WAIT_PROBE_DIR := $(WAIT_DIR)/probe
 WAIT_PROBE_SOURCES = $(SRAM_MODELS) $(CELL_MODELS) $(filter-out %/nlc_regs.v,$(D2_ECO1_RTL)) $(WAIT_PROBE_DIR)/nlc_regs.v $(WAIT_TB)
 
-wait_states_probe: $(WAIT_TB) $(D2_ECO1_SRC)/design.json
+wait_states_probe: $(WAIT_TB) $(D2_ECO1_SRC)/design.json $(CELL_MODELS)
 	@mkdir -p $(WAIT_PROBE_DIR)
 	sed 's/bank_target ? (high_word ? bus_bank_read_data\[63:32\] : bus_bank_read_data\[31:0\])/bank_target ? (high_word ? bus_bank_read_data[31:0] : bus_bank_read_data[63:32])/' \
 	  $(D2_ECO1_SRC)/rtl/nlc_regs.v > $(WAIT_PROBE_DIR)/nlc_regs.v
