@@ -97,6 +97,22 @@ def main():
             print("  " + "; ".join(f"{k} {cell(seen[k])}" for k in KINDS))
         every = [w for key in points if key[0] == release for k in KINDS for w in points[key][k]]
         print(f"release {release}: fewest {min(every)}, most {max(every)} wait states")
+        # b2b and pipe against iso at the same hclk period and offset
+        extra = None
+        below = 0
+        for key in points:
+            if key[0] != release or key[4] == "iso":
+                continue
+            iso = points.get((key[0], key[1], key[2], key[3], "iso"))
+            if iso is None:
+                continue
+            for k in KINDS:
+                more = max(points[key][k]) - max(iso[k])
+                extra = more if extra is None else max(extra, more)
+                below += min(points[key][k]) < min(iso[k])
+        if extra is not None:
+            print(f"release {release}: b2b and pipe take at most {extra} more than the most of iso at the "
+                  f"same hclk period; kinds with fewer than iso's fewest: {below}")
     return 0
 
 
