@@ -97,9 +97,9 @@ The AHB-Lite slave runs on ``hclk`` and holds one transfer at a time. Only
 transfer                                  response
 ========================================  ======================================
 IDLE or BUSY                              zero-wait OKAY
-read or write of a mapped word            5 to 8 wait states when no other
-                                          request holds the clk side or the
-                                          SRAM, then OKAY
+read or write of a mapped word            4 to 8 wait states, as below, when
+                                          no other request holds the clk side
+                                          or the SRAM, then OKAY
 hsize other than 3'b010                   two-cycle ERROR
 haddr[1:0] not zero                       two-cycle ERROR
 unmapped address                          two-cycle ERROR
@@ -109,10 +109,28 @@ any transfer while the compute side is    two-cycle ERROR
 in reset, as seen by the slave
 ========================================  ======================================
 
-At any phase of the two clocks, a register access or a low-word bank write
-takes 5 wait states and a bank read or high-word write 6. A transfer whose
-address phase comes within one ``hclk`` cycle of the last one's OKAY waits up
-to two cycles more, while the handshake returns to idle.
+The ``clk`` side serves a transfer in a fixed number of ``clk`` cycles, so
+the wait states follow from r, the ``hclk`` period divided by the ``clk``
+period, at any phase of the two clocks. An isolated transfer takes:
+
+===========  ==============  ==============  ================  ================
+r            ``hclk`` with   ``hclk`` with   register access   bank read or
+             ``clk`` at      ``clk`` at      or low-word       high-word write
+             1.0 GHz         1.1 GHz         bank write
+                             (release 1.3)
+===========  ==============  ==============  ================  ================
+2.5 exactly  400 MHz         above rating    5                 6
+2.5 to 3     333 to 400 MHz  367 to 400 MHz  5                 5 or 6
+3 to 4       250 to 333 MHz  275 to 367 MHz  4 or 5            5
+4 to 5       200 to 250 MHz  220 to 275 MHz  4                 5
+5 to 6       167 to 200 MHz  183 to 220 MHz  4                 4 or 5
+above 6      below 167 MHz   below 183 MHz   4                 4
+===========  ==============  ==============  ================  ================
+
+With r at 3, 4, 5 or 6 itself, either figure of the rows on each side can
+occur. A transfer whose address phase comes within one ``hclk`` cycle of the
+last one's OKAY waits up to two cycles more, while the handshake returns to
+idle.
 
 A transfer is taken in the address phase when ahb_hsel, ahb_hready and
 ahb_htrans[1] are high. Write data is taken in the first cycle of the data

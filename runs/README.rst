@@ -613,7 +613,8 @@ exists. Area is the standard-cell area after the stage (macros add
      - 77cc181
      - 2 and 3
      - capture end S + 517, load 5 and 9 cycles, 5 to 8 wait states,
-       EST_STATUS in a replay, as written
+       EST_STATUS in a replay, as written; wait states with ``hclk`` at
+       exactly 400 MHz only
      - 
      - 
      - 
@@ -647,3 +648,17 @@ exists. Area is the standard-cell area after the stage (macros add
      - 0
      - 4,172 (2.0.1)
      - d2_eco1.rst
+   * - ``make wait_states`` in a clean clone, 409 runs on the RTL of 1.0, 1.3,
+       1.4.1 and 2.0.1, ``hclk`` 400 to 25 MHz, ``clk`` 1.0 and 1.1 GHz
+     - e4e8209
+     - 2 and 3
+     - all SWEEP PASS; isolated transfers 5 (register, low word) and 5 or 6
+       (bank read, high word) with ``hclk`` just under 400 MHz, 4 to 8 over
+       the sweep; probe fails as it must; 159 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - wait_states.rst

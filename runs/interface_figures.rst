@@ -18,11 +18,11 @@ capture ends in cycle S + 517           strobe in S, probes of the capture    co
                                                                               capture, both depths
 pending 5 (DEPTH 2) or 9 (DEPTH 3)      4 loads at each depth, bank free      5 and 9 cycles from the
 cycles after loading                                                          first cycle loading reads 1
-5 to 8 wait states                      hclk phase swept over the 5 ns        5 for a register access or
-                                        common period in 5 ps steps,          a low-word bank write, 6
-                                        128,000 transfers of each access      for a bank read or
-                                        kind, isolated and back to back       high-word write, up to 8
-                                                                              back to back, both depths
+5 to 8 wait states                      clk at 1.0 GHz and hclk at exactly    5 for a register access or
+                                        400 MHz, hclk phase swept over the    a low-word bank write, 6
+                                        5 ns common period in 5 ps steps,     for a bank read or
+                                        128,000 transfers of each access      high-word write, up to 8
+                                        kind, isolated and back to back       back to back, both depths
 EST_STATUS during a replay              three blocks at DEPTH 2, adapt set,   both flags 0 from the cycle
                                         shift 0 then 30 and 30                after the end to the
                                                                               request, stepped 1 and the
@@ -32,11 +32,20 @@ EST_STATUS during a replay              three blocks at DEPTH 2, adapt set,   bo
 
 The wait states were also derived from the slave and the register file:
 the request crosses two ``clk`` stages and the acknowledge two ``hclk``
-stages, and the acknowledge lands at least 1 ns before the ``hclk`` edge that
-takes it at any phase, so an isolated transfer takes exactly 5 or 6. A
-transfer in the first ``hclk`` cycle after the last OKAY waits while the
-handshake returns to idle, which adds one or two cycles depending on the
-phase.
+stages, and with ``hclk`` at exactly 400 MHz the acknowledge lands at least
+1 ns before the ``hclk`` edge that takes it at any phase, so an isolated
+transfer takes exactly 5 or 6. A transfer in the first ``hclk`` cycle after
+the last OKAY waits while the handshake returns to idle, which adds one or
+two cycles depending on the phase.
+
+The sweep ran at no other ``hclk`` frequency, and the interface description
+then claimed its figures at any phase of the two clocks. With ``hclk`` a
+little slower than 400 MHz, which the block must serve, that margin goes and
+a bank read or high-word write takes 5 or 6; below about 333 MHz a register
+access can take 4. The record Wait states of bus transfers against the clock
+periods gives the run that measured this from 400 MHz down to 25 MHz, with
+``clk`` at 1.0 and 1.1 GHz, and from which the section Bus transfers now
+states the wait states.
 
 The first scratch clock generator rounded its delays and put 1 ps of jitter
 on ``hclk``, which gave false readings of 4 wait states. Those runs were

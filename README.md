@@ -250,6 +250,10 @@ build/nlc_fast/views/, `RELEASE=2.0` those of the DEPTH 2 derivative into
 build/nlc_d2/views/, `RELEASE=2.0.1` those of its metal-only change into
 build/nlc_d2_eco1/views/, `RELEASE=1.1` and `RELEASE=1.0` those of the earlier
 releases, and `make views_check` reads them back against the sign-off.
+`make -j14 wait_states` measures the wait states of bus transfers on the
+RTL of 1.0, 1.3, 1.4.1 and 2.0.1 against the periods of both clocks, 409
+simulations in about three minutes (runs/wait_states.rst); it is part of
+neither CI nor `make signoff`.
 build/ is best a link to a cache folder, since a run rebuilds only the
 stages whose inputs changed.
 
@@ -270,7 +274,7 @@ with NumPy.
 | doc/ | specification, interface description, design review, integration notes, releases |
 | rtl/ | the Verilog of release 1.0, one module per file |
 | eco/ | the patches of release 1.1 (RTL, model, testbench, design description), release 1.2 (RTL), release 1.3 (design description, testbench), release 1.4.1 (RTL, model, testbench, design description), release 2.0 (DEPTH, design description) and release 2.0.1 (RTL, model, testbench, design description, and the CAPTURE fields' RTL), the base digests of releases 1.4 and 2.0, and the change files of 1.4.1, 2.0.1's two stages and the two rehearsals |
-| tb/ | the self-checking top-level testbench, the scan and reset runs, the reset run with register reads, the clock gating testbench of 1.2, the replay bench of 2.0 and the CAPTURE status testbench of 2.0.1 |
+| tb/ | the self-checking top-level testbench, the scan and reset runs, the reset run with register reads, the clock gating testbench of 1.2, the replay bench of 2.0, the CAPTURE status testbench of 2.0.1 and the wait-state sweep of the bus |
 | model/ | the bit-exact reference model and its tests |
 | tests/cases/ | vectors written by model/make_vectors.py, and change files with one bad line each for the metal-only stage |
 | constraints/ | SDC for the modes func and shift, and func of the 1.1 GHz grade |
